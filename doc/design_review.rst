@@ -1,0 +1,160 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work. Each finding below was
+worked through as a concrete failing case, and the plan was fixed before the RTL was written.
+Bench runs are those of the top-level testbench ``lobsterpot_tb`` (``+test=NAME``). The table
+names the test or run that covers each case. It does not record a result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The strobe runs only during reads, so a synchronous reset never reaches the FIFO write
+       pointer. After ``rst_n`` between reads the read side sees stale words, the first strobe
+       edges of the next read are lost and the pointer then jumps several Gray bits at once. At
+       power-on the pointer is unknown.
+     - high
+     - The write pointer and its Gray copy are cleared asynchronously by ``rst_n`` and released
+       with the strobe idle. No read data may arrive within 16 clk_phy cycles of ``rst_n``
+       rising. These flops are kept out of scan.
+     - Bench run ``reset_core``. The four-state simulation ``scripts/four_state_sim.sh`` checks
+       that the pointer is known after reset.
+   * - R2
+     - Dividers reset by ``rst_n`` stop clk_q during reset and restart it at any of four phases
+       against the controller. Two clk_phy cycles off, the 1.74 ns DFI window becomes -0.14 ns,
+       and no DFI clock leaves the block.
+     - high
+     - The dividers have their own ``clk_rst_n``. clk_q is forwarded as ``clk_dfi_a`` and
+       ``clk_dfi_b``. ``dfi_init_complete`` rises after the last domain leaves reset.
+     - Bench run ``reset_core``, which samples DFI on the forwarded clocks. Sign-off timing of
+       the DFI ports and the forwarded clocks.
+   * - R3
+     - The ends of the pclk to clk_q handshake sit on different resets. ``presetn`` alone after
+       an odd number of writes leaves req 0 and ack 1, so the core writes reset values into live
+       configuration or APB hangs. An APB write during ``rst_n`` is lost or hangs.
+     - high
+     - Both ends are reset by either reset, each synchronised into the other domain. Core-side
+       accesses get ``apb_pslverr`` while the core is in reset. The configuration is copied again
+       after ``rst_n``.
+     - Bench runs ``reset_apb`` (odd and even write counts, first access after ``presetn``) and
+       ``reset_core`` (APB write during ``rst_n``).
+   * - R4
+     - A write-delay change from 31 to 32 beats is applied at two points about 6.6 ns apart, so
+       words in between get 0 or 63 beats and corrupt the neighbouring burst.
+     - medium
+     - The delay is sampled once per word and its lower five beat bits travel with the word. The
+       tracking engine steps only inside an acknowledged ``dfi_phyupd`` window after the byte's
+       write path has drained.
+     - Bench runs ``wrdelay`` (steps across a 32-beat boundary) and ``tracking`` (handshake with
+       writes in flight, assertion that no step happens while a byte is busy).
+   * - R5
+     - At depth 6 the Gray pointer wraps from 1110 to 0000, flipping three bits. A clk_phy edge
+       inside the 300 ps arrival spread reads 0110 or 1000 and sees false occupancy. Depths 10,
+       12 and 14 fail the same way.
+     - medium
+     - Mirrored Gray sequence in which every step, the wrap included, flips one bit. Even depths
+       only.
+     - ``scripts/fifo_pointer_test.sh`` at every even depth from 6 to 16, walking the wrap with
+       a random sample point.
+   * - R6
+     - With one enable and one valid bit per DFI cycle a lone BL16 burst cannot be carried.
+       Gearbox 2 waits for a second burst that never comes, or pairs it with the next read and
+       shifts all later data. Writes fail likewise.
+     - high
+     - Per-slot enables and valids, bursts starting in any slot, gearbox 2 releasing a word at
+       every clk_q edge.
+     - Bench run ``phases`` (lone reads and writes in each slot, bursts 2, 3, 5 and 6 CK apart
+       with full-rate traffic between).
+   * - R7
+     - Flop dividers put clk_h and clk_q behind clk_phy by their clock-to-output delay (95 to
+       122 ps at SS, 46 to 60 ps at FF). With 60 ps between lane trees the gearbox flops see
+       155 ps against the 100 ps limit, and no fixed delay matches both corners.
+     - high
+     - Divider sets of three identical ICG cells. The test enable bypasses them.
+     - ``scripts/clock_alignment_sim.sh`` from reset. The clock-arrival script after clock tree
+       synthesis, at SS and FF, per level and flat.
+   * - R8
+     - The shared divider set sat at the trunk root (about 300 ps) while lane 3's sinks are near
+       550 ps. The shared logic crosses into every lane, so its paths see 170 to 270 ps against
+       100 ps.
+     - high
+     - Five taps of equal latency within 20 ps, with the shared tap delayed to match. A budget
+       row for it.
+     - Sign-off timing, whose ratio-crossing report lists the shared-to-lane paths. The
+       hierarchy skew script, which includes the shared sinks.
+   * - R9
+     - Training compared data after correction and decode, so a one-bit eye edge was corrected
+       away and passed. DMI was never compared, and a 160-bit burst did not fit the 128-bit log.
+     - medium
+     - Training bypasses the coding. The top compares raw DQ and DMI, the log keeps the 128
+       received DQ bits, and per-pin mismatch counts are registers.
+     - Bench run ``training`` (one DQ pin flipped in one beat, a DMI flip, log read back).
+   * - R10
+     - The 3% IR-drop limit was not shared between the levels, so a lane at 2.5% inside a top
+       at 2.0% would pass both runs at 4.5% in all.
+     - medium
+     - 1% in the lane and 2% in the top, locked in both limits files.
+     - ``signoff run`` ir at each level.
+   * - R11
+     - The latency table counted gearbox 1 at its best phase and let gearbox 2 wait for a second
+       burst.
+     - low
+     - Recounted at the worst phase, 13 clk_phy edges (12.19 ns) against 18.75 ns.
+     - Bench run ``phases``, which measures the latency at every start slot and fails above
+       5 DFI cycles.
+   * - R12
+     - The 330 ps TX output delay seemed to leave no room for 570 ps of insertion. This is not a
+       fault, because the budget counts from the mean clock arrival at the TX registers. The
+       serializer's clock must still match that arrival.
+     - none
+     - The integration notes give the TX registers' mean clk_phy arrival. The TX registers of
+       all lanes lie within the sign-off window of their mean.
+     - Sign-off timing of the ports at the top.
+
+Second review
+-------------
+
+A later review of the revised plan worked four more cases through it. Each is handled by the
+design as it now stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 40 20
+
+   * - case
+     - failing case
+     - status
+     - covered by
+   * - 1
+     - Back-to-back reads whose bursts reach gearbox 2 half a DFI cycle apart are paired the
+       wrong way round. With reads in slots 0, 2, 0, 2 leaving the burst stage at edges 2, 4, 6
+       and 8, bursts B1 and B2 would share one word in swapped order.
+     - Handled. Every half has the same latency through the read path, counted from its own
+       slot, and is placed in the slot R mod 4 of its FIFO read. Gearbox 2 never pairs bursts,
+       so order is kept.
+     - Bench run ``phases`` (reads in slots 0, 2, 0, 2 arriving half a DFI cycle off).
+   * - 2
+     - The last word of a read has no strobe edge that is sure to capture it, so a lone read
+       can hang.
+     - Handled. The FIFO captures a word on the strobe edge after the one that launched it, and
+       the write pointer moves on that same edge. The deserializer gives that one extra edge.
+     - Bench run ``strobe`` (strobe stopped right after the last capturing edge).
+   * - 3
+     - The two lanes of a channel can return one read in different DFI cycles when their
+       synchronisers catch the write pointer on different edges.
+     - Handled. Each FIFO read is scheduled at a fixed edge, RD_LAT after the enable, whatever
+       edge the synchroniser caught. The synchroniser only has to have seen the word by then.
+     - Bench run ``strobe`` (lanes with different strobe phases).
+   * - 4
+     - Read data in flight across ``rst_n`` is matched with the next enable and shifts every
+       later read by one burst.
+     - Handled. The lanes drain their FIFOs until ``dfi_init_complete`` rises, which waits
+       ``INIT_WAIT`` clk_q cycles after the configuration copy.
+     - Bench run ``reset_core`` (stale data 20 cycles after ``rst_n`` rises).

@@ -1,0 +1,136 @@
+Integration notes
+=================
+
+Lobsterpot-PHY is placed as one hard block between the analog column in the south and the memory
+controller in the north. The serializer and deserializer ports are on the south edge in lane
+order, DFI is on the north edge, APB on the west edge, and clock, reset and test enter at the
+southwest corner. The outline is about 385 x 121 um, an estimate until the first synthesis (see
+the design plan).
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 20 48
+
+   * - clock
+     - dir
+     - frequency
+     - notes
+   * - ``clk_phy``
+     - in
+     - 1.0667 GHz
+     - From the PLL at the southwest corner. Every DFI and TX timing of the block derives from
+       it, and it must run before any reset is released.
+   * - ``rdqs_div0`` to ``rdqs_div3``
+     - in
+     - 1.0667 GHz
+     - From each lane's deserializer, at the middle of the lane's south edge. Same frequency as
+       clk_phy with an unknown phase, and running only during reads.
+   * - ``pclk``
+     - in
+     - 100 MHz
+     - APB clock, asynchronous to everything else.
+   * - ``scan_clk``
+     - in
+     - 100 MHz
+     - Shift clock, used only with ``test_mode`` = 1.
+   * - ``clk_dfi_a``, ``clk_dfi_b``
+     - out
+     - 266.67 MHz
+     - clk_q of channels A and B, forwarded on the north edge (see below).
+
+clk_h and clk_q are made inside the block by clock gates from clk_phy. Nothing outside needs to
+supply or align them.
+
+Reset sequence
+--------------
+
+#. Assert ``clk_rst_n`` and ``rst_n`` together. ``clk_rst_n`` must never be asserted alone.
+#. With clk_phy running, release ``clk_rst_n``.
+#. Release ``rst_n`` at least 16 clk_phy cycles later.
+#. Keep ``rx_valid_lN`` at 0 for 16 clk_phy cycles after ``rst_n`` rises. The strobe may toggle.
+#. Wait for ``dfi_init_complete`` before any DFI read or write. Enables sent before it rises are
+   dropped, and read data still arriving from before the reset is drained.
+
+``presetn`` is independent of this sequence and resets only the APB register file. The
+configuration it holds survives ``rst_n`` and is copied into the core before
+``dfi_init_complete`` rises, so software may program the block while ``rst_n`` is asserted. What
+each reset does alone to traffic in flight is specified in the design plan and the interface
+specification.
+
+DFI forwarded clocks
+--------------------
+
+The controller times DFI against ``clk_dfi_a`` (lanes 0 and 1, channel A update and oscillator
+ports, ``dfi_init_complete``) and ``clk_dfi_b`` (lanes 2 and 3, channel B). Each is clk_q of the
+lane 0 or lane 2 divider set, passed through one more clock gate of the same type, and leaves on
+the north edge between the channel's two lanes. Both rise on the same clk_phy edge as every clk_q
+in the block, whatever the reset history, so the controller's DFI phase follows the block.
+
+The forwarded clocks are high for 12.5% of the period (469 ps), so the controller must use their
+rising edges only. DFI inputs and outputs are constrained with 1.9 ns of external delay against
+the forwarded clock. The clocks stop while ``clk_rst_n`` is
+asserted and carry ``scan_clk`` in test mode.
+
+Serializer clock and TX timing
+------------------------------
+
+TX outputs have an output delay of 330 ps on clk_phy, counted from the mean clk_phy arrival at
+the TX output registers of all four lanes. The serializer's capture clock must be matched to that
+arrival.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 25 30
+
+   * - figure
+     - value
+     - source
+   * - mean clk_phy arrival at the TX registers, SS
+     - not yet measured
+     - top-level sign-off timing run
+   * - mean clk_phy arrival at the TX registers, FF
+     - not yet measured
+     - top-level sign-off timing run
+   * - clk_phy insertion budget to the lane registers
+     - 570 ps (estimate)
+     - clock budget of the design plan
+
+The measured figures will come from the sign-off timing run of the top, and every TX register
+lies within the sign-off window of the mean. Until then only the budget figure, which is an
+estimate, is known. RX data must be valid 375 ps after each ``rdqs_divN`` edge at the pin, and
+the deserializer must give one more strobe edge after the edge that launches the last word of a
+read.
+
+Views delivered
+---------------
+
+The block is handed off as a black box with these views, built by the Makefile from the routed
+database of each level:
+
+* GDS of ``lobsterpot_phy`` with the four placed ``byte_lane`` partitions
+* LEF abstract with pins and routing blockages up to M7 and power pins on M8 and M9
+* Liberty timing models at SS (0.63 V, 100 C) and FF
+* Verilog netlist and SPEF
+* SDC for the modes ``func`` and ``shift``
+* the timing report of every ratio crossing
+
+The SRAMs have only a typical view, so timing figures through them and the Liberty models that
+contain them are estimates. The analog serializers, receivers and delay lines are outside the
+block. The block is timed against them through the port budgets above, and the delay-line code
+``tx_dly_lN`` (5 bits, 32 steps per beat) is the only control it sends them besides the data.
+
+Static IR drop inside the block is limited to 3% of the supply in all (1% in a lane and 2% in the
+top), and the chip grid must budget its own drop on top of that.
+
+Test mode
+---------
+
+With ``test_mode`` = 1 and ``scan_en`` = 1 every flop of the block shifts on ``scan_clk``. The
+root mux puts ``scan_clk`` on the clk_phy trunk, every divider gate passes every edge, each lane
+puts clk_phy on its strobe domain, and ``pclk`` is muxed to the scan clock as well. There are 40
+chains on ``scan_in[39:0]`` and ``scan_out[39:0]``, eight in the top and eight in each lane. The
+capture FIFO write pointers keep an asynchronous reset and are not in the chains. Only the shift
+mode is timed in test mode, at 100 MHz.
