@@ -61,6 +61,8 @@
       "rtl/apb_regfile.sv",
       "rtl/core_regs.sv",
       "rtl/dfi_pipe.sv",
+      "rtl/lfsr32.sv",
+      "rtl/train_log_read.sv",
       "rtl/train_sequencer.sv",
       "rtl/train_lane.sv",
       "rtl/training.sv",
