@@ -55,14 +55,4 @@ package lp_pkg;
     return column;
   endfunction
 
-  // Check bits over {dmi, dq} of one half
-  function automatic logic [7:0] ecc_check(input logic [71:0] data);
-    logic [7:0] check;
-    check = '0;
-    for (int data_index = 0; data_index < 72; data_index++) begin
-      check ^= ecc_column(data_index) & {8{data[data_index]}};
-    end
-    return check;
-  endfunction
-
 endpackage
