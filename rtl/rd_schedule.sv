@@ -15,20 +15,25 @@ module rd_schedule (
 );
 
   logic [3:0] enable_sample;
+  logic [5:0] latency;
   logic [63:0] tap;
   logic [3:0] serial;
   logic [63:0] line;
 
   // Inputs into clk_phy
+  // The latency is registered before its decoder, so the port path from the top's clk_q
+  // register ends at one flop. A change reaches the tap two clk_phy edges after the port.
   always_ff @(posedge clk_phy) begin
     if (!rst_phy_n) begin
       enable_sample <= '0;
       drain <= 1'b0;
+      latency <= '0;
       tap <= '0;
     end else begin
       enable_sample <= dfi_rddata_en;
       drain <= cfg_rd_drain;
-      tap <= 64'(1) << cfg_rd_lat;
+      latency <= cfg_rd_lat;
+      tap <= 64'(1) << latency;
     end
   end
 
