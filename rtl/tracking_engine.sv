@@ -49,6 +49,7 @@ module tracking_engine (
     logic [17:0] filter;
     logic [17:0] base;
     logic [17:0] difference;
+    logic signed [17:0] correction;
     logic [17:0] upper_bound;
     logic [17:0] lower_bound;
     logic [15:0] count_in;
@@ -61,6 +62,7 @@ module tracking_engine (
     assign count_in = dfi_osc_count[channel*16 +: 16];
     assign channel_busy = wr_busy[channel*2] | wr_busy[channel*2+1];
     assign difference = {2'b00, count_in} - filter;
+    assign correction = $signed(difference) >>> cfg_filter_shift;
     assign upper_bound = base + {2'b00, cfg_threshold};
     assign lower_bound = base - {2'b00, cfg_threshold};
 
@@ -86,7 +88,7 @@ module tracking_engine (
       end else if (dfi_osc_valid[channel]) begin
         have_sample <= 1'b1;
         if (have_sample) begin
-          filter <= filter + ($signed(difference) >>> cfg_filter_shift);
+          filter <= filter + correction;
         end else begin
           filter <= {2'b00, count_in};
         end
