@@ -117,6 +117,7 @@ module core_regs (
   logic pattern_write;
   logic pattern_blocked;
   logic [1:0] pattern_word;
+  logic [3:0][31:0] pattern_stage;
   logic [1:0] log_word;
   logic [31:0] read_data;
   logic [31:0] status;
@@ -201,13 +202,13 @@ module core_regs (
       read_data = {24'd0, pat_addr};
     end
     if (hs_address >= PAT_DATA && hs_address <= PAT_DATA_LAST) begin
-      read_data = pat_data[pattern_word*32 +: 32];
+      read_data = pattern_stage[pattern_word];
     end
     if (hs_address == LOG_SEL) begin
       read_data = {22'd0, log_sel};
     end
     if (hs_address >= LOG_DATA && hs_address < LOG_DATA + 10'd4) begin
-      read_data = log_data[log_word*32 +: 32];
+      read_data = log_data[{log_word, 5'd0} +: 32];
     end
   end
 
@@ -273,13 +274,15 @@ module core_regs (
     end
   end
 
+  assign pat_data = pattern_stage;
+
   // Pattern staging and SRAM writes
   // PAT_ADDR advances in the cycle after the write pulse, long before the next access can
   // arrive over the handshake.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pat_addr <= 8'd0;
-      pat_data <= '0;
+      pattern_stage <= '0;
       pat_write <= 1'b0;
     end else begin
       pat_write <= pattern_write && !train_busy;
@@ -289,7 +292,7 @@ module core_regs (
         pat_addr <= pat_addr + 8'd1;
       end
       if (write_request && hs_address >= PAT_DATA && hs_address <= PAT_DATA_LAST && !pattern_blocked) begin
-        pat_data[pattern_word*32 +: 32] <= hs_wdata;
+        pattern_stage[pattern_word] <= hs_wdata;
       end
     end
   end
