@@ -5,7 +5,7 @@
 module byte_lane
   import lp_pkg::*;
 #(
-  parameter int FIFO_DEPTH = 8
+  parameter int FIFO_DEPTH = 16
 ) (
   input  logic clk_phy,
   input  logic clk_h,
