@@ -52,11 +52,17 @@ module lobsterpot_tb;
     longint burst_edge;
   } read_expect_t;
 
+  // A beat written while a coding change lands may carry either coding (the new_* fields)
   typedef struct packed {
     logic [4:0] steps;
     logic par;
     logic dmi;
     logic [7:0] dq;
+    logic changing;
+    logic new_par;
+    logic new_dmi;
+    logic [7:0] new_dq;
+    longint order;
   } beat_expect_t;
 
   typedef struct packed {
@@ -287,6 +293,16 @@ module lobsterpot_tb;
 
   int data_style;
   int read_error_percent;
+  bit clean_reads;
+
+  // Coding before a CTRL change that is landing, and the coding each half was seen with
+  bit change_open;
+  bit change_ecc_enable;
+  int change_wr_code;
+  bit change_choice [4][longint];
+  longint last_old_order [4];
+  longint first_new_order [4];
+  int changing_halves;
 
   // Start-up and reset state
   bit init_level;
@@ -310,6 +326,8 @@ module lobsterpot_tb;
   int step_queue [2][$];
   bit req_previous [2];
   int handshakes [2];
+  bit lead_write [2];
+  int lead_writes [2];
 
   // Statistics
   longint window_start;
@@ -465,8 +483,8 @@ module lobsterpot_tb;
           half.dmi = $urandom;
         end
       end
-      half.par = cfg_ecc_enable ? check_bits({half.dmi, half.dq}) : $urandom;
-      if (read_error_percent > 0 && $urandom_range(1, 100) <= read_error_percent) begin
+      half.par = (cfg_ecc_enable || clean_reads) ? check_bits({half.dmi, half.dq}) : $urandom;
+      if (!clean_reads && read_error_percent > 0 && $urandom_range(1, 100) <= read_error_percent) begin
         first = $urandom_range(0, 79);
         half = flip_bit(half, first);
         if ($urandom_range(0, 3) == 0) begin
@@ -577,6 +595,7 @@ module lobsterpot_tb;
       logic [63:0] data;
       logic [7:0] mask;
       link_half_t half;
+      link_half_t old_half;
       int delay;
       longint position;
       beat_expect_t beat;
@@ -594,13 +613,25 @@ module lobsterpot_tb;
             train_index[lane]++;
           end
           half = write_encode(data, mask, cfg_wr_code, cfg_ecc_enable, train_bypass);
+          old_half = half;
+          if (change_open) begin
+            old_half = write_encode(data, mask, change_wr_code, change_ecc_enable, train_bypass);
+          end
+          if (old_half != half) begin
+            changing_halves++;
+          end
           delay = effective_delay(lane);
           position = write_beat_position(sample_edge, p, delay >> 5);
           for (int b = 0; b < 8; b++) begin
             beat.steps = delay[4:0];
-            beat.par = half.par[b];
-            beat.dmi = half.dmi[b];
-            beat.dq = half.dq[8*b +: 8];
+            beat.par = old_half.par[b];
+            beat.dmi = old_half.dmi[b];
+            beat.dq = old_half.dq[8*b +: 8];
+            beat.new_par = half.par[b];
+            beat.new_dmi = half.dmi[b];
+            beat.new_dq = half.dq[8*b +: 8];
+            beat.changing = (old_half != half);
+            beat.order = 4 * sample_edge + p;
             if (tx_expect[lane].exists(position + b)) begin
               fail($sformatf("bench: lane %0d two beats planned at position %0d", lane, position + b));
             end
@@ -755,6 +786,65 @@ module lobsterpot_tb;
       end
     endfunction
 
+    // Every half written across a coding change carries the old or the new coding of every
+    // field, and no half carries the old one after a half sampled before it carried the new one
+    function automatic void coding_seen(int lane, longint order, bit new_coding);
+      if (change_choice[lane].exists(order) && change_choice[lane][order] != new_coding) begin
+        fail($sformatf("lane %0d write half %0d.%0d mixes the coding before and after a configuration change", lane, order / 4, order % 4));
+      end
+      change_choice[lane][order] = new_coding;
+      if (new_coding) begin
+        if (order < last_old_order[lane]) begin
+          fail($sformatf("lane %0d write half %0d.%0d has the new coding, a later half still had the old one", lane, order / 4, order % 4));
+        end
+        if (order < first_new_order[lane]) begin
+          first_new_order[lane] = order;
+        end
+      end else begin
+        if (order > first_new_order[lane]) begin
+          fail($sformatf("lane %0d write half %0d.%0d has the old coding, an earlier half already had the new one", lane, order / 4, order % 4));
+        end
+        if (order > last_old_order[lane]) begin
+          last_old_order[lane] = order;
+        end
+      end
+    endfunction
+
+    function automatic bit change_in_flight();
+      longint key;
+      for (int lane = 0; lane < 4; lane++) begin
+        if (tx_expect[lane].first(key)) begin
+          do begin
+            if (tx_expect[lane][key].changing) begin
+              return 1;
+            end
+          end while (tx_expect[lane].next(key));
+        end
+      end
+      return 0;
+    endfunction
+
+    // Halves sampled from here on may carry the new CTRL coding, which the caller has already
+    // put in the shadow
+    function automatic void open_change(bit old_ecc_enable, int old_wr_code);
+      change_open = 1;
+      changing_halves = 0;
+      change_ecc_enable = old_ecc_enable;
+      change_wr_code = old_wr_code;
+      for (int lane = 0; lane < 4; lane++) begin
+        change_choice[lane].delete();
+        last_old_order[lane] = -(longint'(1) << 40);
+        first_new_order[lane] = longint'(1) << 40;
+      end
+    endfunction
+
+    function automatic void close_change();
+      change_open = 0;
+      if (changing_halves == 0) begin
+        fail("bench: no write half was sampled while a coding change was landing");
+      end
+    endfunction
+
     // Serializer side check of the tx word presented from clk_phy edge c
     function automatic void check_tx(int lane, longint c);
       longint key;
@@ -764,6 +854,8 @@ module lobsterpot_tb;
       logic [7:0] par;
       logic [7:0] carried;
       logic [4:0] steps;
+      bit seen_old;
+      bit seen_new;
       dq = '0;
       dmi = '0;
       par = '0;
@@ -783,6 +875,18 @@ module lobsterpot_tb;
         if (tx_expect[lane].exists(key)) begin
           beat = tx_expect[lane][key];
           tx_expect[lane].delete(key);
+          if (beat.changing) begin
+            seen_old = tx_dq[lane][8*b +: 8] === beat.dq && tx_dmi[lane][b] === beat.dmi && tx_par[lane][b] === beat.par;
+            seen_new = tx_dq[lane][8*b +: 8] === beat.new_dq && tx_dmi[lane][b] === beat.new_dmi && tx_par[lane][b] === beat.new_par;
+            if (seen_new && !seen_old) begin
+              coding_seen(lane, beat.order, 1);
+              beat.dq = beat.new_dq;
+              beat.dmi = beat.new_dmi;
+              beat.par = beat.new_par;
+            end else if (seen_old && !seen_new) begin
+              coding_seen(lane, beat.order, 0);
+            end
+          end
           dq[8*b +: 8] = beat.dq;
           dmi[b] = beat.dmi;
           par[b] = beat.par;
@@ -941,7 +1045,13 @@ module lobsterpot_tb;
       bit hold;
       word = '0;
       hold = ack_drive[channel] || sample_edge < resume_edge[channel];
-      if (enabled && plan[lane].size() > 0) begin
+      if (enabled && lead_write[channel] && plan[lane].size() == 0 && dfi_phyupd_req[channel] === 1'b1
+          && !ack_drive[channel] && ack_count[channel] == ack_delay[channel] && lane % 2 == handshakes[channel] % 2) begin
+        // The acknowledge goes out at the next clk_q edge, so this is the last write before it.
+        // One byte of the channel at a time, so the other byte's busy flag cannot cover it.
+        word = new_word(4'b0, 4'(1 << (handshakes[channel] / 2 % 4)));
+        lead_writes[channel]++;
+      end else if (enabled && plan[lane].size() > 0) begin
         if (!hold || plan[lane][0].wr_en == 0) begin
           word = plan[lane].pop_front();
         end
@@ -1092,6 +1202,27 @@ module lobsterpot_tb;
         fail($sformatf("APB write to %h returned pslverr", address));
       end
       shadow_write(address, data);
+    endtask
+
+    // CTRL write under traffic, which may land anywhere between the start and the end of the access
+    task automatic live_ctrl_write(logic [31:0] data);
+      bit error;
+      int guard;
+      guard = 0;
+      while (change_in_flight() && guard < 200) begin
+        wait_dfi(1);
+        guard++;
+      end
+      if (guard >= 200) begin
+        fail("bench: writes of the previous coding change never left the lanes");
+      end
+      open_change(cfg_ecc_enable, cfg_wr_code);
+      shadow_write(ADDR_CTRL, data);
+      apb_write(ADDR_CTRL, data, error);
+      if (error) begin
+        fail($sformatf("CTRL write %h under traffic returned pslverr", data));
+      end
+      close_change();
     endtask
 
     task automatic command(logic [31:0] bits);
@@ -1466,6 +1597,31 @@ module lobsterpot_tb;
       end
     endtask
 
+    // Full-rate reads, each half with a single or a double error
+    task automatic push_error_stream(logic [3:0] lanes, int words);
+      dfi_word_t word;
+      link_half_t half;
+      int first;
+      for (int w = 0; w < words; w++) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          if (lanes[lane]) begin
+            word = new_word(4'hF, 4'b0);
+            word.rd_given = 4'hF;
+            word.rd_second = 4'b1010;
+            for (int p = 0; p < 4; p++) begin
+              first = $urandom_range(0, 79);
+              half = flip_bit(clean_half(cfg_rd_code, 1), first);
+              if ($urandom_range(0, 1)) begin
+                half = flip_bit(half, (first + $urandom_range(1, 79)) % 80);
+              end
+              word.rd_words[80*p +: 80] = half;
+            end
+            plan[lane].push_back(word);
+          end
+        end
+      end
+    endtask
+
     function automatic link_half_t clean_half(int code, bit ecc_enable);
       link_half_t half;
       half = write_encode(random_half_data(1), $urandom, code, 0, 0);
@@ -1574,11 +1730,27 @@ module lobsterpot_tb;
       push_traffic(4'hF, 40, 70, 70);
       quiesce();
       check_lane_status();
+
+      // Both counts past 1024 on every lane
+      read_error_percent = 0;
+      push_error_stream(4'hF, 300);
+      quiesce();
+      check_lane_status();
+      push_error_stream(4'hF, 350);
+      quiesce();
+      check_lane_status();
+      for (int lane = 0; lane < 4; lane++) begin
+        if (ecc_corrected[lane] < 1100 || ecc_uncorrectable[lane] < 1100) begin
+          fail($sformatf("bench: lane %0d counted only %0d corrected and %0d uncorrectable halves", lane, ecc_corrected[lane], ecc_uncorrectable[lane]));
+        end
+      end
     endtask
 
     task automatic test_coding();
       logic [4:0] ctrl_values [10];
+      logic [4:0] live_values [12];
       ctrl_values = '{5'b01011, 5'b10101, 5'b10010, 5'b01100, 5'b11111, 5'b00000, 5'b10001, 5'b01110, 5'b00101, 5'b11010};
+      live_values = '{5'b10010, 5'b01011, 5'b00010, 5'b10011, 5'b01010, 5'b00011, 5'b10010, 5'b11011, 5'b01010, 5'b10011, 5'b00010, 5'b01011};
       data_style = 1;
       start_up();
       cfg_write(ADDR_INIT_WAIT, 16);
@@ -1599,6 +1771,30 @@ module lobsterpot_tb;
         push_full(4'hF, 4, 1, 1);
       end
       quiesce();
+      check_lane_status();
+
+      // WR_CODE and ECC_EN changed together while writes run, and other registers written
+      // between, which must leave the traffic alone. Reads carry good check bits meanwhile,
+      // so that ECC_EN does not change what they return.
+      clean_reads = 1;
+      cfg_write(ADDR_CTRL, 32'h0000_000B);
+      wait_dfi(4);
+      foreach (live_values[i]) begin
+        if (plan[0].size() < 60) begin
+          push_full(4'hF, 4, 1, 1);
+          push_traffic(4'hF, 60, 30, 90);
+        end
+        wait_dfi($urandom_range(1, 6));
+        live_ctrl_write({27'b0, live_values[i]});
+        case (i % 4)
+          0: cfg_write(ADDR_TRAIN_SEED, $urandom);
+          1: cfg_write(ADDR_TRK_LIMIT, $urandom);
+          2: cfg_write(ADDR_TRAIN_CFG, $urandom & 32'hFFF3);
+          default: cfg_write(ADDR_INIT_WAIT, $urandom_range(16, 200));
+        endcase
+      end
+      quiesce();
+      clean_reads = 0;
       check_lane_status();
     endtask
 
@@ -1803,6 +1999,24 @@ module lobsterpot_tb;
       // Write run from the SRAM on one lane, sparse
       training_run(1, 0, 4'b0100, 7, 0, 0);
 
+      // Read run over the whole capture log, then the words of every address bit read twice
+      train_flips.push_back('{lane: 0, half: 301, beat: 7, pin: 0});
+      train_flips.push_back('{lane: 2, half: 129, beat: 0, pin: 5});
+      train_flips.push_back('{lane: 3, half: 510, beat: 2, pin: 8});
+      training_run(0, 1, 4'b1111, 255, $urandom, 1);
+      train_flips.delete();
+      check_mismatch();
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          check_log(lane, 0);
+          check_log(lane, 255);
+          for (int k = 0; k < 8; k++) begin
+            check_log(lane, 1 << k);
+            check_log(lane, 255 ^ (1 << k));
+          end
+        end
+      end
+
       // Coding is back after training
       push_traffic(4'hF, 16, 60, 60);
       quiesce();
@@ -1810,6 +2024,7 @@ module lobsterpot_tb;
     endtask
 
     task automatic test_tracking();
+      int first_handshake [2];
       data_style = 1;
       start_up();
       cfg_write(ADDR_INIT_WAIT, 16);
@@ -1942,6 +2157,54 @@ module lobsterpot_tb;
       cfg_write(ADDR_TRK_CFG, 32'h0);
       push_full(4'hF, 6, 1, 1);
       quiesce();
+
+      // A lone write in the DFI cycle before every acknowledge. The delays are long and their
+      // step codes away from a beat boundary, so a step taken while that write is still in the
+      // lane would show on tx_dly.
+      set_lane_timing(0, 16, 6000);
+      set_lane_timing(1, 17, 5007);
+      set_lane_timing(2, 18, 7000);
+      set_lane_timing(3, 19, 3000);
+      cfg_write(ADDR_TRK_BASE_A, 1000);
+      cfg_write(ADDR_TRK_BASE_B, 2000);
+      cfg_write(ADDR_TRK_LIMIT, 10);
+      osc_answers[0] = '{1100, 900, 1100, 900, 1100, 900, 1100, 900, 1100};
+      osc_answers[1] = '{2100, 1900, 2100, 1900, 2100, 1900, 2100, 1900, 2100};
+      for (int channel = 0; channel < 2; channel++) begin
+        osc_interval[channel] = 40;
+        osc_last_request[channel] = NONE;
+        lead_writes[channel] = 0;
+        lead_write[channel] = 1;
+        first_handshake[channel] = handshakes[channel];
+      end
+      ack_delay[0] = 3;
+      ack_delay[1] = 6;
+      cfg_write(ADDR_TRK_CFG, (40 << 16) | 32'h3);
+      begin
+        int guard;
+        guard = 0;
+        while ((osc_answers[0].size() != 0 || osc_answers[1].size() != 0 || osc_due[0] != NONE || osc_due[1] != NONE
+                || step_queue[0].size() != 0 || step_queue[1].size() != 0 || ack_drive[0] || ack_drive[1]
+                || dfi_phyupd_req[0] === 1'b1 || dfi_phyupd_req[1] === 1'b1) && guard < 2000) begin
+          wait_dfi(1);
+          guard++;
+        end
+        if (guard >= 2000) begin
+          fail("tracking steps with a write before the acknowledge did not finish");
+        end
+      end
+      lead_write[0] = 0;
+      lead_write[1] = 0;
+      cfg_write(ADDR_TRK_CFG, 32'h0);
+      wait_dfi(20);
+      for (int channel = 0; channel < 2; channel++) begin
+        if (handshakes[channel] - first_handshake[channel] != 9 || lead_writes[channel] != 9) begin
+          fail($sformatf("channel %0d: %0d update handshakes with %0d writes just before the acknowledge, expected 9 of each", channel, handshakes[channel] - first_handshake[channel], lead_writes[channel]));
+        end
+      end
+      check_offsets();
+      push_full(4'hF, 6, 1, 1);
+      quiesce();
     endtask
 
     task automatic test_reset_core();
@@ -2047,6 +2310,8 @@ module lobsterpot_tb;
       bit error;
       int wait_cycles;
       int writes;
+      bit old_ecc_enable;
+      int old_wr_code;
       data_style = 1;
       start_up();
       cfg_write(ADDR_INIT_WAIT, 20);
@@ -2062,6 +2327,7 @@ module lobsterpot_tb;
         quiesce();
         set_lane_timing(2, 20 + pulse, 300 + pulse);
         set_lane_timing(3, 25, 96);
+        cfg_write(ADDR_CTRL, (pulse == 2) ? 32'h0000_0011 : 32'h0000_0009);
         wait_dfi(4);
         push_traffic(4'b1100, 6, 50, 50);
         quiesce();
@@ -2081,8 +2347,14 @@ module lobsterpot_tb;
         end
         repeat (3) @(posedge pclk);
         #2ns;
+
+        // The core keeps its copy through presetn, and the copy of the defaults lands before
+        // the first core-side access after it completes
         presetn_request = 1;
+        old_ecc_enable = cfg_ecc_enable;
+        old_wr_code = cfg_wr_code;
         shadow_defaults();
+        open_change(old_ecc_enable, old_wr_code);
         if (pulse == 2) begin
           apb_access(1, ADDR_WR_DLY + 8, 64, data, error, wait_cycles);
           if (error) begin
@@ -2100,6 +2372,11 @@ module lobsterpot_tb;
             fail($sformatf("CTRL read in the first cycle after presetn: pslverr %b data %h", error, data));
           end
         end
+        apb_read(ADDR_STATUS, data, error);
+        if (error) begin
+          fail("STATUS read after presetn returned pslverr");
+        end
+        close_change();
         quiesce();
 
         // Defaults are back and in effect
@@ -2363,6 +2640,13 @@ module lobsterpot_tb;
       osc_delay = 3;
       data_style = 1;
       read_error_percent = 0;
+      clean_reads = 0;
+      change_open = 0;
+      changing_halves = 0;
+      for (int channel = 0; channel < 2; channel++) begin
+        lead_write[channel] = 0;
+        lead_writes[channel] = 0;
+      end
       train_flips.delete();
       train_mask = '0;
       init_level = 0;
