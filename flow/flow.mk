@@ -1,0 +1,121 @@
+# Physical flow of both levels on OpenROAD-flow-scripts
+
+FLOW_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+FLOW_BUILD ?= $(PROJECT_DIR)/build/flow
+STAGE := $(PROJECT_DIR)/flow/scripts/stage.sh
+
+# The platform sets DONT_USE_CELLS with '=', so our list goes on make's command line. DFFHQx4
+# has no scan twin, and without it every flop maps to DFFHQN, which the scan script swaps.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+SYNTH_SCRIPTS = $(PROJECT_DIR)/flow/scripts/synth.tcl $(PROJECT_DIR)/flow/scripts/design_files.py
+LAYOUT_SCRIPTS = $(filter-out %/synth.tcl,$(wildcard $(PROJECT_DIR)/flow/scripts/*.tcl))
+LANE_SCRIPTS = $(filter-out %/top_%,$(LAYOUT_SCRIPTS))
+TOP_SCRIPTS = $(filter-out %/lane_%,$(LAYOUT_SCRIPTS))
+
+# Byte lane
+LANE_CONFIG = $(PROJECT_DIR)/flow/byte_lane/config.mk
+LANE_WORK = $(FLOW_BUILD)/byte_lane
+LANE_RESULTS = $(LANE_WORK)/results/asap7/byte_lane/base
+LANE_STAMPS = $(LANE_WORK)/stamps
+LANE_VERILOG_FILES ?= $(shell $(PROJECT_DIR)/flow/scripts/design_files.py $(PROJECT_DIR) byte_lane)
+LANE_SDC ?= $(PROJECT_DIR)/constraints/byte_lane.func.sdc
+LANE_ABSTRACT_SOURCE ?= 3_place
+LANE_MAKE = $(ORFS) DESIGN_CONFIG=$(LANE_CONFIG) WORK_HOME=$(LANE_WORK) \
+  LANE_VERILOG_FILES='$(LANE_VERILOG_FILES)' LANE_SDC=$(LANE_SDC)
+
+.PHONY: lane-synth lane-floorplan lane-place lane-abstract lane-check
+lane-synth:
+	$(STAGE) $(LANE_STAMPS)/synth $(LANE_RESULTS)/1_synth.odb \
+	  $(LANE_VERILOG_FILES) $(LANE_SDC) $(LANE_CONFIG) $(SYNTH_SCRIPTS) -- \
+	  $(LANE_MAKE) do-yosys-canonicalize do-yosys do-1_synth
+
+lane-floorplan: lane-synth
+	$(STAGE) $(LANE_STAMPS)/floorplan $(LANE_RESULTS)/2_floorplan.odb \
+	  $(LANE_RESULTS)/1_2_yosys.v $(LANE_SDC) $(LANE_CONFIG) $(LANE_SCRIPTS) -- \
+	  $(LANE_MAKE) do-floorplan
+
+lane-place: lane-floorplan
+	$(STAGE) $(LANE_STAMPS)/place $(LANE_RESULTS)/3_place.odb \
+	  $(LANE_STAMPS)/floorplan $(LANE_CONFIG) $(LANE_SCRIPTS) -- \
+	  $(LANE_MAKE) do-place
+
+# Floorplan and scan targets on the placed lane; CHECK_ODB names another database
+lane-check: lane-place
+	$(LANE_MAKE) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=check_floorplan CHECK_ODB=$(or $(CHECK_ODB),$(LANE_RESULTS)/3_place.odb)
+
+# The check must fail on a lane whose strobe pin was moved to the north edge
+LANE_CASE_ODB = $(LANE_WORK)/cases/pin_wrong_edge.odb
+.PHONY: lane-check-case
+lane-check-case: lane-place
+	mkdir -p $(dir $(LANE_CASE_ODB))
+	$(LANE_MAKE) run RUN_SCRIPT=$(PROJECT_DIR)/tests/cases/lane_pin_wrong_edge.tcl \
+	  RUN_LOG_NAME_STEM=case_pin_wrong_edge CASE_ODB_IN=$(LANE_RESULTS)/3_place.odb \
+	  CASE_ODB_OUT=$(LANE_CASE_ODB)
+	if $(MAKE) --no-print-directory -f $(PROJECT_DIR)/flow/flow.mk lane-check \
+	  CHECK_ODB=$(LANE_CASE_ODB) > $(LANE_WORK)/cases/check.log 2>&1; then \
+	  echo "check_floorplan passed a lane with rdqs_div on the north edge"; exit 1; fi
+	grep "FAIL  pin rdqs_div is on the north edge" $(LANE_WORK)/cases/check.log
+
+# Views of the lane for the top, one session a corner, from an SDC without set_driving_cell
+lane-abstract: lane-place
+	$(STAGE) $(LANE_STAMPS)/abstract $(LANE_RESULTS)/byte_lane_typical.lib \
+	  $(LANE_STAMPS)/place $(LANE_SDC) $(LANE_SCRIPTS) -- \
+	  $(MAKE) --no-print-directory -f $(PROJECT_DIR)/flow/flow.mk lane-abstract-views
+
+.PHONY: lane-abstract-views
+lane-abstract-views:
+	$(LANE_MAKE) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/write_abstract.tcl \
+	  RUN_LOG_NAME_STEM=abstract_slow ABSTRACT_CORNER=slow ABSTRACT_SOURCE=$(LANE_ABSTRACT_SOURCE)
+	$(LANE_MAKE) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/write_abstract.tcl \
+	  RUN_LOG_NAME_STEM=abstract_fast ABSTRACT_CORNER=fast ABSTRACT_SOURCE=$(LANE_ABSTRACT_SOURCE)
+	$(LANE_MAKE) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/write_abstract.tcl \
+	  RUN_LOG_NAME_STEM=abstract_typical ABSTRACT_CORNER=typical ABSTRACT_SOURCE=$(LANE_ABSTRACT_SOURCE)
+
+# Top
+TOP_CONFIG = $(PROJECT_DIR)/flow/lobsterpot_phy/config.mk
+TOP_WORK = $(FLOW_BUILD)/lobsterpot_phy
+TOP_RESULTS = $(TOP_WORK)/results/asap7/lobsterpot_phy/base
+TOP_STAMPS = $(TOP_WORK)/stamps
+TOP_VERILOG_FILES ?= $(shell $(PROJECT_DIR)/flow/scripts/design_files.py $(PROJECT_DIR) lobsterpot_phy)
+TOP_SDC ?= $(PROJECT_DIR)/constraints/lobsterpot_phy.func.sdc
+TOP_MAKE = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) LANE_RESULTS=$(LANE_RESULTS) \
+  TOP_VERILOG_FILES='$(TOP_VERILOG_FILES)' TOP_SDC=$(TOP_SDC)
+LANE_VIEWS = $(LANE_RESULTS)/byte_lane.lef $(LANE_RESULTS)/byte_lane_slow.lib \
+  $(LANE_RESULTS)/byte_lane_fast.lib $(LANE_RESULTS)/byte_lane_typical.lib
+
+.PHONY: top-synth top-floorplan top-place top-check
+top-synth: lane-abstract
+	$(STAGE) $(TOP_STAMPS)/synth $(TOP_RESULTS)/1_synth.odb \
+	  $(TOP_VERILOG_FILES) $(TOP_SDC) $(TOP_CONFIG) $(LANE_VIEWS) $(SYNTH_SCRIPTS) -- \
+	  $(TOP_MAKE) do-yosys-canonicalize do-yosys do-1_synth
+
+top-floorplan: top-synth
+	$(STAGE) $(TOP_STAMPS)/floorplan $(TOP_RESULTS)/2_floorplan.odb \
+	  $(TOP_RESULTS)/1_2_yosys.v $(TOP_SDC) $(TOP_CONFIG) $(LANE_VIEWS) $(TOP_SCRIPTS) -- \
+	  $(TOP_MAKE) do-floorplan
+
+top-place: top-floorplan
+	$(STAGE) $(TOP_STAMPS)/place $(TOP_RESULTS)/3_place.odb \
+	  $(TOP_STAMPS)/floorplan $(TOP_CONFIG) $(TOP_SCRIPTS) -- \
+	  $(TOP_MAKE) do-place
+
+top-check: top-place
+	$(TOP_MAKE) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=check_floorplan CHECK_ODB=$(or $(CHECK_ODB),$(TOP_RESULTS)/3_place.odb)
+
+.PHONY: lane-synth-netlist top-synth-netlist
+lane-synth-netlist:
+	@echo $(LANE_RESULTS)/1_2_yosys.v
+top-synth-netlist:
+	@echo $(TOP_RESULTS)/1_2_yosys.v
+
+.PHONY: flow-clean
+flow-clean:
+	rm -rf $(FLOW_BUILD)/byte_lane $(FLOW_BUILD)/lobsterpot_phy

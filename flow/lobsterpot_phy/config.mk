@@ -1,0 +1,91 @@
+# Lobsterpot-PHY top on ASAP7, with four hardened byte lanes
+
+export PLATFORM = asap7
+export DESIGN_NAME = lobsterpot_phy
+export DESIGN_NICKNAME = lobsterpot_phy
+
+export PROJECT_DIR ?= $(realpath $(dir $(DESIGN_CONFIG))/../..)
+FLOW_SCRIPTS = $(PROJECT_DIR)/flow/scripts
+
+# Sources
+TOP_VERILOG_FILES ?= $(shell $(FLOW_SCRIPTS)/design_files.py $(PROJECT_DIR) lobsterpot_phy)
+# The lane is hardened: its own file stays out, and its Liberty view stands in for the module
+export VERILOG_FILES = $(filter-out %/byte_lane.sv,$(TOP_VERILOG_FILES))
+export SYNTH_HDL_FRONTEND = slang
+
+TOP_SDC ?= $(PROJECT_DIR)/constraints/lobsterpot_phy.func.sdc
+export SDC_FILE = $(TOP_SDC)
+export LEVEL_SDC_FILE = $(TOP_SDC)
+
+# Hardened lanes and SRAMs
+LANE_RESULTS ?= $(PROJECT_DIR)/build/flow/byte_lane/results/asap7/byte_lane/base
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(LANE_RESULTS)/byte_lane.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(LANE_RESULTS)/byte_lane_slow.lib
+
+# Libraries and corners
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+  $(LANE_RESULTS)/byte_lane_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+  $(LANE_RESULTS)/byte_lane_fast.lib
+
+# Synthesis
+# The four lane slices of the DFI pipeline and the training compare are equal logic. Kept as
+# modules they are neither merged nor mixed, so each stays above its own lane. SLVT is left to
+# timing repair, as in the lane.
+export SYNTH_SCRIPT = $(FLOW_SCRIPTS)/synth.tcl
+export SYNTH_ARGS = -noabc
+export SYNTH_DONT_USE_CELLS = *_ASAP7_75t_SL
+export ADDER_MAP_FILE :=
+export ABC_AREA = 0
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
+export CLOCK_GATE_MIN_WIDTH = 16
+
+# Floorplan
+export TOP_UTILIZATION = 0.58
+export TOP_NORTH_STRIP = 35
+export TOP_EDGE_MARGIN = 3.24
+export TOP_LANE_CHANNEL = 8
+export TOP_PLAIN_CHANNEL = 4
+export TOP_WEST_WIDTH = 45
+export TOP_SLICE_CELLS = g_slice* u_training/u_lane*
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/top_floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/top_post_floorplan.tcl
+
+# Objects that may stay unconstrained: the asynchronous resets have no input delay, since
+# set_max_delay bounds their paths, scan_clk is no clock in this mode, the forwarded DFI
+# clocks are clock outputs, the lanes' scan outputs are tied low until the chains are
+# stitched, and the lanes' views carry no check on their reset pin.
+export CONSTRAINT_WAIVERS = rst_n clk_rst_n presetn scan_clk clk_dfi_a clk_dfi_b scan_out* \
+  u_lane*/rst_n
+export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/top_pins.tcl
+export SCAN_EXCLUDE = */u_write_pointer/* */u_rst_*/*
+export PRE_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/fixed_macros.tcl
+export MACRO_ROWS_HALO_X = 4
+export MACRO_ROWS_HALO_Y = 2.16
+export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/check_macros.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/check_supplies.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# Placement
+# The serializer and deserializer ports run straight onto lane pins, with no row between the
+# die edge and the lane, and the DFI ports land on the DFI pipeline right below them. So the
+# ports get no buffers.
+export PLACE_DENSITY = 0.62
+export DONT_BUFFER_PORTS = 1
+# A few cells land over the lanes in global placement, further from a free row than the
+# stock 500 sites and 100 rows
+export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 400}
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/check_macros.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/top_post_place.tcl
+export SKIP_REPORT_METRICS = 1

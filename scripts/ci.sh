@@ -1,0 +1,48 @@
+#!/usr/bin/env bash
+# CI checks, run side by side; prints one line a check and the count of passes and failures
+set -uo pipefail
+cd "$(dirname "$0")/.."
+logs=build/ci
+mkdir -p "$logs"
+
+for tool in yosys verilator iverilog openroad signoff python3 make; do
+  if ! command -v "$tool" >/dev/null 2>&1; then
+    echo "FAIL  tool $tool is missing"
+    echo "0 passed, 1 failed"
+    exit 1
+  fi
+done
+
+lane_odb=build/flow/byte_lane/results/asap7/byte_lane/base/3_place.odb
+declare -A commands=(
+  [fifo_pointer]="scripts/fifo_pointer_test.sh --build build/ci/fifo_pointer"
+  [fifo_pointer_bad]="! scripts/fifo_pointer_test.sh --build build/ci/fifo_pointer_bad --pointer tests/cases/fifo_pointer_plain_gray.sv"
+  [clock_alignment]="scripts/clock_alignment_sim.sh"
+  [four_state]="scripts/four_state_sim.sh"
+  [function_top]="signoff run signoff/lobsterpot_phy.toml --only lock,design,bench,coverage,mutants -j 3 --out build/ci/function_top"
+  [function_lane]="signoff run signoff/byte_lane.toml --only lock,design,bench,coverage,mutants -j 3 --out build/ci/function_lane"
+  [flow]="make -f flow/flow.mk lane-place lane-check lane-check-case top-synth NUM_CORES=4 && signoff run signoff/byte_lane.toml --early $lane_odb --out build/ci/early_lane && signoff run signoff/lobsterpot_phy.toml --early \$(make -s -f flow/flow.mk top-synth-netlist) --out build/ci/early_top"
+)
+order=(fifo_pointer fifo_pointer_bad clock_alignment four_state function_top function_lane flow)
+
+declare -A pids=()
+for name in "${order[@]}"; do
+  bash -c "${commands[$name]}" >"$logs/$name.log" 2>&1 &
+  pids[$name]=$!
+done
+
+passed=0
+failed=0
+for name in "${order[@]}"; do
+  if wait "${pids[$name]}"; then
+    echo "PASS  $name"
+    passed=$((passed + 1))
+  else
+    echo "FAIL  $name (log $logs/$name.log)"
+    tail -n 20 "$logs/$name.log"
+    failed=$((failed + 1))
+  fi
+done
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
