@@ -369,7 +369,10 @@ The capture FIFO and the strobe follow these rules.
   clk_phy through the two-flop synchroniser. The controller trains RD_LAT so that it is.
 * At most ``FIFO_DEPTH`` words may be written and not yet read.
 * If the FIFO is empty at a scheduled read, the half is returned with valid 0 and the lane's
-  sticky underrun flag (``LANE_ERR_N``) is set.
+  sticky underrun flag (``LANE_ERR_N``) is set. The read pointer does not advance, so a word
+  that arrives late is returned for the next scheduled read and every later read of the lane is
+  one half behind. An underrun is a training fault: the controller must train RD_LAT again and
+  reset the core (``rst_n``), whose drain empties the FIFO.
 * While ``cfg_rd_drain`` is 1 (driven by the top while ``dfi_init_complete`` is 0), the lane
   reads and discards every word in the FIFO and ignores ``dfi_rddata_en``.
 * No word may be written (``rx_valid`` = 1) within 16 clk_phy cycles of ``rst_n`` rising. The

@@ -14,6 +14,10 @@ sdc = ["constraints/byte_lane.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/byte_lane.shift.sdc"]
+# The lane is tested inside the top, whose capture logs need the SRAM model
+[[macro]]
+name = "fakeram_256x128"
+
 [[timing.port]]
 name = "tx_*"
 modes = ["func"]
