@@ -1,12 +1,9 @@
-// Training slice of one lane. The sequencer pushes pattern bursts into a ring of QUEUE_HALVES
-// halves (8 by default), and the lane takes halves from it in stream order: a write run hands
-// them to the DFI write stage, a read run compares them with the returned halves and counts
-// mismatching beats per pin. Received bursts of a read run go to the capture log, one pair of
-// phases per clk_h cycle through a one-entry buffer, and APB log reads use the clk_h cycles in
-// which that buffer is empty.
-module train_lane #(
-  parameter int QUEUE_HALVES = 8
-) (
+// Training slice of one lane. Pattern halves from the sequencer wait in four banks (half index
+// mod 4) of a front and a back register each, so the four fronts always hold the next four
+// halves of the stream and every phase picks its half through a 4:1 multiplexer. A write run
+// hands the halves to the DFI write stage. A read run takes the returned word one pair of
+// phases per clk_h cycle, then compares and logs the pair in the following clk_h cycle.
+module train_lane (
   input  logic clk_q,
   input  logic rst_q_n,
   input  logic clk_h,
@@ -43,78 +40,137 @@ module train_lane #(
   output logic [127:0] log_write_data
 );
 
-  localparam int SLOT_BITS = $clog2(QUEUE_HALVES);
-
   logic run_seen;
   logic read_seen;
   logic [9:0] total;
   logic clear_seen;
 
   logic [8:0] pushed;
-  logic [SLOT_BITS-1:0] fill_slot;
-  logic [63:0] queue [QUEUE_HALVES];
-  logic [9:0] consumed;
-  logic [SLOT_BITS-1:0] head;
-  logic [SLOT_BITS-1:0] slot [4];
+  logic fill_upper;
+  logic [3:0][63:0] front_inverted;
+  logic [63:0] back [4];
+  logic [3:0] front_valid;
+  logic [3:0] back_valid;
+  logic [3:0] pass;
+  logic [3:0] arrive;
+  logic [3:0] free;
+  logic [9:0] front_count;
+  logic [9:0] front_count_next;
+  logic [3:0] front_select;
+  logic [2:0] advance;
 
+  logic [9:0] consumed;
+  logic [9:0] remaining;
+  logic [3:0] in_run;
   logic [3:0] read_demand;
   logic [3:0] write_demand;
-  logic [3:0] demand;
-  logic [1:0] read_prefix [4];
-  logic [1:0] write_prefix [4];
-  logic [1:0] prefix [4];
-  logic [9:0] remaining;
-  logic [10:0] available;
-  logic [3:0] in_run;
-  logic [3:0] held;
-  logic [3:0] take;
-  logic [3:0] read_take;
-  logic [3:0] compare;
+  logic [2:0] wanted;
   logic [2:0] taken;
-  logic missing;
-  logic [63:0] expected [4];
-  logic [7:0] expected_dmi [4];
-
-  logic [7:0] pin_diff [4][9];
-  logic [7:0] diff_seen [4][9];
-  logic [3:0] compare_seen;
-  logic count_valid;
-  logic [15:0] counts [9];
-  logic [5:0] word_count [9];
-  logic [16:0] count_sum [9];
+  logic [2:0] taken_seen;
+  logic write_missing;
+  logic write_underrun;
+  logic read_underrun;
 
   logic q_toggle;
   logic h_sample;
   logic middle;
+  logic [1:0] pair_demand;
+  logic [1:0] pair_offset;
+  logic take_low;
+  logic take_high;
   logic [1:0] pair_take;
+  logic compare_low;
+  logic compare_high;
+
+  logic [3:0] select_next;
+  logic [3:0] select_high;
+  logic [3:0] select_2;
+  logic [3:0] select_3;
+  logic [63:0] expected_low;
+  logic [63:0] expected_high;
+  logic [63:0] insert_2;
+  logic [63:0] insert_3;
+  logic [3:0][7:0] front_parity_inverted;
+  logic [7:0] parity_low;
+  logic [7:0] parity_high;
+
+  logic [63:0] received_low;
+  logic [63:0] received_high;
+  logic [7:0] received_low_dmi;
+  logic [7:0] received_high_dmi;
   logic [63:0] pair_low;
   logic [63:0] pair_high;
-  logic [8:0] pair_base;
-  logic [63:0] pair_first;
-  logic [63:0] pair_last;
+  logic [7:0] pair_low_dmi;
+  logic [7:0] pair_high_dmi;
+  logic [7:0] diff_low [9];
+  logic [7:0] diff_high [9];
+  logic [4:0] partial [9];
+  logic partial_valid;
+  logic [16:0] count_sum [9];
+  logic count_zero;
+  logic [15:0] counts [9];
+
   logic complete;
   logic [63:0] pending;
-  logic entry_valid;
-  logic [7:0] entry_address;
-  logic [127:0] entry_data;
 
   logic request_seen;
   logic [7:0] request_address;
   logic request_hold;
   logic read_now;
 
-  function automatic logic [3:0] ones(input logic [7:0] value);
-    logic [3:0] count;
-    count = '0;
-    for (int bit_index = 0; bit_index < 8; bit_index++) begin
-      count = count + 4'(value[bit_index]);
+  // Half selected by a one-hot bank select. Taking the inverted fronts keeps the multiplexer
+  // free of inverters.
+  function automatic logic [63:0] pick(input logic [3:0][63:0] inverted, input logic [3:0] select);
+    logic [63:0] none;
+    none = '1;
+    for (int bank = 0; bank < 4; bank++) begin
+      none = none & ~(~inverted[bank] & {64{select[bank]}});
     end
-    return count;
+    return ~none;
   endfunction
 
-  // Slot of a position below 2 * QUEUE_HALVES
-  function automatic logic [SLOT_BITS-1:0] ring(input int position);
-    return SLOT_BITS'((position >= QUEUE_HALVES) ? position - QUEUE_HALVES : position);
+  function automatic logic [7:0] pick_parity(input logic [3:0][7:0] inverted, input logic [3:0] select);
+    logic [7:0] none;
+    none = '1;
+    for (int bank = 0; bank < 4; bank++) begin
+      none = none & ~(~inverted[bank] & {8{select[bank]}});
+    end
+    return ~none;
+  endfunction
+
+  function automatic logic [3:0] rotate(input logic [3:0] select);
+    return {select[2:0], select[3]};
+  endfunction
+
+  function automatic logic [1:0] full_add(input logic a, input logic b, input logic c);
+    return {(a & b) | (a & c) | (b & c), a ^ b ^ c};
+  endfunction
+
+  // Ones of a beat vector, written as an adder tree
+  function automatic logic [3:0] ones(input logic [7:0] value);
+    logic [1:0] first;
+    logic [1:0] second;
+    logic [1:0] third;
+    logic [1:0] unit;
+    logic [1:0] twos;
+    logic [1:0] carry;
+    logic [1:0] fours;
+    first = full_add(value[0], value[1], value[2]);
+    second = full_add(value[3], value[4], value[5]);
+    third = full_add(first[0], second[0], value[6]);
+    unit = {third[0] & value[7], third[0] ^ value[7]};
+    twos = full_add(first[1], second[1], third[1]);
+    carry = {twos[0] & unit[1], twos[0] ^ unit[1]};
+    fours = {twos[1] & carry[1], twos[1] ^ carry[1]};
+    return {fours, carry[0], unit[0]};
+  endfunction
+
+  function automatic logic [7:0] parity(input logic [63:0] half);
+    logic [7:0] beats;
+    for (int beat = 0; beat < 8; beat++) begin
+      beats[beat] = ^half[8*beat +: 8];
+    end
+    return beats;
   endfunction
 
   // Run control from the sequencer
@@ -129,165 +185,6 @@ module train_lane #(
       read_seen <= run_read;
       total <= {({1'b0, run_length} + 9'd1), 1'b0};
       clear_seen <= clear_mismatch;
-    end
-  end
-
-  // Pattern queue
-  always_ff @(posedge clk_h) begin
-    if (!rst_h_n || !fill_run) begin
-      pushed <= '0;
-      fill_slot <= '0;
-    end else if (push) begin
-      pushed <= pushed + 9'd1;
-      fill_slot <= ring(int'(fill_slot) + 2);
-    end
-  end
-
-  always_ff @(posedge clk_h) begin
-    if (push) begin
-      queue[fill_slot] <= push_data[63:0];
-      queue[fill_slot + SLOT_BITS'(1)] <= push_data[127:64];
-    end
-  end
-
-  // Halves wanted in this DFI word, in phase order. The read side is kept apart from wr_en,
-  // which arrives late from the DFI port, so that no clk_h register and no compare register
-  // depends on wr_en.
-  always_comb begin
-    read_demand = (run_seen && read_seen) ? rd_valid : 4'b0000;
-    write_demand = (run_seen && !read_seen) ? wr_en : 4'b0000;
-    demand = read_demand | write_demand;
-    read_prefix[0] = 2'd0;
-    write_prefix[0] = 2'd0;
-    for (int phase = 1; phase < 4; phase++) begin
-      read_prefix[phase] = read_prefix[phase-1] + 2'(read_demand[phase-1]);
-      write_prefix[phase] = write_prefix[phase-1] + 2'(write_demand[phase-1]);
-    end
-    for (int phase = 0; phase < 4; phase++) begin
-      prefix[phase] = read_seen ? read_prefix[phase] : write_prefix[phase];
-    end
-  end
-
-  // Halves left in the run and halves held in the queue. The consumed count may pass the
-  // pushed count after an underrun; late pushes then land in slots that are never read.
-  assign remaining = total - consumed;
-  assign available = {1'b0, pushed, 1'b0} - {1'b0, consumed};
-
-  always_comb begin
-    for (int offset = 0; offset < 4; offset++) begin
-      in_run[offset] = (remaining > 10'(offset));
-      held[offset] = !available[10] && (available[9:0] > 10'(offset));
-    end
-    missing = 1'b0;
-    taken = '0;
-    for (int phase = 0; phase < 4; phase++) begin
-      take[phase] = demand[phase] && in_run[prefix[phase]];
-      read_take[phase] = read_demand[phase] && in_run[read_prefix[phase]];
-      compare[phase] = read_take[phase] && held[read_prefix[phase]];
-      missing = missing || (take[phase] && !held[prefix[phase]]);
-      taken = taken + 3'(take[phase]);
-    end
-  end
-
-  // Expected half of each phase
-  always_comb begin
-    for (int phase = 0; phase < 4; phase++) begin
-      slot[phase] = ring(int'(head) + int'(prefix[phase]));
-      expected[phase] = queue[slot[phase]];
-      for (int beat = 0; beat < 8; beat++) begin
-        expected_dmi[phase][beat] = ^expected[phase][8*beat +: 8];
-      end
-    end
-  end
-
-  // Write insertion
-  assign ins_active = run_seen && !read_seen && (remaining != '0);
-
-  always_comb begin
-    for (int phase = 0; phase < 4; phase++) begin
-      ins_data[64*phase +: 64] = expected[phase];
-      ins_mask[8*phase +: 8] = expected_dmi[phase];
-    end
-  end
-
-  // Consumed count and run state. The sequencer keeps its own copy of the count, loaded from
-  // consumed_next at the same edge, so it sees the free room one clk_h cycle earlier.
-  assign consumed_next = run_seen ? consumed + 10'(taken) : '0;
-
-  always_ff @(posedge clk_q) begin
-    if (!rst_q_n || !run_seen) begin
-      consumed <= '0;
-      head <= '0;
-      underrun <= 1'b0;
-      finished <= 1'b0;
-    end else begin
-      consumed <= consumed_next;
-      head <= ring(int'(head) + int'(taken));
-      if (missing) begin
-        underrun <= 1'b1;
-      end
-      finished <= (remaining == '0) && !count_valid && !entry_valid;
-    end
-  end
-
-  // Mismatching beats per phase and pin, registered before they are counted
-  always_comb begin
-    for (int phase = 0; phase < 4; phase++) begin
-      for (int beat = 0; beat < 8; beat++) begin
-        for (int pin = 0; pin < 8; pin++) begin
-          pin_diff[phase][pin][beat] = rd_data[64*phase + 8*beat + pin] ^ expected[phase][8*beat + pin];
-        end
-        pin_diff[phase][8][beat] = rd_dbi[8*phase + beat] ^ expected_dmi[phase][beat];
-      end
-    end
-  end
-
-  always_ff @(posedge clk_q) begin
-    if (!rst_q_n) begin
-      compare_seen <= '0;
-    end else begin
-      compare_seen <= compare;
-    end
-  end
-
-  always_ff @(posedge clk_q) begin
-    for (int phase = 0; phase < 4; phase++) begin
-      for (int pin = 0; pin < 9; pin++) begin
-        diff_seen[phase][pin] <= pin_diff[phase][pin];
-      end
-    end
-  end
-
-  assign count_valid = |compare_seen;
-
-  // Saturating mismatch counters
-  always_comb begin
-    for (int pin = 0; pin < 9; pin++) begin
-      word_count[pin] = '0;
-      for (int phase = 0; phase < 4; phase++) begin
-        if (compare_seen[phase]) begin
-          word_count[pin] = word_count[pin] + 6'(ones(diff_seen[phase][pin]));
-        end
-      end
-      count_sum[pin] = {1'b0, counts[pin]} + 17'(word_count[pin]);
-    end
-  end
-
-  always_ff @(posedge clk_q) begin
-    if (!rst_q_n || clear_seen) begin
-      for (int pin = 0; pin < 9; pin++) begin
-        counts[pin] <= '0;
-      end
-    end else if (count_valid) begin
-      for (int pin = 0; pin < 9; pin++) begin
-        counts[pin] <= count_sum[pin][16] ? 16'hFFFF : count_sum[pin][15:0];
-      end
-    end
-  end
-
-  always_comb begin
-    for (int pin = 0; pin < 9; pin++) begin
-      mismatch_counts[16*pin +: 16] = counts[pin];
     end
   end
 
@@ -310,42 +207,255 @@ module train_lane #(
 
   assign middle = q_toggle ^ h_sample;
 
-  // Capture log: phases 0 and 1 at the middle edge, phases 2 and 3 at the clk_q edge
+  // Halves taken in this DFI word. The read side is kept apart from wr_en, which arrives late
+  // from the DFI port, so that no clk_h register depends on wr_en.
+  assign remaining = total - consumed;
+  assign read_demand = (run_seen && read_seen) ? rd_valid : 4'b0000;
+  assign write_demand = (run_seen && !read_seen) ? wr_en : 4'b0000;
+
+  always_comb begin
+    for (int offset = 0; offset < 4; offset++) begin
+      in_run[offset] = (remaining > 10'(offset));
+    end
+    wanted = '0;
+    for (int phase = 0; phase < 4; phase++) begin
+      wanted = wanted + 3'(read_demand[phase] | write_demand[phase]);
+    end
+    taken = (remaining < 10'(wanted)) ? remaining[2:0] : wanted;
+  end
+
+  // A write half is missing when its front is empty
+  always_comb begin
+    write_missing = 1'b0;
+    for (int offset = 0; offset < 4; offset++) begin
+      if (3'(offset) < taken && !front_valid[2'(front_count[1:0] + 2'(offset))]) begin
+        write_missing = 1'b1;
+      end
+    end
+    write_missing = write_missing && !read_seen;
+  end
+
+  // Consumed count and run state. The sequencer keeps its own copy of the count, loaded from
+  // consumed_next at the same edge, so it sees the free room one clk_h cycle earlier.
+  assign consumed_next = run_seen ? consumed + 10'(taken) : '0;
+
+  always_ff @(posedge clk_q) begin
+    if (!rst_q_n || !run_seen) begin
+      consumed <= '0;
+      taken_seen <= '0;
+      write_underrun <= 1'b0;
+      finished <= 1'b0;
+    end else begin
+      consumed <= consumed_next;
+      taken_seen <= read_seen ? 3'd0 : taken;
+      if (write_missing) begin
+        write_underrun <= 1'b1;
+      end
+      finished <= (remaining == '0) && (pair_take == 2'b00) && !partial_valid;
+    end
+  end
+
+  assign underrun = write_underrun || read_underrun;
+
+  // Front position. The fronts move past a read pair once it has been compared, and past the
+  // halves of a write word at the middle edge after the word, since wr_en reaches no clk_h
+  // register.
+  assign advance = read_seen ? 3'(pair_take[0]) + 3'(pair_take[1]) : (middle ? taken_seen : 3'd0);
+  assign front_count_next = front_count + 10'(advance);
+
+  always_ff @(posedge clk_h) begin
+    if (!rst_h_n || !run_seen) begin
+      front_count <= '0;
+      front_select <= 4'b0001;
+    end else begin
+      front_count <= front_count_next;
+      for (int bank = 0; bank < 4; bank++) begin
+        front_select[bank] <= (front_count_next[1:0] == 2'(bank));
+      end
+    end
+  end
+
+  // Bank queues. A burst enters banks 0 and 1 or banks 2 and 3. A half that the lane has
+  // already passed after an underrun is dropped, so every valid front holds the next half of
+  // its bank in the stream.
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      pass[bank] = (2'(bank - int'(front_count[1:0])) < 2'(advance)) || (advance == 3'd4);
+      arrive[bank] = push && (fill_upper == bank[1]) && ({pushed, bank[0]} >= front_count_next);
+      free[bank] = pass[bank] || !front_valid[bank];
+    end
+  end
+
+  always_ff @(posedge clk_h) begin
+    if (!rst_h_n || !fill_run) begin
+      pushed <= '0;
+      fill_upper <= 1'b0;
+      front_valid <= '0;
+      back_valid <= '0;
+    end else begin
+      if (push) begin
+        pushed <= pushed + 9'd1;
+        fill_upper <= !fill_upper;
+      end
+      for (int bank = 0; bank < 4; bank++) begin
+        if (free[bank]) begin
+          front_valid[bank] <= back_valid[bank] || arrive[bank];
+          back_valid[bank] <= back_valid[bank] && arrive[bank];
+        end else if (arrive[bank]) begin
+          back_valid[bank] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // A free front takes the back half, or the pushed half directly when the back is empty, so a
+  // lane ahead of the others gets its half in the cycle it is pushed. A back half therefore
+  // always has a valid front before it. The fronts are stored inverted because the library
+  // flops have a QN output only.
+  always_ff @(posedge clk_h) begin
+    for (int bank = 0; bank < 4; bank++) begin
+      if (free[bank]) begin
+        front_inverted[bank] <= ~(back_valid[bank] ? back[bank] : push_data[64*(bank % 2) +: 64]);
+      end
+      if (arrive[bank]) begin
+        back[bank] <= push_data[64*(bank % 2) +: 64];
+      end
+    end
+  end
+
+  // Expected halves. The two compare halves double as write phases 0 and 1, and the other two
+  // write phases have their own multiplexers because their selects come from wr_en.
+  always_comb begin
+    select_next = rotate(front_select);
+    select_high = (read_seen && !pair_take[0]) ? front_select : select_next;
+    select_2 = wr_en[0] ? select_next : front_select;
+    select_2 = wr_en[1] ? rotate(select_2) : select_2;
+    select_3 = wr_en[2] ? rotate(select_2) : select_2;
+  end
+
+  assign expected_low = pick(front_inverted, front_select);
+  assign expected_high = pick(front_inverted, select_high);
+  assign insert_2 = pick(front_inverted, select_2);
+  assign insert_3 = pick(front_inverted, select_3);
+
+  // DMI of the expected halves. The parity is taken per front and then picked like the data,
+  // which keeps the data multiplexer outputs off the parity trees.
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      front_parity_inverted[bank] = ~parity(~front_inverted[bank]);
+    end
+  end
+
+  assign parity_low = pick_parity(front_parity_inverted, front_select);
+  assign parity_high = pick_parity(front_parity_inverted, select_high);
+
+  // Write insertion
+  assign ins_active = run_seen && !read_seen && (remaining != '0);
+  assign ins_data = {insert_3, insert_2, wr_en[0] ? expected_high : expected_low, expected_low};
+  assign ins_mask = {pick_parity(front_parity_inverted, select_3),
+                     pick_parity(front_parity_inverted, select_2),
+                     wr_en[0] ? parity_high : parity_low, parity_low};
+
+  // Read pair taken at the end of this clk_h cycle: phases 0 and 1 at the middle edge, 2 and 3
+  // at the clk_q edge
   always_comb begin
     if (middle) begin
-      pair_take = read_take[1:0];
-      pair_low = rd_data[63:0];
-      pair_high = rd_data[127:64];
-      pair_base = consumed[8:0];
+      pair_demand = read_demand[1:0];
+      pair_offset = 2'd0;
+      received_low = rd_data[63:0];
+      received_high = rd_data[127:64];
+      received_low_dmi = rd_dbi[7:0];
+      received_high_dmi = rd_dbi[15:8];
     end else begin
-      pair_take = read_take[3:2];
-      pair_low = rd_data[191:128];
-      pair_high = rd_data[255:192];
-      pair_base = consumed[8:0] + 9'(read_take[0]) + 9'(read_take[1]);
+      pair_demand = read_demand[3:2];
+      pair_offset = 2'(read_demand[0]) + 2'(read_demand[1]);
+      received_low = rd_data[191:128];
+      received_high = rd_data[255:192];
+      received_low_dmi = rd_dbi[23:16];
+      received_high_dmi = rd_dbi[31:24];
     end
-    pair_first = pair_take[0] ? pair_low : pair_high;
-    pair_last = pair_take[1] ? pair_high : pair_low;
-    complete = pair_base[0] ? (pair_take != 2'b00) : (pair_take == 2'b11);
+    take_low = pair_demand[0] && in_run[pair_offset];
+    take_high = pair_demand[1] && in_run[pair_offset + 2'(pair_demand[0])];
+  end
+
+  // Pair stage
+  always_ff @(posedge clk_h) begin
+    pair_low <= received_low;
+    pair_high <= received_high;
+    pair_low_dmi <= received_low_dmi;
+    pair_high_dmi <= received_high_dmi;
+  end
+
+  always_ff @(posedge clk_h) begin
+    if (!rst_h_n || !run_seen) begin
+      pair_take <= '0;
+    end else begin
+      pair_take <= {take_high, take_low};
+    end
+  end
+
+  // Compare of the pair, skipped for a half whose front is empty
+  assign compare_low = pair_take[0] && |(front_valid & front_select);
+  assign compare_high = pair_take[1] && |(front_valid & select_high);
+
+  always_comb begin
+    for (int beat = 0; beat < 8; beat++) begin
+      for (int pin = 0; pin < 8; pin++) begin
+        diff_low[pin][beat] = pair_low[8*beat + pin] ^ expected_low[8*beat + pin];
+        diff_high[pin][beat] = pair_high[8*beat + pin] ^ expected_high[8*beat + pin];
+      end
+      diff_low[8][beat] = pair_low_dmi[beat] ^ parity_low[beat];
+      diff_high[8][beat] = pair_high_dmi[beat] ^ parity_high[beat];
+    end
   end
 
   always_ff @(posedge clk_h) begin
     if (!rst_h_n) begin
-      entry_valid <= 1'b0;
+      partial_valid <= 1'b0;
+      read_underrun <= 1'b0;
     end else begin
-      entry_valid <= complete;
+      partial_valid <= compare_low || compare_high;
+      if (!run_seen) begin
+        read_underrun <= 1'b0;
+      end else if ((pair_take[0] && !compare_low) || (pair_take[1] && !compare_high)) begin
+        read_underrun <= 1'b1;
+      end
     end
   end
 
-  // On an odd stream index the pair completes the burst whose even half waits in pending
   always_ff @(posedge clk_h) begin
-    entry_address <= pair_base[8:1];
-    if (pair_base[0]) begin
-      entry_data <= {pair_first, pending};
-    end else begin
-      entry_data <= {pair_high, pair_low};
+    for (int pin = 0; pin < 9; pin++) begin
+      partial[pin] <= 5'(ones(diff_low[pin]) & {4{compare_low}})
+                      + 5'(ones(diff_high[pin]) & {4{compare_high}});
     end
+  end
+
+  // Saturating mismatch counters. The clear and the reset also open the enable, so the
+  // counters get a clock gate.
+  always_comb begin
+    for (int pin = 0; pin < 9; pin++) begin
+      count_sum[pin] = {1'b0, counts[pin]} + 17'(partial[pin]);
+      mismatch_counts[16*pin +: 16] = counts[pin];
+    end
+  end
+
+  assign count_zero = !rst_h_n || clear_seen;
+
+  always_ff @(posedge clk_h) begin
+    if (count_zero || partial_valid) begin
+      for (int pin = 0; pin < 9; pin++) begin
+        counts[pin] <= count_zero ? 16'd0 : (count_sum[pin][15:0] | {16{count_sum[pin][16]}});
+      end
+    end
+  end
+
+  // Capture log. The front count is the stream index of the pair's first half here. On an odd
+  // index the pair completes the burst whose even half waits in pending.
+  assign complete = front_count[0] ? (pair_take != 2'b00) : (pair_take == 2'b11);
+
+  always_ff @(posedge clk_h) begin
     if (pair_take != 2'b00) begin
-      pending <= pair_last;
+      pending <= pair_take[1] ? pair_high : pair_low;
     end
   end
 
@@ -364,11 +474,12 @@ module train_lane #(
     end
   end
 
-  assign read_now = request_seen && !request_hold && !entry_valid;
+  assign read_now = request_seen && !request_hold && !complete;
 
-  assign log_ce = entry_valid || read_now;
-  assign log_we = entry_valid;
-  assign log_ram_address = entry_valid ? entry_address : request_address;
-  assign log_write_data = entry_data;
+  assign log_ce = complete || read_now;
+  assign log_we = complete;
+  assign log_ram_address = complete ? front_count[8:1] : request_address;
+  assign log_write_data = {(front_count[0] && pair_take[0]) ? pair_low : pair_high,
+                           front_count[0] ? pending : pair_low};
 
 endmodule

@@ -22,6 +22,7 @@ module train_log_read (
   logic pending;
   logic [1:0] selected;
   logic captured;
+  logic capture;
 
   // Request and completion
   always_ff @(posedge clk_q) begin
@@ -48,15 +49,20 @@ module train_log_read (
     end
   end
 
-  // Word capture
+  // Word capture. The data register has no reset so that it can take a clock gate. The core
+  // registers copy it only on log_read_done.
+  assign capture = pending && issued[selected] && !captured;
+
   always_ff @(posedge clk_h) begin
-    if (!rst_h_n) begin
+    if (!rst_h_n || !pending) begin
       captured <= 1'b0;
-      log_read_data <= '0;
-    end else if (!pending) begin
-      captured <= 1'b0;
-    end else if (issued[selected] && !captured) begin
+    end else if (capture) begin
       captured <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_h) begin
+    if (capture) begin
       log_read_data <= lane_read_data[128*selected +: 128];
     end
   end

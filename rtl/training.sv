@@ -1,8 +1,6 @@
 // Training group of the top: the sequencer with the pattern SRAM, one slice per lane with its
 // capture-log SRAM, and the APB capture-log read.
-module training #(
-  parameter int QUEUE_HALVES = 8
-) (
+module training (
   input  logic shr_clk_h,
   input  logic rst_shr_h_n,
   input  logic shr_clk_q,
@@ -45,6 +43,9 @@ module training #(
 
   output logic train_bypass
 );
+
+  // Halves a lane can hold: a front and a back register in each of its four banks
+  localparam int QUEUE_HALVES = 8;
 
   logic pattern_ce;
   logic pattern_we;
@@ -136,9 +137,7 @@ module training #(
   );
 
   // Lane 0
-  train_lane #(
-    .QUEUE_HALVES(QUEUE_HALVES)
-  ) u_lane0 (
+  train_lane u_lane0 (
     .clk_q(lane_clk_q[0]),
     .rst_q_n(rst_lane_q_n[0]),
     .clk_h(lane_clk_h[0]),
@@ -180,9 +179,7 @@ module training #(
   );
 
   // Lane 1
-  train_lane #(
-    .QUEUE_HALVES(QUEUE_HALVES)
-  ) u_lane1 (
+  train_lane u_lane1 (
     .clk_q(lane_clk_q[1]),
     .rst_q_n(rst_lane_q_n[1]),
     .clk_h(lane_clk_h[1]),
@@ -224,9 +221,7 @@ module training #(
   );
 
   // Lane 2
-  train_lane #(
-    .QUEUE_HALVES(QUEUE_HALVES)
-  ) u_lane2 (
+  train_lane u_lane2 (
     .clk_q(lane_clk_q[2]),
     .rst_q_n(rst_lane_q_n[2]),
     .clk_h(lane_clk_h[2]),
@@ -268,9 +263,7 @@ module training #(
   );
 
   // Lane 3
-  train_lane #(
-    .QUEUE_HALVES(QUEUE_HALVES)
-  ) u_lane3 (
+  train_lane u_lane3 (
     .clk_q(lane_clk_q[3]),
     .rst_q_n(rst_lane_q_n[3]),
     .clk_h(lane_clk_h[3]),
