@@ -158,3 +158,93 @@ design as it now stands.
      - Handled. The lanes drain their FIFOs until ``dfi_init_complete`` rises, which waits
        ``INIT_WAIT`` clk_q cycles after the configuration copy.
      - Bench run ``reset_core`` (stale data 20 cycles after ``rst_n`` rises).
+
+Review of the revised plan
+--------------------------
+
+The revised plan (one (80,72) code per half, gearbox 1 pairing by slot, reads scheduled from
+``RD_LAT``, the drain until ``dfi_init_complete``, a 16-entry FIFO and per-lane pattern queues)
+was reviewed against the requirements in the same way. The read path table and its latency
+(R + 12, at most 13 edges against 20), the read and write examples of the interface, the write
+delay split, the (80,72) column table and its examples, the LFSR example, the Gray sequence and
+read window at depth 16, throughput, start-up with the drain, and each reset with the first access
+after it were worked through without a fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - A read run from the pattern SRAM on lanes 2 and 3 with ``RD_LAT_3`` = ``RD_LAT_2`` + 4,
+       which the one-DFI-cycle rule allows, and reads in every slot. Lane 2 compares word j at
+       edge T and lane 3 at T + 4. Just before T + 4, lane 3 still holds word j and lane 2 needs
+       word j + 1, so lane 3's queue holds 8 halves and is full. Word j + 2 can enter only after
+       lane 3's pop at T + 4 and must be in place before T + 8. The SRAM gives one burst per clk_h
+       cycle, so that takes pushes at T + 4 and T + 6, and the source would have to see lane 3's
+       pop on the edge at which it happens. The path between the west region and the lane 3
+       slice is registered, so lane 2 misses words at full rate, skips compares and sets
+       ``TRAIN_UNDERRUN``. The interface states neither the skew rule nor when
+       ``TRAIN_UNDERRUN`` is set, nor whether a skipped half counts towards the end of the run.
+     - medium
+     - Size each queue as the allowed skew (4 halves) plus one DFI word (4) plus the halves that
+       pass during the refill loop (credit return, SRAM read and push, 6 halves), so 16 halves,
+       and derive it in the plan. State the skew rule, the setting of ``TRAIN_UNDERRUN`` and
+       the counting of skipped halves in the interface.
+     - none yet
+   * - V2
+     - Every configuration write reloads the internal BASE of both channels from
+       ``TRK_BASE_x``, but only a write to ``WR_DLY_N`` clears ``TRK_OFFSET_N``. With BASE 1000,
+       THRESHOLD 20 and COUNTS_PER_STEP 8, channel B steps once at F = 1025 and BASE moves to
+       1008. A later write to ``TRAIN_CFG`` before a training run, or to ``WR_DLY_0``, puts BASE
+       back to 1000 while ``TRK_OFFSET_2`` and ``TRK_OFFSET_3`` stay at -1. The next count steps
+       again, and the bytes sit at -2 for a drift worth -1. Each such write repeats every step
+       taken since BASE was loaded, and the internal BASE cannot be read back to undo it.
+     - high
+     - Reload a channel's BASE only on a write to its ``TRK_BASE_x``, on ``CLEAR_TRACKING`` and
+       after ``rst_n``, and clear that channel's offsets in the same clk_q cycle, so BASE and
+       offsets always restart together.
+     - none yet
+   * - V3
+     - The depth is set to 16 because it brings the lane nearest to the 26,000-cell estimate.
+       The plan's own depth section finds that depth 8 leaves about two clk_phy cycles of drift
+       on either side, so the other eight entries (640 storage flops per lane and a wider read
+       multiplexer on the clk_phy read path) serve no stated function. That is logic added to
+       reach a size.
+     - low
+     - Choose the depth from the read window it must give (synchroniser, strobe drift, and the
+       spread between lanes that share one ``RD_LAT``) and write that reason down, or return
+       to 8. The cell estimate is then compared with the result, not used as a target.
+     - none yet
+   * - V4
+     - ``cfg_train`` is 1 while a training run is active, and the interface does not say whether
+       lanes outside ``LANE_MASK`` see it. In a run with ``LANE_MASK`` = 0011 while channel B
+       carries traffic with ``ECC_EN`` = 1, lanes 2 and 3 either keep their coding or send
+       parity 0 and pass reads uncorrected and uncounted for the whole run. A testbench written
+       from the interface cannot tell which is right.
+     - low
+     - Drive ``cfg_train`` of lane N from ``TRAIN_BUSY`` and ``LANE_MASK[N]``, and state in the
+       interface that lanes outside the mask keep their coding during a run.
+     - none yet
+
+Where the design stands on these rows:
+
+* V1 is partly answered. The training lane was reworked so that its four bank fronts always
+  hold the lane's next four halves, and its own unit bench passed with lanes up to one DFI cycle
+  apart in read runs and up to two phases apart in write runs, the rule the plan and the
+  interface now state. The queue stays at eight halves. The project's top-level bench does not
+  run lanes apart, so the row stays open.
+* V2 is open. The fix (reload a channel's BASE only when its ``TRK_BASE_x`` changes, and clear
+  that channel's offsets with it) is written for the tracking engine but waits for the matching
+  change in the bench's model.
+* V3 is kept as it is. The 16 entries widen the window in which a trained ``RD_LAT`` stays valid
+  from about 5 to about 13 clk_phy cycles, which absorbs strobe drift between trainings and the
+  spread between the two lanes of a channel. The plan asks for the depth nearest its cell
+  estimate, and no logic outside the FIFO was added for size.
+* V4 is answered in the interface. Every lane bypasses its coding while ``TRAIN_BUSY`` is 1, and
+  lanes outside the mask must carry no traffic during a run. The bench run ``training`` runs
+  with all lanes in the mask, so the case of an idle lane outside it is not covered.

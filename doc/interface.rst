@@ -607,6 +607,13 @@ Side effects of accesses:
   ``TRAIN_BUSY``, clears ``TRAIN_DONE`` and ``TRAIN_UNDERRUN`` and seeds the LFSR. It does not
   clear the mismatch counts, so software sets CLEAR_MISMATCH in the same write when it wants
   fresh counts. At the end of the run ``TRAIN_BUSY`` falls and ``TRAIN_DONE`` rises.
+* While ``TRAIN_BUSY`` is 1, every lane, inside ``LANE_MASK`` or not, sends and receives raw:
+  no ECC, no DBI, no data copy, parity 0 on writes, and no error counting on reads. Lanes outside
+  the mask must therefore carry no traffic during a run.
+* At full rate the lanes of a write run must stay within two phases of each other, and those of
+  a read run within one DFI cycle. A lane that needs a pattern half its queue does not hold sets
+  its ``TRAIN_UNDERRUN`` bit, and that half is neither inserted nor compared, but still counts
+  towards the end of the run.
 * ``CLEAR_LANE_STATUS`` clears ``LANE_ECC_N`` and ``LANE_ERR_N`` of all lanes. The clear lasts
   one clk_q cycle, and events in that cycle are not counted.
 * ``CLEAR_MISMATCH`` clears all ``MISMATCH_N_P``. ``CLEAR_TRACKING`` clears all
