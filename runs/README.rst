@@ -1,0 +1,88 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off checks that decided something. Slack is the
+worst setup slack at SS and hold at FF, in ps, with ideal clocks unless the stage is past clock
+tree synthesis. TNS is the setup total in ps. Overflow is the global-route overflow and DRC the
+router's count; both are empty before routing. Area is the standard-cell area in um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+     - record
+   * - lane-place-1
+     - 51b42d6 (RTL before it)
+     - byte_lane
+     - detailed placement
+     - -36.3 (clk_phy)
+     - -1,585
+     - not read
+     -
+     -
+     - 3,417
+     - lane-place-1.rst
+   * - lane-place-2
+     - 2d7e2fa
+     - byte_lane
+     - detailed placement
+     - +106.2 (clk_q)
+     - 0
+     - -2.3 (clk_q)
+     -
+     -
+     - 3,796
+     - lane-place-2.rst
+   * - top-place-1
+     - 374f412
+     - lobsterpot_phy
+     - detailed placement
+     - +64.9 (clk_q)
+     - 0
+     - -10.8 (clk_h_l1)
+     -
+     -
+     - 7,940 (synthesis)
+     - top-place-1.rst
+   * - top-place-2
+     - 4a8ccb1
+     - lobsterpot_phy
+     - detailed placement
+     - +138.1 (clk_q)
+     - 0
+     - -8.3 (clk_h)
+     -
+     -
+     - 6,571
+     - top-place-2.rst
+   * - bench-1
+     - 374f412
+     - lobsterpot_phy
+     - RTL simulation
+     - 0 of 11 runs passed
+     -
+     -
+     -
+     -
+     -
+     - bench-1.rst
+   * - mutants-1
+     - 2f71bcf
+     - lobsterpot_phy
+     - mutation check
+     - 25 of 30, then 30 of 30
+     -
+     -
+     -
+     -
+     -
+     - mutants-1.rst

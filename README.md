@@ -8,9 +8,11 @@ the DFI pipeline, the APB register file, training with its pattern SRAM and four
 SRAMs, and the write-delay tracking engine. The design signs off at 1.0667 GHz (clk_phy) at SS
 and FF, in functional and scan-shift mode.
 
-![Placed byte lane](runs/byte_lane_place.png)
+![Placed top](runs/lobsterpot_phy_place.png)
 
-The placed byte lane (68.0 x 103.1 um, 23,231 cells at 57.1% of the core), run `lane-place-2`.
+The placed top (433.8 x 144.7 um, run `top-place-2`): the four hardened lanes (large orange
+blocks) along the south edge, each capture-log SRAM east of its lane, the pattern SRAM in the
+west region, and the top's own cells (blue) in the north strip and the west region.
 
 ## Targets and results
 
@@ -29,7 +31,9 @@ before clock-tree synthesis are at placement with ideal clocks and are estimates
 | lane cells at first synthesis | about 26,000 | 23,887 (FIFO_DEPTH 16) | `lane-synth` |
 | lane utilization | 58% | 57.1% placed | `lane-place-2` |
 | lane setup slack at placement, SS | no worse than -47 ps (clk_phy), -94 ps (clk_h) | +247.8 ps (clk_phy), +627.5 ps (clk_h), +106.2 ps (clk_q) | `lane-place-2` |
-| top cells of its own | about 16,000 (limit 48,000 in synthesis) | 64,777 | `top-place-1` (open) |
+| top setup slack at placement, SS | same | +355.5 ps (clk_phy), +524.2 ps (worst clk_h), +138.1 ps (clk_q) | `top-place-2` |
+| top cells of its own at synthesis | about 16,000 (size check: 48,000) | 45,026 | `top-place-2` |
+| placed cells, all levels | about 120,000 | 137,352 (4 x 23,231 + 44,428) | `lane-place-2`, `top-place-2` |
 | FIFO Gray pointer, every even depth 6 to 16 | one bit per step | passes; fails on a plain Gray pointer | `scripts/fifo_pointer_test.sh` |
 | clk_h and clk_q of all lanes on one clk_phy edge | every edge | 200 clk_h and 100 clk_q edges aligned | `scripts/clock_alignment_sim.sh` |
 | no unknown control output after reset | none | none | `scripts/four_state_sim.sh` |
@@ -39,8 +43,9 @@ the hierarchy, and every check of a whole `signoff run`. The design is not signe
 
 ## Status
 
-Figures above come from commit `HEAD` of this file's last change; the run records give the
-commit of each run.
+The figures above come from the runs named in the table; the run table gives each run's
+commit. The testbench and mutation figures are from commit 712d89a, the lane from 2d7e2fa and
+the top from 4a8ccb1.
 
 Closed:
 - Specification (doc/plan.rst), interface (doc/interface.rst) and the review table
@@ -50,10 +55,12 @@ Closed:
 - Both levels synthesized and placed on the designed floorplan at full size.
 
 Open:
-- The top's own logic is about four times the plan's estimate, mostly in training; the
-  synthesized top exceeds the 48,000 logic cells that the size check allows.
-- Lane mutants: one short of the 26 of 30 bar.
-- Scan chains are swapped but not stitched; clock trees, routing and sign-off runs follow.
+- The top's own logic is near three times the plan's estimate of 16,000 cells, most of it in
+  training (26,491 cells); it stays under the 48,000 of the size check.
+- Review findings V1 (training lanes apart in the project's bench) and V2 (the tracking
+  baseline reloaded by every configuration copy), see doc/design_review.rst.
+- Scan chains are swapped but not stitched. Clock trees, routing, GDS and every whole
+  `signoff run` have not been run.
 
 ## Using the repository
 
