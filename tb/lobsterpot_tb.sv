@@ -1400,6 +1400,18 @@ module lobsterpot_tb;
       end
     endtask
 
+    // Release inside clk_phy cycle [E_k, E_k+1) with k mod 4 = phase
+    task automatic reset_release_in_phase(int phase);
+      do begin
+        wait_edges(1);
+      end while (edge_now() % 4 != (phase + 3) % 4);
+      #(0.1 * period_ns * 1ns);
+      reset_release(0);
+      if (core_rise_edge % 4 != phase) begin
+        fail($sformatf("bench: rst_n rose after edge %0d, not in phase %0d", core_rise_edge, phase));
+      end
+    endtask
+
     // Called by the reset agent in the time step in which rst_n falls
     function automatic void core_reset_fell();
       longint key;
@@ -1622,6 +1634,29 @@ module lobsterpot_tb;
       end
     endtask
 
+    // Full-rate reads, every half with one error on lanes outside double_lanes and two on those
+    task automatic push_error_class_stream(logic [3:0] double_lanes, int words);
+      dfi_word_t word;
+      link_half_t half;
+      int first;
+      for (int w = 0; w < words; w++) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          word = new_word(4'hF, 4'b0);
+          word.rd_given = 4'hF;
+          word.rd_second = 4'b1010;
+          for (int p = 0; p < 4; p++) begin
+            first = $urandom_range(0, 79);
+            half = flip_bit(clean_half(cfg_rd_code, 1), first);
+            if (double_lanes[lane]) begin
+              half = flip_bit(half, (first + $urandom_range(1, 79)) % 80);
+            end
+            word.rd_words[80*p +: 80] = half;
+          end
+          plan[lane].push_back(word);
+        end
+      end
+    endtask
+
     function automatic link_half_t clean_half(int code, bit ecc_enable);
       link_half_t half;
       half = write_encode(random_half_data(1), $urandom, code, 0, 0);
@@ -1635,7 +1670,9 @@ module lobsterpot_tb;
       int first;
       int second;
       logic [11:0] ctrl_values [3];
+      int count_steps [3];
       ctrl_values = '{12'h001, 12'h003, 12'h015};
+      count_steps = '{1800, 7000, 7700};
       data_style = 1;
       start_up();
       cfg_write(ADDR_INIT_WAIT, 16);
@@ -1744,6 +1781,19 @@ module lobsterpot_tb;
           fail($sformatf("bench: lane %0d counted only %0d corrected and %0d uncorrectable halves", lane, ecc_corrected[lane], ecc_uncorrectable[lane]));
         end
       end
+
+      // Counts through 8192 and 32768 up to saturation, uncorrectable on lanes 0 and 1 and
+      // corrected on lanes 2 and 3
+      foreach (count_steps[i]) begin
+        push_error_class_stream(4'b0011, count_steps[i]);
+        quiesce();
+        check_lane_status();
+      end
+      for (int lane = 0; lane < 4; lane++) begin
+        if ((lane < 2 ? ecc_uncorrectable[lane] : ecc_corrected[lane]) != 65535) begin
+          fail($sformatf("bench: lane %0d count did not reach saturation", lane));
+        end
+      end
     endtask
 
     task automatic test_coding();
@@ -1827,6 +1877,24 @@ module lobsterpot_tb;
           push_bursts(4'hF, starts, 0, 1);
         end
         push_traffic(4'hF, 10, 20, 60);
+      end
+
+      // Every beat offset and whole clk_phy cycle of the fine delay, each lane with its own
+      // DFI-cycle count 0 to 7, so words wrap round the slot buffer at every count
+      for (int step = 0; step < 32; step++) begin
+        quiesce();
+        for (int lane = 0; lane < 4; lane++) begin
+          cfg_write(ADDR_WR_DLY + 4 * lane, 32 * (32 * ((step + 3 * lane) % 8) + (step + 8 * lane) % 32) + $urandom_range(0, 31));
+        end
+        wait_dfi(4);
+        for (int p = 0; p < 4; p++) begin
+          plan_lone_half(p);
+          push_idle(4'hF, (step + p) % 3);
+        end
+        starts = '{step % 4, step % 4 + 3, step % 4 + 6};
+        push_bursts(4'hF, starts, 0, 1);
+        push_full(4'hF, 9, 0, 1);
+        push_traffic(4'hF, 4, 0, 50);
       end
       quiesce();
     endtask
@@ -2213,6 +2281,7 @@ module lobsterpot_tb;
       int wait_cycles;
       link_half_t halves [$];
       dfi_word_t word;
+      int starts [$];
       data_style = 1;
       start_up();
       for (int lane = 0; lane < 4; lane++) begin
@@ -2303,6 +2372,54 @@ module lobsterpot_tb;
       wait_init();
       quiesce();
       check_lane_status();
+
+      // rst_n released in each phase of a DFI cycle, while writes wait in the coarse delay
+      for (int phase = 0; phase < 4; phase++) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          cfg_write(ADDR_WR_DLY + 4 * lane, 32 * (32 * (7 - lane % 2) + 8 * phase + 2 * lane + 1) + 3 * lane);
+        end
+        wait_dfi(4);
+        push_full(4'hF, 60, 1, 1);
+        wait_dfi(20 + phase);
+        reset_assert(phase % 2);
+        wait_edges(3 * phase);
+        reset_release_in_phase(phase);
+        check_init_fall();
+        status_after_release();
+
+        // Lone halves and bursts at every slot from the first cycle after dfi_init_complete
+        for (int p = 0; p < 4; p++) begin
+          plan_lone_half(p);
+          push_idle(4'hF, 2);
+        end
+        for (int p = 0; p < 4; p++) begin
+          starts = '{p, p + 3};
+          push_bursts(4'hF, starts, 1, 1);
+        end
+        push_full(4'hF, 12, 1, 1);
+        push_traffic(4'hF, 12, 50, 50);
+        wait_init();
+        quiesce();
+        check_lane_status();
+      end
+    endtask
+
+    // First STATUS read that the core answers after rst_n rises: nothing is in flight yet
+    task automatic status_after_release();
+      logic [31:0] data;
+      bit error;
+      int wait_cycles;
+      int tries;
+      tries = 0;
+      do begin
+        apb_access(0, ADDR_STATUS, 0, data, error, wait_cycles);
+        tries++;
+      end while (error && tries < 50);
+      if (error) begin
+        fail("STATUS read still returned pslverr 50 accesses after rst_n rose");
+      end else if (data[11:8] !== 4'b0 || data[2:1] !== 2'b0) begin
+        fail($sformatf("STATUS reads %h in the first access after rst_n, with nothing in flight", data));
+      end
     endtask
 
     task automatic test_reset_apb();
@@ -2938,6 +3055,7 @@ module lobsterpot_tb;
       "workload": watchdog_ns = 30000.0;
       "phases": watchdog_ns = 80000.0;
       "tracking": watchdog_ns = 150000.0;
+      "ecc": watchdog_ns = 150000.0;
       default: watchdog_ns = 100000.0;
     endcase
     clock_go = 1;
