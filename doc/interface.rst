@@ -593,8 +593,10 @@ are reset by ``rst_n``. N is the lane (0 to 3).
 Side effects of accesses:
 
 * Every configuration write, and the end of either reset, copies the whole configuration block
-  into the core. Each copy also reloads the tracking engine's internal BASE of both channels from
-  ``TRK_BASE_A`` and ``TRK_BASE_B``.
+  into the core. A copy that changes ``TRK_BASE_x`` reloads channel x's internal BASE from it and
+  clears ``TRK_OFFSET_N`` of both bytes of that channel in the same clk_q cycle, so a new baseline
+  always starts from the programmed delays. Copies that leave ``TRK_BASE_x`` as it is leave BASE,
+  and the steps already taken, alone.
 * A write to ``WR_DLY_N`` clears ``TRK_OFFSET_N`` when its copy lands. The effective delay of
   byte N is clamp(``WR_DLY_N`` + ``TRK_OFFSET_N``, 0, 8191) steps.
 * ``CTRL``, ``WR_DLY_N`` and ``RD_LAT_N`` take effect for the halves that pass after the copy

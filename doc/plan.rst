@@ -527,7 +527,9 @@ FILTER_SHIFT) in 18-bit signed arithmetic, and the first count after enable or r
 When F > BASE + THRESHOLD the channel's two bytes step their delay by -1 step, and when
 F < BASE - THRESHOLD by +1. After each step the internal BASE moves COUNTS_PER_STEP towards F. For example,
 with BASE 1000, THRESHOLD 20 and COUNTS_PER_STEP 8, F = 1025 gives one step of -1 and moves BASE
-to 1008, after which F is inside the band again.
+to 1008, after which F is inside the band again. BASE is loaded from ``TRK_BASE_x`` after reset
+and whenever a configuration copy changes ``TRK_BASE_x``, and that load clears both offsets of
+the channel. Other configuration writes leave BASE alone, so they never repeat a step.
 
 A step raises ``dfi_phyupd_req_x`` (type 0), waits for the acknowledge, then waits until
 ``sts_wr_busy`` of both bytes is 0, adds the step to both ``TRK_OFFSET`` registers in one clk_q

@@ -86,3 +86,14 @@ router's count; both are empty before routing. Area is the standard-cell area in
      -
      -
      - mutants-1.rst
+   * - lane-cts-0
+     - f65f4e3
+     - byte_lane
+     - clock tree (stopped, RSZ-0060)
+     - -102 (sts_underrun)
+     -
+     - -98.1 (dfi inputs)
+     -
+     -
+     -
+     - lane-cts-0.rst

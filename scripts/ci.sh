@@ -19,11 +19,14 @@ declare -A commands=(
   [fifo_pointer_bad]="! scripts/fifo_pointer_test.sh --build build/ci/fifo_pointer_bad --pointer tests/cases/fifo_pointer_plain_gray.sv"
   [clock_alignment]="scripts/clock_alignment_sim.sh"
   [four_state]="scripts/four_state_sim.sh"
+  [clock_alignment_bad]="! scripts/top_sim.sh clock_alignment SHORT_CLEAR_PIPELINE"
+  [four_state_bad]="! scripts/top_sim.sh four_state NO_SHARED_Q_RESET"
   [function_top]="signoff run signoff/lobsterpot_phy.toml --only lock,design,bench,coverage,mutants -j 3 --out build/ci/function_top"
   [function_lane]="signoff run signoff/byte_lane.toml --only lock,design,bench,coverage,mutants -j 3 --out build/ci/function_lane"
   [flow]="make -f flow/flow.mk lane-place lane-check lane-check-case top-synth NUM_CORES=4 && signoff run signoff/byte_lane.toml --early $lane_odb --out build/ci/early_lane && signoff run signoff/lobsterpot_phy.toml --early \$(make -s -f flow/flow.mk top-synth-netlist) --out build/ci/early_top"
 )
 order=(fifo_pointer fifo_pointer_bad clock_alignment four_state function_top function_lane flow)
+later=(clock_alignment_bad four_state_bad)
 
 declare -A pids=()
 for name in "${order[@]}"; do
@@ -31,10 +34,25 @@ for name in "${order[@]}"; do
   pids[$name]=$!
 done
 
+# The failing cases share build folders with the passing ones, so they start after them
+declare -A status=()
+for name in clock_alignment four_state; do
+  status[$name]=0
+  wait "${pids[$name]}" || status[$name]=$?
+done
+for name in "${later[@]}"; do
+  bash -c "${commands[$name]}" >"$logs/$name.log" 2>&1 &
+  pids[$name]=$!
+done
+
 passed=0
 failed=0
-for name in "${order[@]}"; do
-  if wait "${pids[$name]}"; then
+for name in "${order[@]}" "${later[@]}"; do
+  if [ -z "${status[$name]:-}" ]; then
+    status[$name]=0
+    wait "${pids[$name]}" || status[$name]=$?
+  fi
+  if [ "${status[$name]}" -eq 0 ]; then
     echo "PASS  $name"
     passed=$((passed + 1))
   else

@@ -27,7 +27,7 @@ before clock-tree synthesis are at placement with ideal clocks and are estimates
 | bench | 11 runs, under 40 s, BENCH PASS | 11 of 11 pass, 9.1 s | `signoff --only bench` |
 | line and branch coverage | 90% | 99.2% lines, 97.6% branches | `signoff --only coverage` (top) |
 | mutants, top draw | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20 | `signoff --only mutants` (top) |
-| mutants, lane draw | 26 of 30, 14 of 20 control | 25 of 30 (open) | `signoff --only mutants` (lane) |
+| mutants, lane draw | 26 of 30, 14 of 20 control | 26 of 30, 18 of 20 | `signoff --only mutants` (lane) |
 | lane cells at first synthesis | about 26,000 | 23,887 (FIFO_DEPTH 16) | `lane-synth` |
 | lane utilization | 58% | 57.1% placed | `lane-place-2` |
 | lane setup slack at placement, SS | no worse than -47 ps (clk_phy), -94 ps (clk_h) | +247.8 ps (clk_phy), +627.5 ps (clk_h), +106.2 ps (clk_q) | `lane-place-2` |
