@@ -208,7 +208,7 @@ after it were worked through without a fault.
      - Reload a channel's BASE only on a write to its ``TRK_BASE_x``, on ``CLEAR_TRACKING`` and
        after ``rst_n``, and clear that channel's offsets in the same clk_q cycle, so BASE and
        offsets always restart together.
-     - none yet
+     - Bench run ``tracking``
    * - V3
      - The depth is set to 16 because it brings the lane nearest to the 26,000-cell estimate.
        The plan's own depth section finds that depth 8 leaves about two clk_phy cycles of drift
@@ -238,9 +238,13 @@ Where the design stands on these rows:
   apart in read runs and up to two phases apart in write runs, the rule the plan and the
   interface now state. The queue stays at eight halves. The project's top-level bench does not
   run lanes apart, so the row stays open.
-* V2 is open. The fix (reload a channel's BASE only when its ``TRK_BASE_x`` changes, and clear
-  that channel's offsets with it) is written for the tracking engine but waits for the matching
-  change in the bench's model.
+* V2 is fixed. A channel's BASE is reloaded only when a copy changes its ``TRK_BASE_x``, and
+  both offsets of that channel clear with it. The bench run ``tracking`` steps each channel once,
+  writes other configuration registers and checks that no step repeats, then writes a new
+  ``TRK_BASE_A`` and checks that only channel A's offsets clear. It failed on the old rule
+  ("took 2 steps for one drift of 25 counts"). One case remains open: ``CLEAR_TRACKING`` clears
+  the offsets but leaves BASE where the steps moved it, so the next count after it can repeat a
+  step.
 * V3 is kept as it is. The 16 entries widen the window in which a trained ``RD_LAT`` stays valid
   from about 5 to about 13 clk_phy cycles, which absorbs strobe drift between trainings and the
   spread between the two lanes of a channel. The plan asks for the depth nearest its cell

@@ -41,6 +41,7 @@ module tracking_engine (
 
   logic [1:0] step_apply;
   logic [1:0] step_down;
+  logic [1:0] base_reload;
 
   assign dfi_phyupd_type = '0;
 
@@ -48,6 +49,8 @@ module tracking_engine (
     logic [15:0] interval_count;
     logic [17:0] filter;
     logic [17:0] base;
+    logic [15:0] base_config;
+    logic [15:0] base_seen;
     logic [17:0] difference;
     logic signed [17:0] correction;
     logic [17:0] upper_bound;
@@ -96,9 +99,22 @@ module tracking_engine (
     end
 
     // Baseline, moved one step's worth towards the filter after each step
+    // Only a copy that changes TRK_BASE reloads it, so other configuration writes never undo
+    // the steps already taken.
+    assign base_config = (channel == 0) ? cfg_base_a : cfg_base_b;
+    assign base_reload[channel] = cfg_load && (base_config != base_seen);
+
     always_ff @(posedge clk) begin
-      if (!rst_n || cfg_load) begin
-        base <= {2'b00, (channel == 0) ? cfg_base_a : cfg_base_b};
+      if (!rst_n) begin
+        base_seen <= '0;
+      end else if (base_reload[channel]) begin
+        base_seen <= base_config;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || base_reload[channel]) begin
+        base <= {2'b00, base_config};
       end else if (step_apply[channel]) begin
         if (direction_down) begin
           base <= base + {2'b00, cfg_counts_per_step};
@@ -184,7 +200,7 @@ module tracking_engine (
     assign stepped = step_down[CHANNEL] ? $signed({offset[15], offset}) - 17'sd1 : $signed({offset[15], offset}) + 17'sd1;
 
     always_ff @(posedge clk) begin
-      if (!rst_n || clear || offset_clear[byte_index]) begin
+      if (!rst_n || clear || offset_clear[byte_index] || base_reload[CHANNEL]) begin
         offset <= '0;
       end else if (step_apply[CHANNEL] && stepped[16] == stepped[15]) begin
         offset <= stepped[15:0];

@@ -528,8 +528,14 @@ module lobsterpot_tb;
     endfunction
 
     function automatic void reload_tracking();
-      tracking[0].configure(int'(cfg_trk_base_a[15:0]), int'(cfg_trk_cfg[7:4]), int'(cfg_trk_limit[15:0]), int'(cfg_trk_limit[31:16]));
-      tracking[1].configure(int'(cfg_trk_base_b[15:0]), int'(cfg_trk_cfg[7:4]), int'(cfg_trk_limit[15:0]), int'(cfg_trk_limit[31:16]));
+      logic [31:0] base_setting [2];
+      base_setting = '{cfg_trk_base_a, cfg_trk_base_b};
+      for (int channel = 0; channel < 2; channel++) begin
+        if (tracking[channel].configure(int'(base_setting[channel][15:0]), int'(cfg_trk_cfg[7:4]), int'(cfg_trk_limit[15:0]), int'(cfg_trk_limit[31:16]))) begin
+          trk_offset[2*channel] = 0;
+          trk_offset[2*channel + 1] = 0;
+        end
+      end
     endfunction
 
     function automatic void shadow_write(logic [11:0] address, logic [31:0] data);
@@ -574,7 +580,7 @@ module lobsterpot_tb;
         end
       end
       for (int channel = 0; channel < 2; channel++) begin
-        tracking[channel].restart();
+        tracking[channel].reset();
         step_queue[channel].delete();
         osc_due[channel] = NONE;
         osc_last_request[channel] = NONE;
@@ -1270,6 +1276,33 @@ module lobsterpot_tb;
       for (int lane = 0; lane < 4; lane++) begin
         reg_expect(ADDR_TRK_OFFSET + 4 * lane, {16'b0, 16'(trk_offset[lane])}, $sformatf("TRK_OFFSET_%0d", lane));
       end
+    endtask
+
+    task automatic expect_offsets(int expected [4], string when);
+      for (int lane = 0; lane < 4; lane++) begin
+        if (trk_offset[lane] != expected[lane]) begin
+          fail($sformatf("bench: model offset of byte %0d is %0d %s, the run expects %0d", lane, trk_offset[lane], when, expected[lane]));
+        end
+        reg_expect(ADDR_TRK_OFFSET + 4 * lane, {16'b0, 16'(expected[lane])}, $sformatf("TRK_OFFSET_%0d %s", lane, when));
+      end
+    endtask
+
+    // Every count given to the responder taken and every step finished
+    task automatic wait_tracking_idle(string what);
+      int guard;
+      guard = 0;
+      while ((osc_answers[0].size() != 0 || osc_answers[1].size() != 0 || osc_due[0] != NONE || osc_due[1] != NONE
+              || step_queue[0].size() != 0 || step_queue[1].size() != 0 || ack_drive[0] || ack_drive[1]
+              || dfi_phyupd_req[0] === 1'b1 || dfi_phyupd_req[1] === 1'b1) && guard < 2000) begin
+        wait_dfi(1);
+        guard++;
+      end
+      if (guard >= 2000) begin
+        fail($sformatf("tracking %s did not finish", what));
+      end
+
+      // A request the model does not expect rises a few clk_q cycles after its count
+      wait_dfi(8);
     endtask
 
     // Plan builders
@@ -2093,6 +2126,7 @@ module lobsterpot_tb;
 
     task automatic test_tracking();
       int first_handshake [2];
+      int expected_offsets [4];
       data_style = 1;
       start_up();
       cfg_write(ADDR_INIT_WAIT, 16);
@@ -2270,6 +2304,62 @@ module lobsterpot_tb;
           fail($sformatf("channel %0d: %0d update handshakes with %0d writes just before the acknowledge, expected 9 of each", channel, handshakes[channel] - first_handshake[channel], lead_writes[channel]));
         end
       end
+      check_offsets();
+      push_full(4'hF, 6, 1, 1);
+      quiesce();
+
+      // Copies that leave TRK_BASE as it is keep BASE and the steps taken. With a band of 20
+      // and 8 counts a step, a count 25 away from the baseline steps each channel once.
+      expected_offsets = trk_offset;
+      cfg_write(ADDR_TRK_LIMIT, (8 << 16) | 20);
+      cfg_write(ADDR_TRK_BASE_A, 1000);
+      expect_offsets(expected_offsets, "after TRK_BASE_A was written with its own value");
+      osc_answers[0] = '{1025, 1025};
+      osc_answers[1] = '{1975, 1975};
+      for (int channel = 0; channel < 2; channel++) begin
+        osc_interval[channel] = 16;
+        osc_last_request[channel] = NONE;
+        first_handshake[channel] = handshakes[channel];
+      end
+      cfg_write(ADDR_TRK_CFG, (16 << 16) | 32'h3);
+      wait_tracking_idle("steps away from the first baselines");
+      expected_offsets[0]--;
+      expected_offsets[1]--;
+      expected_offsets[2]++;
+      expected_offsets[3]++;
+      expect_offsets(expected_offsets, "after one step of each channel");
+
+      // BASE is now 1008 and 1992. Reloading 1000 and 2000 here would make the same counts
+      // step again.
+      cfg_write(ADDR_TRAIN_CFG, 32'h0000_10F0);
+      cfg_write(ADDR_WR_DLY + 8, 7000);
+      expected_offsets[2] = 0;
+      osc_answers[0] = '{1025};
+      osc_answers[1] = '{1975};
+      wait_tracking_idle("counts after copies that leave TRK_BASE alone");
+      expect_offsets(expected_offsets, "after TRAIN_CFG and WR_DLY_2 writes");
+      for (int channel = 0; channel < 2; channel++) begin
+        if (handshakes[channel] - first_handshake[channel] != 1) begin
+          fail($sformatf("channel %0d took %0d steps for one drift of 25 counts", channel, handshakes[channel] - first_handshake[channel]));
+        end
+      end
+
+      // A new TRK_BASE_A restarts channel a only, so its next count steps from 1050
+      cfg_write(ADDR_TRK_BASE_A, 1050);
+      expected_offsets[0] = 0;
+      expected_offsets[1] = 0;
+      expect_offsets(expected_offsets, "after a new TRK_BASE_A");
+      osc_answers[0] = '{1025};
+      osc_answers[1] = '{1975};
+      wait_tracking_idle("counts after a new TRK_BASE_A");
+      expected_offsets[0]++;
+      expected_offsets[1]++;
+      expect_offsets(expected_offsets, "after a step from the new TRK_BASE_A");
+      if (handshakes[0] - first_handshake[0] != 2 || handshakes[1] - first_handshake[1] != 1) begin
+        fail($sformatf("%0d and %0d steps around a new TRK_BASE_A, expected 2 and 1", handshakes[0] - first_handshake[0], handshakes[1] - first_handshake[1]));
+      end
+      cfg_write(ADDR_TRK_CFG, 32'h0);
+      wait_dfi(20);
       check_offsets();
       push_full(4'hF, 6, 1, 1);
       quiesce();

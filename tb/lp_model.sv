@@ -255,6 +255,7 @@ package lp_model;
     bit loaded;
     logic signed [17:0] filtered;
     logic signed [17:0] base;
+    logic [15:0] base_setting;
     int shift;
     int threshold;
     int counts_per_step;
@@ -264,23 +265,40 @@ package lp_model;
       loaded = 0;
       filtered = '0;
       base = '0;
+      base_setting = '0;
       shift = 0;
       threshold = 0;
       counts_per_step = 0;
       pending = 0;
     endfunction
 
-    function void configure(int new_base, int new_shift, int new_threshold, int new_counts_per_step);
-      base = 18'(new_base);
+    // Returns 1 when the copy changes TRK_BASE, which reloads BASE and clears the offsets of
+    // both bytes of the channel
+    function bit configure(int new_base, int new_shift, int new_threshold, int new_counts_per_step);
+      bit reload;
+      reload = 16'(new_base) != base_setting;
+      if (reload) begin
+        base_setting = 16'(new_base);
+        base = 18'(base_setting);
+      end
       shift = new_shift;
       threshold = new_threshold;
       counts_per_step = new_counts_per_step;
+      return reload;
     endfunction
 
     function void restart();
       loaded = 0;
       filtered = '0;
       pending = 0;
+    endfunction
+
+    // rst_n clears BASE and the copy it was loaded from, so the copy at the end of reset
+    // reloads any TRK_BASE other than 0
+    function void reset();
+      restart();
+      base = '0;
+      base_setting = '0;
     endfunction
 
     // Returns the step that this count asks for (-1, 0 or +1)
