@@ -619,7 +619,8 @@ Side effects of accesses:
 * ``CLEAR_LANE_STATUS`` clears ``LANE_ECC_N`` and ``LANE_ERR_N`` of all lanes. The clear lasts
   one clk_q cycle, and events in that cycle are not counted.
 * ``CLEAR_MISMATCH`` clears all ``MISMATCH_N_P``. ``CLEAR_TRACKING`` clears all
-  ``TRK_OFFSET_N`` and both ``TRK_FILT_x``, and the next count of each channel loads its filter.
+  ``TRK_OFFSET_N`` and both ``TRK_FILT_x``, reloads both internal BASE values from
+  ``TRK_BASE_A`` and ``TRK_BASE_B``, and the next count of each channel loads its filter.
   Several ``COMMAND`` bits in one write act in the same clk_q cycle.
 * A write to ``PAT_DATA_3`` writes {``PAT_DATA_3``, ``PAT_DATA_2``, ``PAT_DATA_1``,
   ``PAT_DATA_0``} into the pattern SRAM at ``PAT_ADDR`` and then increments ``PAT_ADDR``

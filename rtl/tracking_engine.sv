@@ -85,7 +85,7 @@ module tracking_engine (
 
     // Count filter
     always_ff @(posedge clk) begin
-      if (!rst_n || !cfg_enable[channel]) begin
+      if (!rst_n || !cfg_enable[channel] || clear) begin
         filter <= '0;
         have_sample <= 1'b0;
       end else if (dfi_osc_valid[channel]) begin
@@ -99,8 +99,8 @@ module tracking_engine (
     end
 
     // Baseline, moved one step's worth towards the filter after each step
-    // Only a copy that changes TRK_BASE reloads it, so other configuration writes never undo
-    // the steps already taken.
+    // Only a copy that changes TRK_BASE, or CLEAR_TRACKING, reloads it, so other configuration
+    // writes never undo the steps already taken.
     assign base_config = (channel == 0) ? cfg_base_a : cfg_base_b;
     assign base_reload[channel] = cfg_load && (base_config != base_seen);
 
@@ -113,7 +113,7 @@ module tracking_engine (
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n || base_reload[channel]) begin
+      if (!rst_n || base_reload[channel] || clear) begin
         base <= {2'b00, base_config};
       end else if (step_apply[channel]) begin
         if (direction_down) begin

@@ -6,6 +6,10 @@ worst setup slack at SS and hold at FF, in ps, with ideal clocks unless the stag
 tree synthesis. TNS is the setup total in ps. Overflow is the global-route overflow and DRC the
 router's count; both are empty before routing. Area is the standard-cell area in um2.
 
+The layout pictures (``byte_lane_place.png``, ``lobsterpot_phy_place.png``) are generated from a
+run's placed database by ``scripts/layout_boxes.tcl`` (openroad) and
+``scripts/layout_picture.py`` (klayout): standard cells in blue, macros in orange.
+
 .. list-table::
    :header-rows: 1
 

@@ -24,7 +24,7 @@ before clock-tree synthesis are at placement with ideal clocks and are estimates
 | read throughput, workload | at least 34.0 GB/s | 34.13 GB/s | bench `workload` |
 | write throughput, workload | at least 34.0 GB/s | 34.13 GB/s | bench `workload` |
 | read latency, FIFO read to `dfi_rddata`, worst start phase | 20 clk_phy edges (5 DFI cycles) | 13 edges | bench `phases` |
-| bench | 11 runs, under 40 s, BENCH PASS | 11 of 11 pass, 9.1 s | `signoff --only bench` |
+| bench | 11 runs, under 40 s, BENCH PASS | 11 of 11 pass, 9.3 s of simulation | `signoff --only bench` |
 | line and branch coverage | 90% | 99.2% lines, 97.6% branches | `signoff --only coverage` (top) |
 | mutants, top draw | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20 | `signoff --only mutants` (top) |
 | mutants, lane draw | 26 of 30, 14 of 20 control | 26 of 30, 18 of 20 | `signoff --only mutants` (lane) |
@@ -44,8 +44,8 @@ the hierarchy, and every check of a whole `signoff run`. The design is not signe
 ## Status
 
 The figures above come from the runs named in the table; the run table gives each run's
-commit. The testbench and mutation figures are from commit 712d89a, the lane from 2d7e2fa and
-the top from 4a8ccb1.
+commit. The testbench, coverage and mutation figures are from commit bec776c, the lane from
+2d7e2fa and the top from 4a8ccb1.
 
 Closed:
 - Specification (doc/plan.rst), interface (doc/interface.rst) and the review table
@@ -57,8 +57,8 @@ Closed:
 Open:
 - The top's own logic is near three times the plan's estimate of 16,000 cells, most of it in
   training (26,491 cells); it stays under the 48,000 of the size check.
-- Review findings V1 (training lanes apart in the project's bench) and V2 (the tracking
-  baseline reloaded by every configuration copy), see doc/design_review.rst.
+- Review findings V1 (training lanes apart, not in the project's bench) and the part of V2
+  that remains (CLEAR_TRACKING leaves the tracking baseline moved), see doc/design_review.rst.
 - Scan chains are swapped but not stitched. Clock trees, routing, GDS and every whole
   `signoff run` have not been run.
 
