@@ -29,7 +29,7 @@ LANE_ABSTRACT_SOURCE ?= 3_place
 LANE_MAKE = $(ORFS) DESIGN_CONFIG=$(LANE_CONFIG) WORK_HOME=$(LANE_WORK) \
   LANE_VERILOG_FILES='$(LANE_VERILOG_FILES)' LANE_SDC=$(LANE_SDC)
 
-.PHONY: lane-synth lane-floorplan lane-place lane-abstract lane-check
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-abstract lane-check
 lane-synth:
 	$(STAGE) $(LANE_STAMPS)/synth $(LANE_RESULTS)/1_synth.odb \
 	  $(LANE_VERILOG_FILES) $(LANE_SDC) $(LANE_CONFIG) $(SYNTH_SCRIPTS) -- \
@@ -44,6 +44,11 @@ lane-place: lane-floorplan
 	$(STAGE) $(LANE_STAMPS)/place $(LANE_RESULTS)/3_place.odb \
 	  $(LANE_STAMPS)/floorplan $(LANE_CONFIG) $(LANE_SCRIPTS) -- \
 	  $(LANE_MAKE) do-place
+
+lane-cts: lane-place
+	$(STAGE) $(LANE_STAMPS)/cts $(LANE_RESULTS)/4_cts.odb \
+	  $(LANE_STAMPS)/place $(LANE_SDC) $(LANE_CONFIG) $(LAYOUT_SCRIPTS) -- \
+	  $(LANE_MAKE) do-cts
 
 # Floorplan and scan targets on the placed lane; CHECK_ODB names another database
 lane-check: lane-place

@@ -101,3 +101,14 @@ run's placed database by ``scripts/layout_boxes.tcl`` (openroad) and
      -
      -
      - lane-cts-0.rst
+   * - lane-cts-1
+     - (this record's commit)
+     - byte_lane
+     - clock tree and repair
+     - +166.5 (clk_q)
+     - 0
+     - 0.0 (clk_q)
+     -
+     -
+     -
+     - lane-cts-1.rst

@@ -66,3 +66,11 @@ export PLACE_DENSITY = 0.64
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/check_macros.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/lane_post_place.tcl
 export SKIP_REPORT_METRICS = 1
+
+# Clock tree
+# The SDC is read again once the tree is built, so timing repair sees port budgets that count
+# from the real clock arrival.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.015

@@ -1,0 +1,11 @@
+# After the tree the port budgets count from the clocks' real arrival, so the SDC is read again
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC_FILE)
+estimate_parasitics -placement
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+global_connect
+
+source $::env(PROJECT_DIR)/flow/scripts/report_slack.tcl
