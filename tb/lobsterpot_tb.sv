@@ -278,6 +278,7 @@ module lobsterpot_tb;
   bit train_read_active;
   logic [3:0] train_mask;
   int train_index [4];
+  int train_lag [4] = '{0, 0, 0, 0};
 
   // Controller plan, expectations and the deserializer's schedule
   dfi_word_t plan [4][$];
@@ -1971,6 +1972,7 @@ module lobsterpot_tb;
     // One training run: the controller issues the halves, the top substitutes or compares them
     task automatic training_run(bit use_sram, bit read_run, logic [3:0] mask, int length, logic [31:0] seed, bit full_rate);
       int halves;
+      int most_lag;
       logic [31:0] data;
       bit error;
       cfg_write(ADDR_TRAIN_SEED, seed);
@@ -1996,12 +1998,21 @@ module lobsterpot_tb;
       train_write_active = !read_run;
       train_read_active = read_run;
 
-      for (int w = 0; w < halves / 4 + 1; w++) begin
+      // A lane with a lag issues its halves that many phases later, at full rate only
+      most_lag = 0;
+      for (int lane = 0; lane < 4; lane++) begin
+        if (train_lag[lane] > most_lag) begin
+          most_lag = train_lag[lane];
+        end
+      end
+      if (most_lag != 0 && !full_rate) begin
+        fail("bench: lanes lag each other only in full-rate training runs");
+      end
+      for (int w = 0; w < (halves + most_lag) / 4 + 1; w++) begin
         for (int lane = 0; lane < 4; lane++) begin
           logic [3:0] enable;
-          enable = 4'hF;
-          if (w == halves / 4) begin
-            enable = 4'((1 << (halves % 4)) - 1);
+          for (int p = 0; p < 4; p++) begin
+            enable[p] = 4 * w + p >= train_lag[lane] && 4 * w + p < train_lag[lane] + halves;
           end
           if (!full_rate && w % 2 == 1) begin
             plan[lane].push_back(new_word(4'b0, 4'b0));
@@ -2099,6 +2110,39 @@ module lobsterpot_tb;
 
       // Write run from the SRAM on one lane, sparse
       training_run(1, 0, 4'b0100, 7, 0, 0);
+
+      // Lanes 2 and 3 one DFI cycle behind lanes 0 and 1 in read runs, by RD_LAT, so their
+      // halves reach the compare four phases later. Flips sit on both sides of the gap.
+      cfg_write(ADDR_RD_LAT + 8, 21);
+      cfg_write(ADDR_RD_LAT + 12, 21);
+      train_flips.push_back('{lane: 0, half: 15, beat: 7, pin: 8});
+      train_flips.push_back('{lane: 3, half: 0, beat: 0, pin: 3});
+      train_flips.push_back('{lane: 2, half: 14, beat: 4, pin: 6});
+      training_run(1, 1, 4'b1111, 7, 0, 1);
+      train_flips.delete();
+      check_mismatch();
+      for (int lane = 0; lane < 4; lane++) begin
+        for (int k = 0; k < 8; k++) begin
+          check_log(lane, k);
+        end
+      end
+      train_flips.push_back('{lane: 1, half: 4, beat: 3, pin: 0});
+      train_flips.push_back('{lane: 3, half: 23, beat: 7, pin: 7});
+      training_run(0, 1, 4'b1111, 11, $urandom, 1);
+      train_flips.delete();
+      check_mismatch();
+      for (int lane = 0; lane < 4; lane++) begin
+        for (int k = 0; k < 12; k++) begin
+          check_log(lane, k);
+        end
+      end
+      cfg_write(ADDR_RD_LAT + 8, 17);
+      cfg_write(ADDR_RD_LAT + 12, 17);
+
+      // Write run at full rate with lanes 2 and 3 two phases behind
+      train_lag = '{0, 0, 2, 2};
+      training_run(0, 0, 4'b1111, 9, $urandom, 1);
+      train_lag = '{0, 0, 0, 0};
 
       // Read run over the whole capture log, then the words of every address bit read twice
       train_flips.push_back('{lane: 0, half: 301, beat: 7, pin: 0});
@@ -2226,8 +2270,8 @@ module lobsterpot_tb;
       for (int lane = 0; lane < 4; lane++) begin
         trk_offset[lane] = 0;
       end
-      tracking[0].restart();
-      tracking[1].restart();
+      tracking[0].clear();
+      tracking[1].clear();
       check_offsets();
       reg_expect(ADDR_TRK_FILT, 0, "TRK_FILT_A after CLEAR_TRACKING");
       reg_expect(ADDR_TRK_FILT + 4, 0, "TRK_FILT_B after CLEAR_TRACKING");
@@ -2357,6 +2401,61 @@ module lobsterpot_tb;
       expect_offsets(expected_offsets, "after a step from the new TRK_BASE_A");
       if (handshakes[0] - first_handshake[0] != 2 || handshakes[1] - first_handshake[1] != 1) begin
         fail($sformatf("%0d and %0d steps around a new TRK_BASE_A, expected 2 and 1", handshakes[0] - first_handshake[0], handshakes[1] - first_handshake[1]));
+      end
+      cfg_write(ADDR_TRK_CFG, 32'h0);
+      wait_dfi(20);
+      check_offsets();
+      push_full(4'hF, 6, 1, 1);
+      quiesce();
+
+      // CLEAR_TRACKING with both channels enabled. The first counts step each channel once and
+      // move BASE to 3008 and 3992. The clear must put BASE back to 3000 and 4000 and empty the
+      // filters, so the same counts load the filters and step once more.
+      cfg_write(ADDR_TRK_BASE_A, 3000);
+      cfg_write(ADDR_TRK_BASE_B, 4000);
+      cfg_write(ADDR_TRK_LIMIT, (8 << 16) | 20);
+      expect_offsets('{0, 0, 0, 0}, "after new baselines");
+      for (int channel = 0; channel < 2; channel++) begin
+        osc_interval[channel] = 16;
+        osc_last_request[channel] = NONE;
+      end
+      cfg_write(ADDR_TRK_CFG, (16 << 16) | (2 << 4) | 32'h3);
+      for (int round = 0; round < 2; round++) begin
+        string when;
+        when = round ? "after CLEAR_TRACKING" : "before CLEAR_TRACKING";
+        for (int channel = 0; channel < 2; channel++) begin
+          first_handshake[channel] = handshakes[channel];
+        end
+        osc_answers[0] = '{3025, 3029};
+        osc_answers[1] = '{3975, 3971};
+        wait_tracking_idle($sformatf("counts %s", when));
+        for (int channel = 0; channel < 2; channel++) begin
+          if (handshakes[channel] - first_handshake[channel] != 1) begin
+            fail($sformatf("channel %0d took %0d steps for the counts %s, expected 1", channel, handshakes[channel] - first_handshake[channel], when));
+          end
+        end
+        if (tracking[0].base != 3008 || tracking[1].base != 3992 || tracking[0].filtered != 3026 || tracking[1].filtered != 3974) begin
+          fail($sformatf("bench: model BASE %0d %0d and filters %0d %0d %s", tracking[0].base, tracking[1].base, tracking[0].filtered, tracking[1].filtered, when));
+        end
+        expect_offsets('{-1, -1, 1, 1}, when);
+        reg_expect(ADDR_TRK_FILT, 3026, $sformatf("TRK_FILT_A %s", when));
+        reg_expect(ADDR_TRK_FILT + 4, 3974, $sformatf("TRK_FILT_B %s", when));
+        reg_expect(ADDR_TRK_FILT, {16'b0, tracking[0].filtered[15:0]}, $sformatf("TRK_FILT_A against the model %s", when));
+        reg_expect(ADDR_TRK_FILT + 4, {16'b0, tracking[1].filtered[15:0]}, $sformatf("TRK_FILT_B against the model %s", when));
+        if (round == 0) begin
+          command(CMD_CLEAR_TRACKING);
+          for (int lane = 0; lane < 4; lane++) begin
+            trk_offset[lane] = 0;
+          end
+          tracking[0].clear();
+          tracking[1].clear();
+          if (tracking[0].base != 3000 || tracking[1].base != 4000) begin
+            fail($sformatf("bench: model BASE %0d %0d after CLEAR_TRACKING", tracking[0].base, tracking[1].base));
+          end
+          expect_offsets('{0, 0, 0, 0}, "right after CLEAR_TRACKING");
+          reg_expect(ADDR_TRK_FILT, 0, "TRK_FILT_A right after CLEAR_TRACKING");
+          reg_expect(ADDR_TRK_FILT + 4, 0, "TRK_FILT_B right after CLEAR_TRACKING");
+        end
       end
       cfg_write(ADDR_TRK_CFG, 32'h0);
       wait_dfi(20);
@@ -3146,6 +3245,7 @@ module lobsterpot_tb;
       "phases": watchdog_ns = 80000.0;
       "tracking": watchdog_ns = 150000.0;
       "ecc": watchdog_ns = 150000.0;
+      "training": watchdog_ns = 200000.0;
       default: watchdog_ns = 100000.0;
     endcase
     clock_go = 1;

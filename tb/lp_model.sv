@@ -293,6 +293,12 @@ package lp_model;
       pending = 0;
     endfunction
 
+    // CLEAR_TRACKING also takes BASE back to the programmed TRK_BASE, dropping the steps taken
+    function void clear();
+      restart();
+      base = 18'(base_setting);
+    endfunction
+
     // rst_n clears BASE and the copy it was loaded from, so the copy at the end of reset
     // reloads any TRK_BASE other than 0
     function void reset();
