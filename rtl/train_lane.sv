@@ -1,5 +1,5 @@
 // Training slice of one lane. Pattern halves from the sequencer wait in four banks (half index
-// mod 4) of a front and a back register each, so the four fronts always hold the next four
+// mod 4) of a front and two back registers each, so the four fronts always hold the next four
 // halves of the stream and every phase picks its half through a 4:1 multiplexer. A write run
 // hands the halves to the DFI write stage. A read run takes the returned word one pair of
 // phases per clk_h cycle, then compares and logs the pair in the following clk_h cycle.
@@ -49,8 +49,10 @@ module train_lane (
   logic fill_upper;
   logic [3:0][63:0] front_inverted;
   logic [63:0] back [4];
+  logic [63:0] back_last [4];
   logic [3:0] front_valid;
   logic [3:0] back_valid;
+  logic [3:0] back_last_valid;
   logic [3:0] pass;
   logic [3:0] arrive;
   logic [3:0] free;
@@ -292,6 +294,7 @@ module train_lane (
       fill_upper <= 1'b0;
       front_valid <= '0;
       back_valid <= '0;
+      back_last_valid <= '0;
     end else begin
       if (push) begin
         pushed <= pushed + 9'd1;
@@ -300,25 +303,30 @@ module train_lane (
       for (int bank = 0; bank < 4; bank++) begin
         if (free[bank]) begin
           front_valid[bank] <= back_valid[bank] || arrive[bank];
-          back_valid[bank] <= back_valid[bank] && arrive[bank];
+          back_valid[bank] <= back_last_valid[bank] || (back_valid[bank] && arrive[bank]);
+          back_last_valid[bank] <= back_last_valid[bank] && arrive[bank];
         end else if (arrive[bank]) begin
           back_valid[bank] <= 1'b1;
+          back_last_valid[bank] <= back_valid[bank];
         end
       end
     end
   end
 
-  // A free front takes the back half, or the pushed half directly when the back is empty, so a
-  // lane ahead of the others gets its half in the cycle it is pushed. A back half therefore
-  // always has a valid front before it. The fronts are stored inverted because the library
-  // flops have a QN output only.
+  // A free front takes the first back half, or the pushed half directly when the backs are
+  // empty, so a lane ahead of the others gets its half in the cycle it is pushed. The backs fill
+  // in order behind a valid front. The fronts are stored inverted because the library flops
+  // have a QN output only.
   always_ff @(posedge clk_h) begin
     for (int bank = 0; bank < 4; bank++) begin
       if (free[bank]) begin
         front_inverted[bank] <= ~(back_valid[bank] ? back[bank] : push_data[64*(bank % 2) +: 64]);
       end
-      if (arrive[bank]) begin
-        back[bank] <= push_data[64*(bank % 2) +: 64];
+      if (free[bank] ? (back_last_valid[bank] || arrive[bank]) : (arrive[bank] && !back_valid[bank])) begin
+        back[bank] <= (free[bank] && back_last_valid[bank]) ? back_last[bank] : push_data[64*(bank % 2) +: 64];
+      end
+      if (arrive[bank] && (free[bank] ? back_last_valid[bank] : back_valid[bank])) begin
+        back_last[bank] <= push_data[64*(bank % 2) +: 64];
       end
     end
   end

@@ -44,8 +44,8 @@ module training (
   output logic train_bypass
 );
 
-  // Halves a lane can hold: a front and a back register in each of its four banks
-  localparam int QUEUE_HALVES = 8;
+  // Halves a lane can hold: a front and two back registers in each of its four banks
+  localparam int QUEUE_HALVES = 12;
 
   logic pattern_ce;
   logic pattern_we;
