@@ -195,7 +195,7 @@ after it were worked through without a fault.
        pass during the refill loop (credit return, SRAM read and push, 6 halves), so 16 halves,
        and derive it in the plan. State the skew rule, the setting of ``TRAIN_UNDERRUN`` and
        the counting of skipped halves in the interface.
-     - none yet
+     - Bench run ``training``
    * - V2
      - Every configuration write reloads the internal BASE of both channels from
        ``TRK_BASE_x``, but only a write to ``WR_DLY_N`` clears ``TRK_OFFSET_N``. With BASE 1000,
@@ -233,11 +233,12 @@ after it were worked through without a fault.
 
 Where the design stands on these rows:
 
-* V1 is partly answered. The training lane was reworked so that its four bank fronts always
-  hold the lane's next four halves, and its own unit bench passed with lanes up to one DFI cycle
-  apart in read runs and up to two phases apart in write runs, the rule the plan and the
-  interface now state. The queue stays at eight halves. The project's top-level bench does not
-  run lanes apart, so the row stays open.
+* V1 is fixed. The bench run ``training`` reads back with lanes 2 and 3 one DFI cycle behind
+  lanes 0 and 1, from the SRAM and from the LFSR, and writes with lanes two phases apart. On
+  queues of eight halves the leading lanes set ``TRAIN_UNDERRUN`` and skipped three compares, as
+  the row predicted. Each lane's queue now holds twelve halves (a front and two back registers in
+  each of its four banks), and the run passes. The skew rule is stated in the plan and the
+  interface.
 * V2 is fixed. A channel's BASE is reloaded only when a copy changes its ``TRK_BASE_x``, and
   both offsets of that channel clear with it. The bench run ``tracking`` steps each channel once,
   writes other configuration registers and checks that no step repeats, then writes a new

@@ -475,7 +475,7 @@ Top
    * - training
      - ``training``
      - shared clk_h and clk_q, clk_h_lN, clk_q_lN
-     - Pattern source (LFSR and pattern SRAM), per-lane queue of 8 expected halves, compare,
+     - Pattern source (LFSR and pattern SRAM), per-lane queue of 12 expected halves, compare,
        mismatch counters and capture logs.
    * - tracking engine
      - ``tracking_engine``
@@ -510,8 +510,8 @@ P\ :sub:`k` = {s4, s3, s2, s1}, where s1 to s4 are the next four states. With th
 P\ :sub:`0` = B02C0003_60180001_C0300002_80200003, and the DMI of half 0 is 1C and of half 1 is
 C1.
 
-One pattern source feeds all lanes through a queue of eight halves per lane, kept in four
-banks whose fronts always hold the lane's next four halves, so each phase of a DFI word takes
+One pattern source feeds all lanes through a queue of twelve halves per lane, kept in four
+banks of a front and two back registers, whose fronts always hold the lane's next four halves, so each phase of a DFI word takes
 its half through a 4:1 select. Read words are compared and logged one pair of phases per clk_h
 cycle. At full rate the lanes of a write run must stay within two phases of each other, and
 those of a read run within one DFI cycle. A lane that needs a half its queue does not

@@ -57,8 +57,8 @@ Closed:
 Open:
 - The top's own logic is near three times the plan's estimate of 16,000 cells, most of it in
   training (26,491 cells); it stays under the 48,000 of the size check.
-- Review findings V1 (training lanes apart, not in the project's bench) and the part of V2
-  that remains (CLEAR_TRACKING leaves the tracking baseline moved), see doc/design_review.rst.
+- Review finding V4 (an idle lane outside the training mask during a run) has no test, and V3
+  (FIFO depth) is kept with its reason, see doc/design_review.rst.
 - Scan chains are swapped but not stitched. Clock trees, routing, GDS and every whole
   `signoff run` have not been run.
 
