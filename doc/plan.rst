@@ -776,11 +776,11 @@ script derives them from the synthesized netlist.
      - 0.16 um, one pin in 3.3 M5 tracks
 
 The first synthesis and placement replaced these estimates (runs ``lane-place-2`` and
-``top-place-2`` of the run table). The lane synthesizes to 23,887 cells (3,405 um\ :sup:`2`,
+``top-place-3`` of the run table). The lane synthesizes to 23,887 cells (3,405 um\ :sup:`2`,
 0.14 um\ :sup:`2` a cell, since a quarter of them are flops) and the floorplan script gives it a
-die of 68.04 x 103.14 um at 58%. The top's own logic synthesizes to 45,026 cells, near three
-times the estimate, most of it in training (26,491 cells). The die is 433.8 x 144.7 um (3.00:1),
-set by the row of lanes and SRAMs, and the top's cells fill 27% of its free core.
+die of 68.04 x 103.14 um at 58%. The top's own logic synthesizes to 48,872 cells (44,609 without
+buffers and ties), three times the estimate, most of it in training. The die is 434.2 x 144.7 um
+(3.00:1), set by the row of lanes and SRAMs, and the top's cells fill 30% of its free core.
 
 Channels between partitions are at most 12 um wide. The static IR-drop limit of 3% is shared
 between the levels, since their drops add, as 1% inside a lane (from its own pins) and 2% in the

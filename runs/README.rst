@@ -112,3 +112,14 @@ run's placed database by ``scripts/layout_boxes.tcl`` (openroad) and
      -
      -
      - lane-cts-1.rst
+   * - top-place-3
+     - 3da8289
+     - lobsterpot_phy
+     - detailed placement
+     - +116.1 (clk_q)
+     - 0
+     - -5.9 (clk_h_l1)
+     -
+     -
+     - 7,226
+     - top-place-3.rst
