@@ -29,7 +29,8 @@ LANE_ABSTRACT_SOURCE ?= 3_place
 LANE_MAKE = $(ORFS) DESIGN_CONFIG=$(LANE_CONFIG) WORK_HOME=$(LANE_WORK) \
   LANE_VERILOG_FILES='$(LANE_VERILOG_FILES)' LANE_SDC=$(LANE_SDC)
 
-.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-abstract lane-check
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-abstract \
+  lane-check
 lane-synth:
 	$(STAGE) $(LANE_STAMPS)/synth $(LANE_RESULTS)/1_synth.odb \
 	  $(LANE_VERILOG_FILES) $(LANE_SDC) $(LANE_CONFIG) $(SYNTH_SCRIPTS) -- \
@@ -68,10 +69,38 @@ lane-check-case: lane-place
 	  echo "check_floorplan passed a lane with rdqs_div on the north edge"; exit 1; fi
 	grep "FAIL  pin rdqs_div is on the north edge" $(LANE_WORK)/cases/check.log
 
+lane-grt: lane-cts
+	$(STAGE) $(LANE_STAMPS)/grt $(LANE_RESULTS)/5_1_grt.odb \
+	  $(LANE_STAMPS)/cts $(LANE_CONFIG) $(LAYOUT_SCRIPTS) -- \
+	  $(LANE_MAKE) do-grt
+
+lane-route: lane-grt
+	$(STAGE) $(LANE_STAMPS)/route $(LANE_RESULTS)/5_route.odb \
+	  $(LANE_STAMPS)/grt $(LANE_CONFIG) $(LAYOUT_SCRIPTS) -- \
+	  $(LANE_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+lane-final: lane-route
+	$(STAGE) $(LANE_STAMPS)/final $(LANE_RESULTS)/6_final.gds \
+	  $(LANE_STAMPS)/route $(LANE_CONFIG) $(LAYOUT_SCRIPTS) -- \
+	  $(LANE_MAKE) do-finish do-gds
+
+# The check must fail on a lane with one link of scan chain 3 cut
+LANE_SCAN_CASE_ODB = $(LANE_WORK)/cases/broken_chain.odb
+.PHONY: lane-scan-case
+lane-scan-case: lane-place
+	mkdir -p $(dir $(LANE_SCAN_CASE_ODB))
+	$(LANE_MAKE) run RUN_SCRIPT=$(PROJECT_DIR)/tests/cases/lane_broken_chain.tcl \
+	  RUN_LOG_NAME_STEM=case_broken_chain CASE_ODB_IN=$(LANE_RESULTS)/3_place.odb \
+	  CASE_ODB_OUT=$(LANE_SCAN_CASE_ODB)
+	if $(MAKE) --no-print-directory -f $(PROJECT_DIR)/flow/flow.mk lane-check \
+	  CHECK_ODB=$(LANE_SCAN_CASE_ODB) > $(LANE_WORK)/cases/scan_check.log 2>&1; then \
+	  echo "check_floorplan passed a lane with a cut scan chain"; exit 1; fi
+	grep "FAIL  chain 3 breaks after" $(LANE_WORK)/cases/scan_check.log
+
 # Views of the lane for the top, one session a corner, from an SDC without set_driving_cell
-lane-abstract: lane-place
+lane-abstract: $(if $(filter 6_final,$(LANE_ABSTRACT_SOURCE)),lane-final,lane-place)
 	$(STAGE) $(LANE_STAMPS)/abstract $(LANE_RESULTS)/byte_lane_typical.lib \
-	  $(LANE_STAMPS)/place $(LANE_SDC) $(LANE_SCRIPTS) -- \
+	  $(LANE_RESULTS)/$(LANE_ABSTRACT_SOURCE).odb $(LANE_SDC) $(LANE_SCRIPTS) -- \
 	  $(MAKE) --no-print-directory -f $(PROJECT_DIR)/flow/flow.mk lane-abstract-views
 
 .PHONY: lane-abstract-views
@@ -95,25 +124,61 @@ TOP_MAKE = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) LANE_RESULT
 LANE_VIEWS = $(LANE_RESULTS)/byte_lane.lef $(LANE_RESULTS)/byte_lane_slow.lib \
   $(LANE_RESULTS)/byte_lane_fast.lib $(LANE_RESULTS)/byte_lane_typical.lib
 
-.PHONY: top-synth top-floorplan top-place top-check
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-check
 top-synth: lane-abstract
 	$(STAGE) $(TOP_STAMPS)/synth $(TOP_RESULTS)/1_synth.odb \
-	  $(TOP_VERILOG_FILES) $(TOP_SDC) $(TOP_CONFIG) $(LANE_VIEWS) $(SYNTH_SCRIPTS) -- \
+	  $(TOP_VERILOG_FILES) $(TOP_SDC) $(TOP_CONFIG) $(SYNTH_SCRIPTS) -- \
 	  $(TOP_MAKE) do-yosys-canonicalize do-yosys do-1_synth
 
 top-floorplan: top-synth
 	$(STAGE) $(TOP_STAMPS)/floorplan $(TOP_RESULTS)/2_floorplan.odb \
-	  $(TOP_RESULTS)/1_2_yosys.v $(TOP_SDC) $(TOP_CONFIG) $(LANE_VIEWS) $(TOP_SCRIPTS) -- \
+	  $(TOP_RESULTS)/1_2_yosys.v $(TOP_SDC) $(TOP_CONFIG) $(LANE_RESULTS)/byte_lane.lef $(TOP_SCRIPTS) -- \
 	  $(TOP_MAKE) do-floorplan
 
 top-place: top-floorplan
 	$(STAGE) $(TOP_STAMPS)/place $(TOP_RESULTS)/3_place.odb \
-	  $(TOP_STAMPS)/floorplan $(TOP_CONFIG) $(TOP_SCRIPTS) -- \
+	  $(TOP_STAMPS)/floorplan $(TOP_CONFIG) $(LANE_VIEWS) $(TOP_SCRIPTS) -- \
 	  $(TOP_MAKE) do-place
+
+top-cts: top-place
+	$(STAGE) $(TOP_STAMPS)/cts $(TOP_RESULTS)/4_cts.odb \
+	  $(TOP_STAMPS)/place $(TOP_SDC) $(TOP_CONFIG) $(TOP_SCRIPTS) -- \
+	  $(TOP_MAKE) do-cts
+
+top-grt: top-cts
+	$(STAGE) $(TOP_STAMPS)/grt $(TOP_RESULTS)/5_1_grt.odb \
+	  $(TOP_STAMPS)/cts $(TOP_CONFIG) $(TOP_SCRIPTS) -- \
+	  $(TOP_MAKE) do-grt
+
+top-route: top-grt
+	$(STAGE) $(TOP_STAMPS)/route $(TOP_RESULTS)/5_route.odb \
+	  $(TOP_STAMPS)/grt $(TOP_CONFIG) $(TOP_SCRIPTS) -- \
+	  $(TOP_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+top-final: top-route
+	$(STAGE) $(TOP_STAMPS)/final $(TOP_RESULTS)/6_final.gds \
+	  $(TOP_STAMPS)/route $(TOP_CONFIG) $(TOP_SCRIPTS) -- \
+	  $(TOP_MAKE) do-finish do-gds
 
 top-check: top-place
 	$(TOP_MAKE) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.tcl \
 	  RUN_LOG_NAME_STEM=check_floorplan CHECK_ODB=$(or $(CHECK_ODB),$(TOP_RESULTS)/3_place.odb)
+
+# Tap balance of the clk_phy trunk, and a case with a weak shared tap on which it must fail
+.PHONY: top-trunk top-trunk-case
+top-trunk: top-cts
+	$(TOP_MAKE) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/trunk_report.tcl \
+	  RUN_LOG_NAME_STEM=trunk_report TRUNK_ODB=$(or $(TRUNK_ODB),$(TOP_RESULTS)/4_cts.odb)
+
+top-trunk-case: top-cts
+	mkdir -p $(TOP_WORK)/cases
+	$(TOP_MAKE) run RUN_SCRIPT=$(PROJECT_DIR)/tests/cases/trunk_unbalanced.tcl \
+	  RUN_LOG_NAME_STEM=case_trunk CASE_ODB_IN=$(TOP_RESULTS)/4_cts.odb \
+	  CASE_ODB_OUT=$(TOP_WORK)/cases/trunk_unbalanced.odb
+	if $(MAKE) --no-print-directory -f $(PROJECT_DIR)/flow/flow.mk top-trunk \
+	  TRUNK_ODB=$(TOP_WORK)/cases/trunk_unbalanced.odb > $(TOP_WORK)/cases/trunk.log 2>&1; then \
+	  echo "trunk_report passed an unbalanced shared tap"; exit 1; fi
+	grep "FAIL  slow  tap spread" $(TOP_WORK)/cases/trunk.log
 
 .PHONY: lane-synth-netlist top-synth-netlist
 lane-synth-netlist:

@@ -264,14 +264,142 @@ if { $level == "lobsterpot_phy" } {
 }
 
 # Scan flops and chains
+# Chains are traced from the database, through buffers and inverters, and compared with the
+# stitcher's report. Trees are the clock ports, the clock gates held open by test_mode and
+# anything else a clock net cannot be traced through. A group is the divider set that owns
+# such a gate, or the tree itself.
+proc scan_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+proc scan_repeater { inst } {
+  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+proc scan_port_parity { net port } {
+  set parity 0
+  for { set depth 0 } { $depth < 50 && $net != "NULL" } { incr depth } {
+    if { [lsearch -exact [lmap bterm [$net getBTerms] { $bterm getName }] $port] >= 0 } {
+      return $parity
+    }
+    set driver [scan_driver $net]
+    if { $driver == "NULL" || ![scan_repeater [$driver getInst]] } {
+      return -1
+    }
+    if { [string match INV* [[[$driver getInst] getMaster] getName]] } {
+      set parity [expr { 1 - $parity }]
+    }
+    set net [[[$driver getInst] getFirstInput] getNet]
+  }
+  return -1
+}
+
+proc scan_tree { net } {
+  if { [info exists ::scan_tree_of($net)] } {
+    return $::scan_tree_of($net)
+  }
+  set start $net
+  set tree ""
+  for { set depth 0 } { $depth < 100 && $tree == "" } { incr depth } {
+    set driver [expr { $net == "NULL" ? "NULL" : [scan_driver $net] }]
+    if { $driver == "NULL" } {
+      set bterms [expr { $net == "NULL" ? {} : [$net getBTerms] }]
+      set tree [expr { [llength $bterms] > 0 ? [[lindex $bterms 0] getName] : "none" }]
+      break
+    }
+    set inst [$driver getInst]
+    set master_name [[$inst getMaster] getName]
+    if { [scan_repeater $inst] } {
+      set net [[$inst getFirstInput] getNet]
+    } elseif { [string match ICG* $master_name] } {
+      set test_net [[$inst findITerm SE] getNet]
+      if { $test_net != "NULL" && [scan_port_parity $test_net test_mode] == 0 } {
+        set tree [$inst getName]
+      } else {
+        set net [[$inst findITerm CLK] getNet]
+      }
+    } elseif { [string match AO22* $master_name] } {
+      set tree [$inst getName]
+      foreach {data select} {A1 A2 A2 A1 B1 B2 B2 B1} {
+        set select_net [[$inst findITerm $select] getNet]
+        if { $select_net != "NULL" && [scan_port_parity $select_net test_mode] == 1 } {
+          set net [[$inst findITerm $data] getNet]
+          set tree ""
+          break
+        }
+      }
+    } else {
+      set tree [$inst getName]
+    }
+  }
+  set ::scan_tree_of($start) $tree
+  return $tree
+}
+
+proc scan_group { tree } {
+  set inst [[ord::get_db_block] findInst $tree]
+  if { $inst == "NULL" || ![string match ICG* [[$inst getMaster] getName]] } {
+    return $tree
+  }
+  set module [$inst getModule]
+  if { $module != "NULL" && [$module getModInst] != "NULL" } {
+    set module [[$module getModInst] getParent]
+  }
+  if { $module == "NULL" || [$module getModInst] == "NULL" } {
+    return $tree
+  }
+  return [[$module getModInst] getHierarchicalName]
+}
+
+# Loads of a net behind buffers and inverters, each with the inverters passed
+proc scan_loads { net } {
+  set loads {}
+  set pending [list [list $net 0]]
+  while { [llength $pending] > 0 } {
+    set pending [lassign $pending item]
+    lassign $item net parity
+    if { $net == "NULL" } {
+      continue
+    }
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getIoType] == "OUTPUT" } {
+        lappend loads [list $bterm $parity]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { [scan_repeater $inst] } {
+        set inverting [string match INV* [[$inst getMaster] getName]]
+        lappend pending [list [[$inst getFirstOutput] getNet] [expr { $parity ^ $inverting }]]
+      } else {
+        lappend loads [list $iterm $parity]
+      }
+    }
+  }
+  return $loads
+}
+
+proc scan_name { object } {
+  return [string map {\\ {}} [$object getName]]
+}
+
 set scan_flops {}
-set plain_flops {}
+set flops {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if { [string match SDFH* $master_name] } {
     lappend scan_flops $inst
-  } elseif { [string match DFFHQN* $master_name] } {
-    lappend plain_flops $inst
+  }
+  if { [regexp {^(SDF|DFF|ASYNC)} $master_name] } {
+    lappend flops $inst
   }
 }
 if { [llength $scan_flops] == 0 } {
@@ -279,27 +407,29 @@ if { [llength $scan_flops] == 0 } {
 } else {
   pass "[llength $scan_flops] scan flops"
 }
-foreach inst $plain_flops {
-  set excluded 0
-  foreach pattern [expr { [info exists ::env(SCAN_EXCLUDE)] ? $::env(SCAN_EXCLUDE) : {} }] {
-    if { [string match $pattern [$inst getName]] } {
-      set excluded 1
-    }
+
+# Scan enable of every scan flop
+set off_enable 0
+foreach inst $scan_flops {
+  set net [[$inst findITerm SE] getNet]
+  if { ![info exists enable_parity($net)] } {
+    set enable_parity($net) [expr { $net == "NULL" ? -1 : [scan_port_parity $net scan_en] }]
   }
-  if { !$excluded } {
-    fail "flop [$inst getName] is not a scan flop and not excluded"
+  if { $enable_parity($net) != 0 } {
+    incr off_enable
   }
 }
-# Source of a net through the buffers and inverters that repair may have put on it
-proc net_source { net } {
-  for { set depth 0 } { $depth < 20 && $net != "NULL" } { incr depth } {
-    set driver "NULL"
-    foreach iterm [$net getITerms] {
-      if { [$iterm isOutputSignal] } {
-        set driver $iterm
-      }
-    }
-    if { $driver == "NULL" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]] } {
+if { $off_enable > 0 } {
+  fail "$off_enable scan flops have SE off scan_en"
+} elseif { [llength $scan_flops] > 0 } {
+  pass "every scan flop on scan_en"
+}
+
+# Ports: chains of this level, and chains passed on to a block below through buffers at most
+proc scan_source { net } {
+  for { set depth 0 } { $depth < 50 && $net != "NULL" } { incr depth } {
+    set driver [scan_driver $net]
+    if { $driver == "NULL" || ![scan_repeater [$driver getInst]] } {
       return $driver
     }
     set net [[[$driver getInst] getFirstInput] getNet]
@@ -307,47 +437,276 @@ proc net_source { net } {
   return "NULL"
 }
 
-set stitched 0
-foreach inst $scan_flops {
-  if { [net_source [[$inst findITerm SI] getNet]] != [$inst findITerm QN] } {
-    incr stitched
+set own_bits {}
+set passed 0
+foreach bterm [$block getBTerms] {
+  if { ![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> bit] } {
+    continue
+  }
+  set out_term [$block findBTerm "scan_out\[$bit\]"]
+  if { $out_term == "NULL" } {
+    fail "scan_in\[$bit\] has no scan_out\[$bit\]"
+    continue
+  }
+  set block_pins [lmap load [scan_loads [$bterm getNet]] {
+    set object [lindex $load 0]
+    expr { [string match *dbITerm $object] && [[[$object getInst] getMaster] isBlock] \
+      ? $object : [continue] }
+  }]
+  if { [llength $block_pins] == 0 } {
+    lappend own_bits $bit
+    continue
+  }
+  set in_pin [lindex $block_pins 0]
+  set in_name [[$in_pin getMTerm] getName]
+  set out_pin [expr { [$out_term getNet] == "NULL" ? "NULL" : [scan_source [$out_term getNet]] }]
+  if { [llength $block_pins] != 1 || $out_pin == "NULL" \
+    || [$out_pin getInst] != [$in_pin getInst] \
+    || ![regexp {^scan_in(\[\d+\])$} $in_name -> index] \
+    || [[$out_pin getMTerm] getName] != "scan_out$index" } {
+    fail "scan_in\[$bit\] and scan_out\[$bit\] do not pass through one pin pair of a block"
+  } else {
+    incr passed
   }
 }
-if { $stitched == 0 } {
-  pass "scan chains not stitched yet, every SI on its own QN"
-} else {
-  # Follow each chain from its scan_in port through SI, QN and any buffers
-  set reached 0
-  foreach bterm [$block getBTerms] {
-    if { ![string match scan_in* [$bterm getName]] } {
+if { $passed > 0 } {
+  pass "$passed chains pass through the blocks' scan pins"
+}
+
+# Chains from their scan_in ports
+set chains {}
+set in_chain {}
+set lockup_count 0
+foreach bit [lsort -integer $own_bits] {
+  set net [[$block findBTerm "scan_in\[$bit\]"] getNet]
+  set elements {}
+  set inversions 0
+  set previous ""
+  set latch ""
+  set ended 0
+  while { !$ended } {
+    set terminals {}
+    foreach load [scan_loads $net] {
+      lassign $load object parity
+      if { [string match *dbBTerm $object] } {
+        if { [string match scan_out* [$object getName]] } {
+          lappend terminals $load
+        }
+        continue
+      }
+      set pin [[$object getMTerm] getName]
+      set master_name [[[$object getInst] getMaster] getName]
+      if { ([string match SDFH* $master_name] && $pin == "SI") \
+        || ([string match DLL* $master_name] && $pin == "D") } {
+        lappend terminals $load
+      }
+    }
+    set last [expr { $previous == "" ? "scan_in\[$bit\]" : [scan_name $previous] }]
+    if { [llength $terminals] != 1 } {
+      fail "chain $bit [expr { [llength $terminals] == 0 ? {breaks} : {forks} }] after $last"
+      break
+    }
+    lassign [lindex $terminals 0] object parity
+    incr inversions $parity
+    if { [string match *dbBTerm $object] } {
+      if { [$object getName] != "scan_out\[$bit\]" } {
+        fail "chain $bit ends on [$object getName]"
+      }
+      set ended 1
+      break
+    }
+    set inst [$object getInst]
+    if { [dict exists $in_chain $inst] } {
+      fail "chain $bit reaches [scan_name $inst] a second time"
+      break
+    }
+    dict set in_chain $inst $bit
+    lappend elements $inst
+    if { [string match DLL* [[$inst getMaster] getName]] } {
+      set latch $inst
+      incr lockup_count
+      set net [[$inst findITerm Q] getNet]
       continue
     }
-    set net [$bterm getNet]
-    set length 0
-    while { $net != "NULL" } {
-      set next "NULL"
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        set pin [[$iterm getMTerm] getName]
-        if { [string match SDFH* [[$inst getMaster] getName]] && $pin == "SI" } {
-          set next [[$inst findITerm QN] getNet]
-          incr length
-        } elseif { [regexp {^(BUF|INV|DLL)} [[$inst getMaster] getName]] \
-          && [$iterm isInputSignal] } {
-          set next [[$inst getFirstOutput] getNet]
-        }
-      }
-      set net $next
-      if { $length > [llength $scan_flops] } {
-        break
+
+    # Trees on both sides of each link
+    incr inversions
+    set tree [scan_tree [[$inst findITerm CLK] getNet]]
+    if { $previous != "" } {
+      set previous_tree [scan_tree [[$previous findITerm CLK] getNet]]
+      if { $tree != $previous_tree && $latch == "" } {
+        fail "chain $bit crosses from $previous_tree to $tree after [scan_name $previous]\
+          without a lockup latch"
+      } elseif { $tree != $previous_tree \
+        && [scan_tree [[$latch findITerm CLK] getNet]] != $previous_tree } {
+        fail "lockup latch [scan_name $latch] of chain $bit is not clocked by $previous_tree"
       }
     }
-    incr reached $length
+    set previous $inst
+    set latch ""
+    set net [[$inst findITerm QN] getNet]
   }
-  if { $reached != $stitched } {
-    fail "chains from the scan_in ports reach $reached of $stitched stitched flops"
+  dict set chains $bit [dict create elements $elements inversions $inversions ended $ended]
+}
+
+# Chain lengths. With no more trees than chains, each group's flops fill whole chains of their
+# own, and the longest chain may reach the shortest longest chain that allows. With more
+# trees, chains cross trees and must be equal. Two more flops allow for a synchroniser's
+# stages, which stay together.
+set group_size {}
+set trees {}
+foreach inst $scan_flops {
+  set tree [scan_tree [[$inst findITerm CLK] getNet]]
+  dict set trees $tree 1
+  dict incr group_size [scan_group $tree]
+}
+set chain_count [llength $own_bits]
+set lengths {}
+dict for {bit chain} $chains {
+  lappend lengths [llength [lmap inst [dict get $chain elements] {
+    expr { [string match SDFH* [[$inst getMaster] getName]] ? $inst : [continue] }
+  }]]
+}
+if { $chain_count > 0 && [llength $scan_flops] > 0 } {
+  set allowed [expr { int(ceil([llength $scan_flops] / double($chain_count))) }]
+  set basis "an equal share"
+  if { [dict size $trees] <= $chain_count } {
+    set basis "whole chains for each of [dict size $group_size] clock groups"
+    while { 1 } {
+      set needed 0
+      dict for {group size} $group_size {
+        incr needed [expr { int(ceil($size / double($allowed))) }]
+      }
+      if { $needed <= $chain_count } {
+        break
+      }
+      incr allowed
+    }
+  }
+  set longest [tcl::mathfunc::max {*}$lengths]
+  set text "chain lengths [join $lengths {, }], longest $longest, bound [expr { $allowed + 2 }]\
+    from $basis on [dict size $trees] clock trees"
+  if { $longest > $allowed + 2 } {
+    fail $text
   } else {
-    pass "chains reach all $stitched stitched flops"
+    pass $text
+  }
+}
+
+# Synchroniser stages: each but the last drives its next stage alone
+set before [llength $::faults]
+set synchronisers 0
+foreach module [$block getModules] {
+  if { ![regexp {^sync_2ff(\$|$)} [$module getName]] } {
+    continue
+  }
+  incr synchronisers
+  set stages [lmap inst [$module getInsts] {
+    expr { [regexp {^(SDF|DFF)} [[$inst getMaster] getName]] ? $inst : [continue] }
+  }]
+  if { [llength $stages] == 0 } {
+    fail "synchroniser [[$module getModInst] getHierarchicalName] holds no flops in the database"
+  }
+  foreach inst $stages {
+    set loads [scan_loads [[$inst findITerm QN] getNet]]
+    set next ""
+    foreach load $loads {
+      set object [lindex $load 0]
+      if { [string match *dbITerm $object] && [$object getInst] in $stages \
+        && [[$object getMTerm] getName] == "D" } {
+        set next [$object getInst]
+      }
+    }
+    if { $next == "" } {
+      continue
+    }
+    foreach load $loads {
+      set object [lindex $load 0]
+      if { [string match *dbITerm $object] && [$object getInst] == $next } {
+        continue
+      }
+      set load_name [expr { [string match *dbITerm $object] ? [scan_name [$object getInst]] \
+        : [$object getName] }]
+      fail "synchroniser stage [scan_name $inst] drives $load_name besides its next stage"
+    }
+  }
+}
+if { [llength $::faults] == $before } {
+  pass "$synchronisers synchronisers, each stage but the last driving only the next"
+}
+
+# Flops outside the chains
+set excluded 0
+set strays {}
+foreach inst $flops {
+  if { [dict exists $in_chain $inst] } {
+    continue
+  }
+  incr excluded
+  set matched 0
+  foreach pattern [expr { [info exists ::env(SCAN_EXCLUDE)] ? $::env(SCAN_EXCLUDE) : {} }] {
+    if { [string match $pattern [$inst getName]] } {
+      set matched 1
+    }
+  }
+  if { !$matched } {
+    lappend strays [scan_name $inst]
+  }
+}
+if { [llength $strays] > 0 } {
+  fail "[llength $strays] flops are in no chain and not in SCAN_EXCLUDE:\
+    [join [lrange $strays 0 4] {, }][expr { [llength $strays] > 5 ? { ...} : {} }]"
+} else {
+  pass "$excluded flops outside the chains, all in SCAN_EXCLUDE"
+}
+
+# Stitcher's report against the database
+set report_path [file join $::env(REPORTS_DIR) scan_chains.txt]
+if { [catch { open $report_path } report] } {
+  fail "cannot read $report_path"
+} else {
+  set reported {}
+  set bit ""
+  set total ""
+  while { [gets $report line] >= 0 } {
+    if { [regexp {^chain (\d+) in scan_in\[(\d+)\] out scan_out\[(\d+)\] domain \S+ flops (\d+)\
+        lockups (\d+) inversions (\d+)$} $line -> bit in_bit out_bit flop_count lockups \
+        inversions] && $bit == $in_bit && $bit == $out_bit } {
+      dict set reported $bit [dict create elements {} flops $flop_count lockups $lockups \
+        inversions $inversions]
+    } elseif { [regexp {^  (\S+) (\S+)$} $line -> name master_name] && $bit != "" } {
+      dict with reported $bit {
+        lappend elements $name
+      }
+    } elseif { [regexp {^total chains (\d+) flops (\d+) lockups (\d+) excluded (\d+)$} $line \
+        -> total_chains total_flops total_lockups total_excluded] } {
+      set total [list $total_chains $total_flops $total_lockups $total_excluded]
+    } else {
+      fail "$report_path: unparsed line '$line'"
+    }
+  }
+  close $report
+  set before [llength $::faults]
+  dict for {bit chain} $chains {
+    set names [lmap inst [dict get $chain elements] { scan_name $inst }]
+    if { ![dict exists $reported $bit] } {
+      fail "chain $bit is not in $report_path"
+    } elseif { $names != [dict get $reported $bit elements] } {
+      fail "chain $bit differs from $report_path"
+    } elseif { [dict get $chain inversions] != [dict get $reported $bit inversions] } {
+      fail "chain $bit has [dict get $chain inversions] inversions, the report\
+        [dict get $reported $bit inversions]"
+    }
+  }
+  if { [dict size $reported] != [dict size $chains] } {
+    fail "$report_path lists [dict size $reported] chains, the database has [dict size $chains]"
+  }
+  if { $total != [list [dict size $chains] [llength $scan_flops] $lockup_count $excluded] } {
+    fail "$report_path total '$total' against [dict size $chains] chains,\
+      [llength $scan_flops] flops, $lockup_count lockups, $excluded excluded"
+  }
+  if { [llength $::faults] == $before } {
+    pass "[dict size $chains] chains with $lockup_count lockup latches, as in $report_path"
   }
 }
 

@@ -1,6 +1,9 @@
 include = "signoff/byte_lane.limits.toml"
 design = "designs/byte_lane.json"
 patience = 3
+# clk_h and clk_q leave the top's divider set through the same gate cell as clk_phy and rise on
+# its rising edges
+related_clocks = [["clk_phy", "clk_h"], ["clk_phy", "clk_q"], ["clk_h", "clk_q"]]
 
 [files]
 synth = "build/flow/byte_lane/results/asap7/byte_lane/base/1_2_yosys.v"
@@ -61,3 +64,33 @@ output_ns = [0.0, 3.0]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "The chains are stitched by location in placement. The RTL ties scan_out low and leaves scan_in unread."
+
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rd_path.u_fifo.u_write_pointer.gray"]
+reason = "Gray write pointer of the capture FIFO into clk_phy, one bit changing per strobe edge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rd_path.u_fifo.storage"]
+to = ["u_rd_path.u_fifo.rd_word"]
+reason = "FIFO words are read only once the synchronised write pointer shows them written"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_rd_path.u_fifo.u_write_pointer.*"]
+reason = "The strobe runs only during reads, so the write pointer and its Gray copy are cleared asynchronously and released with the strobe idle, 16 clk_phy cycles before any read data"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "Asynchronous reset, released into each domain through its own synchroniser"

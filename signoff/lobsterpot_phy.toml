@@ -46,3 +46,54 @@ name = "clk_dfi_*"
 modes = ["func"]
 period_ns = 3.75
 uncertainty_ns = [0.010, 0.1125]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "The top's own chains are stitched by location in placement, and the RTL ties their scan_out bits low. The lanes' chains pass straight through."
+
+# Structure
+[[allow]]
+what = "constant_output"
+names = ["dfi_phyupd_type_a", "dfi_phyupd_type_b"]
+reason = "Every update request of the tracking engine is of type 0, as the interface specifies"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "Registers are 32-bit words, so the two low address bits are ignored"
+
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regfile.hs_req", "u_core_regs.hs_ack"]
+reason = "Request and acknowledge of the four-phase APB handshake into clk_q and back into pclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regfile.hs_address", "u_apb_regfile.hs_copy", "u_apb_regfile.hs_wdata", "u_apb_regfile.hs_write", "u_apb_regfile.hs_wr_dly_written", "u_apb_regfile.cfg_*"]
+reason = "Held by the APB side from the request until the acknowledge returns, and taken in clk_q only after the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_regs.hs_error", "u_core_regs.hs_rdata"]
+reason = "Held by the core side while it acknowledges, and taken in pclk only after the synchronised acknowledge"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_lane*.rst_n"]
+reason = "Each lane releases rst_n into its own domains through its own synchronisers"
+
+[[crossing]]
+scheme = "other"
+from = ["u_lane*.scan_out"]
+to = ["scan_out"]
+reason = "The lanes' scan outputs go straight to the top's ports, and the tester reads them only while shifting"
+
+[[crossing]]
+scheme = "reset"
+from = ["clk_rst_n", "presetn", "rst_n"]
+reason = "Asynchronous resets, released into each domain through its own synchroniser"

@@ -50,7 +50,7 @@ export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/lane_post_floorplan.tcl
 # rst_n has no input delay, since set_max_delay bounds its paths
 export CONSTRAINT_WAIVERS = rst_n
 export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/lane_pins.tcl
-export SCAN_EXCLUDE = */u_write_pointer/* */u_rst_*/*
+export SCAN_EXCLUDE = */u_write_pointer/* *u_rst_*/*
 export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/check_macros.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/lane_pdn.tcl
 export POST_PDN_TCL = $(FLOW_SCRIPTS)/check_supplies.tcl
@@ -60,10 +60,12 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
+export MIN_CLK_ROUTING_LAYER = M4
 
 # Placement
 export PLACE_DENSITY = 0.64
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/check_macros.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/scan_enable_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/lane_post_place.tcl
 export SKIP_REPORT_METRICS = 1
 
@@ -74,3 +76,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.015
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/lane_global_route.tcl

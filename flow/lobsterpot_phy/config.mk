@@ -21,6 +21,7 @@ export LEVEL_SDC_FILE = $(TOP_SDC)
 LANE_RESULTS ?= $(PROJECT_DIR)/build/flow/byte_lane/results/asap7/byte_lane/base
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(LANE_RESULTS)/byte_lane.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(LANE_RESULTS)/byte_lane_slow.lib
+export ADDITIONAL_GDS = $(LANE_RESULTS)/6_final.gds
 
 # Libraries and corners
 export ASAP7_USE_VT = LVT RVT SLVT
@@ -63,7 +64,7 @@ export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/top_post_floorplan.tcl
 export CONSTRAINT_WAIVERS = rst_n clk_rst_n presetn scan_clk clk_dfi_a clk_dfi_b scan_out* \
   u_lane*/rst_n
 export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/top_pins.tcl
-export SCAN_EXCLUDE = */u_write_pointer/* */u_rst_*/*
+export SCAN_EXCLUDE = */u_write_pointer/* *u_rst_*/*
 export PRE_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/fixed_macros.tcl
 export MACRO_ROWS_HALO_X = 4
 export MACRO_ROWS_HALO_Y = 2.16
@@ -86,6 +87,19 @@ export DONT_BUFFER_PORTS = 1
 # A few cells land over the lanes in global placement, further from a free row than the
 # stock 500 sites and 100 rows
 export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 400}
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/check_macros.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/scan_enable_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/top_post_place.tcl
 export SKIP_REPORT_METRICS = 1
+
+# Clock tree
+# The trunk script places the clk_phy trunk and the divider sets by hand and hands the nets
+# below the gates to the tree builder through CTS_ARGS. After the tree the SDC is read again,
+# so timing repair sees port budgets that count from the real clock arrival.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_clock_trunk.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.015
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_pre_final_report.tcl

@@ -2,7 +2,10 @@
 # scan_replace crashes on this platform, so each DFFHQNxN becomes SDFHxN of the same Vt here.
 # Both give QN = !D with SE low. Flops with an asynchronous clear or set (the capture FIFO's
 # write pointer, the reset synchronisers) have no scan twin and stay as they are, as do the
-# instances in SCAN_EXCLUDE. Until the chains are stitched, each SI takes its own flop's QN.
+# instances in SCAN_EXCLUDE. Until scan_stitch.tcl links the chains, each SI shares its flop's D,
+# so the flop captures the same data in both modes and a synchroniser's first stage still drives
+# nothing but its second. The new flop joins the old one's module, which the stitcher and
+# check_floorplan query for synchronisers.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -46,15 +49,21 @@ foreach inst [$block getInsts] {
   set data [[$inst findITerm D] getNet]
   set clock [[$inst findITerm CLK] getNet]
   set output [[$inst findITerm QN] getNet]
+  set module [$inst getModule]
   odb::dbInst_destroy $inst
 
   set scan_inst [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$vt] $name]
-  [$scan_inst findITerm D] connect $data
+  if { $module != "NULL" } {
+    $module addInst $scan_inst
+  }
   [$scan_inst findITerm CLK] connect $clock
   [$scan_inst findITerm SE] connect $scan_enable
+  if { $data != "NULL" } {
+    [$scan_inst findITerm D] connect $data
+    [$scan_inst findITerm SI] connect $data
+  }
   if { $output != "NULL" } {
     [$scan_inst findITerm QN] connect $output
-    [$scan_inst findITerm SI] connect $output
   }
   incr swapped
 }
