@@ -2,7 +2,7 @@
 SHELL := /bin/bash
 LEVELS := byte_lane lobsterpot_phy
 
-.PHONY: test bench check-fifo check-xsim check-clocks check-scan check-scan-cases signoff-function signoff-early signoff clean-signoff
+.PHONY: test bench check-fifo check-xsim check-clocks check-scan check-scan-cases signoff-function signoff
 
 # Everything CI runs
 test:
@@ -35,6 +35,11 @@ check-scan-cases:
 # Sign-off, source checks only
 signoff-function:
 	for level in $(LEVELS); do signoff run signoff/$$level.toml --only lock,design,bench || exit 1; done
+
+# Every level from this checkout to GDS, its sign-off and the project's own checks. It takes
+# hours; the hand-off views follow with make handoff.
+signoff:
+	scripts/signoff_all.sh
 
 include flow/flow.mk
 

@@ -164,6 +164,38 @@ top-check: top-place
 	$(TOP_MAKE) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.tcl \
 	  RUN_LOG_NAME_STEM=check_floorplan CHECK_ODB=$(or $(CHECK_ODB),$(TOP_RESULTS)/3_place.odb)
 
+# Views of the routed top for chip integration, one session a corner
+.PHONY: top-abstract
+top-abstract: top-final
+	$(STAGE) $(TOP_STAMPS)/abstract $(TOP_RESULTS)/lobsterpot_phy_typical.lib \
+	  $(TOP_STAMPS)/final $(TOP_SDC) $(TOP_SCRIPTS) -- \
+	  $(MAKE) --no-print-directory -f $(PROJECT_DIR)/flow/flow.mk top-abstract-views
+
+.PHONY: top-abstract-views
+top-abstract-views:
+	$(TOP_MAKE) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/write_abstract.tcl \
+	  RUN_LOG_NAME_STEM=abstract_slow ABSTRACT_CORNER=slow ABSTRACT_SOURCE=6_final
+	$(TOP_MAKE) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/write_abstract.tcl \
+	  RUN_LOG_NAME_STEM=abstract_fast ABSTRACT_CORNER=fast ABSTRACT_SOURCE=6_final
+	$(TOP_MAKE) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/write_abstract.tcl \
+	  RUN_LOG_NAME_STEM=abstract_typical ABSTRACT_CORNER=typical ABSTRACT_SOURCE=6_final
+
+# Hand-off views of both levels in build/handoff
+HANDOFF = $(PROJECT_DIR)/build/handoff
+.PHONY: handoff
+handoff: top-abstract
+	for level in byte_lane lobsterpot_phy; do \
+	  results=$(FLOW_BUILD)/$$level/results/asap7/$$level/base; \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  cp $$results/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
+	  cp $$results/6_final.v $(HANDOFF)/$$level/$$level.v; \
+	  cp $$results/6_final.spef $(HANDOFF)/$$level/$$level.spef; \
+	  cp $$results/$$level.lef $$results/$${level}_slow.lib $$results/$${level}_fast.lib \
+	    $$results/$${level}_typical.lib $(HANDOFF)/$$level/; \
+	  cp $(PROJECT_DIR)/constraints/$$level.func.sdc $(PROJECT_DIR)/constraints/$$level.shift.sdc \
+	    $(HANDOFF)/$$level/; \
+	done
+
 # Tap balance of the clk_phy trunk, and a case with a weak shared tap on which it must fail
 .PHONY: top-trunk top-trunk-case
 top-trunk: top-cts
@@ -189,3 +221,45 @@ top-synth-netlist:
 .PHONY: flow-clean
 flow-clean:
 	rm -rf $(FLOW_BUILD)/byte_lane $(FLOW_BUILD)/lobsterpot_phy
+
+# Clock figures of a level after the tree; CLOCK_ODB names another database, CLOCK_SPEF its SPEF
+# and CLOCK_SDC other constraints
+.PHONY: lane-clocks top-clocks
+lane-clocks: lane-cts
+	$(LANE_MAKE) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report \
+	  CLOCK_ODB=$(or $(CLOCK_ODB),$(LANE_RESULTS)/4_cts.odb) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_SDC=$(CLOCK_SDC)
+
+top-clocks: top-cts
+	$(TOP_MAKE) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report \
+	  CLOCK_ODB=$(or $(CLOCK_ODB),$(TOP_RESULTS)/4_cts.odb) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_SDC=$(CLOCK_SDC)
+
+# The report must fail on a lane whose clk_h arrives 150 ps late
+.PHONY: lane-clocks-case
+lane-clocks-case:
+	mkdir -p $(LANE_WORK)/cases
+	if $(MAKE) --no-print-directory -f $(PROJECT_DIR)/flow/flow.mk lane-clocks \
+	  CLOCK_SDC=$(PROJECT_DIR)/tests/cases/byte_lane_clk_h_late.sdc > $(LANE_WORK)/cases/clocks.log 2>&1; then \
+	  echo "clock_report passed a lane with clk_h 150 ps late"; exit 1; fi
+	grep "FAIL  slow  clk_phy to clk_h arrival difference" $(LANE_WORK)/cases/clocks.log
+
+# Flat setup, hold and clock figures of the top and its four lanes from the routed levels
+FLAT_LANE_NETLIST ?= $(LANE_RESULTS)/6_final.v
+FLAT_LANE_SPEF ?= $(LANE_RESULTS)/6_final.spef
+FLAT_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+FLAT_TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
+.PHONY: flat-timing
+flat-timing:
+	$(TOP_MAKE) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/flat_timing.tcl RUN_LOG_NAME_STEM=flat_timing \
+	  FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) FLAT_LANE_SPEF=$(FLAT_LANE_SPEF) \
+	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+	  FLAT_FUNC_SDC=$(FLAT_FUNC_SDC) FLAT_SHIFT_SDC=$(FLAT_SHIFT_SDC)
+
+# Flat timing must fail on a top whose lane 3 clk_h gate takes 300 ps
+.PHONY: flat-timing-case
+flat-timing-case:
+	mkdir -p $(TOP_WORK)/cases
+	if $(MAKE) --no-print-directory -f $(PROJECT_DIR)/flow/flow.mk flat-timing \
+	  FLAT_FUNC_SDC=$(PROJECT_DIR)/tests/cases/lobsterpot_phy_lane3_clk_h_late.sdc \
+	  > $(TOP_WORK)/cases/flat_timing.log 2>&1; then \
+	  echo "flat_timing passed a top with a 300 ps clk_h gate in lane 3"; exit 1; fi
+	grep "FAIL  func slow  clk_phy to clk_h arrival difference" $(TOP_WORK)/cases/flat_timing.log

@@ -1,0 +1,326 @@
+# Clock insertion, skew, ratio crossings and Gray pointer spread of one level at SS and FF
+# Usage: make -f flow/flow.mk lane-clocks|top-clocks [CLOCK_ODB=db] [CLOCK_SPEF=spef] [CLOCK_SDC=sdc] NUM_CORES=2
+
+# One session per corner
+# With both corners loaded, a generated clock's latency mixes them, so each corner runs in a
+# session of its own and this one only collects the exit codes.
+if { ![info exists ::env(CLOCK_CORNER)] } {
+  set status 0
+  foreach corner {slow fast} {
+    set ::env(CLOCK_CORNER) $corner
+    if { [catch { exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+      [info script] >@ stdout 2>@ stderr }] } {
+      puts "FAIL  $corner  session ended with a miss or an error"
+      set status 1
+    }
+  }
+  exit $status
+}
+
+set corner $::env(CLOCK_CORNER)
+set ::failed 0
+
+proc verdict { passed text } {
+  if { $passed } {
+    puts "PASS  $::corner  $text"
+  } else {
+    puts "FAIL  $::corner  $text"
+    set ::failed 1
+  }
+}
+
+proc stop { text } {
+  puts "FAIL  $::corner  $text"
+  exit 1
+}
+
+proc ps { seconds } {
+  return [format %.1f [expr { $seconds * 1e12 }]]
+}
+
+# Drivers left without parasitics that have a load. CTS dummy loads and unused input ports
+# drive no net and are left out.
+proc missing_parasitics { } {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set text [sta::redirect_string_end]
+  if { ![regexp {Found \d+ unannotated drivers.*Found (\d+) partially unannotated drivers} $text -> partial] } {
+    stop "unreadable parasitic annotation report"
+  }
+  set missing $partial
+  foreach line [split $text "\n"] {
+    set name [string trim $line]
+    if { $name eq "" || [string match "Found *" $name] } {
+      continue
+    }
+    set pin [sta::find_pin $name]
+    if { $pin eq "NULL" || [llength [get_fanout -from $pin -flat -pin_levels 1]] > 1 } {
+      incr missing
+    }
+  }
+  return $missing
+}
+
+# Libraries and database
+suppress_message STA 1212
+set database $::env(CLOCK_ODB)
+if { [catch {
+  foreach library $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty $library
+  }
+  read_db $database
+} message] } {
+  stop "cannot read $database: $message"
+}
+set block [ord::get_db_block]
+set level [$block getName]
+
+# Clock tree present
+set tree_buffers 0
+foreach inst [$block getInsts] {
+  if { [string match clkbuf_* [$inst getName]] } {
+    incr tree_buffers
+  }
+}
+if { $tree_buffers == 0 } {
+  stop "$database has no clock tree buffers (clkbuf_*)"
+}
+
+# Constraints, with the clocks propagated
+set sdc $::env(LEVEL_SDC_FILE)
+if { [info exists ::env(CLOCK_SDC)] && $::env(CLOCK_SDC) ne "" } {
+  set sdc $::env(CLOCK_SDC)
+}
+set ::clock_tree_built 1
+if { [catch { read_sdc $sdc } message] } {
+  stop "cannot read $sdc: $message"
+}
+if { [llength [all_clocks]] == 0 } {
+  stop "$sdc defines no clock"
+}
+foreach clock [all_clocks] {
+  if { ![$clock is_propagated] } {
+    stop "clock [get_name $clock] is not propagated"
+  }
+}
+
+# Parasitics
+# A routed database needs its SPEF. Before routing the placement estimate stands in, with clock
+# wires on M5 as in the flow's tree step.
+source $::env(PLATFORM_DIR)/setRC.tcl
+set spef ""
+if { [info exists ::env(CLOCK_SPEF)] } {
+  set spef $::env(CLOCK_SPEF)
+}
+if { $spef eq "" && [string match 6_* [file tail $database]] } {
+  set spef [file rootname $database].spef
+}
+if { $spef ne "" } {
+  if { ![file readable $spef] } {
+    stop "no SPEF $spef"
+  }
+  if { [catch { read_spef $spef } message] } {
+    stop "cannot read $spef: $message"
+  }
+  set missing [missing_parasitics]
+  if { $missing > 0 } {
+    stop "$missing drivers without parasitics after $spef"
+  }
+  set parasitics $spef
+} else {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  set parasitics "placement estimate"
+}
+puts "info  $corner  $level from $database, $sdc, $parasitics"
+
+# Register arrivals
+# Each register's clock arrival is taken midway between its early and late latency, as sign-off
+# counts it. Clock gates and macros are no sinks.
+source /opt/signoff/sdc.tcl
+set sinks [::clock_arrival::latencies [::clock_arrival::macros]]
+set arrival {}
+set domains {}
+dict for {clock pins} $sinks {
+  regsub {_l\d+$} $clock {} domain
+  dict for {pin corners} $pins {
+    set time [lindex [dict values $corners] 0]
+    dict set arrival [get_full_name [$pin instance]] $clock $time
+    dict lappend domains $domain $time
+  }
+}
+
+# Limits of the level
+# Where only the whole hierarchy has a limit, the lane is held to its share of the clock
+# budget, which is 250 ps of tree behind the lane pins and 60 ps between the lane trees.
+switch $level {
+  byte_lane {
+    set expected {clk_phy clk_h clk_q rdqs_div}
+    set insertion_limits {clk_phy 250 clk_h 250 clk_q 250}
+    set insertion_kind "lane tree budget"
+    set crossing_limit 60
+    set crossing_kind "lane tree budget"
+  }
+  lobsterpot_phy {
+    set expected {clk_phy clk_h clk_q pclk}
+    set insertion_limits {clk_phy 595 clk_h 714 clk_q 714}
+    set insertion_kind limit
+    set crossing_limit 100
+    set crossing_kind limit
+  }
+  default {
+    stop "no limits for level $level"
+  }
+}
+set skew_limit 80
+
+# Insertion and skew per domain
+foreach domain $expected {
+  if { ![dict exists $domains $domain] } {
+    verdict 0 "$domain reaches no register"
+    continue
+  }
+  set times [dict get $domains $domain]
+  set early [tcl::mathfunc::min {*}$times]
+  set late [tcl::mathfunc::max {*}$times]
+  set count [llength $times]
+  if { [dict exists $insertion_limits $domain] } {
+    set limit [dict get $insertion_limits $domain]
+    verdict [expr { [ps $late] <= $limit }] \
+      "$domain insertion [ps $early] to [ps $late] ps over $count registers, $insertion_kind $limit ps"
+  }
+  set skew [expr { $late - $early }]
+  verdict [expr { [ps $skew] <= $skew_limit }] "$domain skew [ps $skew] ps, limit $skew_limit ps"
+}
+
+# Ratio crossings
+# Each path end between two of clk_phy, clk_h and clk_q is traced back to all of its launching
+# registers, and every pair's clock arrivals are compared.
+proc domain_clocks { domain } {
+  set names {}
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    if { [regsub {_l\d+$} $name {}] eq $domain && [dict exists $::sinks $name] } {
+      lappend names $name
+    }
+  }
+  return $names
+}
+
+set ratio {clk_phy clk_h clk_q}
+set pairs 0
+foreach launch $ratio {
+  foreach capture $ratio {
+    if { $launch eq $capture } {
+      continue
+    }
+    set launch_clocks [domain_clocks $launch]
+    set capture_clocks [domain_clocks $capture]
+    if { ![llength $launch_clocks] || ![llength $capture_clocks] } {
+      continue
+    }
+    set worst -1
+    set count 0
+    set ends [find_timing_paths -from [get_clocks $launch_clocks] -to [get_clocks $capture_clocks] \
+      -path_delay max -group_path_count 1000000 -endpoint_path_count 1]
+    foreach end $ends {
+      set endpoint [get_property $end endpoint]
+      set capture_register [get_full_name [$endpoint instance]]
+      set capture_clock [get_name [get_property $end endpoint_clock]]
+      if { ![dict exists $arrival $capture_register $capture_clock] } {
+        continue
+      }
+      set capture_time [dict get $arrival $capture_register $capture_clock]
+      foreach start [get_fanin -to $endpoint -startpoints_only -flat -trace_arcs enabled] {
+        set launch_register [get_full_name [$start instance]]
+        if { ![dict exists $arrival $launch_register] } {
+          continue
+        }
+        dict for {clock time} [dict get $arrival $launch_register] {
+          if { $clock ni $launch_clocks } {
+            continue
+          }
+          incr count
+          set difference [expr { abs($time - $capture_time) }]
+          if { $difference > $worst } {
+            set worst $difference
+            set worst_pair "$launch_register ($clock [ps $time]) to $capture_register ($capture_clock [ps $capture_time])"
+          }
+        }
+      }
+    }
+    if { $count == 0 } {
+      continue
+    }
+    incr pairs $count
+    verdict [expr { [ps $worst] <= $crossing_limit }] \
+      "$launch to $capture arrival difference [ps $worst] ps over $count register pairs,\
+      $crossing_kind $crossing_limit ps, worst $worst_pair"
+  }
+}
+if { $pairs == 0 } {
+  verdict 0 "no ratio-crossing register pair found"
+}
+
+# Gray pointer spread
+# Spread of the data arrival over a pointer's bits at the first synchroniser stage, from the
+# earliest early arrival to the latest late one, counted from the launching clock edge.
+if { $level eq "byte_lane" } {
+  set pointers {}
+  foreach cell [get_cells -hierarchical *u_rd_path/u_fifo/*stage1*] {
+    set name [get_full_name $cell]
+    if { [regexp {^(.*u_rd_path/u_fifo/.*)/stage1} $name -> synchroniser]
+      && [llength [get_pins -quiet -of_objects $cell -filter "lib_pin_name == D"]] == 1 } {
+      dict lappend pointers $synchroniser $cell
+    }
+  }
+  if { [dict size $pointers] == 0 } {
+    verdict 0 "no synchroniser first stage under u_rd_path/u_fifo"
+  }
+  dict for {synchroniser cells} $pointers {
+    set early {}
+    set late {}
+    set untimed {}
+    foreach cell $cells {
+      set data [get_pins -of_objects $cell -filter "lib_pin_name == D"]
+      set own {}
+      if { [dict exists $arrival [get_full_name $cell]] } {
+        set own [dict keys [dict get $arrival [get_full_name $cell]]]
+      }
+      set found {}
+      foreach side {min max} {
+        foreach edge {rise fall} {
+          set paths [[lindex [$data vertices] 0] path_iterator $edge $side]
+          while { [$paths has_next] } {
+            set path [$paths next]
+            if { ![regexp {^\S+ \S+ [v^](?:min|max) (\S+) ([v^])} [$path tag] -> clock mark] } {
+              continue
+            }
+            if { [string match "*(clock *" [$path tag]] || $clock in $own } {
+              continue
+            }
+            set launch [[sta::find_clock $clock] time [expr { $mark eq "^" ? "rise" : "fall" }]]
+            lappend [expr { $side eq "min" ? "early" : "late" }] [expr { [$path arrival] - $launch }]
+            dict set found $side 1
+          }
+          $paths finish
+        }
+      }
+      if { [dict size $found] < 2 } {
+        lappend untimed [get_full_name $cell]
+      }
+    }
+    if { [llength $untimed] } {
+      verdict 0 "$synchroniser has no early and late arrival from the write side at [join $untimed {, }]"
+      continue
+    }
+    set first [tcl::mathfunc::min {*}$early]
+    set last [tcl::mathfunc::max {*}$late]
+    set spread [expr { $last - $first }]
+    verdict [expr { [ps $spread] <= 300 }] \
+      "$synchroniser Gray spread [ps $spread] ps over [llength $cells] bits\
+      ([ps $first] to [ps $last] ps after the launching edge), limit 300 ps"
+  }
+}
+
+exit $::failed

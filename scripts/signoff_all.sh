@@ -1,0 +1,44 @@
+#!/usr/bin/env bash
+# Both levels from this checkout to GDS, sign-off of each, then the project's own checks
+# Every step runs even when an earlier one fails, and the summary lists the failures.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+cores=${NUM_CORES:-8}
+logs=build/signoff_all
+mkdir -p "$logs"
+flow="make --no-print-directory -f flow/flow.mk NUM_CORES=$cores LANE_ABSTRACT_SOURCE=6_final"
+
+steps=(
+  "lane_layout|$flow lane-final lane-abstract"
+  "lane_signoff|signoff run signoff/byte_lane.toml"
+  "top_layout|$flow top-final"
+  "top_signoff|signoff run signoff/lobsterpot_phy.toml"
+  "scan_shift|make --no-print-directory check-scan LANE_ABSTRACT_SOURCE=6_final"
+  "lane_clocks|$flow lane-clocks CLOCK_ODB=\$PWD/build/flow/byte_lane/results/asap7/byte_lane/base/6_final.odb CLOCK_SPEF=\$PWD/build/flow/byte_lane/results/asap7/byte_lane/base/6_final.spef"
+  "top_clocks|$flow top-clocks CLOCK_ODB=\$PWD/build/flow/lobsterpot_phy/results/asap7/lobsterpot_phy/base/6_final.odb CLOCK_SPEF=\$PWD/build/flow/lobsterpot_phy/results/asap7/lobsterpot_phy/base/6_final.spef"
+  "trunk|$flow top-trunk"
+  "flat_timing|$flow flat-timing"
+  "lane_clocks_case|$flow lane-clocks-case"
+  "flat_timing_case|$flow flat-timing-case"
+  "trunk_case|$flow top-trunk-case"
+  "fifo_pointer|scripts/fifo_pointer_test.sh --build build/signoff_all/fifo_pointer"
+  "clock_alignment|scripts/clock_alignment_sim.sh"
+  "four_state|scripts/four_state_sim.sh"
+)
+
+failed=()
+for step in "${steps[@]}"; do
+  name=${step%%|*}
+  command=${step#*|}
+  echo "=== $name: $command"
+  if bash -c "$command" >"$logs/$name.log" 2>&1; then
+    echo "PASS  $name"
+  else
+    echo "FAIL  $name (log $logs/$name.log)"
+    tail -n 5 "$logs/$name.log"
+    failed+=("$name")
+  fi
+done
+
+echo "${#steps[@]} steps, ${#failed[@]} failed${failed:+: ${failed[*]}}"
+[ "${#failed[@]}" -eq 0 ]
