@@ -164,6 +164,20 @@ top-check: top-place
 	$(TOP_MAKE) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.tcl \
 	  RUN_LOG_NAME_STEM=check_floorplan CHECK_ODB=$(or $(CHECK_ODB),$(TOP_RESULTS)/3_place.odb)
 
+# The check must fail on a top with a clk_h flop moved into the pclk chain between two lockups
+TOP_SCAN_CASE_ODB = $(TOP_WORK)/cases/mixed_domain_chain.odb
+.PHONY: top-scan-case
+top-scan-case: top-place
+	mkdir -p $(dir $(TOP_SCAN_CASE_ODB))
+	$(TOP_MAKE) run RUN_SCRIPT=$(PROJECT_DIR)/tests/cases/top_mixed_domain_chain.tcl \
+	  RUN_LOG_NAME_STEM=case_mixed_domain_chain CASE_ODB_IN=$(TOP_RESULTS)/3_place.odb \
+	  CASE_ODB_OUT=$(TOP_SCAN_CASE_ODB)
+	if $(MAKE) --no-print-directory -f $(PROJECT_DIR)/flow/flow.mk top-check \
+	  CHECK_ODB=$(TOP_SCAN_CASE_ODB) > $(TOP_WORK)/cases/scan_check.log 2>&1; then \
+	  echo "check_floorplan passed a top with a chain across former clock domains"; exit 1; fi
+	grep "FAIL  chain [0-9]* holds flops of former clock domains pclk and clk_h" \
+	  $(TOP_WORK)/cases/scan_check.log
+
 # Views of the routed top for chip integration, one session a corner
 .PHONY: top-abstract
 top-abstract: top-final

@@ -266,8 +266,8 @@ if { $level == "lobsterpot_phy" } {
 # Scan flops and chains
 # Chains are traced from the database, through buffers and inverters, and compared with the
 # stitcher's report. Trees are the clock ports, the clock gates held open by test_mode and
-# anything else a clock net cannot be traced through. A group is the divider set that owns
-# such a gate, or the tree itself.
+# anything else a clock net cannot be traced through. A tree's former clock domain is the
+# clock its divider set gate passes in func mode, or the tree itself.
 proc scan_driver { net } {
   foreach iterm [$net getITerms] {
     if { [$iterm isOutputSignal] } {
@@ -281,9 +281,13 @@ proc scan_repeater { inst } {
   return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
 }
 
-proc scan_port_parity { net port } {
+# The scan_en tree that repair builds runs some 80 buffers deep at the top, hence the limit
+proc scan_port_parity { net port { depth_name "" } } {
+  if { $depth_name != "" } {
+    upvar $depth_name depth
+  }
   set parity 0
-  for { set depth 0 } { $depth < 50 && $net != "NULL" } { incr depth } {
+  for { set depth 0 } { $depth < 500 && $net != "NULL" } { incr depth } {
     if { [lsearch -exact [lmap bterm [$net getBTerms] { $bterm getName }] $port] >= 0 } {
       return $parity
     }
@@ -341,19 +345,23 @@ proc scan_tree { net } {
   return $tree
 }
 
-proc scan_group { tree } {
+# Former clock domain of a tree, empty for a test_mode gate outside a divider set
+proc scan_domain { tree } {
   set inst [[ord::get_db_block] findInst $tree]
   if { $inst == "NULL" || ![string match ICG* [[$inst getMaster] getName]] } {
     return $tree
   }
-  set module [$inst getModule]
-  if { $module != "NULL" && [$module getModInst] != "NULL" } {
-    set module [[$module getModInst] getParent]
+  set gate [$inst getModule]
+  if { $gate == "NULL" || [$gate getModInst] == "NULL" \
+    || ![regexp {^divider_set(\$|$)} [[[$gate getModInst] getParent] getName]] } {
+    return ""
   }
-  if { $module == "NULL" || [$module getModInst] == "NULL" } {
-    return $tree
+  switch [[$gate getModInst] getName] {
+    u_gate_phy { return clk_phy }
+    u_gate_h { return clk_h }
+    u_gate_q - u_gate_dfi { return clk_q }
   }
-  return [[$module getModInst] getHierarchicalName]
+  return ""
 }
 
 # Loads of a net behind buffers and inverters, each with the inverters passed
@@ -410,10 +418,15 @@ if { [llength $scan_flops] == 0 } {
 
 # Scan enable of every scan flop
 set off_enable 0
+set enable_depth 0
 foreach inst $scan_flops {
   set net [[$inst findITerm SE] getNet]
   if { ![info exists enable_parity($net)] } {
-    set enable_parity($net) [expr { $net == "NULL" ? -1 : [scan_port_parity $net scan_en] }]
+    set depth 0
+    set enable_parity($net) [expr { $net == "NULL" ? -1 : [scan_port_parity $net scan_en depth] }]
+    if { $enable_parity($net) == 0 } {
+      set enable_depth [expr { max($enable_depth, $depth) }]
+    }
   }
   if { $enable_parity($net) != 0 } {
     incr off_enable
@@ -422,7 +435,7 @@ foreach inst $scan_flops {
 if { $off_enable > 0 } {
   fail "$off_enable scan flops have SE off scan_en"
 } elseif { [llength $scan_flops] > 0 } {
-  pass "every scan flop on scan_en"
+  pass "every scan flop on scan_en, through at most $enable_depth buffers and inverters"
 }
 
 # Ports: chains of this level, and chains passed on to a block below through buffers at most
@@ -477,6 +490,7 @@ if { $passed > 0 } {
 set chains {}
 set in_chain {}
 set lockup_count 0
+set mixed 0
 foreach bit [lsort -integer $own_bits] {
   set net [[$block findBTerm "scan_in\[$bit\]"] getNet]
   set elements {}
@@ -484,6 +498,7 @@ foreach bit [lsort -integer $own_bits] {
   set previous ""
   set latch ""
   set ended 0
+  set domains_met {}
   while { !$ended } {
     set terminals {}
     foreach load [scan_loads $net] {
@@ -532,6 +547,7 @@ foreach bit [lsort -integer $own_bits] {
     # Trees on both sides of each link
     incr inversions
     set tree [scan_tree [[$inst findITerm CLK] getNet]]
+    dict set domains_met [scan_domain $tree] $tree
     if { $previous != "" } {
       set previous_tree [scan_tree [[$previous findITerm CLK] getNet]]
       if { $tree != $previous_tree && $latch == "" } {
@@ -546,19 +562,28 @@ foreach bit [lsort -integer $own_bits] {
     set latch ""
     set net [[$inst findITerm QN] getNet]
   }
-  dict set chains $bit [dict create elements $elements inversions $inversions ended $ended]
+  dict set chains $bit [dict create elements $elements inversions $inversions ended $ended \
+    domains [dict keys $domains_met]]
+  if { [dict exists $domains_met ""] } {
+    incr mixed
+    fail "chain $bit holds flops on [string map {\\ {}} [dict get $domains_met {}]],\
+      a test_mode clock gate outside a divider set, whose former clock domain is unknown"
+  } elseif { [dict size $domains_met] > 1 } {
+    incr mixed
+    fail "chain $bit holds flops of former clock domains\
+      [join [lmap domain [dict keys $domains_met] { string map {\\ {}} $domain }] { and }]"
+  }
+}
+if { $mixed == 0 && [dict size $chains] > 0 } {
+  pass "each of [dict size $chains] chains in one former clock domain"
 }
 
-# Chain lengths. With no more trees than chains, each group's flops fill whole chains of their
-# own, and the longest chain may reach the shortest longest chain that allows. With more
-# trees, chains cross trees and must be equal. Two more flops allow for a synchroniser's
+# Chain lengths. Each former clock domain fills whole chains of its own, and the longest chain
+# may reach the shortest longest chain that allows. Two more flops allow for a synchroniser's
 # stages, which stay together.
-set group_size {}
-set trees {}
+set domain_size {}
 foreach inst $scan_flops {
-  set tree [scan_tree [[$inst findITerm CLK] getNet]]
-  dict set trees $tree 1
-  dict incr group_size [scan_group $tree]
+  dict incr domain_size [scan_domain [scan_tree [[$inst findITerm CLK] getNet]]]
 }
 set chain_count [llength $own_bits]
 set lengths {}
@@ -567,26 +592,52 @@ dict for {bit chain} $chains {
     expr { [string match SDFH* [[$inst getMaster] getName]] ? $inst : [continue] }
   }]]
 }
-if { $chain_count > 0 && [llength $scan_flops] > 0 } {
+if { [dict size $domain_size] > $chain_count } {
+  fail "[dict size $domain_size] former clock domains for $chain_count chains"
+} elseif { [llength $scan_flops] > 0 && [llength $lengths] > 0 } {
   set allowed [expr { int(ceil([llength $scan_flops] / double($chain_count))) }]
-  set basis "an equal share"
-  if { [dict size $trees] <= $chain_count } {
-    set basis "whole chains for each of [dict size $group_size] clock groups"
-    while { 1 } {
-      set needed 0
-      dict for {group size} $group_size {
-        incr needed [expr { int(ceil($size / double($allowed))) }]
-      }
-      if { $needed <= $chain_count } {
-        break
-      }
-      incr allowed
+  while { 1 } {
+    set needed 0
+    set shares {}
+    dict for {domain size} $domain_size {
+      set count [expr { int(ceil($size / double($allowed))) }]
+      incr needed $count
+      lappend shares "[string map {\\ {}} $domain] $size in $count"
     }
+    if { $needed <= $chain_count } {
+      break
+    }
+    incr allowed
   }
   set longest [tcl::mathfunc::max {*}$lengths]
   set text "chain lengths [join $lengths {, }], longest $longest, bound [expr { $allowed + 2 }]\
-    from $basis on [dict size $trees] clock trees"
+    from whole chains for each former clock domain ([join $shares {, }])"
   if { $longest > $allowed + 2 } {
+    fail $text
+  } else {
+    pass $text
+  }
+
+  # Even chains within each domain
+  set domain_lengths {}
+  foreach {bit chain} $chains length $lengths {
+    if { [llength [dict get $chain domains]] == 1 } {
+      dict lappend domain_lengths [lindex [dict get $chain domains] 0] $length
+    }
+  }
+  set uneven 0
+  set spans {}
+  dict for {domain members} $domain_lengths {
+    set bound [expr { int(ceil([dict get $domain_size $domain] / double([llength $members]))) + 2 }]
+    set longest [tcl::mathfunc::max {*}$members]
+    lappend spans "[string map {\\ {}} $domain] [tcl::mathfunc::min {*}$members] to $longest\
+      flops in [llength $members] chain[expr { [llength $members] > 1 ? {s} : {} }], bound $bound"
+    if { $longest > $bound } {
+      incr uneven
+    }
+  }
+  set text "chains within each former clock domain ([join $spans {, }])"
+  if { $uneven > 0 } {
     fail $text
   } else {
     pass $text
@@ -669,11 +720,11 @@ if { [catch { open $report_path } report] } {
   set bit ""
   set total ""
   while { [gets $report line] >= 0 } {
-    if { [regexp {^chain (\d+) in scan_in\[(\d+)\] out scan_out\[(\d+)\] domain \S+ flops (\d+)\
-        lockups (\d+) inversions (\d+)$} $line -> bit in_bit out_bit flop_count lockups \
-        inversions] && $bit == $in_bit && $bit == $out_bit } {
-      dict set reported $bit [dict create elements {} flops $flop_count lockups $lockups \
-        inversions $inversions]
+    if { [regexp {^chain (\d+) in scan_in\[(\d+)\] out scan_out\[(\d+)\] domain (\S+) flops\
+        (\d+) lockups (\d+) inversions (\d+)$} $line -> bit in_bit out_bit domain flop_count \
+        lockups inversions] && $bit == $in_bit && $bit == $out_bit } {
+      dict set reported $bit [dict create elements {} domain $domain flops $flop_count \
+        lockups $lockups inversions $inversions]
     } elseif { [regexp {^  (\S+) (\S+)$} $line -> name master_name] && $bit != "" } {
       dict with reported $bit {
         lappend elements $name
@@ -696,6 +747,11 @@ if { [catch { open $report_path } report] } {
     } elseif { [dict get $chain inversions] != [dict get $reported $bit inversions] } {
       fail "chain $bit has [dict get $chain inversions] inversions, the report\
         [dict get $reported $bit inversions]"
+    } elseif { [set domain [join [lsort -unique [lmap domain [dict get $chain domains] {
+        string map {\\ {}} $domain
+      }]] +]] != [dict get $reported $bit domain] } {
+      fail "chain $bit is in former clock domain $domain, the report says\
+        [dict get $reported $bit domain]"
     }
   }
   if { [dict size $reported] != [dict size $chains] } {

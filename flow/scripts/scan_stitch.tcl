@@ -1,10 +1,10 @@
 # Scan chains stitched by location, after global placement
 # Each flop's former clock tree is found by tracing its clock net back through buffers,
 # inverters and the scan-enabled clock gates to a clock port or to a clock gate held open by
-# test_mode (the top's divider sets), taking the functional side of each clock mux. A group is
-# the divider set that owns such a gate, or the tree itself. Each chain runs in serpentine
-# columns from the edge where the scan ports sit and back to it, with a lockup latch wherever
-# it changes tree.
+# test_mode (the top's divider sets), taking the functional side of each clock mux. A tree's
+# former clock domain is the port it reaches, or the divider set gate it ends on. Each domain
+# gets whole chains, each chain runs in serpentine columns from the edge where the scan ports
+# sit and back to it, and a lockup latch goes wherever a chain changes tree within its domain.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -96,20 +96,24 @@ proc clock_tree { net } {
   return $tree
 }
 
-# Group of a tree: the divider set that owns a test_mode clock gate, else the tree itself
-proc tree_group { tree } {
+# Former clock domain of a tree: the clock its divider set gate passes in func mode, else the
+# port or cell the tree ends on
+proc tree_domain { tree } {
   set inst [[ord::get_db_block] findInst $tree]
   if { $inst == "NULL" || ![string match ICG* [[$inst getMaster] getName]] } {
     return $tree
   }
-  set module [$inst getModule]
-  if { $module != "NULL" && [$module getModInst] != "NULL" } {
-    set module [[$module getModInst] getParent]
+  set gate [$inst getModule]
+  if { $gate != "NULL" && [$gate getModInst] != "NULL" \
+    && [regexp {^divider_set(\$|$)} [[[$gate getModInst] getParent] getName]] } {
+    switch [[$gate getModInst] getName] {
+      u_gate_phy { return clk_phy }
+      u_gate_h { return clk_h }
+      u_gate_q - u_gate_dfi { return clk_q }
+    }
   }
-  if { $module == "NULL" || [$module getModInst] == "NULL" } {
-    return $tree
-  }
-  return [[$module getModInst] getHierarchicalName]
+  utl::error FLW 955 "Scan: clock gate [string map {\\ {}} $tree] is no gate of a divider set,\
+    so its flops have no former clock domain."
 }
 
 proc center { object } {
@@ -287,21 +291,24 @@ set edge [lindex [lsort -stride 2 -index 1 -real $distances] 0]
 set axis [expr { $edge in {north south} ? "x" : "y" }]
 set toward [expr { $edge in {north east} ? 1 : -1 }]
 
-# Flops per tree and group
-set group_units {}
-set group_size {}
-set tree_group_of {}
+# Flops per former domain
+set domain_units {}
+set domain_size {}
+set tree_domain_of {}
 foreach unit $units {
   set tree [dict get $flop_tree [lindex $unit 0]]
-  if { ![dict exists $tree_group_of $tree] } {
-    dict set tree_group_of $tree [tree_group $tree]
+  if { ![dict exists $tree_domain_of $tree] } {
+    dict set tree_domain_of $tree [tree_domain $tree]
   }
-  set group [dict get $tree_group_of $tree]
-  dict lappend group_units $group $unit
-  dict incr group_size $group [llength $unit]
+  set domain [dict get $tree_domain_of $tree]
+  dict lappend domain_units $domain $unit
+  dict incr domain_size $domain [llength $unit]
 }
 set total [llength $flops]
-set mean [expr { double($total) / $chain_count }]
+if { [dict size $domain_size] > $chain_count } {
+  utl::error FLW 956 "Scan: [dict size $domain_size] former clock domains\
+    ([join [dict keys $domain_size] {, }]) for $chain_count chains."
+}
 
 proc centroid { units } {
   set x 0.0
@@ -314,18 +321,18 @@ proc centroid { units } {
   return [list [expr { $x / [llength $units] }] [expr { $y / [llength $units] }]]
 }
 
-# Units of a group, tree by tree from the largest, each tree sorted along the port edge
-proc group_sequence { units across } {
+# Units of a domain, tree after tree along the port edge, each tree sorted along it too
+proc domain_sequence { units across } {
   set trees {}
   foreach unit $units {
     dict lappend trees [dict get $::scan_flop_tree [lindex $unit 0]] $unit
   }
-  set tree_sizes {}
+  set tree_points {}
   dict for {tree members} $trees {
-    lappend tree_sizes [list $tree [llength $members]]
+    lappend tree_points [list $tree [lindex [centroid $members] $across]]
   }
   set sequence {}
-  foreach item [lsort -integer -decreasing -index 1 $tree_sizes] {
+  foreach item [lsort -real -index 1 $tree_points] {
     set keyed [lmap unit [dict get $trees [lindex $item 0]] {
       list $unit [lindex [dict get $::scan_unit_point $unit] $across]
     }]
@@ -356,73 +363,32 @@ proc cut { sequence pieces } {
   return $chains
 }
 
+# One chain for each domain, and each next chain to the domain with the longest ones
 set across [expr { $axis == "x" ? 0 : 1 }]
 set ::scan_flop_tree $flop_tree
+set domain_chains {}
+foreach domain [dict keys $domain_size] {
+  dict set domain_chains $domain 1
+}
+for { set given [dict size $domain_chains] } { $given < $chain_count } { incr given } {
+  set longest ""
+  dict for {domain count} $domain_chains {
+    set length [expr { double([dict get $domain_size $domain]) / $count }]
+    if { $longest == "" || $length > $best } {
+      set longest $domain
+      set best $length
+    }
+  }
+  dict incr domain_chains $longest
+}
 set chains {}
-if { [llength [lsort -unique [dict values $flop_tree]]] <= $chain_count } {
-  # No more trees than chains: every chain stays on one group, and each next chain goes to
-  # the group with the longest ones
-  set group_chains {}
-  foreach group [dict keys $group_size] {
-    dict set group_chains $group 1
-  }
-  for { set given [dict size $group_chains] } { $given < $chain_count } { incr given } {
-    set longest ""
-    dict for {group count} $group_chains {
-      set length [expr { double([dict get $group_size $group]) / $count }]
-      if { $longest == "" || $length > $best } {
-        set longest $group
-        set best $length
-      }
-    }
-    dict incr group_chains $longest
-  }
-  dict for {group count} $group_chains {
-    lappend chains {*}[cut [group_sequence [dict get $group_units $group] $across] $count]
-  }
-} else {
-  # More trees than chains: the groups follow each other along the port edge, starting at the
-  # ports, and the whole sequence is cut into chains of equal length, so that a chain crosses
-  # groups only where the counts force it. A group under a quarter of a chain joins the group
-  # nearest to each of its flops first.
-  set centroids {}
-  dict for {group members} $group_units {
-    if { [dict get $group_size $group] >= $mean / 4.0 } {
-      dict set centroids $group [centroid $members]
-    }
-  }
-  if { [dict size $centroids] == 0 } {
-    dict set centroids $group [centroid $members]
-  }
-  set sequences {}
-  dict for {group members} $group_units {
-    foreach unit $members {
-      set owner $group
-      if { ![dict exists $centroids $group] } {
-        lassign [dict get $::scan_unit_point $unit] unit_x unit_y
-        set best ""
-        dict for {candidate point} $centroids {
-          lassign $point group_x group_y
-          set distance [expr { abs($unit_x - $group_x) + abs($unit_y - $group_y) }]
-          if { $best == "" || $distance < $best } {
-            set best $distance
-            set owner $candidate
-          }
-        }
-      }
-      dict lappend sequences $owner $unit
-    }
-  }
-  set keyed {}
-  dict for {group point} $centroids {
-    set distance [expr { abs([lindex $point $across] - [lindex $port_point $across]) }]
-    lappend keyed [list $group $distance]
-  }
-  set sequence {}
-  foreach item [lsort -real -index 1 $keyed] {
-    lappend sequence {*}[group_sequence [dict get $sequences [lindex $item 0]] $across]
-  }
-  set chains [cut $sequence $chain_count]
+dict for {domain count} $domain_chains {
+  lappend chains {*}[cut [domain_sequence [dict get $domain_units $domain] $across] $count]
+  set tree_count [llength [lsort -unique [lmap unit [dict get $domain_units $domain] {
+    dict get $flop_tree [lindex $unit 0]
+  }]]]
+  utl::info FLW 957 "Scan: [string map {\\ {}} $domain] domain, [dict get $domain_size $domain]\
+    flops, $tree_count trees, $count chains."
 }
 
 # Chains to port bits, both in order along the port edge
@@ -564,7 +530,7 @@ foreach bit $bits chain $chains {
   }
 
   set domain [string map {\\ {}} [join [lsort -unique [lmap tree $trees {
-    dict get $tree_group_of $tree
+    dict get $tree_domain_of $tree
   }]] +]]
   set flop_count [expr { [llength $elements] - $lockups }]
   puts $report "chain $bit in scan_in\[$bit\] out scan_out\[$bit\] domain $domain\
