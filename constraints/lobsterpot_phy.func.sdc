@@ -132,10 +132,41 @@ set_output_delay {*}$apb -min 0 $apb_outputs
 # Scan data does not move in this mode, but SI pins still have timing checks. A clk_q edge
 # lies at least one clk_phy period from the next edge of every clock that a chain may start
 # or end in, pclk included (1250 ps), so the ports are timed on clk_q.
-set_input_delay {*}$core -max 300 [get_ports scan_in*]
-set_input_delay {*}$core -min 0 [get_ports scan_in*]
-set_output_delay {*}$core -max 300 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+# Chains 6 and 7 of each lane hold its capture FIFO on the lane's strobe tree, which the top
+# does not buffer. Their ports are timed on that strobe at the pin, as the deserializer is.
+# They sit at the southwest corner, up to 350 um from lane 3, so the tester gets 100 ps.
+set strobe_chain_ports {}
+foreach lane {0 1 2 3} {
+  set first [expr {8 + 8 * $lane + 6}]
+  set lane_ports {}
+  foreach bit [list $first [expr {$first + 1}]] {
+    lappend lane_ports scan_in\[$bit\] scan_out\[$bit\]
+  }
+  set strobe_inputs [get_ports -filter "direction == input" $lane_ports]
+  set strobe_outputs [get_ports -filter "direction == output" $lane_ports]
+  set_input_delay -clock rdqs_div$lane -max 100 $strobe_inputs
+  set_input_delay -clock rdqs_div$lane -min 0 $strobe_inputs
+  set_output_delay -clock rdqs_div$lane -max 100 $strobe_outputs
+  set_output_delay -clock rdqs_div$lane -min 0 $strobe_outputs
+  lappend strobe_chain_ports {*}$lane_ports
+}
+set core_scan_inputs {}
+set core_scan_outputs {}
+foreach port [get_ports scan_*] {
+  set name [get_full_name $port]
+  if { $name in $strobe_chain_ports || $name in {scan_clk scan_en} } {
+    continue
+  }
+  if { [get_property $port direction] eq "input" } {
+    lappend core_scan_inputs $port
+  } else {
+    lappend core_scan_outputs $port
+  }
+}
+set_input_delay {*}$core -max 300 $core_scan_inputs
+set_input_delay {*}$core -min 0 $core_scan_inputs
+set_output_delay {*}$core -max 300 $core_scan_outputs
+set_output_delay {*}$core -min 0 $core_scan_outputs
 
 # Asynchronous resets
 # rst_n, clk_rst_n and presetn reach only reset synchronisers, here and in the lanes, and the

@@ -606,6 +606,37 @@ flops have no asynchronous reset, so registers use synchronous resets. Only the 
 synchronisers and the FIFO write pointers have asynchronous ones, and the write pointer flops
 are kept out of the chains.
 
+The flow swaps each flop for its scan twin after the floorplan and stitches the chains by
+location after global placement. Each former clock domain gets whole chains, in proportion to
+its flops, and each chain runs in columns from its ports into the core and back. A
+synchroniser's two stages stay next to each other in a chain, so the first stage drives only the
+second. Where a chain passes from one tree to another of the same domain (in the top, from one
+divider set's clk_h tree to the next), a DLLx1 lockup latch on the launching tree holds the bit
+for half a cycle. The chains of the placed levels are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - domain
+     - chains
+     - flops per chain
+     - lockups
+   * - byte_lane
+     - clk_phy, clk_h, clk_q, rdqs_div
+     - 1, 1, 4, 2
+     - 839, 973, 752 or 753, 640
+     - none
+   * - lobsterpot_phy
+     - clk_h, clk_q, pclk, clk_phy
+     - 3, 3, 1, 1
+     - 1,729, 1,167, 317, 39
+     - 8
+
+The top's bits 8 to 39 of ``scan_in`` and ``scan_out`` run straight to the lanes' chains. The
+chain report of each level lists every chain in shift order, and the scan shift simulation
+(``scripts/scan_shift_sim.sh``) shifts a random stream through every chain of both levels.
+
 Clock budgets
 ~~~~~~~~~~~~~
 

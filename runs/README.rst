@@ -123,3 +123,25 @@ run's placed database by ``scripts/layout_boxes.tcl`` (openroad) and
      -
      - 7,226
      - top-place-3.rst
+   * - top-cts-0
+     - 83e1b88 (flow before it)
+     - lobsterpot_phy
+     - clock tree (stopped in repair)
+     - -3,221.9 (tx_dly_l0)
+     -
+     -
+     -
+     -
+     -
+     - top-cts-0.rst
+   * - lane-route-1
+     - 1c0ee6b
+     - byte_lane
+     - GDS
+     - +56.6 (clk_phy, extracted)
+     - 0
+     - -5.1 (func), -207.9 (shift)
+     - 0
+     - 0
+     - 4,453
+     - lane-route-1.rst, signoff-lane-1.rst

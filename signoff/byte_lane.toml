@@ -86,6 +86,12 @@ reason = "FIFO words are read only once the synchronised write pointer shows the
 
 [[crossing]]
 scheme = "other"
+from = ["u_rd_path.u_fifo.storage"]
+to = ["scan_out"]
+reason = "The last flop of a strobe-domain chain drives its scan output, which moves only while shifting, when the strobe tree runs on the scan clock"
+
+[[crossing]]
+scheme = "other"
 from = ["rst_n"]
 to = ["u_rd_path.u_fifo.u_write_pointer.*"]
 reason = "The strobe runs only during reads, so the write pointer and its Gray copy are cleared asynchronously and released with the strobe idle, 16 clk_phy cycles before any read data"
@@ -94,3 +100,8 @@ reason = "The strobe runs only during reads, so the write pointer and its Gray c
 scheme = "reset"
 from = ["rst_n"]
 reason = "Asynchronous reset, released into each domain through its own synchroniser"
+
+# Equivalence with the RTL
+[[retimed]]
+registers = ["u_rd_path.u_fifo.storage"]
+reason = "Yosys maps the capture FIFO's storage array as a memory and names its flops by bank and bit, not by entry and bit, so they are matched by random runs"

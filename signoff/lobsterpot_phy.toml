@@ -25,6 +25,62 @@ gds = "build/flow/byte_lane/results/asap7/byte_lane/base/6_final.gds"
 lib = { slow = "build/flow/byte_lane/results/asap7/byte_lane/base/byte_lane_slow.lib", typical = "build/flow/byte_lane/results/asap7/byte_lane/base/byte_lane_typical.lib", fast = "build/flow/byte_lane/results/asap7/byte_lane/base/byte_lane_fast.lib" }
 
 [[timing.port]]
+name = "scan_*[14]"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+against = "pin"
+
+[[timing.port]]
+name = "scan_*[15]"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+against = "pin"
+
+[[timing.port]]
+name = "scan_*[22]"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+against = "pin"
+
+[[timing.port]]
+name = "scan_*[23]"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+against = "pin"
+
+[[timing.port]]
+name = "scan_*[30]"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+against = "pin"
+
+[[timing.port]]
+name = "scan_*[31]"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+against = "pin"
+
+[[timing.port]]
+name = "scan_*[38]"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+against = "pin"
+
+[[timing.port]]
+name = "scan_*[39]"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+against = "pin"
+
+[[timing.port]]
 name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.3]

@@ -100,6 +100,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_clock_trunk.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.015
+# With both corners in one session, a divided clock takes the slow corner's latency up to its
+# gate at the fast corner too, so hold repair there saw misses of up to 350 ps that a session
+# of the fast corner alone does not. The tree and global-route steps repair setup only, and
+# hold is repaired on the routed top in sessions of one corner each.
+export POST_CTS_REPAIR_ARGS = -setup
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_pre_final_report.tcl

@@ -3,7 +3,7 @@ set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC_FILE)
 estimate_parasitics -placement
 
-repair_timing_helper
+repair_timing_helper {*}[env_var_or_empty POST_CTS_REPAIR_ARGS]
 detailed_placement
 check_placement -verbose
 global_connect

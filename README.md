@@ -17,50 +17,69 @@ west region, and the top's own cells (blue) in the north strip and the west regi
 ## Targets and results
 
 Figures name the run that made them (see [runs/README.rst](runs/README.rst)). Timing figures
-before clock-tree synthesis are at placement with ideal clocks and are estimates.
+before clock-tree synthesis are at placement with ideal clocks and are estimates. Sign-off
+figures are from `signoff run` on the routed layout, with extracted parasitics.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | read throughput, workload | at least 34.0 GB/s | 34.13 GB/s | bench `workload` |
 | write throughput, workload | at least 34.0 GB/s | 34.13 GB/s | bench `workload` |
 | read latency, FIFO read to `dfi_rddata`, worst start phase | 20 clk_phy edges (5 DFI cycles) | 13 edges | bench `phases` |
-| bench | 11 runs, under 40 s, BENCH PASS | 11 of 11 pass, 8.9 s of simulation | `signoff --only bench` |
-| line and branch coverage | 90% | 98.9% lines, 98.0% branches | `signoff --only coverage` (top) |
-| mutants, top draw | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20 | `signoff --only mutants` (top) |
-| mutants, lane draw | 26 of 30, 14 of 20 control | 26 of 30, 18 of 20 (lane coverage 100% lines and branches) | `signoff --only mutants` (lane) |
-| lane cells at first synthesis | about 26,000 | 23,887 (FIFO_DEPTH 16) | `lane-synth` |
-| lane utilization | 58% | 57.1% placed | `lane-place-2` |
-| lane setup slack at placement, SS | no worse than -47 ps (clk_phy), -94 ps (clk_h) | +247.8 ps (clk_phy), +627.5 ps (clk_h), +106.2 ps (clk_q) | `lane-place-2` |
-| top setup slack at placement, SS | same | +355.5 ps (clk_phy), +569.9 ps (worst clk_h), +116.1 ps (clk_q) | `top-place-3` |
+| bench | 11 runs, under 40 s, BENCH PASS | 11 of 11 pass | `signoff-lane-1` |
+| line and branch coverage | 90% | lane 100% and 100%, top 98.9% and 98.0% | `signoff-lane-1`, CI |
+| mutants, lane draw | 85% of 30, 70% of 20 control | 86.7%, 90.0% | `signoff-lane-1` |
+| lane setup slack, SS, func | 0 | +56.6 ps | `signoff-lane-1` |
+| lane hold slack, FF, func and shift | 0 | -5.1 ps (func), -135.6 ps (shift); hold ECO open | `signoff-lane-1` |
+| lane skew in one domain | 80 ps | 22.6 to 36.3 ps at SS, 19.0 to 29.0 ps at FF | `lane-route-1`, `scripts/clock_report.tcl` |
+| lane tree insertion, its share of 595 and 714 ps | 250 ps | 156 to 237 ps at SS | `lane-route-1`, `scripts/clock_report.tcl` |
+| ratio crossings inside the lane, its share of 100 ps | 60 ps | 54.9 ps at SS, 33.7 ps at FF | `lane-route-1`, `scripts/clock_report.tcl` |
+| Gray pointer bit arrival spread | 300 ps | 65.8 ps at SS, 33.6 ps at FF | `lane-route-1`, `scripts/clock_report.tcl` |
+| lane static IR drop | 1.0% of the 3% per rail | 0.48% | `signoff-lane-1` |
+| lane DRC, LVS, routing | clean | 0 router violations, 0 judged DRC markers, metal traced to every pin | `signoff-lane-1` |
+| lane power, workload | none set | 7.92 mW | `signoff-lane-1` |
+| lane cells placed, utilization | about 26,000, 58% at the start | 28,876, 67.4% after scan, tree and hold buffers | `signoff-lane-1` |
+| clk_phy trunk, five taps | within 20 ps | 4.2 ps at SS, 2.2 ps at FF | top clock tree of this pass |
+| scan chains, both levels | every chain shifts | lane 8 chains, top 8 chains with 8 lockups, 40 of 40 pass | `scripts/scan_shift_sim.sh` on the placed levels |
 | top cells of its own at synthesis | about 16,000 (size check: 48,000 without buffers and ties) | 48,872, of which 44,609 without buffers and ties | `top-place-3` |
-| placed cells, all levels | about 120,000 | 141,220 (4 x 23,231 + 48,296) | `lane-place-2`, `top-place-3` |
 | FIFO Gray pointer, every even depth 6 to 16 | one bit per step | passes; fails on a plain Gray pointer | `scripts/fifo_pointer_test.sh` |
 | clk_h and clk_q of all lanes on one clk_phy edge | every edge | 200 clk_h and 100 clk_q edges aligned | `scripts/clock_alignment_sim.sh` |
 | no unknown control output after reset | none | none | `scripts/four_state_sim.sh` |
 
-Not yet measured: clock trees, routing, GDS, IR drop, DRC and LVS, power, flat timing across
-the hierarchy, and every check of a whole `signoff run`. The design is not signed off.
+Not yet measured: the top's routed layout and its sign-off run, IR drop at the top, flat timing
+across the hierarchy on routed netlists, and the clock figures through the hierarchy. The
+design is not signed off.
 
 ## Status
 
-The figures above come from the runs named in the table; the run table gives each run's
-commit. The testbench, coverage and mutation figures are from commit 15f0d85, the lane layout
-from 2d7e2fa and the top layout from 3da8289.
+RTL freeze: the RTL is frozen at commit 3da8289, the RTL of every layout in this pass. A later
+RTL change needs a reason from a report, a review or a failing test, named in its commit.
+
+The lane figures come from the layout of commit 1c0ee6b (`lane-route-1`) and its sign-off run
+(`signoff-lane-1`); the testbench, coverage and mutation figures of the top from commit 15f0d85.
 
 Closed:
 - Specification (doc/plan.rst), interface (doc/interface.rst) and the review table
   (doc/design_review.rst).
 - Full RTL of both levels, the reference model and the self-checking top-level testbench.
 - Constraints for both levels in `func` and `shift` mode.
-- Both levels synthesized and placed on the designed floorplan at full size.
+- Scan chains stitched by location at both levels, each inside one former clock domain, with
+  lockup latches between trees of one domain in the top, and a scan shift simulation through
+  every chain.
+- The lane from RTL to GDS, with a whole sign-off run (`signoff-lane-1`).
+- The top's clk_phy trunk, placed by hand to five balanced taps.
 
 Open:
+- Lane hold: -5.1 ps at FF in func mode (150 endpoints) and up to -207.9 ps in shift mode,
+  where the strobe tree runs below the clk_phy pin. A hold ECO on the routed lane, in both
+  modes, is the next step (signoff/pending).
+- The top from clock tree to GDS and its sign-off run, flat timing and the clock figures through
+  the hierarchy. The top's tree and global-route steps repair setup only, because with both
+  corners in one session a divided clock takes the slow latency at the fast corner too; hold
+  is left to an ECO in sessions of one corner.
 - The top's own logic is three times the plan's estimate of 16,000 cells, most of it in
-  training; without buffers and ties it stays under the 48,000 of the size check, by 3,391.
+  training; without buffers and ties it stays under the 48,000 of the size check.
 - Review finding V4 (an idle lane outside the training mask during a run) has no test, and V3
   (FIFO depth) is kept with its reason, see doc/design_review.rst.
-- Scan chains are swapped but not stitched. Clock trees, routing, GDS and every whole
-  `signoff run` have not been run.
 
 ## Using the repository
 
@@ -73,7 +92,11 @@ read_slang, Verilator 5, Icarus Verilog 13 and KLayout.
 | `make ci` | the test command: everything CI runs (source checks, own scripts, the lane through placement, early sign-off) |
 | `make bench` | the eleven bench runs with Verilator |
 | `make check-fifo`, `make check-xsim`, `make check-clocks` | the FIFO pointer test, the four-state simulation, the clock-alignment simulation |
-| `make -f flow/flow.mk lane-place top-place` | both levels through placement into build/flow |
+| `make -f flow/flow.mk lane-final top-final LANE_ABSTRACT_SOURCE=6_final` | both levels to GDS in build/flow |
+| `make signoff` | both levels to GDS, `signoff run` at each level and the project's own checks (hours) |
+| `make -f flow/flow.mk handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff |
+| `make check-scan`, `make check-scan-cases` | the scan shift through every chain of both placed levels, and the small cases with their defective copies |
+| `make -f flow/flow.mk lane-clocks top-clocks flat-timing` | clock figures per level and flat timing across the hierarchy |
 | `signoff run signoff/byte_lane.toml` | sign-off of a level (after the flow has built it) |
 
 Make build/ a link to a folder outside the checkout before long runs.
