@@ -123,7 +123,10 @@ block. The block is timed against them through the port budgets above, and the d
 ``tx_dly_lN`` (5 bits, 32 steps per beat) is the only control it sends them besides the data.
 
 Static IR drop inside the block is limited to 3% of the supply in all (1% in a lane and 2% in the
-top), and the chip grid must budget its own drop on top of that.
+top), and the chip grid must budget its own drop on top of that. The block's supply pins are its
+M9 straps, 1.6 um wide at a pitch of 21.6 um, VDD and VSS side by side. The drop figures assume
+that the chip feeds each rail onto every second one of its straps at three heights (an array of
+43.2 x 48.24 um), and a sparser feed must be checked again.
 
 Test mode
 ---------
@@ -133,4 +136,5 @@ root mux puts ``scan_clk`` on the clk_phy trunk, every divider gate passes every
 puts clk_phy on its strobe domain, and ``pclk`` is muxed to the scan clock as well. There are 40
 chains on ``scan_in[39:0]`` and ``scan_out[39:0]``, eight in the top and eight in each lane. The
 capture FIFO write pointers keep an asynchronous reset and are not in the chains. Only the shift
-mode is timed in test mode, at 100 MHz.
+mode is timed in test mode, at 100 MHz. Each chain holds one former clock domain, and the
+longest (a clk_h chain of the top) has 1,729 flops, so a full load takes 1,729 shift cycles.

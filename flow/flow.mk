@@ -14,7 +14,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_COR
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 SYNTH_SCRIPTS = $(PROJECT_DIR)/flow/scripts/synth.tcl $(PROJECT_DIR)/flow/scripts/design_files.py
-LAYOUT_SCRIPTS = $(filter-out %/synth.tcl,$(wildcard $(PROJECT_DIR)/flow/scripts/*.tcl))
+LAYOUT_SCRIPTS = $(filter-out %/synth.tcl %/lane_eco.tcl,$(wildcard $(PROJECT_DIR)/flow/scripts/*.tcl))
 LANE_SCRIPTS = $(filter-out %/top_%,$(LAYOUT_SCRIPTS))
 TOP_SCRIPTS = $(filter-out %/lane_%,$(LAYOUT_SCRIPTS))
 
@@ -30,7 +30,7 @@ LANE_MAKE = $(ORFS) DESIGN_CONFIG=$(LANE_CONFIG) WORK_HOME=$(LANE_WORK) \
   LANE_VERILOG_FILES='$(LANE_VERILOG_FILES)' LANE_SDC=$(LANE_SDC)
 
 .PHONY: lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-abstract \
-  lane-check
+  lane-check lane-eco
 lane-synth:
 	$(STAGE) $(LANE_STAMPS)/synth $(LANE_RESULTS)/1_synth.odb \
 	  $(LANE_VERILOG_FILES) $(LANE_SDC) $(LANE_CONFIG) $(SYNTH_SCRIPTS) -- \
@@ -83,6 +83,26 @@ lane-final: lane-route
 	$(STAGE) $(LANE_STAMPS)/final $(LANE_RESULTS)/6_final.gds \
 	  $(LANE_STAMPS)/route $(LANE_CONFIG) $(LAYOUT_SCRIPTS) -- \
 	  $(LANE_MAKE) do-finish do-gds
+
+# Hold ECO on the routed lane as the eco variant, one session a mode, then its views and GDS
+LANE_SHIFT_SDC ?= $(PROJECT_DIR)/constraints/byte_lane.shift.sdc
+LANE_ECO_SCRIPT = $(PROJECT_DIR)/flow/scripts/lane_eco.tcl
+LANE_ECO_RESULTS = $(LANE_WORK)/results/asap7/byte_lane/eco
+LANE_ECO_MAKE = $(LANE_MAKE) FLOW_VARIANT=eco
+LANE_ECO_INPUTS = ECO_SOURCE_ODB=$(LANE_RESULTS)/6_final.odb ECO_SOURCE_SPEF=$(LANE_RESULTS)/6_final.spef \
+  LANE_SHIFT_SDC=$(LANE_SHIFT_SDC)
+lane-eco: lane-final
+	$(STAGE) $(LANE_STAMPS)/eco $(LANE_ECO_RESULTS)/6_final.gds \
+	  $(LANE_STAMPS)/final $(LANE_ECO_SCRIPT) $(LANE_SDC) $(LANE_SHIFT_SDC) $(LANE_CONFIG) -- \
+	  $(MAKE) --no-print-directory -f $(PROJECT_DIR)/flow/flow.mk lane-eco-steps
+
+.PHONY: lane-eco-steps
+lane-eco-steps:
+	$(LANE_ECO_MAKE) run RUN_SCRIPT=$(LANE_ECO_SCRIPT) RUN_LOG_NAME_STEM=lane_eco_shift \
+	  ECO_MODE=shift $(LANE_ECO_INPUTS)
+	$(LANE_ECO_MAKE) run RUN_SCRIPT=$(LANE_ECO_SCRIPT) RUN_LOG_NAME_STEM=lane_eco_func \
+	  ECO_MODE=func $(LANE_ECO_INPUTS)
+	$(LANE_ECO_MAKE) do-6_report do-gds
 
 # The check must fail on a lane with one link of scan chain 3 cut
 LANE_SCAN_CASE_ODB = $(LANE_WORK)/cases/broken_chain.odb

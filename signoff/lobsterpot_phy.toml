@@ -117,6 +117,11 @@ names = ["dfi_phyupd_type_a", "dfi_phyupd_type_b"]
 reason = "Every update request of the tracking engine is of type 0, as the interface specifies"
 
 [[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "Lockup latches of the scan chains, where a chain passes from one clock tree to another of the same former domain"
+
+[[allow]]
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "Registers are 32-bit words, so the two low address bits are ignored"
@@ -153,3 +158,10 @@ reason = "The lanes' scan outputs go straight to the top's ports, and the tester
 scheme = "reset"
 from = ["clk_rst_n", "presetn", "rst_n"]
 reason = "Asynchronous resets, released into each domain through its own synchroniser"
+
+# Power
+# The package brings each rail onto the M9 straps at an array of 43.2 x 48.24 um: every second
+# strap of the rail, at three heights (doc/integration.rst).
+[power]
+sources.VDD = [["M9", 9.24, 24.12], ["M9", 9.24, 72.36], ["M9", 9.24, 120.6], ["M9", 52.44, 24.12], ["M9", 52.44, 72.36], ["M9", 52.44, 120.6], ["M9", 95.64, 24.12], ["M9", 95.64, 72.36], ["M9", 95.64, 120.6], ["M9", 138.84, 24.12], ["M9", 138.84, 72.36], ["M9", 138.84, 120.6], ["M9", 182.04, 24.12], ["M9", 182.04, 72.36], ["M9", 182.04, 120.6], ["M9", 225.24, 24.12], ["M9", 225.24, 72.36], ["M9", 225.24, 120.6], ["M9", 268.44, 24.12], ["M9", 268.44, 72.36], ["M9", 268.44, 120.6], ["M9", 311.64, 24.12], ["M9", 311.64, 72.36], ["M9", 311.64, 120.6], ["M9", 354.84, 24.12], ["M9", 354.84, 72.36], ["M9", 354.84, 120.6], ["M9", 398.04, 24.12], ["M9", 398.04, 72.36], ["M9", 398.04, 120.6]]
+sources.VSS = [["M9", 28.84, 24.12], ["M9", 28.84, 72.36], ["M9", 28.84, 120.6], ["M9", 72.04, 24.12], ["M9", 72.04, 72.36], ["M9", 72.04, 120.6], ["M9", 115.24, 24.12], ["M9", 115.24, 72.36], ["M9", 115.24, 120.6], ["M9", 158.44, 24.12], ["M9", 158.44, 72.36], ["M9", 158.44, 120.6], ["M9", 201.64, 24.12], ["M9", 201.64, 72.36], ["M9", 201.64, 120.6], ["M9", 244.84, 24.12], ["M9", 244.84, 72.36], ["M9", 244.84, 120.6], ["M9", 288.04, 24.12], ["M9", 288.04, 72.36], ["M9", 288.04, 120.6], ["M9", 331.24, 24.12], ["M9", 331.24, 72.36], ["M9", 331.24, 120.6], ["M9", 374.44, 24.12], ["M9", 374.44, 72.36], ["M9", 374.44, 120.6], ["M9", 417.64, 24.12], ["M9", 417.64, 72.36], ["M9", 417.64, 120.6]]

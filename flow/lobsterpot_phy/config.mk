@@ -99,7 +99,8 @@ export SKIP_REPORT_METRICS = 1
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_clock_trunk.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.015
+# In the libraries' unit, which is ps on this platform
+export HOLD_SLACK_MARGIN = 15
 # With both corners in one session, a divided clock takes the slow corner's latency up to its
 # gate at the fast corner too, so hold repair there saw misses of up to 350 ps that a session
 # of the fast corner alone does not. The tree and global-route steps repair setup only, and
