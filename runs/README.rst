@@ -145,3 +145,25 @@ run's placed database by ``scripts/layout_boxes.tcl`` (openroad) and
      - 0
      - 4,453
      - lane-route-1.rst, signoff-lane-1.rst
+   * - lane-eco-1
+     - 3dd3a45
+     - byte_lane
+     - ECO routed (stopped, DRT-1231)
+     - +57.0 (before routing)
+     -
+     - +4.0 func, +5.0 shift (before routing)
+     -
+     - 349 after pass 2
+     -
+     - lane-eco-1.rst
+   * - top-route-1
+     - 3dd3a45
+     - lobsterpot_phy
+     - detailed route, first pass (stopped)
+     - -120.2 (rdqs_div3, after the tree)
+     - -10,859.9
+     - not repaired (setup only)
+     - 0
+     - 25,542 after pass 1
+     - 42,327 (with macros)
+     - top-route-1.rst

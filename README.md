@@ -38,16 +38,21 @@ figures are from `signoff run` on the routed layout, with extracted parasitics.
 | lane DRC, LVS, routing | clean | 0 router violations, 0 judged DRC markers, metal traced to every pin | `signoff-lane-1` |
 | lane power, workload | none set | 7.92 mW | `signoff-lane-1` |
 | lane cells placed, utilization | about 26,000, 58% at the start | 28,876, 67.4% after scan, tree and hold buffers | `signoff-lane-1` |
-| clk_phy trunk, five taps | within 20 ps | 4.2 ps at SS, 2.2 ps at FF | top clock tree of this pass |
+| clk_phy trunk, five taps | within 20 ps | 4.2 ps at SS, 2.2 ps at FF | `top-route-1`, `scripts/trunk_report.tcl` |
+| the three clock pins of a lane | within 15 ps | 97 to 107 ps at SS (clk_h late) | `top-route-1`, `scripts/trunk_report.tcl` |
+| top skew in one domain | 100 ps through the hierarchy | 195 ps (clk_h), 245 ps (clk_q), 251 ps (clk_phy) at SS, after the tree, estimated | `top-route-1`, `scripts/clock_report.tcl` |
+| divided clock insertion, top registers | 714 ps | 718 to 913 ps (clk_h) at SS, after the tree, estimated | `top-route-1`, `scripts/clock_report.tcl` |
+| ratio crossings, top registers | 100 ps | 264 ps at SS, after the tree, estimated | `top-route-1`, `scripts/clock_report.tcl` |
+| top routing | clean | global route without overflow; detailed routing stopped after its first pass at 25,542 violations | `top-route-1` |
 | scan chains, both levels | every chain shifts | lane 8 chains, top 8 chains with 8 lockups, 40 of 40 pass | `scripts/scan_shift_sim.sh` on the placed levels |
 | top cells of its own at synthesis | about 16,000 (size check: 48,000 without buffers and ties) | 48,872, of which 44,609 without buffers and ties | `top-place-3` |
 | FIFO Gray pointer, every even depth 6 to 16 | one bit per step | passes; fails on a plain Gray pointer | `scripts/fifo_pointer_test.sh` |
 | clk_h and clk_q of all lanes on one clk_phy edge | every edge | 200 clk_h and 100 clk_q edges aligned | `scripts/clock_alignment_sim.sh` |
 | no unknown control output after reset | none | none | `scripts/four_state_sim.sh` |
 
-Not yet measured: the top's routed layout and its sign-off run, IR drop at the top, flat timing
-across the hierarchy on routed netlists, and the clock figures through the hierarchy. The
-design is not signed off.
+Not yet measured: a routed top and its sign-off run, IR drop at the top, flat timing across the
+hierarchy on routed netlists, and the clock figures through the hierarchy. The design is not
+signed off.
 
 ## Status
 
@@ -72,10 +77,19 @@ Open:
 - Lane hold: -5.1 ps at FF in func mode (150 endpoints) and up to -207.9 ps in shift mode,
   where the strobe tree runs below the clk_phy pin. A hold ECO on the routed lane, in both
   modes, is the next step (signoff/pending).
-- The top from clock tree to GDS and its sign-off run, flat timing and the clock figures through
-  the hierarchy. The top's tree and global-route steps repair setup only, because with both
-  corners in one session a divided clock takes the slow latency at the fast corner too; hold
-  is left to an ECO in sessions of one corner.
+- The top's detailed routing: its first pass left 25,542 violations, three quarters on M2, and
+  the second pass was too slow to finish in the time available (`top-route-1`). The next run
+  moves wiring off M2 and M3, as the lane's did, and is judged at global route first. The top
+  has no GDS, no sign-off run and no flat timing yet.
+- The top's clock trees below the divider gates: each lane's clk_h pin arrives 100 ps after its
+  clk_phy pin, because the gates drive register trees of very different size, and skew,
+  clk_h insertion and ratio crossings miss their budgets (`top-route-1`). The next pass gives
+  every gate the same fixed load and balances the gated branches.
+- The top's tree and global-route steps repair setup only, because with both corners in one
+  session a divided clock takes the slow latency at the fast corner too; hold is left to a
+  repair in sessions of one corner, not yet written for the top.
+- The lane hold ECO (`lane-eco-1`) stopped in detailed routing on DRT-1231; the script now
+  reroutes such a net and tries again.
 - The top's own logic is three times the plan's estimate of 16,000 cells, most of it in
   training; without buffers and ties it stays under the 48,000 of the size check.
 - Review finding V4 (an idle lane outside the training mask during a run) has no test, and V3
