@@ -148,7 +148,7 @@ run's placed database by ``scripts/layout_boxes.tcl`` (openroad) and
    * - lane-eco-1
      - 3dd3a45
      - byte_lane
-     - ECO routed (stopped, DRT-1231)
+     - ECO routed (stopped twice, DRT-1231)
      - +57.0 (before routing)
      -
      - +4.0 func, +5.0 shift (before routing)

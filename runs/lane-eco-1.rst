@@ -44,6 +44,14 @@ violations, on the trap the sign-off notes describe::
     [ERROR DRT-1231] Pin u_wr_path/u_coarse_delay/slot_data\[7\]\[89\]$_DFFE_PP_/D does not have access point
 
 That net was not touched by the ECO; the legalised cells beside it cover its access points. The
-script now destroys the wire of the net named in such an error and routes again, up to three
-times. A second run with that change was started in this session and had not finished when
-this record was written, so the ECO has no sign-off figures yet.
+script was changed to destroy the wire of the net named in such an error and route again, and
+a second run reached the same point (1,356, then 800 and 351 violations) and stopped on the same
+pin. The router hands Tcl only the message ID, so the script could not read the pin's name and
+failed as it should, and that retry is taken out of the script again::
+
+    [ERROR DRT-1231] Pin u_wr_path/u_coarse_delay/slot_data\[7\]\[89\]$_DFFE_PP_/D does not have access point
+    ECO: FAIL detailed route: DRT-1231
+
+The next run destroys every signal wire on DRT-1231 and routes again from the kept guides, which
+the sign-off notes report as 20 minutes with slack within 7 ps. The ECO has no sign-off figures
+yet, and the lane's sign-off configuration still names the layout of lane-route-1.

@@ -175,33 +175,8 @@ puts "ECO: [llength $rerouted] nets rerouted"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 set_propagated_clock [all_clocks]
-
-# Detailed route
-# The router can stop on a pin of an untouched net whose access points the legalised cells now
-# cover (DRT-1231). That net's wire is destroyed too, and the route is run again.
-for { set attempt 1 } { 1 } { incr attempt } {
-  if { ![catch { detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-    -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1 } message] } {
-    break
-  }
-  if { $attempt >= 4 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name] } {
-    puts "ECO: FAIL detailed route: $message"
-    exit 1
-  }
-  set iterm [$block findITerm $pin_name]
-  if { $iterm eq "NULL" } {
-    set iterm [$block findITerm [string map {\\ {}} $pin_name]]
-  }
-  if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
-    puts "ECO: FAIL no net on $pin_name"
-    exit 1
-  }
-  set net [$iterm getNet]
-  if { [$net getWire] ne "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-  }
-  puts "ECO: [$net getName] rerouted after DRT-1231 on $pin_name"
-}
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 filler_placement $::env(FILL_CELLS)

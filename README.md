@@ -88,8 +88,10 @@ Open:
 - The top's tree and global-route steps repair setup only, because with both corners in one
   session a divided clock takes the slow latency at the fast corner too; hold is left to a
   repair in sessions of one corner, not yet written for the top.
-- The lane hold ECO (`lane-eco-1`) stopped in detailed routing on DRT-1231; the script now
-  reroutes such a net and tries again.
+- The lane hold ECO (`lane-eco-1`) stopped twice in detailed routing on DRT-1231, on a pin
+  whose access points the legalised cells cover. Its hold repair itself closed both modes
+  before routing (+4.0 ps func, +5.0 ps shift), after it removed ten buffers that the tree
+  builder had hung before the strobe mux's test-mode input.
 - The top's own logic is three times the plan's estimate of 16,000 cells, most of it in
   training; without buffers and ties it stays under the 48,000 of the size check.
 - Review finding V4 (an idle lane outside the training mask during a run) has no test, and V3
