@@ -133,8 +133,9 @@ set_output_delay {*}$apb -min 0 $apb_outputs
 # lies at least one clk_phy period from the next edge of every clock that a chain may start
 # or end in, pclk included (1250 ps), so the ports are timed on clk_q.
 # Chains 6 and 7 of each lane hold its capture FIFO on the lane's strobe tree, which the top
-# does not buffer. Their ports are timed on that strobe at the pin, as the deserializer is.
-# They sit at the southwest corner, up to 350 um from lane 3, so the tester gets 100 ps.
+# does not buffer. Their ports are timed on that strobe, from its mean arrival at the lane's
+# registers. They sit at the southwest corner, up to 350 um from lane 3, so the tester gets
+# 100 ps.
 set strobe_chain_ports {}
 foreach lane {0 1 2 3} {
   set first [expr {8 + 8 * $lane + 6}]
@@ -144,10 +145,11 @@ foreach lane {0 1 2 3} {
   }
   set strobe_inputs [get_ports -filter "direction == input" $lane_ports]
   set strobe_outputs [get_ports -filter "direction == output" $lane_ports]
-  set_input_delay -clock rdqs_div$lane -max 100 $strobe_inputs
-  set_input_delay -clock rdqs_div$lane -min 0 $strobe_inputs
-  set_output_delay -clock rdqs_div$lane -max 100 $strobe_outputs
-  set_output_delay -clock rdqs_div$lane -min 0 $strobe_outputs
+  set strobe [at_mean_arrival rdqs_div$lane]
+  set_input_delay {*}$strobe -max 100 $strobe_inputs
+  set_input_delay {*}$strobe -min 0 $strobe_inputs
+  set_output_delay {*}$strobe -max 100 $strobe_outputs
+  set_output_delay {*}$strobe -min 0 $strobe_outputs
   lappend strobe_chain_ports {*}$lane_ports
 }
 set core_scan_inputs {}

@@ -14,9 +14,12 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_COR
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 SYNTH_SCRIPTS = $(PROJECT_DIR)/flow/scripts/synth.tcl $(PROJECT_DIR)/flow/scripts/design_files.py
-LAYOUT_SCRIPTS = $(filter-out %/synth.tcl %/lane_eco.tcl,$(wildcard $(PROJECT_DIR)/flow/scripts/*.tcl))
-LANE_SCRIPTS = $(filter-out %/top_%,$(LAYOUT_SCRIPTS))
-TOP_SCRIPTS = $(filter-out %/lane_%,$(LAYOUT_SCRIPTS))
+# Each stage hashes the scripts of its level. (A pattern of filter-out takes one '%' only.)
+FLOW_SCRIPT_DIR = $(PROJECT_DIR)/flow/scripts
+LAYOUT_SCRIPTS = $(filter-out $(FLOW_SCRIPT_DIR)/synth.tcl $(wildcard $(FLOW_SCRIPT_DIR)/lane_eco_*.tcl), \
+  $(wildcard $(FLOW_SCRIPT_DIR)/*.tcl))
+LANE_SCRIPTS = $(filter-out $(wildcard $(FLOW_SCRIPT_DIR)/top_*.tcl),$(LAYOUT_SCRIPTS))
+TOP_SCRIPTS = $(filter-out $(wildcard $(FLOW_SCRIPT_DIR)/lane_*.tcl),$(LAYOUT_SCRIPTS))
 
 # Byte lane
 LANE_CONFIG = $(PROJECT_DIR)/flow/byte_lane/config.mk
@@ -48,7 +51,7 @@ lane-place: lane-floorplan
 
 lane-cts: lane-place
 	$(STAGE) $(LANE_STAMPS)/cts $(LANE_RESULTS)/4_cts.odb \
-	  $(LANE_STAMPS)/place $(LANE_SDC) $(LANE_CONFIG) $(LAYOUT_SCRIPTS) -- \
+	  $(LANE_STAMPS)/place $(LANE_SDC) $(LANE_CONFIG) $(LANE_SCRIPTS) -- \
 	  $(LANE_MAKE) do-cts
 
 # Floorplan and scan targets on the placed lane; CHECK_ODB names another database
@@ -71,38 +74,55 @@ lane-check-case: lane-place
 
 lane-grt: lane-cts
 	$(STAGE) $(LANE_STAMPS)/grt $(LANE_RESULTS)/5_1_grt.odb \
-	  $(LANE_STAMPS)/cts $(LANE_CONFIG) $(LAYOUT_SCRIPTS) -- \
+	  $(LANE_STAMPS)/cts $(LANE_CONFIG) $(LANE_SCRIPTS) -- \
 	  $(LANE_MAKE) do-grt
 
 lane-route: lane-grt
 	$(STAGE) $(LANE_STAMPS)/route $(LANE_RESULTS)/5_route.odb \
-	  $(LANE_STAMPS)/grt $(LANE_CONFIG) $(LAYOUT_SCRIPTS) -- \
+	  $(LANE_STAMPS)/grt $(LANE_CONFIG) $(LANE_SCRIPTS) -- \
 	  $(LANE_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 lane-final: lane-route
 	$(STAGE) $(LANE_STAMPS)/final $(LANE_RESULTS)/6_final.gds \
-	  $(LANE_STAMPS)/route $(LANE_CONFIG) $(LAYOUT_SCRIPTS) -- \
+	  $(LANE_STAMPS)/route $(LANE_CONFIG) $(LANE_SCRIPTS) -- \
 	  $(LANE_MAKE) do-finish do-gds
 
-# Hold ECO on the routed lane as the eco variant, one session a mode, then its views and GDS
+# Hold ECO on the routed lane as the eco variant, one session a mode, then its views and GDS.
+# The shift pass is a stage of its own, so that a change to the functional pass reuses it.
 LANE_SHIFT_SDC ?= $(PROJECT_DIR)/constraints/byte_lane.shift.sdc
-LANE_ECO_SCRIPT = $(PROJECT_DIR)/flow/scripts/lane_eco.tcl
+LANE_ECO_LOAD = $(PROJECT_DIR)/flow/scripts/lane_eco_load.tcl
+LANE_ECO_SHIFT = $(PROJECT_DIR)/flow/scripts/lane_eco_shift.tcl
+LANE_ECO_FUNC = $(PROJECT_DIR)/flow/scripts/lane_eco_func.tcl
 LANE_ECO_RESULTS = $(LANE_WORK)/results/asap7/byte_lane/eco
+LANE_ECO_OBJECTS = $(LANE_WORK)/objects/asap7/byte_lane/eco
 LANE_ECO_MAKE = $(LANE_MAKE) FLOW_VARIANT=eco
 LANE_ECO_INPUTS = ECO_SOURCE_ODB=$(LANE_RESULTS)/6_final.odb ECO_SOURCE_SPEF=$(LANE_RESULTS)/6_final.spef \
   LANE_SHIFT_SDC=$(LANE_SHIFT_SDC)
-lane-eco: lane-final
+.PHONY: lane-eco-shift lane-eco lane-eco-abstract
+lane-eco-shift: lane-final
+	$(STAGE) $(LANE_STAMPS)/eco_shift $(LANE_ECO_OBJECTS)/lane_eco_shift.odb \
+	  $(LANE_STAMPS)/final $(LANE_ECO_LOAD) $(LANE_ECO_SHIFT) $(LANE_SHIFT_SDC) $(LANE_CONFIG) -- \
+	  $(LANE_ECO_MAKE) run RUN_SCRIPT=$(LANE_ECO_SHIFT) RUN_LOG_NAME_STEM=lane_eco_shift \
+	  ECO_MODE=shift $(LANE_ECO_INPUTS)
+
+lane-eco: lane-eco-shift
 	$(STAGE) $(LANE_STAMPS)/eco $(LANE_ECO_RESULTS)/6_final.gds \
-	  $(LANE_STAMPS)/final $(LANE_ECO_SCRIPT) $(LANE_SDC) $(LANE_SHIFT_SDC) $(LANE_CONFIG) -- \
+	  $(LANE_STAMPS)/eco_shift $(LANE_ECO_LOAD) $(LANE_ECO_FUNC) $(LANE_SDC) $(LANE_CONFIG) -- \
 	  $(MAKE) --no-print-directory -f $(PROJECT_DIR)/flow/flow.mk lane-eco-steps
 
 .PHONY: lane-eco-steps
 lane-eco-steps:
-	$(LANE_ECO_MAKE) run RUN_SCRIPT=$(LANE_ECO_SCRIPT) RUN_LOG_NAME_STEM=lane_eco_shift \
-	  ECO_MODE=shift $(LANE_ECO_INPUTS)
-	$(LANE_ECO_MAKE) run RUN_SCRIPT=$(LANE_ECO_SCRIPT) RUN_LOG_NAME_STEM=lane_eco_func \
+	$(LANE_ECO_MAKE) run RUN_SCRIPT=$(LANE_ECO_FUNC) RUN_LOG_NAME_STEM=lane_eco_func \
 	  ECO_MODE=func $(LANE_ECO_INPUTS)
+	test -f $(LANE_ECO_RESULTS)/6_1_fill.odb
 	$(LANE_ECO_MAKE) do-6_report do-gds
+
+# Views of the lane after its hold ECO, one session a corner
+lane-eco-abstract: lane-eco
+	$(STAGE) $(LANE_STAMPS)/eco_abstract $(LANE_ECO_RESULTS)/byte_lane_typical.lib \
+	  $(LANE_STAMPS)/eco $(LANE_SDC) $(LANE_SCRIPTS) -- \
+	  $(MAKE) --no-print-directory -f $(PROJECT_DIR)/flow/flow.mk lane-abstract-views \
+	  LANE_VIEW_VARIANT=eco LANE_ABSTRACT_SOURCE=6_final
 
 # The check must fail on a lane with one link of scan chain 3 cut
 LANE_SCAN_CASE_ODB = $(LANE_WORK)/cases/broken_chain.odb
@@ -124,12 +144,13 @@ lane-abstract: $(if $(filter 6_final,$(LANE_ABSTRACT_SOURCE)),lane-final,lane-pl
 	  $(MAKE) --no-print-directory -f $(PROJECT_DIR)/flow/flow.mk lane-abstract-views
 
 .PHONY: lane-abstract-views
+LANE_VIEW_VARIANT ?= base
 lane-abstract-views:
-	$(LANE_MAKE) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/write_abstract.tcl \
+	$(LANE_MAKE) FLOW_VARIANT=$(LANE_VIEW_VARIANT) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/write_abstract.tcl \
 	  RUN_LOG_NAME_STEM=abstract_slow ABSTRACT_CORNER=slow ABSTRACT_SOURCE=$(LANE_ABSTRACT_SOURCE)
-	$(LANE_MAKE) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/write_abstract.tcl \
+	$(LANE_MAKE) FLOW_VARIANT=$(LANE_VIEW_VARIANT) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/write_abstract.tcl \
 	  RUN_LOG_NAME_STEM=abstract_fast ABSTRACT_CORNER=fast ABSTRACT_SOURCE=$(LANE_ABSTRACT_SOURCE)
-	$(LANE_MAKE) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/write_abstract.tcl \
+	$(LANE_MAKE) FLOW_VARIANT=$(LANE_VIEW_VARIANT) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/write_abstract.tcl \
 	  RUN_LOG_NAME_STEM=abstract_typical ABSTRACT_CORNER=typical ABSTRACT_SOURCE=$(LANE_ABSTRACT_SOURCE)
 
 # Top
@@ -139,10 +160,12 @@ TOP_RESULTS = $(TOP_WORK)/results/asap7/lobsterpot_phy/base
 TOP_STAMPS = $(TOP_WORK)/stamps
 TOP_VERILOG_FILES ?= $(shell $(PROJECT_DIR)/flow/scripts/design_files.py $(PROJECT_DIR) lobsterpot_phy)
 TOP_SDC ?= $(PROJECT_DIR)/constraints/lobsterpot_phy.func.sdc
-TOP_MAKE = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) LANE_RESULTS=$(LANE_RESULTS) \
+# The lane's views and GDS for the top: the base layout by default, or the eco variant's results
+TOP_LANE_RESULTS ?= $(LANE_RESULTS)
+TOP_MAKE = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) LANE_RESULTS=$(TOP_LANE_RESULTS) \
   TOP_VERILOG_FILES='$(TOP_VERILOG_FILES)' TOP_SDC=$(TOP_SDC)
-LANE_VIEWS = $(LANE_RESULTS)/byte_lane.lef $(LANE_RESULTS)/byte_lane_slow.lib \
-  $(LANE_RESULTS)/byte_lane_fast.lib $(LANE_RESULTS)/byte_lane_typical.lib
+LANE_VIEWS = $(TOP_LANE_RESULTS)/byte_lane.lef $(TOP_LANE_RESULTS)/byte_lane_slow.lib \
+  $(TOP_LANE_RESULTS)/byte_lane_fast.lib $(TOP_LANE_RESULTS)/byte_lane_typical.lib
 
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-check
 top-synth: lane-abstract
@@ -152,7 +175,7 @@ top-synth: lane-abstract
 
 top-floorplan: top-synth
 	$(STAGE) $(TOP_STAMPS)/floorplan $(TOP_RESULTS)/2_floorplan.odb \
-	  $(TOP_RESULTS)/1_2_yosys.v $(TOP_SDC) $(TOP_CONFIG) $(LANE_RESULTS)/byte_lane.lef $(TOP_SCRIPTS) -- \
+	  $(TOP_RESULTS)/1_2_yosys.v $(TOP_SDC) $(TOP_CONFIG) $(TOP_LANE_RESULTS)/byte_lane.lef $(TOP_SCRIPTS) -- \
 	  $(TOP_MAKE) do-floorplan
 
 top-place: top-floorplan

@@ -29,56 +29,48 @@ name = "scan_*[14]"
 modes = ["func"]
 input_ns = [0.0, 0.1]
 output_ns = [0.0, 0.1]
-against = "pin"
 
 [[timing.port]]
 name = "scan_*[15]"
 modes = ["func"]
 input_ns = [0.0, 0.1]
 output_ns = [0.0, 0.1]
-against = "pin"
 
 [[timing.port]]
 name = "scan_*[22]"
 modes = ["func"]
 input_ns = [0.0, 0.1]
 output_ns = [0.0, 0.1]
-against = "pin"
 
 [[timing.port]]
 name = "scan_*[23]"
 modes = ["func"]
 input_ns = [0.0, 0.1]
 output_ns = [0.0, 0.1]
-against = "pin"
 
 [[timing.port]]
 name = "scan_*[30]"
 modes = ["func"]
 input_ns = [0.0, 0.1]
 output_ns = [0.0, 0.1]
-against = "pin"
 
 [[timing.port]]
 name = "scan_*[31]"
 modes = ["func"]
 input_ns = [0.0, 0.1]
 output_ns = [0.0, 0.1]
-against = "pin"
 
 [[timing.port]]
 name = "scan_*[38]"
 modes = ["func"]
 input_ns = [0.0, 0.1]
 output_ns = [0.0, 0.1]
-against = "pin"
 
 [[timing.port]]
 name = "scan_*[39]"
 modes = ["func"]
 input_ns = [0.0, 0.1]
 output_ns = [0.0, 0.1]
-against = "pin"
 
 [[timing.port]]
 name = "scan_*"

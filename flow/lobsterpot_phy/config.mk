@@ -108,5 +108,11 @@ export HOLD_SLACK_MARGIN = 15
 export POST_CTS_REPAIR_ARGS = -setup
 export SKIP_INCREMENTAL_REPAIR = 1
 
+# Routing
+# The detailed router writes its violations after every pass, so that a run that does not
+# converge shows where.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_global_route.tcl
+export DETAILED_ROUTE_ARGS = -drc_report_iter_step 1 -verbose 1
+
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_pre_final_report.tcl

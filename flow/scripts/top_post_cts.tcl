@@ -52,6 +52,7 @@ proc leaf_nets { net } {
 # A lane's clock pins stay on the gate output, so that its three pins see the same cell. An SRAM
 # joins the registers it talks to at the leaf level.
 set sram_moves 0
+set lane_pins {}
 foreach entry $::trunk_detached {
   lassign $entry inst_name pin_name net_name
   set inst [$block findInst $inst_name]
@@ -59,6 +60,7 @@ foreach entry $::trunk_detached {
   set iterm [$inst findITerm $pin_name]
   if { [[$inst getMaster] getName] eq "byte_lane" } {
     $iterm connect $net
+    dict lappend lane_pins [$net getName] $iterm
     continue
   }
   lassign [point_of $iterm] pin_x pin_y
@@ -82,6 +84,80 @@ foreach entry $::trunk_detached {
 }
 puts "Clock trunk: [expr { [llength $::trunk_detached] - $sram_moves }] lane pins back on their gates,\
   $sram_moves SRAM pins on register leaves"
+
+# A fixed load on every divider gate
+# In the first top the three gates of a lane's set drove their lane pin together with register
+# trees of very different size, and the lane's clk_h pin saw its clock 98 ps after clk_phy at SS
+# (runs/top-route-1.rst). Each gate of every set now drives two buffers beside it: one to its
+# lane pin, one to everything else, the same cells at every gate.
+proc buffer_beside { name master_name gate input output dx } {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  lassign [$gate getLocation] x y
+  $inst setLocation [expr { $x + $dx }] $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  return $inst
+}
+
+set set_gates {}
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if { [string match ICG* [[$inst getMaster] getName]]
+       && [regexp {^u_clock_reset[./](g_lane\[[0-3]\][./]u_set|u_shared_set)[./]} $name] } {
+    lappend set_gates $inst
+  }
+}
+set dbu [$block getDbUnitsPerMicron]
+set fixed 0
+foreach gate $set_gates {
+  set gate_net NULL
+  foreach iterm [$gate getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
+      set gate_net [$iterm getNet]
+    }
+  }
+  if { $gate_net == "NULL" } {
+    continue
+  }
+  set base [$gate_net getName]
+  set others {}
+  foreach iterm [$gate_net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend others $iterm
+    }
+  }
+  set pins [expr { [dict exists $lane_pins $base] ? [dict get $lane_pins $base] : {} }]
+  set rest {}
+  foreach iterm $others {
+    if { [lsearch -exact $pins $iterm] < 0 } {
+      lappend rest $iterm
+    }
+  }
+  if { [llength $pins] > 0 } {
+    set lane_net [odb::dbNet_create $block ${base}_lane]
+    $lane_net setSigType CLOCK
+    foreach iterm $pins {
+      $iterm disconnect
+      $iterm connect $lane_net
+    }
+    buffer_beside ${base}_lane_buf BUFx4f_ASAP7_75t_SL $gate $gate_net $lane_net \
+      [expr { round(-1.0 * $dbu) }]
+  }
+  if { [llength $rest] > 0 } {
+    set tree_net [odb::dbNet_create $block ${base}_tree]
+    $tree_net setSigType CLOCK
+    foreach iterm $rest {
+      $iterm disconnect
+      $iterm connect $tree_net
+    }
+    buffer_beside ${base}_tree_buf BUFx12f_ASAP7_75t_SL $gate $gate_net $tree_net \
+      [expr { round(1.0 * $dbu) }]
+  }
+  incr fixed
+}
+puts "Clock trunk: $fixed divider gates drive a lane buffer and a tree buffer"
 
 source $::env(PROJECT_DIR)/flow/scripts/post_cts.tcl
 
