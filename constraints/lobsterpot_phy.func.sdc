@@ -139,18 +139,18 @@ set_output_delay {*}$apb -min 0 $apb_outputs
 set strobe_chain_ports {}
 foreach lane {0 1 2 3} {
   set first [expr {8 + 8 * $lane + 6}]
-  set lane_ports {}
+  set strobe_inputs {}
+  set strobe_outputs {}
   foreach bit [list $first [expr {$first + 1}]] {
-    lappend lane_ports scan_in\[$bit\] scan_out\[$bit\]
+    lappend strobe_inputs [get_ports scan_in\[$bit\]]
+    lappend strobe_outputs [get_ports scan_out\[$bit\]]
+    lappend strobe_chain_ports scan_in\[$bit\] scan_out\[$bit\]
   }
-  set strobe_inputs [get_ports -filter "direction == input" $lane_ports]
-  set strobe_outputs [get_ports -filter "direction == output" $lane_ports]
   set strobe [at_mean_arrival rdqs_div$lane]
   set_input_delay {*}$strobe -max 100 $strobe_inputs
   set_input_delay {*}$strobe -min 0 $strobe_inputs
   set_output_delay {*}$strobe -max 100 $strobe_outputs
   set_output_delay {*}$strobe -min 0 $strobe_outputs
-  lappend strobe_chain_ports {*}$lane_ports
 }
 set core_scan_inputs {}
 set core_scan_outputs {}

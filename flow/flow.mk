@@ -16,7 +16,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_COR
 SYNTH_SCRIPTS = $(PROJECT_DIR)/flow/scripts/synth.tcl $(PROJECT_DIR)/flow/scripts/design_files.py
 # Each stage hashes the scripts of its level. (A pattern of filter-out takes one '%' only.)
 FLOW_SCRIPT_DIR = $(PROJECT_DIR)/flow/scripts
-LAYOUT_SCRIPTS = $(filter-out $(FLOW_SCRIPT_DIR)/synth.tcl $(wildcard $(FLOW_SCRIPT_DIR)/lane_eco_*.tcl), \
+# ECO scripts (*_eco_*.tcl) run after the stages that they would otherwise hash.
+LAYOUT_SCRIPTS = $(filter-out $(FLOW_SCRIPT_DIR)/synth.tcl $(wildcard $(FLOW_SCRIPT_DIR)/*_eco_*.tcl), \
   $(wildcard $(FLOW_SCRIPT_DIR)/*.tcl))
 LANE_SCRIPTS = $(filter-out $(wildcard $(FLOW_SCRIPT_DIR)/top_*.tcl),$(LAYOUT_SCRIPTS))
 TOP_SCRIPTS = $(filter-out $(wildcard $(FLOW_SCRIPT_DIR)/lane_*.tcl),$(LAYOUT_SCRIPTS))
@@ -160,8 +161,10 @@ TOP_RESULTS = $(TOP_WORK)/results/asap7/lobsterpot_phy/base
 TOP_STAMPS = $(TOP_WORK)/stamps
 TOP_VERILOG_FILES ?= $(shell $(PROJECT_DIR)/flow/scripts/design_files.py $(PROJECT_DIR) lobsterpot_phy)
 TOP_SDC ?= $(PROJECT_DIR)/constraints/lobsterpot_phy.func.sdc
-# The lane's views and GDS for the top: the base layout by default, or the eco variant's results
+# The lane's views for the top: the base layout by default, or the eco variant's results
+# (TOP_LANE_RESULTS), and the lane GDS that the top's GDS takes in (TOP_LANE_GDS)
 TOP_LANE_RESULTS ?= $(LANE_RESULTS)
+TOP_LANE_GDS ?= $(TOP_LANE_RESULTS)/6_final.gds
 TOP_MAKE = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) LANE_RESULTS=$(TOP_LANE_RESULTS) \
   TOP_VERILOG_FILES='$(TOP_VERILOG_FILES)' TOP_SDC=$(TOP_SDC)
 LANE_VIEWS = $(TOP_LANE_RESULTS)/byte_lane.lef $(TOP_LANE_RESULTS)/byte_lane_slow.lib \
@@ -188,20 +191,42 @@ top-cts: top-place
 	  $(TOP_STAMPS)/place $(TOP_SDC) $(TOP_CONFIG) $(TOP_SCRIPTS) -- \
 	  $(TOP_MAKE) do-cts
 
+# The global route that repairs setup is kept as 5_1_grt_setup.odb; the hold stage reads it and
+# writes 5_1_grt.odb for detailed routing.
 top-grt: top-cts
-	$(STAGE) $(TOP_STAMPS)/grt $(TOP_RESULTS)/5_1_grt.odb \
+	$(STAGE) $(TOP_STAMPS)/grt $(TOP_RESULTS)/5_1_grt_setup.odb \
 	  $(TOP_STAMPS)/cts $(TOP_CONFIG) $(TOP_SCRIPTS) -- \
-	  $(TOP_MAKE) do-grt
+	  $(MAKE) --no-print-directory -f $(PROJECT_DIR)/flow/flow.mk top-grt-steps
 
-top-route: top-grt
+.PHONY: top-grt-steps
+top-grt-steps:
+	$(TOP_MAKE) do-grt
+	cp $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt_setup.odb
+
+# Hold repair at the fast corner alone, shift mode then functional mode, one session each
+TOP_SHIFT_SDC ?= $(PROJECT_DIR)/constraints/lobsterpot_phy.shift.sdc
+TOP_HOLD_SCRIPT = $(FLOW_SCRIPT_DIR)/top_eco_hold.tcl
+.PHONY: top-hold top-hold-passes
+top-hold: top-grt
+	$(STAGE) $(TOP_STAMPS)/hold $(TOP_RESULTS)/5_1_grt.odb \
+	  $(TOP_STAMPS)/grt $(TOP_HOLD_SCRIPT) $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_CONFIG) $(LANE_VIEWS) -- \
+	  $(MAKE) --no-print-directory -f $(PROJECT_DIR)/flow/flow.mk top-hold-passes
+
+top-hold-passes:
+	$(TOP_MAKE) CORNERS=fast run RUN_SCRIPT=$(TOP_HOLD_SCRIPT) RUN_LOG_NAME_STEM=top_hold_shift \
+	  HOLD_PASS=shift HOLD_SOURCE_ODB=$(TOP_RESULTS)/5_1_grt_setup.odb TOP_SHIFT_SDC=$(TOP_SHIFT_SDC)
+	$(TOP_MAKE) CORNERS=fast run RUN_SCRIPT=$(TOP_HOLD_SCRIPT) RUN_LOG_NAME_STEM=top_hold_func \
+	  HOLD_PASS=func HOLD_SOURCE_ODB=$(TOP_RESULTS)/5_1_grt_setup.odb TOP_SHIFT_SDC=$(TOP_SHIFT_SDC)
+
+top-route: top-hold
 	$(STAGE) $(TOP_STAMPS)/route $(TOP_RESULTS)/5_route.odb \
-	  $(TOP_STAMPS)/grt $(TOP_CONFIG) $(TOP_SCRIPTS) -- \
+	  $(TOP_STAMPS)/hold $(TOP_CONFIG) $(TOP_SCRIPTS) -- \
 	  $(TOP_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 top-final: top-route
 	$(STAGE) $(TOP_STAMPS)/final $(TOP_RESULTS)/6_final.gds \
-	  $(TOP_STAMPS)/route $(TOP_CONFIG) $(TOP_SCRIPTS) -- \
-	  $(TOP_MAKE) do-finish do-gds
+	  $(TOP_STAMPS)/route $(TOP_CONFIG) $(TOP_SCRIPTS) $(TOP_LANE_GDS) -- \
+	  $(TOP_MAKE) LANE_GDS=$(TOP_LANE_GDS) do-finish do-gds
 
 top-check: top-place
 	$(TOP_MAKE) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.tcl \
@@ -300,8 +325,8 @@ lane-clocks-case:
 	grep "FAIL  slow  clk_phy to clk_h arrival difference" $(LANE_WORK)/cases/clocks.log
 
 # Flat setup, hold and clock figures of the top and its four lanes from the routed levels
-FLAT_LANE_NETLIST ?= $(LANE_RESULTS)/6_final.v
-FLAT_LANE_SPEF ?= $(LANE_RESULTS)/6_final.spef
+FLAT_LANE_NETLIST ?= $(TOP_LANE_RESULTS)/6_final.v
+FLAT_LANE_SPEF ?= $(TOP_LANE_RESULTS)/6_final.spef
 FLAT_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
 FLAT_TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
 .PHONY: flat-timing

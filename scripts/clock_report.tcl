@@ -18,48 +18,8 @@ if { ![info exists ::env(CLOCK_CORNER)] } {
 }
 
 set corner $::env(CLOCK_CORNER)
-set ::failed 0
-
-proc verdict { passed text } {
-  if { $passed } {
-    puts "PASS  $::corner  $text"
-  } else {
-    puts "FAIL  $::corner  $text"
-    set ::failed 1
-  }
-}
-
-proc stop { text } {
-  puts "FAIL  $::corner  $text"
-  exit 1
-}
-
-proc ps { seconds } {
-  return [format %.1f [expr { $seconds * 1e12 }]]
-}
-
-# Drivers left without parasitics that have a load. CTS dummy loads and unused input ports
-# drive no net and are left out.
-proc missing_parasitics { } {
-  sta::redirect_string_begin
-  report_parasitic_annotation -report_unannotated
-  set text [sta::redirect_string_end]
-  if { ![regexp {Found \d+ unannotated drivers.*Found (\d+) partially unannotated drivers} $text -> partial] } {
-    stop "unreadable parasitic annotation report"
-  }
-  set missing $partial
-  foreach line [split $text "\n"] {
-    set name [string trim $line]
-    if { $name eq "" || [string match "Found *" $name] } {
-      continue
-    }
-    set pin [sta::find_pin $name]
-    if { $pin eq "NULL" || [llength [get_fanout -from $pin -flat -pin_levels 1]] > 1 } {
-      incr missing
-    }
-  }
-  return $missing
-}
+set ::label $corner
+source [file join [file dirname [info script]] report_procs.tcl]
 
 # Libraries and database
 suppress_message STA 1212
@@ -196,16 +156,6 @@ foreach domain $expected {
 # Ratio crossings
 # Each path end between two of clk_phy, clk_h and clk_q is traced back to all of its launching
 # registers, and every pair's clock arrivals are compared.
-proc domain_clocks { domain } {
-  set names {}
-  foreach clock [all_clocks] {
-    set name [get_name $clock]
-    if { [regsub {_l\d+$} $name {}] eq $domain && [dict exists $::sinks $name] } {
-      lappend names $name
-    }
-  }
-  return $names
-}
 
 set ratio {clk_phy clk_h clk_q}
 set pairs 0

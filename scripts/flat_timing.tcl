@@ -23,55 +23,7 @@ if { ![info exists ::env(FLAT_CORNER)] } {
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set ::label "$mode $corner"
-set ::failed 0
-
-proc verdict { passed text } {
-  if { $passed } {
-    puts "PASS  $::label  $text"
-  } else {
-    puts "FAIL  $::label  $text"
-    set ::failed 1
-  }
-}
-
-proc stop { text } {
-  puts "FAIL  $::label  $text"
-  exit 1
-}
-
-proc ps { seconds } {
-  return [format %.1f [expr { $seconds * 1e12 }]]
-}
-
-# Drivers left without parasitics that have a load. CTS dummy loads and unused input ports
-# drive no net and are left out.
-proc missing_parasitics { } {
-  sta::redirect_string_begin
-  report_parasitic_annotation -report_unannotated
-  set text [sta::redirect_string_end]
-  if { ![regexp {Found \d+ unannotated drivers.*Found (\d+) partially unannotated drivers} $text -> partial] } {
-    stop "unreadable parasitic annotation report"
-  }
-  set missing $partial
-  foreach line [split $text "\n"] {
-    set name [string trim $line]
-    if { $name eq "" || [string match "Found *" $name] } {
-      continue
-    }
-    set pin [sta::find_pin $name]
-    if { $pin eq "NULL" || [llength [get_fanout -from $pin -flat -pin_levels 1]] > 1 } {
-      incr missing
-    }
-  }
-  return $missing
-}
-
-proc readable { file } {
-  if { $file eq "" || ![file readable $file] } {
-    stop "cannot read [expr { $file eq "" ? "an unnamed file" : $file }]"
-  }
-  return $file
-}
+source [file join [file dirname [info script]] report_procs.tcl]
 
 proc lane_cells { lane pattern } {
   set cells {}
@@ -247,16 +199,6 @@ foreach domain {clk_phy clk_h clk_q rdqs_div0 rdqs_div1 rdqs_div2 rdqs_div3} {
 # Each path end between two of clk_phy, clk_h and clk_q is traced back to all of its launching
 # registers, and every pair's clock arrivals are compared. Pairs launched in the top and
 # captured in a lane are counted again on their own line.
-proc domain_clocks { domain } {
-  set names {}
-  foreach clock [all_clocks] {
-    set name [get_name $clock]
-    if { [regsub {_l\d+$} $name {}] eq $domain && [dict exists $::sinks $name] } {
-      lappend names $name
-    }
-  }
-  return $names
-}
 
 set ratio {clk_phy clk_h clk_q}
 set pairs 0

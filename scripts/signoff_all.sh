@@ -6,15 +6,17 @@ cd "$(dirname "$0")/.."
 cores=${NUM_CORES:-8}
 logs=build/signoff_all
 mkdir -p "$logs"
-flow="make --no-print-directory -f flow/flow.mk NUM_CORES=$cores LANE_ABSTRACT_SOURCE=6_final"
+# The lane is delivered as its hold ECO (the eco variant), whose views and GDS the top takes in
+eco=build/flow/byte_lane/results/asap7/byte_lane/eco
+flow="make --no-print-directory -f flow/flow.mk NUM_CORES=$cores LANE_ABSTRACT_SOURCE=6_final TOP_LANE_RESULTS=\$PWD/$eco"
 
 steps=(
-  "lane_layout|$flow lane-final lane-abstract"
+  "lane_layout|$flow lane-final lane-abstract lane-eco lane-eco-abstract"
   "lane_signoff|signoff run signoff/byte_lane.toml"
   "top_layout|$flow top-final"
   "top_signoff|signoff run signoff/lobsterpot_phy.toml"
   "scan_shift|make --no-print-directory check-scan LANE_ABSTRACT_SOURCE=6_final"
-  "lane_clocks|$flow lane-clocks CLOCK_ODB=\$PWD/build/flow/byte_lane/results/asap7/byte_lane/base/6_final.odb CLOCK_SPEF=\$PWD/build/flow/byte_lane/results/asap7/byte_lane/base/6_final.spef"
+  "lane_clocks|$flow lane-clocks CLOCK_ODB=\$PWD/$eco/6_final.odb CLOCK_SPEF=\$PWD/$eco/6_final.spef"
   "top_clocks|$flow top-clocks CLOCK_ODB=\$PWD/build/flow/lobsterpot_phy/results/asap7/lobsterpot_phy/base/6_final.odb CLOCK_SPEF=\$PWD/build/flow/lobsterpot_phy/results/asap7/lobsterpot_phy/base/6_final.spef"
   "trunk|$flow top-trunk"
   "flat_timing|$flow flat-timing"

@@ -19,21 +19,8 @@ if { ![info exists ::env(TRUNK_CORNER)] } {
 }
 
 set corner $::env(TRUNK_CORNER)
-set ::failed 0
-
-proc verdict { passed text } {
-  if { $passed } {
-    puts "PASS  $::corner  $text"
-  } else {
-    puts "FAIL  $::corner  $text"
-    set ::failed 1
-  }
-}
-
-proc stop { text } {
-  puts "FAIL  $::corner  $text"
-  exit 1
-}
+set ::label $corner
+source [file join [file dirname [info script]] report_procs.tcl]
 
 # Libraries, database, constraints with the clocks propagated
 suppress_message STA 1212
@@ -68,10 +55,6 @@ if { [info exists ::env(TRUNK_SPEF)] && $::env(TRUNK_SPEF) ne "" } {
 }
 puts "info  $corner  [$block getName] from $database, $parasitics"
 sta::worst_slack_cmd max
-
-proc ps { seconds } {
-  return [expr { $seconds * 1e12 }]
-}
 
 # Late arrival of a clock's rising edge at a pin, in the session's one corner
 proc arrival { pin clock } {

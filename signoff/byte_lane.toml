@@ -5,10 +5,14 @@ patience = 3
 # its rising edges
 related_clocks = [["clk_phy", "clk_h"], ["clk_phy", "clk_q"], ["clk_h", "clk_q"]]
 
+[vars]
+# The lane's layout: the routed lane (base) or its hold ECO (eco, make -f flow/flow.mk lane-eco)
+layout = "eco"
+
 [files]
 synth = "build/flow/byte_lane/results/asap7/byte_lane/base/1_2_yosys.v"
-odb = "build/flow/byte_lane/results/asap7/byte_lane/base/6_final.odb"
-gds = "build/flow/byte_lane/results/asap7/byte_lane/base/6_final.gds"
+odb = "build/flow/byte_lane/results/asap7/byte_lane/$layout/6_final.odb"
+gds = "build/flow/byte_lane/results/asap7/byte_lane/$layout/6_final.gds"
 
 [[mode]]
 name = "func"

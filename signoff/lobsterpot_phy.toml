@@ -2,6 +2,10 @@ include = "signoff/lobsterpot_phy.limits.toml"
 design = "designs/lobsterpot_phy.json"
 patience = 4
 
+[vars]
+# The lane's layout that the top takes in: the routed lane (base) or its hold ECO (eco)
+lane = "build/flow/byte_lane/results/asap7/byte_lane/eco"
+
 [files]
 synth = "build/flow/lobsterpot_phy/results/asap7/lobsterpot_phy/base/1_2_yosys.v"
 odb = "build/flow/lobsterpot_phy/results/asap7/lobsterpot_phy/base/6_final.odb"
@@ -20,9 +24,9 @@ name = "fakeram_256x128"
 
 [[macro]]
 name = "byte_lane"
-lef = "build/flow/byte_lane/results/asap7/byte_lane/base/byte_lane.lef"
-gds = "build/flow/byte_lane/results/asap7/byte_lane/base/6_final.gds"
-lib = { slow = "build/flow/byte_lane/results/asap7/byte_lane/base/byte_lane_slow.lib", typical = "build/flow/byte_lane/results/asap7/byte_lane/base/byte_lane_typical.lib", fast = "build/flow/byte_lane/results/asap7/byte_lane/base/byte_lane_fast.lib" }
+lef = "$lane/byte_lane.lef"
+gds = "$lane/6_final.gds"
+lib = { slow = "$lane/byte_lane_slow.lib", typical = "$lane/byte_lane_typical.lib", fast = "$lane/byte_lane_fast.lib" }
 
 [[timing.port]]
 name = "scan_*[14]"

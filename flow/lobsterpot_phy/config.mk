@@ -21,7 +21,8 @@ export LEVEL_SDC_FILE = $(TOP_SDC)
 LANE_RESULTS ?= $(PROJECT_DIR)/build/flow/byte_lane/results/asap7/byte_lane/base
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(LANE_RESULTS)/byte_lane.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(LANE_RESULTS)/byte_lane_slow.lib
-export ADDITIONAL_GDS = $(LANE_RESULTS)/6_final.gds
+LANE_GDS ?= $(LANE_RESULTS)/6_final.gds
+export ADDITIONAL_GDS = $(LANE_GDS)
 
 # Libraries and corners
 export ASAP7_USE_VT = LVT RVT SLVT

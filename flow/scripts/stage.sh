@@ -27,7 +27,8 @@ key=$(
       printf '%s missing\n' "$input"
     fi
   done
-  # The thread count changes no result, so makes with different counts share a stage
+  # Makes with different thread counts share a stage. A result repeats exactly only at the
+  # thread count it was made with, so each record in runs/ names its count.
   printf '%s\n' "$*" | sed 's/NUM_CORES=[0-9]*//'
 )
 key=$(printf '%s' "$key" | sha256sum | cut -d' ' -f1)

@@ -1,0 +1,118 @@
+# Hold repair of the top after global routing, at the fast corner alone
+# With both corners loaded, a divided clock takes the slow corner's latency up to its gate at
+# the fast corner too (runs/top-route-1.rst), so the top's tree and global-route steps repair
+# setup only. Here hold is repaired with the fast corner alone: in shift mode first
+# (HOLD_PASS shift), then in functional mode (HOLD_PASS func), each in a session of its own,
+# since OpenSTA can neither replace nor unset an input delay with a reference pin. The
+# functional pass legalises the new and resized cells of both passes with every other cell
+# locked, routes their nets globally and writes 5_1_grt.odb for detailed routing.
+# Parasitics are estimated from placement, as in the tree step; HOLD_SLACK_MARGIN covers the
+# difference to extraction.
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+set pass $::env(HOLD_PASS)
+if { $::env(CORNERS) ne "fast" } {
+  utl::error FLW 995 "Top hold: CORNERS is '$::env(CORNERS)'; this repair runs with the fast corner alone."
+}
+set shift_odb $::env(OBJECTS_DIR)/top_hold_shift.odb
+set shift_cells $::env(OBJECTS_DIR)/top_hold_shift.txt
+read_db [expr { $pass eq "shift" ? $::env(HOLD_SOURCE_ODB) : $shift_odb }]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+proc changed_cells { before } {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $before $name]
+         || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName] } {
+      lappend names $name
+    }
+  }
+  return $names
+}
+
+proc hold_report { heading } {
+  puts "Top hold: $heading"
+  report_worst_slack -min -digits 1
+  report_tns -min -digits 1
+  report_worst_slack -max -digits 1
+}
+
+set ::clock_tree_built 1
+if { $pass eq "shift" } {
+  read_sdc $::env(TOP_SHIFT_SDC)
+  estimate_parasitics -placement
+  hold_report "shift mode at FF, before repair"
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
+  hold_report "shift mode at FF, after repair"
+  set file [open $shift_cells w]
+  puts $file [join [changed_cells $before] \n]
+  close $file
+  write_db $shift_odb
+  exit
+}
+
+read_sdc $::env(LEVEL_SDC_FILE)
+estimate_parasitics -placement
+source $::env(FASTROUTE_TCL)
+source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
+global_route -start_incremental
+hold_report "functional mode at FF, before repair"
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
+hold_report "functional mode at FF, after repair"
+
+# Cells of both passes
+# The shift pass's cells are reconnected, so that the incremental global route counts their nets
+# as changed.
+set changed {}
+set file [open $shift_cells]
+foreach name [split [string trim [read $file]] \n] {
+  if { $name eq "" } {
+    continue
+  }
+  set inst [$block findInst $name]
+  if { $inst eq "NULL" } {
+    utl::error FLW 996 "Top hold: the shift pass's cell $name is gone."
+  }
+  dict set changed $inst 1
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && ![$net isSpecial] } {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+}
+close $file
+foreach name [changed_cells $before] {
+  dict set changed [$block findInst $name] 1
+}
+
+# Legalisation with every unchanged cell locked
+set locked {}
+foreach inst [$block getInsts] {
+  if { ![dict exists $changed $inst] && [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+puts "Top hold: [dict size $changed] cells added or resized in both passes"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_hold.rpt
+estimate_parasitics -placement
+hold_report "functional mode at FF, after legalisation"
+
+write_db $::env(RESULTS_DIR)/5_1_grt.odb
