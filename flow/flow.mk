@@ -206,17 +206,21 @@ top-grt-steps:
 # Hold repair at the fast corner alone, shift mode then functional mode, one session each
 TOP_SHIFT_SDC ?= $(PROJECT_DIR)/constraints/lobsterpot_phy.shift.sdc
 TOP_HOLD_SCRIPT = $(FLOW_SCRIPT_DIR)/top_eco_hold.tcl
+TOP_HOLD_MODES ?= shift func
 .PHONY: top-hold top-hold-passes
 top-hold: top-grt
 	$(STAGE) $(TOP_STAMPS)/hold $(TOP_RESULTS)/5_1_grt.odb \
 	  $(TOP_STAMPS)/grt $(TOP_HOLD_SCRIPT) $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_CONFIG) $(LANE_VIEWS) -- \
-	  $(MAKE) --no-print-directory -f $(PROJECT_DIR)/flow/flow.mk top-hold-passes
+	  $(MAKE) --no-print-directory -f $(PROJECT_DIR)/flow/flow.mk top-hold-passes \
+	  TOP_HOLD_MODES='$(TOP_HOLD_MODES)'
 
 top-hold-passes:
 	$(TOP_MAKE) CORNERS=fast run RUN_SCRIPT=$(TOP_HOLD_SCRIPT) RUN_LOG_NAME_STEM=top_hold_shift \
-	  HOLD_PASS=shift HOLD_SOURCE_ODB=$(TOP_RESULTS)/5_1_grt_setup.odb TOP_SHIFT_SDC=$(TOP_SHIFT_SDC)
+	  HOLD_PASS=shift HOLD_SOURCE_ODB=$(TOP_RESULTS)/5_1_grt_setup.odb TOP_SHIFT_SDC=$(TOP_SHIFT_SDC) \
+	  TOP_HOLD_MODES='$(TOP_HOLD_MODES)'
 	$(TOP_MAKE) CORNERS=fast run RUN_SCRIPT=$(TOP_HOLD_SCRIPT) RUN_LOG_NAME_STEM=top_hold_func \
-	  HOLD_PASS=func HOLD_SOURCE_ODB=$(TOP_RESULTS)/5_1_grt_setup.odb TOP_SHIFT_SDC=$(TOP_SHIFT_SDC)
+	  HOLD_PASS=func HOLD_SOURCE_ODB=$(TOP_RESULTS)/5_1_grt_setup.odb TOP_SHIFT_SDC=$(TOP_SHIFT_SDC) \
+	  TOP_HOLD_MODES='$(TOP_HOLD_MODES)'
 
 top-route: top-hold
 	$(STAGE) $(TOP_STAMPS)/route $(TOP_RESULTS)/5_route.odb \

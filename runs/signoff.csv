@@ -2,16 +2,16 @@ name,figure,value
 byte_lane,bench_read_gbytes_per_s,34.13
 byte_lane,bench_read_latency_edges,13
 byte_lane,bench_write_gbytes_per_s,34.13
-byte_lane,cell_area_um2,4453.17
+byte_lane,cell_area_um2,4528.33
 byte_lane,core_area_um2,6652.56
 byte_lane,die_area_um2,7017.65
 byte_lane,excepted_endpoints,294
 byte_lane,exceptions,12
-byte_lane,hold_slack_ns,-0.207905
+byte_lane,hold_slack_ns,-0.001118
 byte_lane,max_delays_ns,1.1875
 byte_lane,period_ns,0.9375
-byte_lane,power_mw,7.92227
-byte_lane,setup_slack_ns,0.056633
+byte_lane,power_mw,7.82398
+byte_lane,setup_slack_ns,0.033258
 byte_lane,synth_cells,23887
 byte_lane,timed_endpoints,25422
-byte_lane,wire_length_um,125765
+byte_lane,wire_length_um,127191

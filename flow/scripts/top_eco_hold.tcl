@@ -5,9 +5,11 @@
 # (HOLD_PASS shift), then in functional mode (HOLD_PASS func), each in a session of its own,
 # since OpenSTA can neither replace nor unset an input delay with a reference pin. The
 # functional pass legalises the new and resized cells of both passes with every other cell
-# locked, routes their nets globally and writes 5_1_grt.odb for detailed routing.
+# locked, routes the top globally again and writes 5_1_grt.odb for detailed routing. (An
+# incremental global route left the database without the routes that detailed routing loads.)
 # Parasitics are estimated from placement, as in the tree step; HOLD_SLACK_MARGIN covers the
-# difference to extraction.
+# difference to extraction. TOP_HOLD_MODES names the modes whose hold is repaired (shift, func);
+# the functional pass legalises and routes in either case.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -52,8 +54,10 @@ if { $pass eq "shift" } {
   read_sdc $::env(TOP_SHIFT_SDC)
   estimate_parasitics -placement
   hold_report "shift mode at FF, before repair"
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
-  hold_report "shift mode at FF, after repair"
+  if { "shift" in $::env(TOP_HOLD_MODES) } {
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
+    hold_report "shift mode at FF, after repair"
+  }
   set file [open $shift_cells w]
   puts $file [join [changed_cells $before] \n]
   close $file
@@ -63,16 +67,13 @@ if { $pass eq "shift" } {
 
 read_sdc $::env(LEVEL_SDC_FILE)
 estimate_parasitics -placement
-source $::env(FASTROUTE_TCL)
-source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
-global_route -start_incremental
 hold_report "functional mode at FF, before repair"
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
-hold_report "functional mode at FF, after repair"
+if { "func" in $::env(TOP_HOLD_MODES) } {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
+  hold_report "functional mode at FF, after repair"
+}
 
 # Cells of both passes
-# The shift pass's cells are reconnected, so that the incremental global route counts their nets
-# as changed.
 set changed {}
 set file [open $shift_cells]
 foreach name [split [string trim [read $file]] \n] {
@@ -84,13 +85,6 @@ foreach name [split [string trim [read $file]] \n] {
     utl::error FLW 996 "Top hold: the shift pass's cell $name is gone."
   }
   dict set changed $inst 1
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" && ![$net isSpecial] } {
-      $iterm disconnect
-      $iterm connect $net
-    }
-  }
 }
 close $file
 foreach name [changed_cells $before] {
@@ -111,8 +105,14 @@ foreach inst $locked {
 }
 check_placement -verbose
 puts "Top hold: [dict size $changed] cells added or resized in both passes"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_hold.rpt
 estimate_parasitics -placement
 hold_report "functional mode at FF, after legalisation"
 
+# Global route of the whole top, as the flow's global-route step runs it
+source $::env(FASTROUTE_TCL)
+source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
+pin_access
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_hold.rpt \
+  {*}$::env(GLOBAL_ROUTE_ARGS)
+write_guides $::env(RESULTS_DIR)/route.guide
 write_db $::env(RESULTS_DIR)/5_1_grt.odb

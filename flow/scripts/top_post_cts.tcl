@@ -52,7 +52,6 @@ proc leaf_nets { net } {
 # A lane's clock pins stay on the gate output, so that its three pins see the same cell. An SRAM
 # joins the registers it talks to at the leaf level.
 set sram_moves 0
-set lane_pins {}
 foreach entry $::trunk_detached {
   lassign $entry inst_name pin_name net_name
   set inst [$block findInst $inst_name]
@@ -60,7 +59,6 @@ foreach entry $::trunk_detached {
   set iterm [$inst findITerm $pin_name]
   if { [[$inst getMaster] getName] eq "byte_lane" } {
     $iterm connect $net
-    dict lappend lane_pins [$net getName] $iterm
     continue
   }
   lassign [point_of $iterm] pin_x pin_y
@@ -97,7 +95,9 @@ proc buffer_beside { name master_name gate input output dx } {
   $inst setLocation [expr { $x + $dx }] $y
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
-  [$inst findITerm Y] connect $output
+  if { $output != "NULL" } {
+    [$inst findITerm Y] connect $output
+  }
   return $inst
 }
 
@@ -110,7 +110,10 @@ foreach inst [$block getInsts] {
   }
 }
 set dbu [$block getDbUnitsPerMicron]
-set fixed 0
+set lane_buffers 0
+set tree_buffers 0
+set dummy_loads 0
+set dummy_buffers {}
 foreach gate $set_gates {
   set gate_net NULL
   foreach iterm [$gate getITerms] {
@@ -128,10 +131,14 @@ foreach gate $set_gates {
       lappend others $iterm
     }
   }
-  set pins [expr { [dict exists $lane_pins $base] ? [dict get $lane_pins $base] : {} }]
+  # Lane pins that had more than four sinks beside them were held back from the tree builder;
+  # the others (clk_phy) never left the gate's net
+  set pins {}
   set rest {}
   foreach iterm $others {
-    if { [lsearch -exact $pins $iterm] < 0 } {
+    if { [[[$iterm getInst] getMaster] getName] eq "byte_lane" } {
+      lappend pins $iterm
+    } else {
       lappend rest $iterm
     }
   }
@@ -144,7 +151,12 @@ foreach gate $set_gates {
     }
     buffer_beside ${base}_lane_buf BUFx4f_ASAP7_75t_SL $gate $gate_net $lane_net \
       [expr { round(-1.0 * $dbu) }]
+    incr lane_buffers
   }
+  # A lane's gate with no register below it (clk_phy) gets the tree buffer as a dummy load with
+  # its output open, as the tree builder's own dummy loads are: without it that lane pin saw
+  # its clock 22 ps before the other two at SS.
+  set tree_net NULL
   if { [llength $rest] > 0 } {
     set tree_net [odb::dbNet_create $block ${base}_tree]
     $tree_net setSigType CLOCK
@@ -152,14 +164,28 @@ foreach gate $set_gates {
       $iterm disconnect
       $iterm connect $tree_net
     }
-    buffer_beside ${base}_tree_buf BUFx12f_ASAP7_75t_SL $gate $gate_net $tree_net \
-      [expr { round(1.0 * $dbu) }]
   }
-  incr fixed
+  if { $tree_net != "NULL" || [llength $pins] > 0 } {
+    set tree_buffer [buffer_beside ${base}_tree_buf BUFx12f_ASAP7_75t_SL $gate $gate_net $tree_net \
+      [expr { round(1.0 * $dbu) }]]
+    if { $tree_net == "NULL" } {
+      lappend dummy_buffers $tree_buffer
+      incr dummy_loads
+    } else {
+      incr tree_buffers
+    }
+  }
 }
-puts "Clock trunk: $fixed divider gates drive a lane buffer and a tree buffer"
+puts "Clock trunk: [llength $set_gates] divider gates, $lane_buffers lane buffers, $tree_buffers tree\
+  buffers, $dummy_loads dummy loads"
 
 source $::env(PROJECT_DIR)/flow/scripts/post_cts.tcl
+
+# The dummy loads are kept from later repair once post_cts.tcl has connected their supplies:
+# global_connect skips a cell marked do-not-touch.
+foreach inst $dummy_buffers {
+  $inst setDoNotTouch 1
+}
 
 set latencies [tap_latencies]
 report_taps $latencies "taps after the tree and repair"
