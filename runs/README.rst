@@ -167,3 +167,36 @@ run's placed database by ``scripts/layout_boxes.tcl`` (openroad) and
      - 25,542 after pass 1
      - 42,327 (with macros)
      - top-route-1.rst
+   * - lane-eco-2
+     - 974f8b9
+     - byte_lane
+     - ECO routed to GDS; sign-off misses 1.1 ps of hold
+     - +33.3 (scan_in, extracted)
+     - 0
+     - +1.4 (func), -1.1 (shift)
+     -
+     - 0
+     - 4,528
+     - lane-eco-2.rst, signoff-lane-2.rst
+   * - top-cts-1
+     - 610b39d
+     - lobsterpot_phy
+     - clock tree, hold at FF in shift mode, global route
+     - +1.0 (clk_phy, after the tree)
+     -
+     - -230.5 (func, FF alone, not repaired)
+     - 0
+     -
+     -
+     - top-cts-1.rst
+   * - top-route-2
+     - 610b39d
+     - lobsterpot_phy
+     - detailed route (running)
+     -
+     -
+     -
+     - 0
+     - 21,391 after pass 1
+     -
+     - top-route-2.rst

@@ -47,3 +47,15 @@ edge (x = 0.169 um in place of 0.205 on every layer, from a cell the legaliser m
 top-route-2 was placed and routed with the lane-route-1 views and merges this lane's GDS.
 
 The sign-off of this layout is signoff-lane-2.
+
+Clock figures of the ECO'd lane (``make -f flow/flow.mk lane-clocks`` with the eco variant's
+6_final.odb and 6_final.spef, one corner a session), at SS::
+
+    PASS  slow  clk_phy skew 28.4 ps, limit 80 ps
+    PASS  slow  clk_h skew 35.9 ps, limit 80 ps
+    PASS  slow  clk_q insertion 214.7 to 237.6 ps over 3012 registers, lane tree budget 250 ps
+    PASS  slow  clk_q to clk_h arrival difference 55.8 ps over 3672 register pairs, lane tree budget 60 ps
+    PASS  slow  u_rd_path/u_fifo/u_write_gray_sync Gray spread 66.2 ps over 5 bits, limit 300 ps
+
+Across the domains at SS: skew 22.9 to 35.9 ps, insertion 162.0 to 237.6 ps, ratio crossings up
+to 55.8 ps; at FF skew 19.2 to 29.6 ps and crossings up to 34.7 ps.

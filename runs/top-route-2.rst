@@ -1,0 +1,24 @@
+top-route-2: the top's detailed routing with M2 and M3 adjusted down
+====================================================================
+
+Commit 610b39d, ``make -f flow/flow.mk top-route TOP_HOLD_MODES=shift`` at 8 threads on the
+global route of top-cts-1, after the hold stage. The global route, with M2 at 0.5, M3 at 0.4,
+M4 and M5 at 0.15 and M6 and M7 at 0.1 (``flow/scripts/top_global_route.tcl``), needed ten
+extra iterations and ended without overflow, with M2's demand down by a third against
+top-route-1::
+
+    M2              505838        168243           33.26%             0 /  0 /  0
+    M3              738213        271066           36.72%             0 /  0 /  0
+    M4              832544        250428           30.08%             0 /  0 /  0
+    M7             1352467         22234            1.64%             0 /  0 /  0
+
+The first detailed pass took 43 minutes (49 in top-route-1) and left 21,391 violations (25,542),
+still mostly end-of-line keep-outs on M2::
+
+    [INFO DRT-0199]   Number of violations = 21391.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    Short                0   1264     42    322      6    424     31    207      9    148      2      2
+    eolKeepOut           0   6093      0    431      0    803      0     90      0     30      0      6
+
+The second pass reached 10% in 6 minutes, against 20% in 16 in top-route-1. The run was still
+going when this record was written.

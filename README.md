@@ -25,25 +25,27 @@ figures are from `signoff run` on the routed layout, with extracted parasitics.
 | read throughput, workload | at least 34.0 GB/s | 34.13 GB/s | bench `workload` |
 | write throughput, workload | at least 34.0 GB/s | 34.13 GB/s | bench `workload` |
 | read latency, FIFO read to `dfi_rddata`, worst start phase | 20 clk_phy edges (5 DFI cycles) | 13 edges | bench `phases` |
-| bench | 11 runs, under 40 s, BENCH PASS | 11 of 11 pass | `signoff-lane-1` |
-| line and branch coverage | 90% | lane 100% and 100%, top 98.9% and 98.0% | `signoff-lane-1`, CI |
-| mutants, lane draw | 85% of 30, 70% of 20 control | 86.7%, 90.0% | `signoff-lane-1` |
-| lane setup slack, SS, func | 0 | +56.6 ps | `signoff-lane-1` |
-| lane hold slack, FF, func and shift | 0 | -5.1 ps (func), -135.6 ps (shift); hold ECO open | `signoff-lane-1` |
-| lane skew in one domain | 80 ps | 22.6 to 36.3 ps at SS, 19.0 to 29.0 ps at FF | `lane-route-1`, `scripts/clock_report.tcl` |
-| lane tree insertion, its share of 595 and 714 ps | 250 ps | 156 to 237 ps at SS | `lane-route-1`, `scripts/clock_report.tcl` |
-| ratio crossings inside the lane, its share of 100 ps | 60 ps | 54.9 ps at SS, 33.7 ps at FF | `lane-route-1`, `scripts/clock_report.tcl` |
-| Gray pointer bit arrival spread | 300 ps | 65.8 ps at SS, 33.6 ps at FF | `lane-route-1`, `scripts/clock_report.tcl` |
-| lane static IR drop | 1.0% of the 3% per rail | 0.48% | `signoff-lane-1` |
-| lane DRC, LVS, routing | clean | 0 router violations, 0 judged DRC markers, metal traced to every pin | `signoff-lane-1` |
-| lane power, workload | none set | 7.92 mW | `signoff-lane-1` |
-| lane cells placed, utilization | about 26,000, 58% at the start | 28,876, 67.4% after scan, tree and hold buffers | `signoff-lane-1` |
-| clk_phy trunk, five taps | within 20 ps | 4.2 ps at SS, 2.2 ps at FF | `top-route-1`, `scripts/trunk_report.tcl` |
-| the three clock pins of a lane | within 15 ps | 97 to 107 ps at SS (clk_h late) | `top-route-1`, `scripts/trunk_report.tcl` |
-| top skew in one domain | 100 ps through the hierarchy | 195 ps (clk_h), 245 ps (clk_q), 251 ps (clk_phy) at SS, after the tree, estimated | `top-route-1`, `scripts/clock_report.tcl` |
-| divided clock insertion, top registers | 714 ps | 718 to 913 ps (clk_h) at SS, after the tree, estimated | `top-route-1`, `scripts/clock_report.tcl` |
-| ratio crossings, top registers | 100 ps | 264 ps at SS, after the tree, estimated | `top-route-1`, `scripts/clock_report.tcl` |
-| top routing | clean | global route without overflow; detailed routing stopped after its first pass at 25,542 violations | `top-route-1` |
+| bench | 11 runs, under 40 s, BENCH PASS | 11 of 11 pass | `signoff-lane-2` |
+| line and branch coverage | 90% | lane 100% and 100%, top 98.9% and 98.0% | `signoff-lane-2`, CI |
+| mutants, lane draw | 85% of 30, 70% of 20 control | passes, six survivors listed | `signoff-lane-2` |
+| lane setup slack, SS, func | 0 | +33.3 ps | `signoff-lane-2` |
+| lane hold slack, FF, func and shift | 0 | +1.4 ps (func), -1.1 ps on 10 ports (shift) | `signoff-lane-2` |
+| lane skew in one domain | 80 ps | 22.9 to 35.9 ps at SS, 19.2 to 29.6 ps at FF | `lane-eco-2`, `scripts/clock_report.tcl` |
+| lane tree insertion, its share of 595 and 714 ps | 250 ps | 162 to 238 ps at SS | `lane-eco-2`, `scripts/clock_report.tcl` |
+| ratio crossings inside the lane, its share of 100 ps | 60 ps | 55.8 ps at SS, 34.7 ps at FF | `lane-eco-2`, `scripts/clock_report.tcl` |
+| Gray pointer bit arrival spread | 300 ps | 66.2 ps at SS, 33.8 ps at FF | `lane-eco-2`, `scripts/clock_report.tcl` |
+| lane static IR drop | 1.0% of the 3% per rail | 0.47% (VDD), 0.42% (VSS) | `signoff-lane-2` |
+| lane DRC, LVS, routing | clean | 0 router violations, 0 judged DRC markers, LVS passes | `signoff-lane-2` |
+| lane power, workload | none set | 7.82 mW | `signoff-lane-2` |
+| lane cells placed, utilization | about 26,000, 58% at the start | 28,876, 67.4% after scan, tree and hold buffers, before the ECO's 1,090 hold buffers | `signoff-lane-1` |
+| clk_phy trunk, five taps | within 20 ps | 3.0 ps at SS, 3.2 ps at FF, after the tree, estimated | `top-cts-1`, `scripts/trunk_report.tcl` |
+| the three clock pins of a lane | within 15 ps | 3.2 to 9.3 ps at SS, 1.2 to 6.1 ps at FF, after the tree, estimated | `top-cts-1`, `scripts/trunk_report.tcl` |
+| the twelve lane clock pins | within 20 ps | 9.8 ps at SS, 6.5 ps at FF, after the tree, estimated | `top-cts-1`, `scripts/trunk_report.tcl` |
+| top skew in one domain | 100 ps through the hierarchy | 201 ps (clk_h), 240 ps (clk_q), 251 ps (clk_phy) at SS, after the tree, estimated | `top-cts-1`, `scripts/clock_report.tcl` |
+| divided clock insertion, top registers | 714 ps | 544 to 745 ps (clk_h), 447 to 687 ps (clk_q) at SS, after the tree, estimated | `top-cts-1`, `scripts/clock_report.tcl` |
+| ratio crossings, top registers | 100 ps | 193 ps at SS, 128 ps at FF, after the tree, estimated | `top-cts-1`, `scripts/clock_report.tcl` |
+| top hold, FF alone, before repair | 0 | shift: -239.6 ps (211 endpoints), repaired to +15.0; func: -230.5 ps on 5,111 endpoints, not repaired | `top-cts-1` |
+| top routing | clean | global route without overflow; detailed routing: 21,391 violations after the first pass (25,542 in `top-route-1`), still running at this commit | `top-route-2` |
 | scan chains, both levels | every chain shifts | lane 8 chains, top 8 chains with 8 lockups, 40 of 40 pass | `scripts/scan_shift_sim.sh` on the placed levels |
 | top cells of its own at synthesis | about 16,000 (size check: 48,000 without buffers and ties) | 48,872, of which 44,609 without buffers and ties | `top-place-3` |
 | FIFO Gray pointer, every even depth 6 to 16 | one bit per step | passes; fails on a plain Gray pointer | `scripts/fifo_pointer_test.sh` |
@@ -51,16 +53,18 @@ figures are from `signoff run` on the routed layout, with extracted parasitics.
 | no unknown control output after reset | none | none | `scripts/four_state_sim.sh` |
 
 Not yet measured: a routed top and its sign-off run, IR drop at the top, flat timing across the
-hierarchy on routed netlists, and the clock figures through the hierarchy. The design is not
-signed off.
+hierarchy on routed netlists, and the top's clock figures on extracted parasitics. The design is
+not signed off.
 
 ## Status
 
 RTL freeze: the RTL is frozen at commit 3da8289, the RTL of every layout in this pass. A later
 RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
-The lane figures come from the layout of commit 1c0ee6b (`lane-route-1`) and its sign-off run
-(`signoff-lane-1`); the testbench, coverage and mutation figures of the top from commit 15f0d85.
+The lane figures come from the layout of commit 974f8b9 (`lane-eco-2`, the hold ECO on the
+layout of `lane-route-1`) and its sign-off run (`signoff-lane-2`); the top's tree figures from
+commit 610b39d (`top-cts-1`); the testbench, coverage and mutation figures of the top from
+commit 15f0d85.
 
 Closed:
 - Specification (doc/plan.rst), interface (doc/interface.rst) and the review table
@@ -70,30 +74,35 @@ Closed:
 - Scan chains stitched by location at both levels, each inside one former clock domain, with
   lockup latches between trees of one domain in the top, and a scan shift simulation through
   every chain.
-- The lane from RTL to GDS, with a whole sign-off run (`signoff-lane-1`).
-- The top's clk_phy trunk, placed by hand to five balanced taps.
+- The lane from RTL to GDS with its hold ECO (`make -f flow/flow.mk lane-eco`), and a whole
+  sign-off run on it (`signoff-lane-2`): every check but slack passes.
+- The top's clk_phy trunk, placed by hand to five balanced taps, and the lane clock pins, each
+  lane's three within 9.3 ps and all twelve within 9.8 ps at SS after the tree.
 
 Open:
-- Lane hold: -5.1 ps at FF in func mode (150 endpoints) and up to -207.9 ps in shift mode,
-  where the strobe tree runs below the clk_phy pin. A hold ECO on the routed lane, in both
-  modes, is the next step (signoff/pending).
-- The top's detailed routing: its first pass left 25,542 violations, three quarters on M2, and
-  the second pass was too slow to finish in the time available (`top-route-1`). The next run
-  moves wiring off M2 and M3, as the lane's did, and is judged at global route first. The top
-  has no GDS, no sign-off run and no flat timing yet.
-- The top's clock trees below the divider gates: each lane's clk_h pin arrives 100 ps after its
-  clk_phy pin, because the gates drive register trees of very different size, and skew,
-  clk_h insertion and ratio crossings miss their budgets (`top-route-1`). The next pass gives
-  every gate the same fixed load and balances the gated branches.
-- The top's tree and global-route steps repair setup only, because with both corners in one
-  session a divided clock takes the slow latency at the fast corner too; hold is left to a
-  repair in sessions of one corner, not yet written for the top.
-- The lane hold ECO (`lane-eco-1`) stopped twice in detailed routing on DRT-1231, on a pin
-  whose access points the legalised cells cover. Its hold repair itself closed both modes
-  before routing (+4.0 ps func, +5.0 ps shift), after it removed ten buffers that the tree
-  builder had hung before the strobe mux's test-mode input.
+- Lane hold in shift mode at FF: -1.1 ps on 10 `dfi_wrdata` input ports after the ECO's full
+  reroute (signoff/pending). One more ECO round on the routed lane closes it.
+- The top's detailed routing (`top-route-2`): with M2 and M3 adjusted down it left 21,391
+  violations after its first pass, against 25,542 in `top-route-1`, and was still running at
+  this commit. The top has no GDS, no sign-off run and no flat timing on routed netlists yet.
+- The top's register trees: the tree builder builds the tree of each divider gate on its own,
+  so trees of one domain end at different depths, and skew (up to 251 ps at SS), clk_h
+  insertion (to 745 ps) and ratio crossings (193 ps) miss their budgets (`top-cts-1`). The
+  trees need balancing against each other, at the tree buffer that each gate now drives.
+- The top's functional hold at FF: 5,111 endpoints from -230.5 ps before repair, all on that
+  skew (2,716 D pins, 2,003 scan SI pins, whose checks stand in functional mode too). The top's
+  hold stage (`flow/scripts/top_eco_hold.tcl`) repairs shift mode only in this build, since
+  buffering the skew away would add some 10,000 cells; the shift SDC holds the clock gates'
+  test enable at 1, which leaves the registers behind them untimed in OpenSTA, so the shift
+  repair saw few of the SI misses.
+- Setup at FF in functional mode: -115.7 ps from the port `scan_in[35]`, timed on clk_q, to
+  lane 3's `scan_in[3]`, whose chain runs on clk_phy inside the lane (`top-cts-1`).
+- The top was placed and routed with the views of `lane-route-1`; the ECO'd lane's views differ
+  in timing and by 36 nm in the west edge of its obstruction. The top's GDS merges the ECO'd
+  lane, and its sign-off reads the ECO'd views.
 - The top's own logic is three times the plan's estimate of 16,000 cells, most of it in
   training; without buffers and ties it stays under the 48,000 of the size check.
+- Six mutants survive in the lane (signoff-lane-2) without a better test yet.
 - Review finding V4 (an idle lane outside the training mask during a run) has no test, and V3
   (FIFO depth) is kept with its reason, see doc/design_review.rst.
 
@@ -108,7 +117,8 @@ read_slang, Verilator 5, Icarus Verilog 13 and KLayout.
 | `make ci` | the test command: everything CI runs (source checks, own scripts, the lane through placement, early sign-off) |
 | `make bench` | the eleven bench runs with Verilator |
 | `make check-fifo`, `make check-xsim`, `make check-clocks` | the FIFO pointer test, the four-state simulation, the clock-alignment simulation |
-| `make -f flow/flow.mk lane-final top-final LANE_ABSTRACT_SOURCE=6_final` | both levels to GDS in build/flow |
+| `make -f flow/flow.mk lane-final lane-abstract lane-eco lane-eco-abstract LANE_ABSTRACT_SOURCE=6_final` | the lane to GDS, its hold ECO (the eco variant) and its views |
+| `make -f flow/flow.mk top-final LANE_ABSTRACT_SOURCE=6_final TOP_LANE_RESULTS=$PWD/build/flow/byte_lane/results/asap7/byte_lane/eco` | the top to GDS on the ECO'd lane, with its hold stage at FF after global routing |
 | `make signoff` | both levels to GDS, `signoff run` at each level and the project's own checks (hours) |
 | `make -f flow/flow.mk handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff |
 | `make check-scan`, `make check-scan-cases` | the scan shift through every chain of both placed levels, and the small cases with their defective copies |
