@@ -8,7 +8,10 @@ router's count; both are empty before routing. Area is the standard-cell area in
 
 The layout pictures (``byte_lane_place.png``, ``lobsterpot_phy_place.png``) are generated from a
 run's placed database by ``scripts/layout_boxes.tcl`` (openroad) and
-``scripts/layout_picture.py`` (klayout): standard cells in blue, macros in orange.
+``scripts/layout_picture.py`` (klayout): standard cells in blue, macros in orange. The routed
+picture ``byte_lane_routed.png`` (lane-eco-2) is the routing view that the flow's final report
+writes (``reports/asap7/byte_lane/eco/final_routing.webp.png``), reduced by
+``convert FILE -resize 400x -colors 64``.
 
 .. list-table::
    :header-rows: 1

@@ -59,3 +59,7 @@ Clock figures of the ECO'd lane (``make -f flow/flow.mk lane-clocks`` with the e
 
 Across the domains at SS: skew 22.9 to 35.9 ps, insertion 162.0 to 237.6 ps, ratio crossings up
 to 55.8 ps; at FF skew 19.2 to 29.6 ps and crossings up to 34.7 ps.
+
+The scan shift through the ECO'd lane's final netlist (``scripts/scan_shift_sim.sh byte_lane``
+with the chains report of the placed lane and ``eco/6_final.v``) passed all 8 chains, 1,073
+shift cycles, with no chain cell resized since the report.

@@ -81,3 +81,9 @@ to the balanced trees of the next pass; the sign-off run of the top shows the mi
 The same functional session read -115.7 ps of setup at FF, from the input port ``scan_in[35]``,
 which the SDC times on clk_q with 300 ps, to ``u_lane3/scan_in[3]``, whose chain inside the lane
 runs on clk_phy; the last net alone takes 136.6 ps to reach lane 3.
+
+A trial of the tree builder's ``-balance_levels`` on the same placement (a scratch copy of the
+flow with that flag added to ``CTS_ARGS``, not committed) gave the same tree to the picosecond:
+every insertion, skew and crossing figure above came out unchanged. The likely reason is that
+each gate's net is a tree of its own in the ``-clk_nets`` list, which leaves the flag no gated
+levels to balance inside one tree.
