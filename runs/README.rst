@@ -195,11 +195,11 @@ writes (``reports/asap7/byte_lane/eco/final_routing.webp.png``), reduced by
    * - top-route-2
      - 610b39d
      - lobsterpot_phy
-     - detailed route (running)
+     - detailed route
      -
      -
      -
      - 0
-     - 21,391 after pass 1
+     - 0 after 6 passes (21,391 after the first)
      -
      - top-route-2.rst

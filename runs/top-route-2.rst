@@ -20,10 +20,23 @@ still mostly end-of-line keep-outs on M2::
     Short                0   1264     42    322      6    424     31    207      9    148      2      2
     eolKeepOut           0   6093      0    431      0    803      0     90      0     30      0      6
 
-The second pass took 49 minutes (top-route-1's had reached 20% after 16) and left 3,773. Its
+The second pass took 57 minutes (top-route-1's had reached 20% after 16) and left 3,773. Its
 report (``5_route_drc.rpt-1.rpt``, read by a short script of the session) puts 3,606 of them,
 96%, in the north strip above the lanes (y from 105 um), spread along its whole length, with
 the densest 20 um squares (about 300 each) at x = 160, 260 to 300 and 340 um; 1,395 are M2
 end-of-line keep-outs. The lane edges and the SRAM channels below hold 167. The strip's own
 density, not the lanes' pin edges, is what the router works through; the next floorplan gives
 the strip more height or less placement density.
+
+The later passes converged, and detailed routing ended clean after 2 hours 34 minutes at 8
+threads, with a peak of 25.6 GB::
+
+    [INFO DRT-0199]   Number of violations = 21391.
+    [INFO DRT-0199]   Number of violations = 3773.
+    [INFO DRT-0199]   Number of violations = 2953.
+    [INFO DRT-0199]   Number of violations = 150.
+    [INFO DRT-0199]   Number of violations = 2.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 19:16:13, elapsed time = 02:34:16, memory = 21932.55 (MB), peak = 25637.26 (MB)
+
+The route stage as a whole (detailed routing, fill) took 2 hours 44 minutes.
