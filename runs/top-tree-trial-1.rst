@@ -2,8 +2,8 @@ top-tree-trial-1: balancing the gate trees against each other
 =============================================================
 
 A trial on the placement of top-cts-1, in a scratch copy of the flow (commit fd57798 with a
-balancing step added to ``flow/scripts/top_post_cts.tcl``; the step is not committed), ORFS's
-clock step at 5 threads, then ``scripts/clock_report.tcl`` and ``scripts/trunk_report.tcl`` on
+balancing step added to ``flow/scripts/top_post_cts.tcl``; the step is now committed there and
+runs with ``TOP_TREE_BALANCE=1``, off by default), ORFS's clock step at 5 threads, then ``scripts/clock_report.tcl`` and ``scripts/trunk_report.tcl`` on
 its database and a count of hold misses at FF alone in functional mode (a script of the session).
 
 The step reads the mean register arrival of each gate's tree at SS and puts a chain of buffers

@@ -179,6 +179,75 @@ foreach gate $set_gates {
 puts "Clock trunk: [llength $set_gates] divider gates, $lane_buffers lane buffers, $tree_buffers tree\
   buffers, $dummy_loads dummy loads"
 
+# Balance of the gate trees
+# The tree builder builds the tree below each gate on its own, so trees of one domain end at
+# different depths. Each tree whose registers see their clock earlier on average than the
+# latest tree's, at SS, gets a chain of buffers between its tree buffer and its tree. With both
+# corners loaded a divided clock takes the slow latency up to its gate at both, which leaves the
+# slow figures true.
+# Off unless TOP_TREE_BALANCE is 1: on its own it leaves the spread inside each tree, where
+# registers behind a second gate come late (runs/top-tree-trial-1.rst).
+if { [env_var_equals TOP_TREE_BALANCE 1] } {
+  source /opt/signoff/sdc.tcl
+  set ::clock_tree_built 1
+  read_sdc $::env(LEVEL_SDC_FILE)
+  estimate_parasitics -placement
+
+  proc tree_mean { clock } {
+    lassign [::clock_arrival::measure $clock] name pins means
+    if { ![dict exists $means slow] } {
+      utl::error FLW 992 "Clock trunk: no slow-corner arrival for $clock."
+    }
+    return [expr { [dict get $means slow] * 1e12 }]
+  }
+
+  set balanced {}
+  for { set lane 0 } { $lane < 4 } { incr lane } {
+    dict set balanced clk_h_l$lane "lane_clk_h\\\[$lane\\\]_tree_buf"
+    dict set balanced clk_q_l$lane "lane_clk_q\\\[$lane\\\]_tree_buf"
+  }
+  dict set balanced clk_h shared_clk_h_tree_buf
+  dict set balanced clk_q shared_clk_q_tree_buf
+  set means {}
+  dict for {clock name} $balanced {
+    if { [$block findInst $name] == "NULL" } {
+      utl::error FLW 993 "Clock trunk: no tree buffer $name for $clock."
+    }
+    dict set means $clock [tree_mean $clock]
+  }
+  set target [tcl::mathfunc::max {*}[dict values $means]]
+  set stage_ps 14.0
+  set chained 0
+  dict for {clock name} $balanced {
+    set stages [expr { int(round(([dict get $means $clock] - $target) / -$stage_ps)) }]
+    if { $stages < 1 } {
+      continue
+    }
+    set head [$block findInst $name]
+    set output [$head findITerm Y]
+    set tree_net [$output getNet]
+    $output disconnect
+    set previous $output
+    for { set stage 1 } { $stage <= $stages } { incr stage } {
+      set net [odb::dbNet_create $block ${name}_delay$stage]
+      $net setSigType CLOCK
+      $previous connect $net
+      set master [expr { $stage == $stages ? "BUFx12f_ASAP7_75t_SL" : "BUFx4f_ASAP7_75t_SL" }]
+      set cell [buffer_beside ${name}_delay$stage $master $head $net NULL \
+        [expr { round((1.0 + $stage) * $dbu) }]]
+      set previous [$cell findITerm Y]
+    }
+    $previous connect $tree_net
+    incr chained $stages
+  }
+  estimate_parasitics -placement
+  set line ""
+  dict for {clock name} $balanced {
+    append line [format " %s %.1f/%.1f" $clock [dict get $means $clock] [tree_mean $clock]]
+  }
+  puts "Clock trunk: $chained delay buffers; mean register arrival at SS before/after (ps):$line"
+}
+
 source $::env(PROJECT_DIR)/flow/scripts/post_cts.tcl
 
 # The dummy loads are kept from later repair once post_cts.tcl has connected their supplies:
