@@ -11,7 +11,8 @@ run's placed database by ``scripts/layout_boxes.tcl`` (openroad) and
 ``scripts/layout_picture.py`` (klayout): standard cells in blue, macros in orange. The routed
 picture ``byte_lane_routed.png`` (lane-eco-2) is the routing view that the flow's final report
 writes (``reports/asap7/byte_lane/eco/final_routing.webp.png``), reduced by
-``convert FILE -resize 400x -colors 64``.
+``convert FILE -resize 400x -colors 64``; ``lobsterpot_phy_routed.png`` (top-route-2) is the top's,
+reduced by ``convert FILE -resize 900x -colors 64``.
 
 .. list-table::
    :header-rows: 1
@@ -203,3 +204,36 @@ writes (``reports/asap7/byte_lane/eco/final_routing.webp.png``), reduced by
      - 0 after 6 passes (21,391 after the first)
      -
      - top-route-2.rst
+   * - top-tree-trial-1
+     - fd57798 (and the step of e712251)
+     - lobsterpot_phy
+     - clock tree (trial, scratch copy)
+     -
+     -
+     - 5,495 endpoints under 0 at FF (func)
+     -
+     -
+     -
+     - top-tree-trial-1.rst
+   * - signoff-top-1
+     - 42cab95
+     - lobsterpot_phy
+     - sign-off run on GDS
+     - setup passes
+     -
+     - -107.5 (func), -336.1 (shift)
+     -
+     - 0 (router)
+     -
+     - signoff-top-1.rst
+   * - flat-timing-1
+     - this record's commit
+     - both, flat
+     - flat timing on the final netlists
+     - -22.3 (scan_in[35] to lane 3, func SS)
+     - -22.3
+     - -107.5 (func FF)
+     -
+     -
+     -
+     - flat-timing-1.rst

@@ -40,3 +40,32 @@ threads, with a peak of 25.6 GB::
     [INFO DRT-0267] cpu time = 19:16:13, elapsed time = 02:34:16, memory = 21932.55 (MB), peak = 25637.26 (MB)
 
 The route stage as a whole (detailed routing, fill) took 2 hours 44 minutes.
+
+Final stage and the project's own reports
+-----------------------------------------
+
+The final stage (report, extraction, GDS merged with the ECO'd lane of lane-eco-2) took 6
+minutes; its first netlist was refused by yosys in sign-off (trunk nets named as their
+buffers), and the final stage ran again with the nets renamed (commit 42cab95). The final
+report's own drop analysis, fed over every strap, read 0.93% on VDD and VSS.
+
+``scripts/trunk_report.tcl`` on the final database with its SPEF (one corner a session)::
+
+    info  slow  tap latency (ps): lane0 331.4 lane1 329.0 lane2 322.3 lane3 319.9 shared 264.1
+    FAIL  slow  tap spread 67.2 ps, limit 20 ps
+    PASS  slow  u_lane0 clk_phy 421.3 clk_h 419.2 clk_q 408.8 ps, spread 12.5 ps, limit 15 ps
+    PASS  slow  u_lane3 clk_phy 405.1 clk_h 404.1 clk_q 401.8 ps, spread 3.3 ps, limit 15 ps
+    FAIL  slow  twelve lane clock pins from 398.1 to 421.3 ps, spread 23.2 ps, limit 20 ps
+    FAIL  fast  tap spread 50.1 ps, limit 20 ps
+    PASS  fast  twelve lane clock pins from 277.7 to 295.2 ps, spread 17.5 ps, limit 20 ps
+
+The four lane taps stay within 11.5 ps, but the shared tap comes 60 ps early once extracted:
+its branch was trimmed to the lanes on the placement estimate, which takes clock wires at M5's
+resistance, and the router laid the long folded branch differently. The next trunk trims on
+the global-route estimate or holds the trunk to the layers that the estimate assumes.
+``scripts/clock_report.tcl`` on the same database at SS: skew 108.6 (pclk) to 281.7 ps (clk_phy),
+clk_h insertion 560.3 to 738.8 ps (limit 714), ratio crossings 184.0 and 205.2 ps, close to the
+estimates of top-cts-1.
+
+The scan shift through the final netlists of the top and the ECO'd lane
+(``scripts/scan_shift_sim.sh lobsterpot_phy``) passed all 40 chains.

@@ -96,6 +96,25 @@ if { [catch { read_sdc [readable $sdc] } message] } {
 if { [llength [all_clocks]] == 0 } {
   stop "$sdc defines no clock"
 }
+
+# The lanes' own exceptions
+# The top's SDC times the lanes through their views, so it leaves out the lane SDC's bounds on its
+# capture FIFO (constraints/byte_lane.func.sdc, 'Capture FIFO'): they are set here again for the
+# four lanes at once, as the lane's SDC states them.
+set write_gray [get_cells -hierarchical *u_write_pointer/gray*]
+set gray_stage1 [get_cells -hierarchical *u_write_gray_sync/stage1*]
+set storage [get_cells -hierarchical *u_fifo/storage*]
+set read_word [get_cells -hierarchical *u_fifo/rd_word*]
+foreach {name cells} [list "Gray pointer" $write_gray "first synchroniser stage" $gray_stage1 \
+  "FIFO storage" $storage "FIFO output register" $read_word] {
+  if { [llength $cells] == 0 } {
+    stop "no $name cell in the lanes"
+  }
+}
+set_max_delay 250 -ignore_clock_latency -from $write_gray -to $gray_stage1
+set_false_path -hold -from $write_gray -to $gray_stage1
+set_max_delay 937.5 -ignore_clock_latency -from $storage -to $read_word
+set_false_path -hold -from $storage -to $read_word
 foreach clock [all_clocks] {
   if { ![$clock is_propagated] } {
     stop "clock [get_name $clock] is not propagated"
@@ -148,8 +167,30 @@ verdict [expr { $setup_worst >= 0 }] [format "setup WNS %.1f ps, TNS %.1f ps, %d
   $setup_worst $setup_total $setup_failing $endpoints]
 verdict [expr { $hold_worst >= 0 }] [format "hold worst %.1f ps, %d of %d endpoints failing" \
   $hold_worst $hold_failing $endpoints]
+foreach {kind delay} {setup max hold min} {
+  set path [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
+  if { $path ne "" } {
+    puts [format "info  %s  worst %s path %s to %s" $::label $kind \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    report_checks -path_delay $delay -format full_clock_expanded -digits 1 \
+      -to [get_property $path endpoint]
+  }
+}
+# Registers that no clock reaches are not timed, and OpenSTA passes no clock through a clock gate
+# whose enable is held at 1 (shift mode), so their count is printed beside the figures
+set unclocked 0
+foreach pin [sta::all_registers -clock_pins] {
+  if { [llength [get_property $pin clocks]] == 0 } {
+    incr unclocked
+  }
+}
+puts [format "info  %s  %d register clock pins without a clock" $::label $unclocked]
 
 if { $mode ne "func" } {
+  # The shift SDC holds the clock gates' test enable at 1, and OpenSTA passes no rising edge
+  # through a gate held so: the registers behind the gates are not timed in this session, and
+  # its setup and hold figures leave them out. Sign-off times them.
+  verdict 0 "incomplete: registers behind clock gates held open by test_mode take no clock edge in OpenSTA, so their paths are not in the figures above"
   exit $::failed
 }
 

@@ -129,6 +129,12 @@ from = ["u_apb_regfile.hs_req", "u_core_regs.hs_ack"]
 reason = "Request and acknowledge of the four-phase APB handshake into clk_q and back into pclk"
 
 [[crossing]]
+scheme = "other"
+from = ["u_apb_regfile.*"]
+to = ["scan_out"]
+reason = "The pclk scan chain ends in the APB register file, whose last flop drives its scan output port; the tester reads that port only while shifting, when every chain runs on scan_clk"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_apb_regfile.hs_address", "u_apb_regfile.hs_copy", "u_apb_regfile.hs_wdata", "u_apb_regfile.hs_write", "u_apb_regfile.hs_wr_dly_written", "u_apb_regfile.cfg_*"]
 reason = "Held by the APB side from the request until the acknowledge returns, and taken in clk_q only after the synchronised request"
@@ -143,12 +149,6 @@ scheme = "other"
 from = ["rst_n"]
 to = ["u_lane*.rst_n"]
 reason = "Each lane releases rst_n into its own domains through its own synchronisers"
-
-[[crossing]]
-scheme = "other"
-from = ["u_lane*.scan_out"]
-to = ["scan_out"]
-reason = "The lanes' scan outputs go straight to the top's ports, and the tester reads them only while shifting"
 
 [[crossing]]
 scheme = "reset"

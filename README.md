@@ -8,11 +8,12 @@ the DFI pipeline, the APB register file, training with its pattern SRAM and four
 SRAMs, and the write-delay tracking engine. The design signs off at 1.0667 GHz (clk_phy) at SS
 and FF, in functional and scan-shift mode.
 
-![Placed top](runs/lobsterpot_phy_place.png)
+![Routed top](runs/lobsterpot_phy_routed.png)
 
-The placed top (434.2 x 144.7 um, run `top-place-3`): the four hardened lanes (large orange
-blocks) along the south edge, each capture-log SRAM east of its lane, the pattern SRAM in the
-west region, and the top's own cells (blue) in the north strip and the west region.
+The routed top (434.2 x 144.7 um, run `top-route-2`, the flow's final routing view): the four
+hardened lanes (large blocks) along the south edge, each capture-log SRAM east of its lane, the
+pattern SRAM in the west region, and the top's own logic in the north strip and the west region.
+The placed view is `runs/lobsterpot_phy_place.png`.
 
 ## Targets and results
 
@@ -38,23 +39,28 @@ figures are from `signoff run` on the routed layout, with extracted parasitics.
 | lane DRC, LVS, routing | clean | 0 router violations, 0 judged DRC markers, LVS passes | `signoff-lane-2` |
 | lane power, workload | none set | 7.82 mW | `signoff-lane-2` |
 | lane cells placed, utilization | about 26,000, 58% at the start | 28,876, 67.4% after scan, tree and hold buffers, before the ECO's 1,090 hold buffers | `signoff-lane-1` |
-| clk_phy trunk, five taps | within 20 ps | 3.0 ps at SS, 3.2 ps at FF, after the tree, estimated | `top-cts-1`, `scripts/trunk_report.tcl` |
-| the three clock pins of a lane | within 15 ps | 3.2 to 9.3 ps at SS, 1.2 to 6.1 ps at FF, after the tree, estimated | `top-cts-1`, `scripts/trunk_report.tcl` |
-| the twelve lane clock pins | within 20 ps | 9.8 ps at SS, 6.5 ps at FF, after the tree, estimated | `top-cts-1`, `scripts/trunk_report.tcl` |
-| top skew in one domain | 100 ps through the hierarchy | 201 ps (clk_h), 240 ps (clk_q), 251 ps (clk_phy) at SS, after the tree, estimated | `top-cts-1`, `scripts/clock_report.tcl` |
-| divided clock insertion, top registers | 714 ps | 544 to 745 ps (clk_h), 447 to 687 ps (clk_q) at SS, after the tree, estimated | `top-cts-1`, `scripts/clock_report.tcl` |
-| ratio crossings, top registers | 100 ps | 193 ps at SS, 128 ps at FF, after the tree, estimated | `top-cts-1`, `scripts/clock_report.tcl` |
-| top hold, FF alone, before repair | 0 | shift: -239.6 ps (211 endpoints), repaired to +15.0; func: -230.5 ps on 5,111 endpoints, not repaired | `top-cts-1` |
-| top routing | clean | global route without overflow; detailed routing: 21,391 violations after the first pass (25,542 in `top-route-1`), still running at this commit | `top-route-2` |
-| scan chains, both levels | every chain shifts | lane 8 chains, top 8 chains with 8 lockups, 40 of 40 pass | `scripts/scan_shift_sim.sh` on the placed levels |
+| clk_phy trunk, five taps | within 20 ps | 67.2 ps at SS, 50.1 ps at FF, routed and extracted (shared tap 60 ps early; lane taps within 11.5 ps); 3.0 ps after the tree, estimated | `top-route-2`, `top-cts-1`, `scripts/trunk_report.tcl` |
+| the three clock pins of a lane | within 15 ps | 2.6 to 12.5 ps at SS, 0.6 to 8.9 ps at FF, routed and extracted | `top-route-2`, `scripts/trunk_report.tcl` |
+| the twelve lane clock pins | within 20 ps | 23.2 ps at SS, 17.5 ps at FF, routed and extracted | `top-route-2`, `scripts/trunk_report.tcl` |
+| top skew in one domain | 100 ps through the hierarchy | 221.6 ps (clk_h), 211.6 ps (clk_q), 530.4 ps (clk_phy) at SS, flat, routed | `flat-timing-1`, `scripts/flat_timing.tcl` |
+| divided clock insertion, top registers | 714 ps | 560 to 739 ps (clk_h), 470 to 682 ps (clk_q) at SS, routed and extracted | `top-route-2`, `scripts/clock_report.tcl` |
+| clock insertion to the lane registers, flat | 595 ps (clk_phy), 714 ps (clk_h, clk_q) | 558 ps, 568 ps, 597 ps at SS | `flat-timing-1` |
+| ratio crossings, top registers | 100 ps | 205 ps at SS, routed and flat; top into lanes 59 ps | `flat-timing-1` |
+| top setup slack, every mode and corner | 0 | passes (sign-off); flat: -22.3 ps on one functional-mode scan port path at SS | `signoff-top-1`, `flat-timing-1` |
+| top hold slack | 0 | func -107.5 ps (4,065 endpoints miss at FF), shift -336.1 ps at SS (4,588 endpoints miss at FF); functional hold not repaired | `signoff-top-1` |
+| top static IR drop, 30 M9 feed points | 2% | VDD 2.17%, VSS passes | `signoff-top-1` |
+| top LVS, routing | clean | LVS passes, no open, short or rule violation | `signoff-top-1` |
+| top routing | clean | no overflow; detailed routing clean after six passes, 2 h 34 min at 8 threads | `top-route-2` |
+| scan chains, both levels | every chain shifts | lane 8 chains, top 8 chains with 8 lockups, 40 of 40 pass on the final netlists | `scripts/scan_shift_sim.sh`, `top-route-2` |
 | top cells of its own at synthesis | about 16,000 (size check: 48,000 without buffers and ties) | 48,872, of which 44,609 without buffers and ties | `top-place-3` |
 | FIFO Gray pointer, every even depth 6 to 16 | one bit per step | passes; fails on a plain Gray pointer | `scripts/fifo_pointer_test.sh` |
 | clk_h and clk_q of all lanes on one clk_phy edge | every edge | 200 clk_h and 100 clk_q edges aligned | `scripts/clock_alignment_sim.sh` |
 | no unknown control output after reset | none | none | `scripts/four_state_sim.sh` |
 
-Not yet measured: a routed top and its sign-off run, IR drop at the top, flat timing across the
-hierarchy on routed netlists, and the top's clock figures on extracted parasitics. The design is
-not signed off.
+Both levels are routed to GDS and have a whole sign-off run. The design is not signed off:
+`signoff-lane-2` fails slack on 1.1 ps of hold, and `signoff-top-1` fails slack, electrical,
+clocks, ir, macros and rtl (crossings is fixed in the configuration since), see
+signoff/pending.
 
 ## Status
 
@@ -62,9 +68,11 @@ RTL freeze: the RTL is frozen at commit 3da8289, the RTL of every layout in this
 RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
 The lane figures come from the layout of commit 974f8b9 (`lane-eco-2`, the hold ECO on the
-layout of `lane-route-1`) and its sign-off run (`signoff-lane-2`); the top's tree figures from
-commit 610b39d (`top-cts-1`); the testbench, coverage and mutation figures of the top from
-commit 15f0d85.
+layout of `lane-route-1`) and its sign-off run (`signoff-lane-2`). The top's figures come from
+the layout of commits 610b39d and 42cab95 (`top-cts-1`, `top-route-2`, with the final stage
+renaming the trunk nets), its sign-off run (`signoff-top-1`) and flat timing (`flat-timing-1`,
+the script of the commit that records it). The testbench, coverage and mutation figures of the
+top come from commit 15f0d85.
 
 Closed:
 - Specification (doc/plan.rst), interface (doc/interface.rst) and the review table
@@ -72,37 +80,53 @@ Closed:
 - Full RTL of both levels, the reference model and the self-checking top-level testbench.
 - Constraints for both levels in `func` and `shift` mode.
 - Scan chains stitched by location at both levels, each inside one former clock domain, with
-  lockup latches between trees of one domain in the top, and a scan shift simulation through
-  every chain.
+  lockup latches between trees of one domain in the top; all 40 chains shift through the final
+  netlists.
 - The lane from RTL to GDS with its hold ECO (`make -f flow/flow.mk lane-eco`), and a whole
   sign-off run on it (`signoff-lane-2`): every check but slack passes.
-- The top's clk_phy trunk, placed by hand to five balanced taps, and the lane clock pins, each
-  lane's three within 9.3 ps and all twelve within 9.8 ps at SS after the tree.
+- The top from RTL to GDS, routed clean (`top-route-2`), with a whole sign-off run
+  (`signoff-top-1`): LVS, routing, equivalence, gate-level simulation, power, bench and coverage
+  pass, and setup passes in every mode and corner.
+- Flat timing across the hierarchy on the routed netlists with each lane copy's SPEF
+  (`flat-timing-1`).
 
-Open:
+Open (signoff/pending):
 - Lane hold in shift mode at FF: -1.1 ps on 10 `dfi_wrdata` input ports after the ECO's full
-  reroute (signoff/pending). One more ECO round on the routed lane closes it.
-- The top's detailed routing (`top-route-2`): with M2 and M3 adjusted down it left 21,391
-  violations after its first pass, against 25,542 in `top-route-1`, and was still running at
-  this commit. The top has no GDS, no sign-off run and no flat timing on routed netlists yet.
-- The top's register trees: the tree builder builds the tree of each divider gate on its own,
-  so trees of one domain end at different depths, and skew (up to 251 ps at SS), clk_h
-  insertion (to 745 ps) and ratio crossings (193 ps) miss their budgets (`top-cts-1`). The
-  trees need balancing against each other, at the tree buffer that each gate now drives.
-- The top's functional hold at FF: 5,111 endpoints from -230.5 ps before repair, all on that
-  skew (2,716 D pins, 2,003 scan SI pins, whose checks stand in functional mode too). The top's
-  hold stage (`flow/scripts/top_eco_hold.tcl`) repairs shift mode only in this build, since
-  buffering the skew away would add some 10,000 cells; the shift SDC holds the clock gates'
-  test enable at 1, which leaves the registers behind them untimed in OpenSTA, so the shift
-  repair saw few of the SI misses.
-- Setup at FF in functional mode: -115.7 ps from the port `scan_in[35]`, timed on clk_q, to
-  lane 3's `scan_in[3]`, whose chain runs on clk_phy inside the lane (`top-cts-1`).
-- The top was placed and routed with the views of `lane-route-1`; the ECO'd lane's views differ
-  in timing and by 36 nm in the west edge of its obstruction. The top's GDS merges the ECO'd
-  lane, and its sign-off reads the ECO'd views.
+  reroute. One more ECO round on the routed lane closes it.
+- The top's register trees. The tree builder builds the tree of each divider gate on its own,
+  and inside each tree it balances the registers against the gates below, not against the
+  registers behind those gates, which come about 180 ps late (`top-tree-trial-1`). Skew (to
+  222 ps through the hierarchy, 530 ps on clk_phy with its 41 root-side registers), clk_h
+  insertion (to 739 ps) and ratio crossings among the top's registers (205 ps) miss their
+  budgets; the crossings from the top into the lanes meet theirs (59 ps). Matching the trees'
+  means (the step kept behind `TOP_TREE_BALANCE=1`) cut the crossings to 117 ps but not the hold
+  misses; the gates inside each tree must first be fed early by the length of their own trees.
+- The top's hold: functional hold was left unrepaired, since buffering the skew away would add
+  some 10,000 cells; shift hold misses by up to 336 ps on registers behind the clock gates,
+  which the flow's shift-mode repair does not see (the shift SDC holds their test enable at 1,
+  and OpenSTA then passes them no edge). Output hold of `apb_prdata` in shift mode misses too.
+- The trunk once extracted: the shared tap comes 60 ps before the lane taps (67.2 ps of spread,
+  limit 20), since its branch was trimmed on the placement estimate; the twelve lane pins
+  spread 23.2 ps (limit 20), each lane's three within 12.5 ps.
+- Electrical: the test-mode net into the divider gates' SE pins comes straight from its port
+  (2.2 ns of slew against 0.32), and 1,914 ports have no buffer, since the top sets
+  `DONT_BUFFER_PORTS`. Clock-pin slew at TT reaches 214 ps (limit 60) on 934 pins.
+- IR: VDD drops 2.17% (limit 2%) at lane 3 with the 30 M9 feed points.
+- The top was placed and routed with the views of `lane-route-1`; the ECO'd lane's LEF differs
+  by 36 nm in the west edge of its obstruction (sign-off's macros check), and the top's
+  sign-off reads the ECO'd views.
+- rtl: 604 registers of the top's final netlist (`mismatch_counts`, `push_data`, one LFSR bit,
+  `partial[0]` of each training lane) do not pair with the RTL, and 247 RTL registers have no
+  partner; equivalence with the synthesised netlist and gate-level simulation pass. Not
+  examined further yet.
+- Routing time: the top's detailed routing spends most of its 2 h 34 min in the north strip,
+  which holds 96% of the violations after the second pass; the next floorplan gives the strip
+  more room.
+- Flat timing in shift mode leaves out the registers behind the clock gates (OpenSTA passes no
+  edge through a gate held open), and the script says so with a FAIL line.
 - The top's own logic is three times the plan's estimate of 16,000 cells, most of it in
   training; without buffers and ties it stays under the 48,000 of the size check.
-- Six mutants survive in the lane (signoff-lane-2) without a better test yet.
+- Six mutants survive in the lane (`signoff-lane-2`) without a better test yet.
 - Review finding V4 (an idle lane outside the training mask during a run) has no test, and V3
   (FIFO depth) is kept with its reason, see doc/design_review.rst.
 
