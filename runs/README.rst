@@ -219,7 +219,7 @@ reduced by ``convert FILE -resize 900x -colors 64``.
      - 42cab95
      - lobsterpot_phy
      - sign-off run on GDS
-     - setup passes
+     - +15.7 (setup, every mode and corner passes)
      -
      - -107.5 (func), -336.1 (shift)
      -

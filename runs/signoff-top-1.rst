@@ -7,9 +7,17 @@ ECO'd lane of lane-eco-2 as its macro (views and GDS). A first start on the fina
 before that rename stopped in rtl, structure and crossings: yosys refused the netlist, since
 each trunk buffer's net bore the buffer's name.
 
+It took 71 minutes and ended::
+
+    SIGNOFF FAIL lobsterpot_phy (not signed off): 21 passed; failed: rtl, crossings, macros, ir, slack, clocks, electrical, levels
+
 Checks that pass: lock, placement, size, structure, design, grid, parasitics, corners, equiv,
-lvs, power, bench (20 of 20), routing (no open, short or rule violation), coverage, gatesim
-(22 of 22), exceptions, constrained and sdc. Setup passes in every mode and corner.
+lvs, power (64.8 mW on the workload at TT), bench (20 of 20), routing (no open, short or rule
+violation), coverage, gatesim (22 of 22), exceptions, constrained, sdc, mutants (two control
+survivors, in ``train_lane.sv`` and ``core_regs.sv``), goals and drc (no judged marker on the
+132 windows drawn of 660; 76,978 markers in 19 rules that stock blocks break too are not
+judged, and the SRAMs are black boxes with their LEF pins). Setup passes in every mode and
+corner, +15.7 ps at SS. The top's own cells cover 7,821 um2.
 
 Checks that fail, each with a row in signoff/pending:
 
@@ -53,3 +61,6 @@ routed with the views of lane-route-1.
 ``partial[0]`` of each training lane, whose other bits (``partial[8][3]`` and so on) are among
 the 247 RTL registers with no partner. equiv (final against synthesised) and gatesim pass; the
 pairing of these two-dimensional and merged registers was not examined further in this session.
+
+``levels`` (0 of 1): it reads the lane's last sign-off report (signoff-lane-2), which says
+FAIL on the lane's 1.1 ps of hold.
