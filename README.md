@@ -59,8 +59,8 @@ figures are from `signoff run` on the routed layout, with extracted parasitics.
 
 Both levels are routed to GDS and have a whole sign-off run. The design is not signed off:
 `signoff-lane-2` fails slack on 1.1 ps of hold, and `signoff-top-1` fails slack, electrical,
-clocks, ir, macros and rtl (crossings is fixed in the configuration since), see
-signoff/pending.
+clocks, ir, macros, rtl and levels (the lane's verdict), and crossings, which is fixed in the
+configuration since; see signoff/pending.
 
 ## Status
 
