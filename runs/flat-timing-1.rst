@@ -43,3 +43,8 @@ top's own registers and the skew through the hierarchy miss, on the top's unbala
 (top-cts-1). The one setup miss is a functional-mode path from a scan port, timed on clk_q, to a
 chain of lane 3 that runs on clk_phy. The clk_phy skew of 530 ps counts the 41 top registers
 on clk_phy, some of them at the root, 27 ps from the port.
+
+With the changed script its failing case (``make -f flow/flow.mk flat-timing-case``, lane 3's
+clk_h gate made 300 ps slow) still fails as it must::
+
+    FAIL  func slow  clk_phy to clk_h arrival difference 270.1 ps over 648 register pairs, limit 100 ps

@@ -69,3 +69,9 @@ estimates of top-cts-1.
 
 The scan shift through the final netlists of the top and the ECO'd lane
 (``scripts/scan_shift_sim.sh lobsterpot_phy``) passed all 40 chains.
+
+After the report scripts were factored (``scripts/report_procs.tcl``), the trunk report's
+failing case (``tests/cases/trunk_unbalanced.tcl`` on the database after the tree, run by hand
+with the same scripts as ``make -f flow/flow.mk top-trunk-case``) still fails::
+
+    FAIL  slow  tap spread 21.6 ps, limit 20 ps
