@@ -110,6 +110,7 @@
       "+test=training",
       "+test=tracking",
       "+test=reset_core",
+      "+test=reset_clk",
       "+test=reset_apb",
       "+test=strobe",
       "+test=registers"

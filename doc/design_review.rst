@@ -158,6 +158,29 @@ design as it now stands.
      - Handled. The lanes drain their FIFOs until ``dfi_init_complete`` rises, which waits
        ``INIT_WAIT`` clk_q cycles after the configuration copy.
      - Bench run ``reset_core`` (stale data 20 cycles after ``rst_n`` rises).
+   * - 5
+     - A write-delay change (by APB, by the default copy after ``presetn`` or by tracking) while
+       a word waits in the DFI-cycle delay combines the old DFI-cycle part with the new beat
+       part. A delay of 32 beats changed to 31 gives that word 63 beats, and the next word
+       collides with it.
+     - Fixed. The lane keeps the delay in force in a register of its own and takes a new value
+       only in a clk_q cycle in which its write path is empty and no write enable arrives.
+       Every word leaves with the delay it entered with, and a change made under traffic
+       applies from the first word after the path has drained.
+     - Bench run ``wrdelay`` (delay 32 changed to 31 with a word in the DFI-cycle delay, and a
+       change under continuous writes).
+   * - 6
+     - ``clk_rst_n`` asserted alone in mid-traffic. The requirements ask for every reset to be
+       defined and tested alone, and the plan only said that it is never asserted alone.
+       Asserted alone it stops clk_h and clk_q while clk_phy and the strobes run, so the
+       gearboxes stop with words in flight and the clk_phy logic goes on working on them.
+     - Fixed. The core reset is ``rst_n`` AND ``clk_rst_n`` in the top and in each lane, and the
+       lane's clk_phy synchroniser is released behind its clk_q synchroniser, so no core
+       register runs until the divided clocks do. The capture FIFOs stay out of this hold
+       (case C4 below) and drain until ``dfi_init_complete``. Reads in flight are lost, as the
+       interface states.
+     - Bench run ``reset_clk`` (``clk_rst_n`` alone in mid-traffic, an access in the first
+       cycle after it, read data still arriving after it).
 
 Review of the revised plan
 --------------------------
@@ -251,5 +274,73 @@ Where the design stands on these rows:
   spread between the two lanes of a channel. The plan asks for the depth nearest its cell
   estimate, and no logic outside the FIFO was added for size.
 * V4 is answered in the interface. Every lane bypasses its coding while ``TRAIN_BUSY`` is 1, and
-  lanes outside the mask must carry no traffic during a run. The bench run ``training`` runs
-  with all lanes in the mask, so the case of an idle lane outside it is not covered.
+  lanes outside the mask must carry no traffic during a run. The bench run ``training`` now also
+  runs with ``LANE_MASK`` = 0011 while lanes 2 and 3 stay idle, and checks that they send
+  nothing, count nothing and carry coded traffic again after the run.
+
+Review of the closure plan
+--------------------------
+
+After the first full pass the closure plan was reviewed against the requirements, the plan and
+the run records. Each case below was worked through as a failing case, and the plan was changed
+before the second pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - Balancing every top tree up to the latest one, as a trial step and the tree builder's
+       delay-only balancer do, lifts the shared clk_h tree to about 750 ps everywhere. That
+       breaks the 714 ps insertion limit, leaves about 233 ps of skew against the lanes'
+       registers at 517 ps, moves the top-into-lane crossings from 59 to about 237 ps and adds
+       some 150 ps of hold to about 1,170 lane-to-top DFI paths.
+     - high
+     - Each top tree aims at the lanes' mean for its domain. Registers behind a synthesis clock
+       gate are brought forward by feeding their gate from an early branch, the directly clocked
+       trees are delayed only to the target, and no tree is lifted to the latest.
+     - ``scripts/clock_report.tcl`` at the clock-tree stage against the lane windows; flat
+       timing (skew, insertion and crossings at SS and FF).
+   * - C2
+     - With the root-side clk_phy registers moved onto the taps, they still see the clock at
+       about 320 ps, while the lanes' registers see it up to 558 ps: 238 ps of clk_phy skew
+       through the hierarchy.
+     - high
+     - The divider sets' registers and the ``clk_rst_n`` synchroniser hang on a branch of their
+       own off each tap with the same delay chain in all five sets, and no gate. The enable to
+       gate timing is checked with it.
+     - Flat timing clk_phy skew; sign-off clock gating checks.
+   * - C3
+     - The integration notes said that DFI is timed against the forwarded clocks, while the SDC
+       counts from the mean clk_q arrival at the DFI registers, and each forwarded clock left a
+       tap gate with no tree, 150 to 350 ps earlier. A controller that meets its budgets against
+       the forwarded clock then breaks the PHY's hold window, and no check saw it.
+     - high
+     - Each forwarded clock gets a delay chain that brings its port arrival to its channel's DFI
+       registers' mean, and the offset is measured at SS and FF; the SDC and the notes say the
+       same.
+     - Clock and port report of the forwarded clocks at SS and FF; sign-off port budgets.
+   * - C4
+     - A ``clk_rst_n``-alone rule that also clears the FIFO write pointers releases them 8 to 10
+       clk_phy edges after ``clk_rst_n`` rises, with reads from before still returning on the
+       strobe. A recovery miss on one select bit then leaves the one-hot write select empty, and
+       stale words return as valid.
+     - high
+     - The capture FIFOs stay out of the ``clk_rst_n`` hold and keep draining on the strobe and
+       clk_phy until ``dfi_init_complete``. Reads in flight are lost, as the interface states.
+     - Bench run ``reset_clk`` (read data arriving after ``clk_rst_n``, and an access in the
+       first cycle after it).
+   * - C5
+     - A die-area goal of the outline plus 1% leaves the congested north strip about 1.5 um of
+       extra height, and a band of port-buffer rows along the south edge alone costs about
+       1,172 um2.
+     - medium
+     - The goal is the outline at freeze plus one band of port-buffer rows (64,500 um2). The
+       strip's room comes from routing over the lanes on M6 and M7 and from moving logic out of
+       it.
+     - Sign-off goals; congestion by layer at global routing before and after.

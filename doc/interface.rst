@@ -31,7 +31,8 @@ channel b against ``clk_dfi_b``. Both forwarded clocks rise on the same clk_phy 
      - 1
      - in
      - async
-     - Clears the divider counters. Asserted only together with ``rst_n``.
+     - Clears the divider counters and holds the core logic in reset until the divided
+       clocks run again. May be asserted alone (see "Requests that meet").
    * - ``rst_n``
      - 1
      - in
@@ -248,11 +249,13 @@ changes only on clk_q edges.
      - in
      -
      - Read strobe, muxed to ``clk_phy`` in test mode.
-   * - ``rst_n``
-     - 1
+   * - ``rst_n``, ``clk_rst_n``
+     - 1, 1
      - in
      - async
-     - Core reset, synchronised inside the lane for each clock.
+     - As the top's ports of the same names. The lane's core reset is their AND, synchronised
+       inside the lane for each clock, the clk_phy synchroniser released behind the clk_q one.
+       ``rst_n`` alone clears the FIFO write pointer and resets the FIFO read side.
    * - ``test_mode``, ``scan_en``
      - 1
      - in
@@ -373,8 +376,9 @@ The capture FIFO and the strobe follow these rules.
   that arrives late is returned for the next scheduled read and every later read of the lane is
   one half behind. An underrun is a training fault: the controller must train RD_LAT again and
   reset the core (``rst_n``), whose drain empties the FIFO.
-* While ``cfg_rd_drain`` is 1 (driven by the top while ``dfi_init_complete`` is 0), the lane
-  reads and discards every word in the FIFO and ignores ``dfi_rddata_en``.
+* While ``cfg_rd_drain`` is 1 (driven by the top while ``dfi_init_complete`` is 0), and while
+  the lane's core is held in reset, the lane reads and discards every word in the FIFO and
+  ignores ``dfi_rddata_en``.
 * No word may be written (``rx_valid`` = 1) within 16 clk_phy cycles of ``rst_n`` rising. The
   strobe may toggle with ``rx_valid`` = 0.
 
@@ -386,8 +390,11 @@ A half given in slot p of a write word sampled at E, with ``dfi_wrdata_en_lN[p]`
 
     8 (E + 12 + p) + D
 
-where D = ``WR_DLY`` bits [12:5] (0 to 255 beats) of the byte's effective delay, sampled when
-the word enters the lane. Global beat position 8c + b is beat b of the tx word presented by the
+where D = ``WR_DLY`` bits [12:5] (0 to 255 beats) of the delay in force in the lane when the
+word enters it. The lane takes a new effective delay (``cfg_wr_dly``) into force only in a clk_q
+cycle in which its write path is empty and no write enable arrives, so a change made with writes
+in flight applies from the first word after the path has drained, and ``tx_dly_lN`` changes at
+the same point. Global beat position 8c + b is beat b of the tx word presented by the
 lane's output registers from clk_phy edge c. ``tx_oe_lN`` is 1 in each clk_phy cycle in which
 any of the eight beats carries a valid beat, and beats that carry nothing are driven 0 on DQ, DMI
 and parity. ``tx_dly_lN`` is bits [4:0] of the effective delay, registered on clk_phy.
@@ -599,10 +606,11 @@ Side effects of accesses:
   and the steps already taken, alone.
 * A write to ``WR_DLY_N`` clears ``TRK_OFFSET_N`` when its copy lands. The effective delay of
   byte N is clamp(``WR_DLY_N`` + ``TRK_OFFSET_N``, 0, 8191) steps.
-* ``CTRL``, ``WR_DLY_N`` and ``RD_LAT_N`` take effect for the halves that pass after the copy
-  lands. Software changes them only while the lanes carry no traffic, because halves in flight
-  around the copy can be coded either way, collide (write delay) or be read at the wrong edge
-  (read latency).
+* ``CTRL`` and ``RD_LAT_N`` take effect for the halves that pass after the copy lands. Software
+  changes them only while the lanes carry no traffic, because halves in flight around the copy
+  can be coded either way or be read at the wrong edge (read latency). ``WR_DLY_N`` may be
+  written at any time: the new delay takes effect at the first write word after byte N's write
+  path has drained (see Write).
 * ``TRAIN_CFG`` and ``TRAIN_SEED`` are sampled by ``TRAIN_START``. A write during a run applies
   to the next run.
 * ``TRAIN_START`` starts a run when ``TRAIN_BUSY`` is 0 and is ignored otherwise. It sets
@@ -700,9 +708,27 @@ that either order may be seen and the testbench must accept both.
        hazards listed under side effects. ``TRK_OFFSET_N`` is kept.
    * - ``presetn`` during a training run
      - The run goes on with the configuration sampled at its start.
-   * - ``clk_rst_n`` (always with ``rst_n``)
+   * - ``clk_rst_n`` with ``rst_n``
      - As ``rst_n``. In addition clk_h, clk_q and the forwarded DFI clocks stop until
        ``clk_rst_n`` rises.
+   * - ``clk_rst_n`` alone during traffic
+     - clk_h, clk_q and the forwarded DFI clocks stop within four clk_phy cycles; clk_phy and
+       the strobes run on. The core logic of the top and the lanes is held in reset until the
+       divided clocks run again, as under ``rst_n``: the tx outputs are 0 from the first clk_phy
+       edge after ``clk_rst_n`` falls, and reads and writes in flight are lost. DFI outputs keep
+       their last values while the forwarded clocks are stopped. At the first clk_q edge after
+       they restart every core register is at its reset value: ``dfi_init_complete`` is 0 from
+       that edge, and a transfer sampled at that edge is dropped. The capture FIFOs are not
+       reset; they drain every word that arrives until ``dfi_init_complete`` rises again, so read
+       data may go on arriving after ``clk_rst_n`` rises. A core-side APB access while the core is
+       held completes with ``apb_pslverr`` = 1; one that starts more than two pclk cycles after
+       ``clk_rst_n`` rises waits until the core runs and completes normally. The configuration is
+       copied in again as after ``rst_n``.
+   * - Write-delay change (APB write of ``WR_DLY_N``, the default copy after ``presetn``, or a
+       tracking step) with write words in flight
+     - Words already in the lane keep the delay they entered with; the lane takes the new delay
+       into force once its write path is empty, and every later word leaves with it. No word
+       is split between two delays and no two words collide.
    * - Configuration write during ``rst_n``
      - Completes at once without error. The last value written is copied when the core leaves
        reset and is in effect before ``dfi_init_complete`` rises.

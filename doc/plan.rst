@@ -214,10 +214,14 @@ and only the port timing is checked.
 Write path
 ~~~~~~~~~~
 
-The write path mirrors the read path. The coarse delay stage samples the byte's delay once as the
-word enters the lane. The word goes into the slot buffer D[7:5] entries ahead of the current one,
-and the five lowest beat bits D[4:0] travel with it as a tag to the fine delay stage. A change of
-delay therefore never splits a word between two delays. Gearbox 2W forms the pairs, the burst
+The write path mirrors the read path. The lane keeps the delay in force in a register of its
+own, and loads ``cfg_wr_dly`` into it only in a clk_q cycle in which the write path is empty: no
+half anywhere in it and no write enable at its input. The coarse delay stage samples the delay in
+force once as the word enters the lane. The word goes into the slot buffer D[7:5] entries ahead of
+the current one, and the five lowest beat bits D[4:0] travel with it as a tag to the fine delay
+stage. A change of delay therefore never splits a word between two delays, never mixes the DFI
+cycles of one delay with the beats of another, and never lets two words collide: a change made
+while writes are in flight takes effect at the first word after the path has drained. Gearbox 2W forms the pairs, the burst
 stage codes them (see below), gearbox 1W gives one half per clk_phy cycle, and the fine delay
 adds D[4:3] whole clk_phy cycles and a D[2:0] beat shift before the tx output registers. The
 lane drives ``tx_oe`` = 1 in each clk_phy cycle in which any beat carries data, and drives
@@ -262,9 +266,13 @@ and a delay-line code of 20. The largest delay is 255 beats plus 31 steps, about
 effective delay of byte N is clamp(``WR_DLY_N`` + ``TRK_OFFSET_N``, 0, 8191) in steps, so a
 tracking step carries into the beats.
 
-A delay change while halves are in flight can make two halves collide. The tracking engine
-therefore steps only inside an acknowledged ``dfi_phyupd`` window once ``sts_wr_busy`` of both
-bytes of the channel is 0, and software must not write ``WR_DLY`` with writes in flight.
+A delay change while halves are in flight would make two halves collide (32 beats changed to
+31 puts the next word on top of the last one) or, applied in two parts, give a word 63 beats.
+The lane therefore applies a new delay, and the delay-line code on ``tx_dly`` with it, only once
+its write path is empty (see the write path above), whatever its source: an APB write, the
+default copy after ``presetn`` or a tracking step. A change made under continuous writes waits
+until a gap of the path's length. The tracking engine in addition steps only inside an
+acknowledged ``dfi_phyupd`` window once ``sts_wr_busy`` of both bytes of the channel is 0.
 
 Link ECC, DBI and data copy
 ---------------------------
@@ -708,14 +716,16 @@ Resets and start-up
      - domains
      - effect
    * - ``clk_rst_n``
-     - the five divider counters
-     - Stops and re-aligns clk_h and clk_q. Asserted only together with ``rst_n``.
+     - the five divider counters, and every core reset that ``rst_n`` holds except the capture
+       FIFOs
+     - Stops and re-aligns clk_h and clk_q. It also holds the core logic of the top and the
+       lanes in reset until the divided clocks run again (see below).
    * - ``rst_n``
      - every clk_phy-derived domain and the strobe domains
      - Asserted asynchronously and released through one synchroniser per domain: shared clk_phy,
        clk_h and clk_q in the top, clk_h_lN and clk_q_lN of each lane slice in the top, and
        clk_phy, clk_h and clk_q in each lane. The FIFO write pointers are cleared by ``rst_n``
-       directly.
+       directly, and the FIFO read side has a clk_phy synchroniser of its own.
    * - ``presetn``
      - pclk
      - Resets the APB register file alone.
@@ -735,7 +745,24 @@ A reset of one domain alone does the following.
 * ``presetn`` alone returns the register file to its defaults and resets the handshake. When
   ``presetn`` rises the default configuration is copied into the core as after any reset. DFI
   traffic is not stopped, and the defaults take effect once copied.
-* ``clk_rst_n`` is never asserted alone.
+* ``clk_rst_n`` alone in mid-traffic stops clk_h, clk_q and the forwarded DFI clocks within four
+  clk_phy cycles, while clk_phy and the strobes keep running. The core reset is ``rst_n`` AND
+  ``clk_rst_n``, so every core synchroniser of the top and the lanes asserts at once, as under
+  ``rst_n``, and releases only once its own clock runs again. In each lane the clk_phy
+  synchroniser is released behind the lane's clk_q synchroniser, so no clk_phy register of the
+  lane runs while the gearboxes are stopped with words in them. The tx outputs are 0 from the
+  first clk_phy edge after ``clk_rst_n`` falls. Reads and writes in flight are lost. The capture
+  FIFOs are not held: their write pointers run on the strobe, their read side on clk_phy under
+  ``rst_n`` alone, and they drain every word that arrives while the lane's core is held and
+  then until ``dfi_init_complete`` rises, so no pointer is released under a running strobe.
+  DFI outputs keep their last values while the forwarded clocks are stopped. At the first
+  clk_q edge after the clocks restart every core register is at its reset value, so
+  ``dfi_init_complete`` is 0 from that edge, a transfer sampled at that edge is dropped, and
+  start-up goes on from step 4 below with the configuration copied in again. Read data may
+  arrive at any time, since the FIFOs were not reset. A core-side APB
+  access while the core is held completes with ``apb_pslverr``. The pclk copy of the core reset
+  is released two pclk cycles after ``clk_rst_n`` rises, and an access that starts after that
+  waits until the core's clocks run again.
 
 Start-up runs in this order:
 
@@ -743,7 +770,8 @@ Start-up runs in this order:
 #. ``clk_rst_n`` is released, and the divided clocks start on one clk_phy edge.
 #. ``rst_n`` is released at least 16 clk_phy cycles later, so each domain sees clock edges
    while it is held in reset.
-#. Each domain leaves reset two edges of its own clock later.
+#. Each domain leaves reset two edges of its own clock later, a lane's clk_phy domain two
+   clk_phy edges after the lane's clk_q domain.
 #. The configuration is copied from the pclk register file into the core.
 #. The lanes drain their capture FIFOs for ``INIT_WAIT`` clk_q cycles (64 by default, 240 ns).
 #. ``dfi_init_complete`` rises, and the DFI stage starts to accept enables.

@@ -5,7 +5,7 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=$root/build/bench
 period_ns=0.9375
-all_runs=(workload phases ecc coding wrdelay training tracking reset_core reset_apb strobe registers)
+all_runs=(workload phases ecc coding wrdelay training tracking reset_core reset_clk reset_apb strobe registers)
 
 if [ $# -gt 0 ]; then
   runs=("$@")

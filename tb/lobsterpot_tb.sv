@@ -72,6 +72,20 @@ module lobsterpot_tb;
     int pin;
   } train_flip_t;
 
+  // A write half as it was planned, and a tx word as it was seen, for naming the delay a half
+  // actually left with
+  typedef struct packed {
+    longint base;
+    int delay;
+    link_half_t half;
+  } sent_half_t;
+
+  typedef struct packed {
+    logic oe;
+    logic [4:0] dly;
+    link_half_t word;
+  } tx_seen_t;
+
   // Run control
   string test_name;
   real period_ns = 0.0;
@@ -365,6 +379,32 @@ module lobsterpot_tb;
   int result_waits;
   int apb_phase;
 
+  // Write delay in force per lane, the effective delay last passed to it, and the history
+  // kept while a change is under way
+  write_delay_lane wr_delay [4];
+  int delay_seen [4];
+  bit delay_window [4];
+  longint explain_until [4];
+  sent_half_t sent_halves [4][longint];
+  bit explained [4][longint];
+  tx_seen_t tx_seen [4][longint];
+  string tx_note [4];
+  string read_note;
+  bit tx_muted [4];
+  int tx_muted_count [4];
+
+  // clk_rst_n alone
+  bit clock_hold;
+  bit clock_watch;
+  bit clock_stop_reported;
+  bit clock_restart_reported;
+  bit dfi_hold_reported;
+  longint clock_fall_edge;
+  longint clock_rise_edge;
+  longint clock_restart_edge;
+  logic [1176:0] dfi_hold_snapshot;
+  bit hold_drive_request;
+
   // Reset agent
   logic rst_n_request = 0;
   logic clk_rst_n_request = 0;
@@ -592,18 +632,21 @@ module lobsterpot_tb;
         next_osc_valid[channel] = 0;
       end
       reload_tracking();
+      for (int lane = 0; lane < 4; lane++) begin
+        wr_delay[lane].core_reset(reset_fall_edge);
+        delay_seen[lane] = effective_delay(lane);
+      end
       train_bypass = 0;
       train_write_active = 0;
       train_read_active = 0;
     endfunction
 
     // Read and write expectations of one DFI word
-    function automatic void register_writes(int lane, longint sample_edge, dfi_word_t word);
+    function automatic void register_writes(int lane, longint sample_edge, dfi_word_t word, int delay);
       logic [63:0] data;
       logic [7:0] mask;
       link_half_t half;
       link_half_t old_half;
-      int delay;
       longint position;
       beat_expect_t beat;
       for (int p = 0; p < 4; p++) begin
@@ -627,8 +670,11 @@ module lobsterpot_tb;
           if (old_half != half) begin
             changing_halves++;
           end
-          delay = effective_delay(lane);
           position = write_beat_position(sample_edge, p, delay >> 5);
+          wr_delay[lane].occupy((position + 7) / 8);
+          if (explaining(lane)) begin
+            sent_halves[lane][4 * sample_edge + p] = '{base: write_beat_position(sample_edge, p, 0), delay: delay >> 5, half: old_half};
+          end
           for (int b = 0; b < 8; b++) begin
             beat.steps = delay[4:0];
             beat.par = old_half.par[b];
@@ -788,7 +834,7 @@ module lobsterpot_tb;
             end
           end
         end else if (valid !== 1'b0) begin
-          fail($sformatf("lane %0d unexpected read valid in slot %0d of the word from edge %0d", lane, slot, x));
+          fail($sformatf("lane %0d unexpected read valid in slot %0d of the word from edge %0d%s", lane, slot, x, read_note));
         end
       end
     endfunction
@@ -852,6 +898,172 @@ module lobsterpot_tb;
       end
     endfunction
 
+    // Write-delay bookkeeping. A change the bench announces (a WR_DLY write) opens a window from
+    // the start of its APB access; any other change of the effective delay is picked up here.
+    function automatic void follow_delay(int lane);
+      int value;
+      value = effective_delay(lane);
+      if (!delay_window[lane] && value != delay_seen[lane]) begin
+        delay_seen[lane] = value;
+        wr_delay[lane].change(value, edge_now() - 8);
+        wr_delay[lane].landed(edge_now() + 8);
+      end
+    endfunction
+
+    function automatic void open_delay_change(int lane, int value);
+      delay_window[lane] = 1;
+      wr_delay[lane].change(value, edge_now());
+    endfunction
+
+    function automatic void close_delay_change(int lane);
+      delay_seen[lane] = effective_delay(lane);
+      wr_delay[lane].landed(edge_now() + 8);
+      delay_window[lane] = 0;
+    endfunction
+
+    function automatic int delay_for_word(int lane, longint sample_edge);
+      bit ambiguous;
+      bit was_pending;
+      int delay;
+      was_pending = wr_delay[lane].pending;
+      delay = wr_delay[lane].take(sample_edge, effective_delay(lane), ambiguous);
+      if (ambiguous) begin
+        fail($sformatf("bench: lane %0d write sampled at edge %0d follows a gap in which the new write delay may or may not have been taken into force", lane, sample_edge));
+      end
+      if (was_pending && !wr_delay[lane].pending) begin
+        explain_until[lane] = sample_edge + 100 + (delay >> 8);
+        if (trace) begin
+          note($sformatf("lane %0d takes write delay %0d from the word sampled at edge %0d", lane, delay, sample_edge));
+        end
+      end
+      return delay;
+    endfunction
+
+    function automatic bit explaining(int lane);
+      return wr_delay[lane].pending || edge_now() <= explain_until[lane];
+    endfunction
+
+    function automatic void trim_history(int lane, longint c);
+      longint key;
+      while (tx_seen[lane].first(key) && key < c - 300) begin
+        tx_seen[lane].delete(key);
+      end
+      while (sent_halves[lane].first(key)) begin
+        if (sent_halves[lane][key].base >= 8 * (c - 300)) begin
+          break;
+        end
+        sent_halves[lane].delete(key);
+        explained[lane].delete(key);
+      end
+    endfunction
+
+    // Number of beats of a half that match the tx history at this delay, up to edge c, or -1 on
+    // the first beat that does not
+    function automatic int beats_at(int lane, sent_half_t sent, int delay, longint c);
+      longint position;
+      int beat;
+      int matched;
+      tx_seen_t seen;
+      matched = 0;
+      for (int b = 0; b < 8; b++) begin
+        position = sent.base + delay + b;
+        if (position / 8 > c) begin
+          break;
+        end
+        if (!tx_seen[lane].exists(position / 8)) begin
+          return -1;
+        end
+        seen = tx_seen[lane][position / 8];
+        beat = int'(position % 8);
+        if (seen.oe !== 1'b1 || seen.word.dq[8*beat +: 8] !== sent.half.dq[8*b +: 8] || seen.word.dmi[beat] !== sent.half.dmi[b] || seen.word.par[beat] !== sent.half.par[b]) begin
+          return -1;
+        end
+        matched++;
+      end
+      return matched;
+    endfunction
+
+    // Names the delay with which the halves behind a wrong tx word left
+    function automatic void explain_tx(int lane, longint c, longint orders [$], logic [7:0] carried);
+      sent_half_t sent;
+      longint key;
+      longint position;
+      int found;
+      int matched;
+      foreach (orders[i]) begin
+        if (!sent_halves[lane].exists(orders[i])) begin
+          continue;
+        end
+        sent = sent_halves[lane][orders[i]];
+        if (explained[lane].exists(orders[i]) || beats_at(lane, sent, sent.delay, c) > 0) begin
+          continue;
+        end
+        found = -1;
+        for (int distance = 1; distance <= 64 && found < 0; distance++) begin
+          if (sent.delay >= distance && beats_at(lane, sent, sent.delay - distance, c) >= 2) begin
+            found = sent.delay - distance;
+          end else if (beats_at(lane, sent, sent.delay + distance, c) >= 2) begin
+            found = sent.delay + distance;
+          end
+        end
+        if (found >= 0) begin
+          explained[lane][orders[i]] = 1;
+          fail($sformatf("lane %0d write half sampled at edge %0d slot %0d left with %0d beats, but %0d beats were in force when it entered the lane; a new delay must wait until the write path has drained", lane, orders[i] / 4, orders[i] % 4, found, sent.delay));
+        end else if ((sent.base + sent.delay + 7) / 8 <= c) begin
+          explained[lane][orders[i]] = 1;
+          fail($sformatf("lane %0d write half sampled at edge %0d slot %0d is not on tx with the %0d beats in force when it entered the lane (split between two delays, or overwritten by another half)", lane, orders[i] / 4, orders[i] % 4, sent.delay));
+        end
+      end
+
+      // Data where no half is due: a half placed with some other delay
+      for (int b = 0; b < 8; b++) begin
+        if (carried[b] || (tx_dq[lane][8*b +: 8] === 8'h00 && tx_dmi[lane][b] === 1'b0 && tx_par[lane][b] === 1'b0)) begin
+          continue;
+        end
+        position = 8 * c + b;
+        if (sent_halves[lane].first(key)) begin
+          do begin
+            sent = sent_halves[lane][key];
+            for (int offset = 0; offset < 8; offset++) begin
+              found = int'(position - offset - sent.base);
+              if (found < 0 || found == sent.delay) begin
+                continue;
+              end
+              matched = beats_at(lane, sent, found, c);
+              if (matched >= 2 && !explained[lane].exists(key)) begin
+                explained[lane][key] = 1;
+                fail($sformatf("lane %0d tx word from edge %0d carries the write half sampled at edge %0d slot %0d with %0d beats, but %0d beats were in force when it entered the lane", lane, c, key / 4, key % 4, found, sent.delay));
+                return;
+              end
+            end
+          end while (sent_halves[lane].next(key));
+        end
+      end
+    endfunction
+
+    // While clk_rst_n alone holds the core, only the first wrong tx word of a lane is reported
+    // and the rest are counted, so that the checks of the restart still run
+    function automatic void tx_fail(int lane, string reason);
+      if (clock_hold && tx_muted[lane]) begin
+        tx_muted_count[lane]++;
+        return;
+      end
+      if (clock_hold) begin
+        tx_muted[lane] = 1;
+      end
+      fail(reason);
+    endfunction
+
+    function automatic void tx_unmute();
+      for (int lane = 0; lane < 4; lane++) begin
+        if (tx_muted_count[lane] > 0) begin
+          fail($sformatf("lane %0d tx was wrong in %0d more checks while clk_rst_n held the core", lane, tx_muted_count[lane]));
+        end
+        tx_muted[lane] = 0;
+        tx_muted_count[lane] = 0;
+      end
+    endfunction
+
     // Serializer side check of the tx word presented from clk_phy edge c
     function automatic void check_tx(int lane, longint c);
       longint key;
@@ -863,11 +1075,15 @@ module lobsterpot_tb;
       logic [4:0] steps;
       bit seen_old;
       bit seen_new;
+      longint orders [$];
       dq = '0;
       dmi = '0;
       par = '0;
       carried = '0;
       steps = '0;
+      if (explaining(lane)) begin
+        tx_seen[lane][c] = '{oe: tx_oe[lane], dly: tx_dly[lane], word: '{par: tx_par[lane], dmi: tx_dmi[lane], dq: tx_dq[lane]}};
+      end
       if (tx_expect[lane].first(key)) begin
         while (key < 8 * c) begin
           fail($sformatf("lane %0d tx beat position %0d was never checked", lane, key));
@@ -899,16 +1115,31 @@ module lobsterpot_tb;
           par[b] = beat.par;
           carried[b] = 1;
           steps = beat.steps;
+          if (orders.size() == 0 || orders[$] != beat.order) begin
+            orders.push_back(beat.order);
+          end
         end
       end
       if (trace && (tx_oe[lane] !== 1'b0 || carried != 0)) begin
         note($sformatf("lane %0d tx edge %0d: oe %b dq %h dmi %h par %h dly %0d, expected beats %b dq %h dmi %h par %h", lane, c, tx_oe[lane], tx_dq[lane], tx_dmi[lane], tx_par[lane], tx_dly[lane], carried, dq, dmi, par));
       end
+      if (wr_delay[lane].holds_code(c) && tx_dly[lane] !== 5'(wr_delay[lane].in_force) && !wr_delay[lane].reported) begin
+        wr_delay[lane].reported = 1;
+        fail($sformatf("lane %0d tx_dly %0d at edge %0d: the write path still holds halves sent with delay-line code %0d, so the new code must wait until it has drained", lane, tx_dly[lane], c, wr_delay[lane].in_force % 32));
+      end
+      if (tx_dq[lane] !== dq || tx_dmi[lane] !== dmi || tx_par[lane] !== par || tx_oe[lane] !== (carried != 0)) begin
+        if (explaining(lane)) begin
+          explain_tx(lane, c, orders, carried);
+        end
+      end
       if (tx_dq[lane] !== dq || tx_dmi[lane] !== dmi || tx_par[lane] !== par) begin
-        fail($sformatf("lane %0d tx word from edge %0d (beats %b carry data): expected dq %h dmi %h par %h, seen dq %h dmi %h par %h", lane, c, carried, dq, dmi, par, tx_dq[lane], tx_dmi[lane], tx_par[lane]));
+        tx_fail(lane, $sformatf("lane %0d tx word from edge %0d (beats %b carry data): expected dq %h dmi %h par %h, seen dq %h dmi %h par %h%s", lane, c, carried, dq, dmi, par, tx_dq[lane], tx_dmi[lane], tx_par[lane], tx_note[lane]));
       end
       if (tx_oe[lane] !== (carried != 0)) begin
-        fail($sformatf("lane %0d tx_oe %b at edge %0d with beats %b", lane, tx_oe[lane], c, carried));
+        tx_fail(lane, $sformatf("lane %0d tx_oe %b at edge %0d with beats %b%s", lane, tx_oe[lane], c, carried, tx_note[lane]));
+      end
+      if (tx_seen[lane].num() != 0 || sent_halves[lane].num() != 0) begin
+        trim_history(lane, c);
       end
       if (carried != 0 && tx_dly[lane] !== steps) begin
         fail($sformatf("lane %0d tx_dly %0d at edge %0d, the word carries delay-line code %0d", lane, tx_dly[lane], c, steps));
@@ -1051,6 +1282,7 @@ module lobsterpot_tb;
       dfi_word_t word;
       bit hold;
       word = '0;
+      follow_delay(lane);
       hold = ack_drive[channel] || sample_edge < resume_edge[channel];
       if (enabled && lead_write[channel] && plan[lane].size() == 0 && dfi_phyupd_req[channel] === 1'b1
           && !ack_drive[channel] && ack_count[channel] == ack_delay[channel] && lane % 2 == handshakes[channel] % 2) begin
@@ -1071,7 +1303,7 @@ module lobsterpot_tb;
       if (word.wr_en != 0) begin
         next_wrdata[lane] = word.wr_data;
         next_wrmask[lane] = word.wr_mask;
-        register_writes(lane, sample_edge, word);
+        register_writes(lane, sample_edge, word, delay_for_word(lane, sample_edge));
       end else begin
         next_wrdata[lane] = {8{$urandom}};
         next_wrmask[lane] = $urandom;
@@ -1091,6 +1323,38 @@ module lobsterpot_tb;
       last_dfi_edge[channel] = x;
     endfunction
 
+    // Edge number of a forwarded clock edge. The first edge after clk_rst_n alone has released
+    // the clocks starts a new clk_q phase, so the numbering is moved on to put it on a multiple
+    // of four.
+    function automatic longint dfi_edge_arrived(int channel);
+      longint x;
+      longint amount;
+      x = edge_now();
+      if (clock_hold && clk_rst_n === 1'b1) begin
+        amount = (4 - (x % 4)) % 4;
+        if (amount != 0) begin
+          rebase(amount);
+        end
+        x += amount;
+        clock_hold = 0;
+        tx_unmute();
+        clock_restart_edge = x;
+        last_dfi_edge[0] = NONE;
+        last_dfi_edge[1] = NONE;
+        note($sformatf("forwarded clocks restarted at edge %0d, %0d clk_phy cycles after clk_rst_n rose", x, x - clock_rise_edge));
+        read_note = $sformatf(" (clk_rst_n alone released, clocks restarted at edge %0d: the enables sampled there are dropped and words arriving before dfi_init_complete are drained)", x);
+        for (int lane = 0; lane < 4; lane++) begin
+          tx_note[lane] = read_note;
+          junk_words(lane, x + 3, 6);
+        end
+      end else if (clock_hold && x > clock_fall_edge + 4 && !clock_stop_reported) begin
+        clock_stop_reported = 1;
+        fail($sformatf("clk_dfi_%s rose at edge %0d, %0d clk_phy cycles after clk_rst_n fell; the forwarded clocks must stop within four", channel ? "b" : "a", x, x - clock_fall_edge));
+      end
+      dfi_clock(channel, x);
+      return x;
+    endfunction
+
     // Sample the word presented from clk_q edge x, then choose the word sampled at x + 4
     function automatic void dfi_sample(int channel, longint x);
       bit init_now;
@@ -1105,9 +1369,12 @@ module lobsterpot_tb;
         end
         if (!init_now && init_level) begin
           init_fall_edge = x;
-          if (x > reset_fall_edge + 4) begin
+          if (x > reset_fall_edge + 4 && x != clock_restart_edge) begin
             fail($sformatf("dfi_init_complete fell at edge %0d without rst_n", x));
           end
+        end
+        if (x == clock_restart_edge && dfi_init_complete !== 1'b0) begin
+          fail($sformatf("dfi_init_complete is %b at edge %0d, the first clk_dfi edge after clk_rst_n alone was released; every core register must be at its reset value there", dfi_init_complete, x));
         end
         init_level = init_now;
       end
@@ -1204,11 +1471,20 @@ module lobsterpot_tb;
 
     task automatic cfg_write(logic [11:0] address, logic [31:0] data);
       bit error;
+      int lane;
+      lane = -1;
+      if (edge_known && {address[11:2], 2'b00} >= ADDR_WR_DLY && {address[11:2], 2'b00} < ADDR_WR_DLY + 16) begin
+        lane = (address[11:2] - ADDR_WR_DLY[11:2]);
+        open_delay_change(lane, int'(data[12:0]));
+      end
       apb_write(address, data, error);
       if (error) begin
         fail($sformatf("APB write to %h returned pslverr", address));
       end
       shadow_write(address, data);
+      if (lane >= 0) begin
+        close_delay_change(lane);
+      end
     endtask
 
     // CTRL write under traffic, which may land anywhere between the start and the end of the access
@@ -1446,6 +1722,23 @@ module lobsterpot_tb;
       end
     endtask
 
+    // clk_rst_n alone, with rst_n high
+    task automatic clock_reset_assert();
+      reset_fraction = $urandom_range(10, 90) * 0.01;
+      clk_rst_n_request = 0;
+      while (clk_rst_n !== 1'b0) begin
+        wait_edges(1);
+      end
+    endtask
+
+    task automatic clock_reset_release();
+      reset_fraction = $urandom_range(10, 90) * 0.01;
+      clk_rst_n_request = 1;
+      while (clk_rst_n !== 1'b1) begin
+        wait_edges(1);
+      end
+    endtask
+
     // Called by the reset agent in the time step in which rst_n falls
     function automatic void core_reset_fell();
       longint key;
@@ -1490,6 +1783,149 @@ module lobsterpot_tb;
         end
       end
       stale_gap_request = 0;
+    endfunction
+
+    // Random words on the strobe from edge first on, where no word is planned yet
+    function automatic void junk_words(int lane, longint first, int count);
+      for (int i = 0; i < count; i++) begin
+        if (!deliver[lane].exists(first + i)) begin
+          deliver[lane][first + i] = {$urandom, $urandom, $urandom};
+        end
+      end
+    endfunction
+
+    // clk_rst_n alone falls: the core is held as under rst_n while the capture FIFOs run on, so
+    // the words of reads in flight still arrive, and more follow
+    function automatic void clock_reset_fell();
+      longint key;
+      clock_hold = 1;
+      clock_watch = 1;
+      clock_stop_reported = 0;
+      clock_restart_reported = 0;
+      dfi_hold_reported = 0;
+      clock_fall_edge = edge_before_now();
+      clock_rise_edge = NONE;
+      clock_restart_edge = NONE;
+      reset_wait = 1;
+      reset_fall_edge = clock_fall_edge;
+      read_note = $sformatf(" (clk_rst_n alone fell after edge %0d: reads in flight are lost)", clock_fall_edge);
+      for (int lane = 0; lane < 4; lane++) begin
+        plan[lane].delete();
+        while (read_expect[lane].last(key) && key / 4 > reset_fall_edge) begin
+          read_expect[lane].delete(key);
+        end
+        while (tx_expect[lane].last(key) && key / 8 > reset_fall_edge) begin
+          tx_expect[lane].delete(key);
+        end
+        tx_note[lane] = $sformatf(" (clk_rst_n alone fell after edge %0d: tx must be 0 from edge %0d on)", clock_fall_edge, clock_fall_edge + 1);
+        junk_words(lane, clock_fall_edge + 3, 4);
+      end
+      model_core_reset();
+    endfunction
+
+    function automatic void clock_reset_rose();
+      clock_rise_edge = edge_before_now();
+      for (int lane = 0; lane < 4; lane++) begin
+        junk_words(lane, clock_rise_edge + 1, 6);
+      end
+    endfunction
+
+    // Moves the edge numbering on by amount; nothing is in flight in the lanes at this point
+    function automatic void rebase(longint amount);
+      longint key;
+      longint keys [$];
+      link_half_t word;
+      edge_base -= amount;
+      for (int lane = 0; lane < 4; lane++) begin
+        if (read_expect[lane].num() != 0 || tx_expect[lane].num() != 0) begin
+          fail($sformatf("bench: lane %0d still expects traffic when the clocks restart", lane));
+        end
+        keys.delete();
+        if (deliver[lane].last(key)) begin
+          do begin
+            keys.push_back(key);
+          end while (deliver[lane].prev(key));
+        end
+        foreach (keys[i]) begin
+          word = deliver[lane][keys[i]];
+          deliver[lane].delete(keys[i]);
+          deliver[lane][keys[i] + amount] = word;
+        end
+        if (last_launch[lane] != NONE) begin
+          last_launch[lane] += amount;
+        end
+        wr_delay[lane].shift(amount);
+        tx_seen[lane].delete();
+        sent_halves[lane].delete();
+        explained[lane].delete();
+        explain_until[lane] += amount;
+      end
+      for (int channel = 0; channel < 2; channel++) begin
+        resume_edge[channel] += amount;
+        if (osc_due[channel] != NONE) begin
+          osc_due[channel] += amount;
+        end
+        if (osc_last_request[channel] != NONE) begin
+          osc_last_request[channel] += amount;
+        end
+      end
+      if (init_rise_edge != NONE) begin
+        init_rise_edge += amount;
+      end
+      if (init_fall_edge != NONE) begin
+        init_fall_edge += amount;
+      end
+      if (core_rise_edge != NONE) begin
+        core_rise_edge += amount;
+      end
+      if (window_start != NONE) begin
+        window_start += amount;
+        window_end += amount;
+      end
+      reset_fall_edge += amount;
+      clock_fall_edge += amount;
+      clock_rise_edge += amount;
+    endfunction
+
+    function automatic logic [1176:0] dfi_outputs();
+      return {dfi_init_complete, dfi_rddata_valid[0], dfi_rddata_valid[1], dfi_rddata_valid[2], dfi_rddata_valid[3],
+              dfi_rddata[0], dfi_rddata[1], dfi_rddata[2], dfi_rddata[3],
+              dfi_rddata_dbi[0], dfi_rddata_dbi[1], dfi_rddata_dbi[2], dfi_rddata_dbi[3],
+              dfi_phyupd_req[0], dfi_phyupd_req[1], dfi_phyupd_type[0], dfi_phyupd_type[1], dfi_osc_req[0], dfi_osc_req[1]};
+    endfunction
+
+    // Every clk_phy edge while clk_rst_n alone is under way. The last clk_q edge can come four
+    // clk_phy cycles after the fall, so the DFI outputs are taken one edge later and must then
+    // hold until the clocks run again.
+    function automatic void clock_hold_edge();
+      longint c;
+      c = edge_now();
+      if (!clock_hold) begin
+        return;
+      end
+      if (clk_rst_n === 1'b0) begin
+        if (c == clock_fall_edge + 5) begin
+          dfi_hold_snapshot = dfi_outputs();
+        end else if (c > clock_fall_edge + 5 && dfi_outputs() !== dfi_hold_snapshot && !dfi_hold_reported) begin
+          dfi_hold_reported = 1;
+          fail($sformatf("DFI outputs changed at edge %0d, %0d clk_phy cycles after clk_rst_n fell, while the forwarded clocks must be stopped", c, c - clock_fall_edge));
+        end
+      end else if (clock_rise_edge != NONE && c > clock_rise_edge + 32 && !clock_restart_reported) begin
+        clock_restart_reported = 1;
+        fail($sformatf("clk_dfi_a and clk_dfi_b did not restart within 32 clk_phy cycles of clk_rst_n rising after edge %0d", clock_rise_edge));
+      end
+    endfunction
+
+    // DFI words that the first clk_dfi edge after the restart samples, put on the pins while the
+    // clocks are stopped. The core must drop them.
+    function automatic void hold_enables();
+      for (int lane = 0; lane < 4; lane++) begin
+        next_rd_en[lane] = 4'hF;
+        next_wr_en[lane] = 4'hF;
+        next_wrdata[lane] = {8{$urandom}};
+        next_wrmask[lane] = $urandom;
+      end
+      hold_drive_request = 1;
     endfunction
 
     task automatic core_reset(int low_edges, int stale_gap);
@@ -1931,6 +2367,92 @@ module lobsterpot_tb;
         push_traffic(4'hF, 4, 0, 50);
       end
       quiesce();
+
+      // WR_DLY written with writes in flight. Lane 0 writes a burst every other DFI cycle, so a
+      // word waits in the coarse delay whenever the copy lands, lanes 1 and 2 write at full rate
+      // and lane 3 keeps its delay. Each lane must keep the old delay until a gap drains it.
+      data_style = 0;
+      cfg_write(ADDR_WR_DLY, 32 * 32 + 5);
+      cfg_write(ADDR_WR_DLY + 4, 32 * 32);
+      cfg_write(ADDR_WR_DLY + 8, 31 * 32 + 17);
+      cfg_write(ADDR_WR_DLY + 12, 32 * 32 + 30);
+      wait_dfi(4);
+      push_sparse_writes(4'b0001, 120);
+      push_full(4'b1110, 120, 1, 1);
+      wait_dfi(5);
+      cfg_write(ADDR_WR_DLY, 31 * 32 + 20);
+      cfg_write(ADDR_WR_DLY + 4, 31 * 32);
+      cfg_write(ADDR_WR_DLY + 8, 32 * 32 + 2);
+      expect_writes_left(4'b0111, "the WR_DLY copies");
+      push_idle(4'hF, 12);
+      push_full(4'hF, 8, 1, 1);
+      for (int p = 0; p < 4; p++) begin
+        plan_lone_half(p);
+      end
+      push_sparse_writes(4'hF, 8);
+      quiesce();
+
+      // The default copy after presetn, under full-rate writes on every lane
+      cfg_write(ADDR_CTRL, 32'h0000_0001);
+      for (int lane = 0; lane < 4; lane++) begin
+        cfg_write(ADDR_WR_DLY + 4 * lane, 32 * (32 + lane) + 7 * lane + 3);
+      end
+      wait_dfi(4);
+      push_full(4'hF, 100, 1, 1);
+      wait_dfi(5);
+      presetn_request = 0;
+      while (presetn !== 1'b0) begin
+        @(posedge pclk);
+        #2ns;
+      end
+      for (int lane = 0; lane < 4; lane++) begin
+        open_delay_change(lane, 0);
+      end
+      repeat (3) @(posedge pclk);
+      #2ns;
+      presetn_request = 1;
+      shadow_defaults();
+
+      // A configuration write completes once the default block has been acknowledged
+      cfg_write(ADDR_TRAIN_SEED, 32'h1);
+      for (int lane = 0; lane < 4; lane++) begin
+        close_delay_change(lane);
+      end
+      expect_writes_left(4'hF, "the default copy after presetn");
+      push_idle(4'hF, 12);
+      push_full(4'hF, 6, 1, 1);
+      push_traffic(4'hF, 8, 40, 60);
+      quiesce();
+      data_style = 1;
+    endtask
+
+    // A burst in every other DFI cycle at a random slot, reads in between
+    task automatic push_sparse_writes(logic [3:0] lanes, int words);
+      dfi_word_t word;
+      int slot;
+      for (int w = 0; w < words; w++) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          if (lanes[lane]) begin
+            if (w % 2 == 0) begin
+              slot = $urandom_range(0, 2);
+              word = new_word(4'b0, 4'(3 << slot));
+            end else begin
+              word = new_word(4'(1 << $urandom_range(0, 3)), 4'b0);
+            end
+            plan[lane].push_back(word);
+          end
+        end
+      end
+    endtask
+
+    // The lanes must still have writes queued for a few DFI cycles after a delay copy has been
+    // acknowledged, or the copy could land in a gap the bench cannot place
+    task automatic expect_writes_left(logic [3:0] lanes, string what);
+      for (int lane = 0; lane < 4; lane++) begin
+        if (lanes[lane] && plan[lane].size() < 6) begin
+          fail($sformatf("bench: lane %0d ran out of writes before %s was acknowledged", lane, what));
+        end
+      end
     endtask
 
     task automatic load_pattern_word(int address, logic [127:0] word);
@@ -1970,7 +2492,7 @@ module lobsterpot_tb;
     endtask
 
     // One training run: the controller issues the halves, the top substitutes or compares them
-    task automatic training_run(bit use_sram, bit read_run, logic [3:0] mask, int length, logic [31:0] seed, bit full_rate);
+    task automatic training_run(bit use_sram, bit read_run, logic [3:0] mask, int length, logic [31:0] seed, bit full_rate, logic [3:0] busy_lanes = 4'hF);
       int halves;
       int most_lag;
       logic [31:0] data;
@@ -2011,6 +2533,9 @@ module lobsterpot_tb;
       for (int w = 0; w < (halves + most_lag) / 4 + 1; w++) begin
         for (int lane = 0; lane < 4; lane++) begin
           logic [3:0] enable;
+          if (!busy_lanes[lane]) begin
+            continue;
+          end
           for (int p = 0; p < 4; p++) begin
             enable[p] = 4 * w + p >= train_lag[lane] && 4 * w + p < train_lag[lane] + halves;
           end
@@ -2162,10 +2687,62 @@ module lobsterpot_tb;
         end
       end
 
+      // Runs with LANE_MASK 0011 while lanes 2 and 3 stay idle. Those lanes send nothing and
+      // keep their status counts through the runs, then code and correct as before.
+      idle_lanes_outside_mask();
+
       // Coding is back after training
       push_traffic(4'hF, 16, 60, 60);
       quiesce();
       check_lane_status();
+    endtask
+
+    task automatic idle_lanes_outside_mask();
+      link_half_t halves [$];
+      logic [31:0] counts [4][2];
+      logic [31:0] after;
+      bit error;
+      for (int lane = 2; lane < 4; lane++) begin
+        halves.delete();
+        for (int i = 0; i < 6; i++) begin
+          halves.push_back(flip_bit(clean_half(cfg_rd_code, 1), $urandom_range(0, 79)));
+        end
+        halves.push_back(flip_bit(flip_bit(clean_half(cfg_rd_code, 1), 3), 40));
+        push_error_reads(lane, halves);
+      end
+      quiesce();
+      check_lane_status();
+      for (int lane = 2; lane < 4; lane++) begin
+        apb_read(ADDR_LANE_ECC + 4 * lane, counts[lane][0], error);
+        apb_read(ADDR_LANE_ERR + 4 * lane, counts[lane][1], error);
+        if (counts[lane][0][15:0] == 0 || counts[lane][0][31:16] == 0) begin
+          fail($sformatf("bench: LANE_ECC_%0d holds %h before the runs, both counts should be above 0", lane, counts[lane][0]));
+        end
+        tx_note[lane] = " (lane outside LANE_MASK, idle during a training run)";
+      end
+
+      training_run(0, 0, 4'b0011, 5, $urandom, 1, 4'b0011);
+      training_run(0, 1, 4'b0011, 5, $urandom, 1, 4'b0011);
+      check_mismatch();
+      for (int lane = 2; lane < 4; lane++) begin
+        tx_note[lane] = "";
+        apb_read(ADDR_LANE_ECC + 4 * lane, after, error);
+        if (error || after !== counts[lane][0]) begin
+          fail($sformatf("LANE_ECC_%0d changed from %h to %h over training runs with LANE_MASK 0011 while lane %0d was idle", lane, counts[lane][0], after, lane));
+        end
+        apb_read(ADDR_LANE_ERR + 4 * lane, after, error);
+        if (error || after !== counts[lane][1]) begin
+          fail($sformatf("LANE_ERR_%0d changed from %h to %h over training runs with LANE_MASK 0011 while lane %0d was idle", lane, counts[lane][1], after, lane));
+        end
+      end
+      check_lane_status();
+
+      // Coded traffic with link ECC on and errors, on the idle lanes first
+      read_error_percent = 20;
+      push_traffic(4'b1100, 16, 60, 60);
+      quiesce();
+      check_lane_status();
+      read_error_percent = 0;
     endtask
 
     task automatic test_tracking();
@@ -2611,6 +3188,106 @@ module lobsterpot_tb;
       end
     endtask
 
+    task automatic test_reset_clk();
+      logic [31:0] data;
+      bit error;
+      bit early_error;
+      int wait_cycles;
+      int guard;
+      int delays [4];
+      int starts [$];
+      delays = '{32 * 40 + 3, 32 * 75 + 9, 32 * 13 + 30, 32 * 130 + 1};
+      data_style = 1;
+      start_up();
+      cfg_write(ADDR_INIT_WAIT, 16);
+      cfg_write(ADDR_CTRL, 32'h0000_000B);
+      for (int lane = 0; lane < 4; lane++) begin
+        set_lane_timing(lane, 17 + lane, delays[lane]);
+        strobe_phase[lane] = period_ns * (0.35 + 0.15 * lane);
+        lane_lead[lane] = 3 + lane % 3;
+      end
+      release_core();
+      wait_init();
+
+      // Counts in the status registers before the reset
+      read_error_percent = 15;
+      push_traffic(4'hF, 12, 60, 60);
+      quiesce();
+      check_lane_status();
+
+      // clk_rst_n alone with reads and writes in every stage of every lane
+      push_full(4'hF, 80, 1, 1);
+      wait_dfi(30);
+      clock_reset_assert();
+      wait_edges(8);
+      hold_enables();
+      for (int lane = 0; lane < 4; lane++) begin
+        junk_words(lane, edge_now() + 20, 5);
+      end
+      repeat (4) @(posedge pclk);
+
+      // Core-side accesses fail at once; configuration writes are taken and copied at the restart
+      apb_access(0, ADDR_STATUS, 0, data, error, wait_cycles);
+      if (!error || data !== 0 || wait_cycles > 2) begin
+        fail($sformatf("STATUS read while clk_rst_n holds the core: pslverr %b data %h after %0d wait cycles, expected pslverr at once", error, data, wait_cycles));
+      end
+      apb_access(1, ADDR_PAT_ADDR, 5, data, error, wait_cycles);
+      if (!error || wait_cycles > 2) begin
+        fail($sformatf("PAT_ADDR write while clk_rst_n holds the core: pslverr %b after %0d wait cycles, expected pslverr at once", error, wait_cycles));
+      end
+      apb_access(1, ADDR_RD_LAT + 12, 22, data, error, wait_cycles);
+      if (error || wait_cycles > 2) begin
+        fail($sformatf("RD_LAT_3 write while clk_rst_n holds the core: pslverr %b after %0d wait cycles", error, wait_cycles));
+      end
+      shadow_write(ADDR_RD_LAT + 12, 22);
+      apb_access(1, ADDR_WR_DLY + 8, 32 * 57 + 11, data, error, wait_cycles);
+      if (error || wait_cycles > 2) begin
+        fail($sformatf("WR_DLY_2 write while clk_rst_n holds the core: pslverr %b after %0d wait cycles", error, wait_cycles));
+      end
+      shadow_write(ADDR_WR_DLY + 8, 32 * 57 + 11);
+      repeat (3) @(posedge pclk);
+
+      // Release just after a pclk edge, so that the next access starts in the first pclk cycle
+      // after it. That one may be refused or may wait for the core; either way it must complete.
+      @(posedge pclk);
+      #0.5ns;
+      clock_reset_release();
+      apb_access(1, ADDR_PAT_ADDR, 9, data, early_error, wait_cycles);
+      if (wait_cycles > 400) begin
+        fail("PAT_ADDR write in the first pclk cycle after clk_rst_n rose never completed");
+      end
+      repeat (2) @(posedge pclk);
+      apb_access(0, ADDR_STATUS, 0, data, error, wait_cycles);
+      if (error) begin
+        fail("STATUS read starting more than two pclk cycles after clk_rst_n rose returned pslverr; it must wait until the core runs");
+      end else if (data[13:1] !== 0) begin
+        fail($sformatf("STATUS reads %h after clk_rst_n, with nothing in flight", data));
+      end
+      reg_expect(ADDR_PAT_ADDR, early_error ? 0 : 9, early_error ? "PAT_ADDR after a write refused in the first pclk cycle after clk_rst_n rose"
+                                                           : "PAT_ADDR after a write taken in the first pclk cycle after clk_rst_n rose");
+      guard = 0;
+      while (clock_hold && guard < 200) begin
+        wait_edges(1);
+        guard++;
+      end
+
+      // Traffic from the first cycle after dfi_init_complete, with the configuration copied in
+      // again (coding, read latency and write delay all off their defaults)
+      plan_lone_half(0);
+      push_full(4'hF, 8, 1, 1);
+      for (int p = 0; p < 4; p++) begin
+        starts = '{p, p + 3};
+        push_bursts(4'hF, starts, 1, 1);
+      end
+      push_traffic(4'hF, 16, 50, 50);
+      wait_init();
+      quiesce();
+      check_lane_status();
+      check_offsets();
+      reg_expect(ADDR_RD_LAT + 12, 22, "RD_LAT_3 written while clk_rst_n held the core");
+      read_error_percent = 0;
+    endtask
+
     task automatic test_reset_apb();
       logic [31:0] data;
       bit error;
@@ -2899,6 +3576,19 @@ module lobsterpot_tb;
       pattern = new();
       tracking[0] = new();
       tracking[1] = new();
+      for (int lane = 0; lane < 4; lane++) begin
+        wr_delay[lane] = new();
+        delay_window[lane] = 0;
+        explain_until[lane] = NONE;
+        tx_note[lane] = "";
+      end
+      read_note = "";
+      clock_hold = 0;
+      clock_watch = 0;
+      hold_drive_request = 0;
+      clock_fall_edge = NONE;
+      clock_rise_edge = NONE;
+      clock_restart_edge = NONE;
       apb_requested = 0;
       apb_served = 0;
       apb_phase = 0;
@@ -3008,6 +3698,7 @@ module lobsterpot_tb;
         "reset_apb": test_reset_apb();
         "strobe": test_strobe();
         "registers": test_registers();
+        "reset_clk": test_reset_clk();
         default: fail($sformatf("unknown run %s", test_name));
       endcase
 
@@ -3142,8 +3833,7 @@ module lobsterpot_tb;
   always @(posedge clk_dfi_a) begin
     longint x;
     if (edge_known) begin
-      x = env.edge_now();
-      env.dfi_clock(0, x);
+      x = env.dfi_edge_arrived(0);
       #(0.25 * period_ns * 1ns);
       env.dfi_sample(0, x);
       drive_channel(0);
@@ -3153,8 +3843,7 @@ module lobsterpot_tb;
   always @(posedge clk_dfi_b) begin
     longint x;
     if (edge_known) begin
-      x = env.edge_now();
-      env.dfi_clock(1, x);
+      x = env.dfi_edge_arrived(1);
       #(0.25 * period_ns * 1ns);
       env.dfi_sample(1, x);
       drive_channel(1);
@@ -3198,10 +3887,35 @@ module lobsterpot_tb;
     end
   end
 
-  // Reset agent: rst_n and clk_rst_n change between clk_phy edges
+  // DFI words put on the pins while the forwarded clocks are stopped
+  always @(posedge clk_phy) begin : hold_driver
+    if (hold_drive_request) begin
+      hold_drive_request = 0;
+      drive_channel(0);
+      drive_channel(1);
+    end
+  end
+
+  always @(posedge clk_phy) begin : clock_hold_monitor
+    if (edge_known && clock_watch) begin
+      #(0.25 * period_ns * 1ns);
+      env.clock_hold_edge();
+    end
+  end
+
+  // Reset agent: rst_n and clk_rst_n change between clk_phy edges. clk_rst_n alone is seen
+  // only once start-up is over.
   always @(posedge clk_phy) begin : reset_agent
     if (clk_rst_n !== clk_rst_n_request || rst_n !== rst_n_request) begin
       #(reset_fraction * period_ns * 1ns);
+      if (clk_rst_n !== clk_rst_n_request && rst_n === 1'b1 && rst_n_request === 1'b1 && edge_known) begin
+        clk_rst_n = clk_rst_n_request;
+        if (clk_rst_n === 1'b0) begin
+          env.clock_reset_fell();
+        end else begin
+          env.clock_reset_rose();
+        end
+      end
       clk_rst_n = clk_rst_n_request;
       if (rst_n !== rst_n_request) begin
         rst_n = rst_n_request;

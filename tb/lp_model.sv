@@ -188,6 +188,135 @@ package lp_model;
     return value;
   endfunction
 
+  localparam longint EDGE_NONE = -1000000;
+
+  // Clock cycles [4m, 4m + 4) fully inside [first, last + 3]
+  function automatic bit clk_q_cycle_within(longint first, longint last);
+    longint start;
+    start = first + ((4 - (first % 4)) % 4);
+    return start <= last;
+  endfunction
+
+  // Write delay in force in one lane. The lane loads a new delay only in a clk_q cycle in which
+  // its write path is empty and no write enable arrives. The bench cannot see when a copy reaches
+  // the lane, so a word that follows a gap in which the copy may or may not have arrived is
+  // reported as ambiguous rather than guessed.
+  class write_delay_lane;
+    int in_force;
+    bit reload;
+    bit pending;
+    int target;
+    longint change_edge;
+    longint landed_edge;
+    bit unsure;
+    bit gap_seen;
+    bit reported;
+    longint last_edge;
+
+    // A lane's busy tracking may lag the last beat by up to two clk_q cycles
+    localparam longint DRAIN_MARGIN = 8;
+
+    function new();
+      in_force = 0;
+      core_reset(EDGE_NONE);
+    endfunction
+
+    // After a core reset the copy reaches an empty lane before the first write
+    function void core_reset(longint reset_edge);
+      reload = 1;
+      pending = 0;
+      unsure = 0;
+      gap_seen = 0;
+      change_edge = EDGE_NONE;
+      landed_edge = EDGE_NONE;
+      last_edge = reset_edge;
+    endfunction
+
+    // A new effective delay may reach the lane from first_edge on
+    function void change(int value, longint first_edge);
+      if (reload) begin
+        return;
+      end
+      if (!pending) begin
+        if (value == in_force) begin
+          return;
+        end
+        pending = 1;
+        change_edge = first_edge;
+        unsure = 0;
+        gap_seen = 0;
+        reported = 0;
+      end
+      target = value;
+      landed_edge = EDGE_NONE;
+    endfunction
+
+    // The new value has reached the lane's configuration input by by_edge
+    function void landed(longint by_edge);
+      if (pending) begin
+        landed_edge = by_edge;
+      end
+    endfunction
+
+    // Delay of a write word sampled at sample_edge
+    function int take(longint sample_edge, int value_now, output bit ambiguous);
+      longint first;
+      ambiguous = 0;
+      if (reload) begin
+        in_force = value_now;
+        reload = 0;
+        pending = 0;
+        return in_force;
+      end
+      if (pending) begin
+        first = last_edge + 1 + DRAIN_MARGIN;
+        if (landed_edge > first) begin
+          first = landed_edge;
+        end
+        if (landed_edge != EDGE_NONE && clk_q_cycle_within(first, sample_edge - 4)) begin
+          in_force = target;
+          pending = 0;
+          return in_force;
+        end
+        first = (last_edge + 1 > change_edge) ? last_edge + 1 : change_edge;
+        if (clk_q_cycle_within(first, sample_edge - 4)) begin
+          unsure = 1;
+        end
+        ambiguous = unsure;
+      end
+      return in_force;
+    endfunction
+
+    // A half of this lane is in the output registers until tx_edge
+    function void occupy(longint tx_edge);
+      if (tx_edge > last_edge) begin
+        last_edge = tx_edge;
+      end
+    endfunction
+
+    // Returns 1 while the delay-line code in force must still be on tx_dly at edge c: a change
+    // is waiting and the path has held halves without a break since it could have arrived
+    function bit holds_code(longint c);
+      if (!pending || unsure || c < change_edge) begin
+        return 0;
+      end
+      if (c > last_edge) begin
+        gap_seen = 1;
+      end
+      return !gap_seen;
+    endfunction
+
+    function void shift(longint amount);
+      if (change_edge != EDGE_NONE) begin
+        change_edge += amount;
+      end
+      if (landed_edge != EDGE_NONE) begin
+        landed_edge += amount;
+      end
+      last_edge += amount;
+    endfunction
+  endclass
+
   // Training patterns
   function automatic logic [31:0] lfsr_next(logic [31:0] state);
     if (state[0]) begin
