@@ -29,7 +29,7 @@ set_timing_derate -late -net_delay 1.05
 # The lane's timing views are written without a driver on the clock ports, which would
 # otherwise be counted into every arc of the view.
 set clock_ports [get_ports {clk_phy clk_h clk_q rdqs_div}]
-set data_inputs [get_ports -filter "direction == input" {rx_* dfi_* cfg_* rst_n test_mode scan_en scan_in*}]
+set data_inputs [get_ports -filter "direction == input" {rx_* dfi_* cfg_* rst_n clk_rst_n test_mode scan_en scan_in*}]
 if {![info exists ::env(ABSTRACT_CORNER)]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $clock_ports
 }
@@ -81,11 +81,12 @@ set_output_delay {*}$phy -max 600 [get_ports scan_out*]
 set_output_delay {*}$phy -min 0 [get_ports scan_out*]
 
 # Asynchronous reset
-# rst_n clears the reset synchronisers and the FIFO write pointer without a clock. One
+# rst_n and clk_rst_n clear the reset synchronisers, and rst_n the FIFO write pointer, without
+# a clock. One
 # clk_phy period keeps its spread well inside the 16 quiet cycles after its release.
-set_max_delay 937.5 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 937.5 -ignore_clock_latency -from [get_ports {rst_n clk_rst_n}]
 # The assertion is asynchronous and the release is resynchronised, so no hold check.
-set_false_path -hold -from [get_ports rst_n]
+set_false_path -hold -from [get_ports {rst_n clk_rst_n}]
 
 # Capture FIFO, rdqs_div into clk_phy
 set write_gray [get_cells -hierarchical *u_write_pointer/gray*]

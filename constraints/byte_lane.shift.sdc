@@ -22,7 +22,7 @@ set_timing_derate -late -net_delay 1.05
 
 # Port drive and load
 set clock_ports [get_ports {clk_phy clk_h clk_q rdqs_div}]
-set data_inputs [get_ports -filter "direction == input" {rx_* dfi_* cfg_* rst_n test_mode scan_en scan_in*}]
+set data_inputs [get_ports -filter "direction == input" {rx_* dfi_* cfg_* rst_n clk_rst_n test_mode scan_en scan_in*}]
 if {![info exists ::env(ABSTRACT_CORNER)]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $clock_ports
 }
@@ -49,7 +49,8 @@ set_output_delay {*}$scan -max 3000 $shift_outputs
 set_output_delay {*}$scan -min 0 $shift_outputs
 
 # Asynchronous reset
-# rst_n clears the reset synchronisers and the FIFO write pointer without a clock.
-set_max_delay 937.5 -ignore_clock_latency -from [get_ports rst_n]
+# rst_n and clk_rst_n clear the reset synchronisers, and rst_n the FIFO write pointer, without
+# a clock.
+set_max_delay 937.5 -ignore_clock_latency -from [get_ports {rst_n clk_rst_n}]
 # The assertion is asynchronous and the release is resynchronised, so no hold check.
-set_false_path -hold -from [get_ports rst_n]
+set_false_path -hold -from [get_ports {rst_n clk_rst_n}]

@@ -84,6 +84,7 @@
       "+test=training",
       "+test=tracking",
       "+test=reset_core",
+      "+test=reset_clk",
       "+test=reset_apb",
       "+test=strobe",
       "+test=registers"
@@ -108,5 +109,12 @@
     "documents": [
       "Event Driven Data Processing Architecture"
     ]
-  }
+  },
+  "more_resets": [
+    {
+      "port": "clk_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ]
 }

@@ -12,6 +12,7 @@ module byte_lane
   input  logic clk_q,
   input  logic rdqs_div,
   input  logic rst_n,
+  input  logic clk_rst_n,
   input  logic test_mode,
   input  logic scan_en,
   input  logic [LANE_SCAN_CHAINS-1:0] scan_in,
@@ -52,6 +53,8 @@ module byte_lane
 );
 
   logic rdqs_clk;
+  logic core_rst_n;
+  logic rst_fifo_n;
   logic rst_phy_n;
   logic rst_h_n;
   logic rst_q_n;
@@ -70,22 +73,33 @@ module byte_lane
   );
 
   // Reset synchronisers
-  reset_sync u_rst_phy (
-    .clk(clk_phy),
-    .async_rst_n(rst_n),
-    .sync_rst_n(rst_phy_n)
+  // clk_rst_n stops clk_h and clk_q, so the core reset holds while either is low. The clk_phy
+  // synchroniser is released behind the clk_q one, so no clk_phy register runs while the
+  // gearboxes are stopped with words in them. The FIFO read side has its own, on rst_n alone.
+  assign core_rst_n = rst_n & clk_rst_n;
+
+  reset_sync u_rst_q (
+    .clk(clk_q),
+    .async_rst_n(core_rst_n),
+    .sync_rst_n(rst_q_n)
   );
 
   reset_sync u_rst_h (
     .clk(clk_h),
-    .async_rst_n(rst_n),
+    .async_rst_n(core_rst_n),
     .sync_rst_n(rst_h_n)
   );
 
-  reset_sync u_rst_q (
-    .clk(clk_q),
+  reset_sync u_rst_phy (
+    .clk(clk_phy),
+    .async_rst_n(rst_q_n),
+    .sync_rst_n(rst_phy_n)
+  );
+
+  reset_sync u_rst_fifo (
+    .clk(clk_phy),
     .async_rst_n(rst_n),
-    .sync_rst_n(rst_q_n)
+    .sync_rst_n(rst_fifo_n)
   );
 
   // Phase of clk_phy and clk_h within a DFI cycle
@@ -106,6 +120,7 @@ module byte_lane
   ) u_rd_path (
     .rdqs_clk(rdqs_clk),
     .rdqs_rst_n(rst_n),
+    .rst_fifo_n(rst_fifo_n),
     .rx_dq(rx_dq),
     .rx_dmi(rx_dmi),
     .rx_par(rx_par),

@@ -33,6 +33,7 @@ module clock_reset_unit #(
 
   logic root_clk;
   logic clear_n;
+  logic core_rst_n;
   logic [3:0] lane_clk_dfi;
   logic shared_clk_phy;
   logic shared_clk_dfi;
@@ -51,6 +52,11 @@ module clock_reset_unit #(
     .select(test_mode),
     .clk_out(apb_clk)
   );
+
+  // Core reset
+  // clk_rst_n stops clk_h and clk_q, so it also holds the core, which then leaves reset only
+  // once its clocks run again.
+  assign core_rst_n = rst_n & clk_rst_n;
 
   // Divider clear
   reset_sync u_rst_clear (
@@ -76,13 +82,13 @@ module clock_reset_unit #(
 
     reset_sync u_rst_h (
       .clk(lane_clk_h[lane]),
-      .async_rst_n(rst_n),
+      .async_rst_n(core_rst_n),
       .sync_rst_n(rst_lane_h_n[lane])
     );
 
     reset_sync u_rst_q (
       .clk(lane_clk_q[lane]),
-      .async_rst_n(rst_n),
+      .async_rst_n(core_rst_n),
       .sync_rst_n(rst_lane_q_n[lane])
     );
   end
@@ -108,13 +114,13 @@ module clock_reset_unit #(
 
   reset_sync u_rst_shared_h (
     .clk(shared_clk_h),
-    .async_rst_n(rst_n),
+    .async_rst_n(core_rst_n),
     .sync_rst_n(rst_shared_h_n)
   );
 
   reset_sync u_rst_shared_q (
     .clk(shared_clk_q),
-    .async_rst_n(rst_n),
+    .async_rst_n(core_rst_n),
     .sync_rst_n(rst_shared_q_n)
   );
 
@@ -127,7 +133,7 @@ module clock_reset_unit #(
 
   reset_sync u_rst_core_apb (
     .clk(apb_clk),
-    .async_rst_n(rst_n),
+    .async_rst_n(core_rst_n),
     .sync_rst_n(rst_core_apb_n)
   );
 

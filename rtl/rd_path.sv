@@ -8,6 +8,7 @@ module rd_path
 ) (
   input  logic rdqs_clk,
   input  logic rdqs_rst_n,
+  input  logic rst_fifo_n,
   input  logic [63:0] rx_dq,
   input  logic [7:0] rx_dmi,
   input  logic [7:0] rx_par,
@@ -39,6 +40,7 @@ module rd_path
 
   logic read_request;
   logic drain;
+  logic fifo_drain;
   logic [HALF_BITS-1:0] fifo_word;
   logic fifo_valid;
   logic [2*HALF_BITS-1:0] pair;
@@ -60,6 +62,9 @@ module rd_path
   );
 
   // Capture FIFO
+  // It drains whatever arrives while the core is held, since the strobe may still be running
+  assign fifo_drain = drain || !rst_phy_n;
+
   capture_fifo #(
     .DEPTH(FIFO_DEPTH),
     .WORD_BITS(HALF_BITS)
@@ -69,9 +74,9 @@ module rd_path
     .wr_valid(rx_valid),
     .wr_word({rx_par, rx_dmi, rx_dq}),
     .rd_clk(clk_phy),
-    .rd_rst_n(rst_phy_n),
+    .rd_rst_n(rst_fifo_n),
     .read_request(read_request),
-    .drain(drain),
+    .drain(fifo_drain),
     .rd_word(fifo_word),
     .rd_valid(fifo_valid),
     .underrun(underrun)

@@ -56,6 +56,19 @@ module wr_path (
   logic [4:0] half_tag;
 
   logic fine_busy;
+  logic path_busy;
+  logic [12:0] delay;
+
+  // Delay in force
+  // A new delay is taken only while the path is empty and no word arrives, so a change never
+  // lets a word land on one still in flight.
+  assign path_busy = (|dfi_wrdata_en) | coarse_busy | gearbox_h_busy | burst_busy | fine_busy;
+
+  always_ff @(posedge clk_q) begin
+    if (!rst_q_n || !path_busy) begin
+      delay <= cfg_wr_dly;
+    end
+  end
 
   // Coarse delay, clk_q
   wr_coarse_delay u_coarse_delay (
@@ -64,7 +77,7 @@ module wr_path (
     .dfi_wrdata(dfi_wrdata),
     .dfi_wrdata_mask(dfi_wrdata_mask),
     .dfi_wrdata_en(dfi_wrdata_en),
-    .cfg_delay_beats(cfg_wr_dly[12:5]),
+    .cfg_delay_beats(delay[12:5]),
     .cfg_coding({cfg_train, cfg_ecc_en, cfg_wr_code}),
     .word_data(word_data),
     .word_mask(word_mask),
@@ -133,7 +146,7 @@ module wr_path (
     .half_par(half_par),
     .half_valid(half_valid),
     .half_tag(half_tag),
-    .cfg_delay_steps(cfg_wr_dly[4:0]),
+    .cfg_delay_steps(delay[4:0]),
     .tx_dq(tx_dq),
     .tx_dmi(tx_dmi),
     .tx_par(tx_par),
@@ -150,7 +163,7 @@ module wr_path (
     if (!rst_q_n) begin
       wr_busy <= 1'b0;
     end else begin
-      wr_busy <= (|dfi_wrdata_en) | coarse_busy | gearbox_h_busy | burst_busy | fine_busy;
+      wr_busy <= path_busy;
     end
   end
 

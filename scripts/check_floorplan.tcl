@@ -38,7 +38,7 @@ switch $level {
       tall 1 \
       edges {
         south {tx_* rx_* rdqs_div}
-        north {dfi_* cfg_* sts_* clk_phy clk_h clk_q rst_n test_mode scan_*}
+        north {dfi_* cfg_* sts_* clk_phy clk_h clk_q rst_n clk_rst_n test_mode scan_*}
       } \
       middle {south {rdqs_div} north {clk_phy clk_h clk_q}} \
       macros {}]

@@ -102,8 +102,8 @@ reason = "The strobe runs only during reads, so the write pointer and its Gray c
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_n"]
-reason = "Asynchronous reset, released into each domain through its own synchroniser"
+from = ["rst_n", "clk_rst_n"]
+reason = "Asynchronous resets, released into each domain through its own synchroniser"
 
 # Equivalence with the RTL
 [[retimed]]

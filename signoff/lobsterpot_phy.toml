@@ -146,9 +146,9 @@ reason = "Held by the core side while it acknowledges, and taken in pclk only af
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n"]
-to = ["u_lane*.rst_n"]
-reason = "Each lane releases rst_n into its own domains through its own synchronisers"
+from = ["rst_n", "clk_rst_n"]
+to = ["u_lane*.rst_n", "u_lane*.clk_rst_n"]
+reason = "Each lane releases rst_n and clk_rst_n into its own domains through its own synchronisers"
 
 [[crossing]]
 scheme = "reset"

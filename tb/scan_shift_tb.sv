@@ -40,6 +40,7 @@ module scan_shift_tb;
     .clk_q(scan_clk),
     .rdqs_div(1'b0),
     .rst_n(reset_n),
+    .clk_rst_n(reset_n),
     .test_mode(1'b1),
     .scan_en(1'b1),
     .scan_in(scan_in),

@@ -47,8 +47,8 @@ export TOP_NORTH_STRIP = 35
 export TOP_OUTLINE_RATIO = 3.0
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/lane_floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/lane_post_floorplan.tcl
-# rst_n has no input delay, since set_max_delay bounds its paths
-export CONSTRAINT_WAIVERS = rst_n
+# rst_n and clk_rst_n have no input delay, since set_max_delay bounds its paths
+export CONSTRAINT_WAIVERS = rst_n clk_rst_n
 export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/lane_pins.tcl
 export SCAN_EXCLUDE = */u_write_pointer/* *u_rst_*/*
 export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/check_macros.tcl

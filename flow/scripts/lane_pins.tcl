@@ -40,7 +40,7 @@ place_pin_row south $south_east [expr { $middle + 0.5 }] [expr { $width - $corne
 
 # North edge: write side west, read side east, clocks together in the middle
 set north_west {}
-foreach pattern {dfi_wrdata dfi_wrdata_mask dfi_wrdata_en dfi_rddata_en cfg_* rst_n test_mode \
+foreach pattern {dfi_wrdata dfi_wrdata_mask dfi_wrdata_en dfi_rddata_en cfg_* rst_n clk_rst_n test_mode \
   scan_en scan_in} {
   lappend north_west {*}[ports_like $pattern]
 }

@@ -6,6 +6,7 @@ module byte_lane (clk_h,
     clk_q,
     rdqs_div,
     rst_n,
+    clk_rst_n,
     scan_en,
     test_mode,
     scan_in,
@@ -15,6 +16,7 @@ module byte_lane (clk_h,
  input clk_q;
  input rdqs_div;
  input rst_n;
+ input clk_rst_n;
  input scan_en;
  input test_mode;
  input [7:0] scan_in;
