@@ -47,7 +47,9 @@ supply or align them.
 Reset sequence
 --------------
 
-#. Assert ``clk_rst_n`` and ``rst_n`` together. ``clk_rst_n`` must never be asserted alone.
+#. Assert ``clk_rst_n`` and ``rst_n`` together. (Asserted alone, ``clk_rst_n`` stops the
+   divided clocks and holds the core in reset until they run again; the interface specification
+   states what it does to traffic in flight.)
 #. With clk_phy running, release ``clk_rst_n``.
 #. Release ``rst_n`` at least 16 clk_phy cycles later.
 #. Keep ``rx_valid_lN`` at 0 for 16 clk_phy cycles after ``rst_n`` rises. The strobe may toggle.
@@ -127,6 +129,55 @@ top), and the chip grid must budget its own drop on top of that. The block's sup
 M9 straps, 1.6 um wide at a pitch of 21.6 um, VDD and VSS side by side. The drop figures assume
 that the chip feeds each rail onto every second one of its straps at three heights (an array of
 43.2 x 48.24 um), and a sparser feed must be checked again.
+
+Analog part views
+-----------------
+
+The serializer, deserializer and delay line of each lane come with the block as black boxes, so
+that the chip can be linked, simulated and timed before the parts have views of their own. Each
+box has exactly the lane's south-edge ports, seen from the part, and its clock. The Verilog
+modules are in ``views/verilog``. The Liberty views at SS and FF are in ``views/liberty`` and are
+written by ``scripts/analog_views.py`` from the block's port budgets and the kit's libraries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 38
+
+   * - module
+     - ports, seen from the part
+     - timing in the Liberty view
+   * - ``lp_serializer``
+     - in: ``clk_phy``, ``tx_dq[63:0]``, ``tx_dmi[7:0]``, ``tx_par[7:0]``, ``tx_oe``
+     - setup 330 ps and hold 0 ps to the rising edge of ``clk_phy``
+   * - ``lp_delay_line``
+     - in: ``clk_phy``, ``tx_dly[4:0]``
+     - as the serializer
+   * - ``lp_deserializer``
+     - out: ``rdqs_div``, ``rx_dq[63:0]``, ``rx_dmi[7:0]``, ``rx_par[7:0]``, ``rx_valid``
+     - every output changes on the rising edge of ``rdqs_div`` and is valid 375 ps later
+
+In lane N, ``tx_dq`` meets ``tx_dq_lN``, ``rdqs_div`` meets ``rdqs_divN``, and so on, while
+every part takes ``clk_phy`` from the chip. Setup and hold are counted at the part's own clk_phy
+pin, so the chip must match its arrival there to the mean arrival at the TX registers. A Liberty
+arc carries a single clock-to-output, so the deserializer's view gives the latest change only.
+The interface lets the word change at the strobe edge itself, and timing runs check that side
+with an early cell derate of 0 on the deserializer. The strobe rule is no timing arc. The view
+states it in a comment, and its arcs launch every word on a rising edge for capture on the next.
+
+Nobody has measured the parts' pins yet, so the views assume what the port budgets assume. Every
+input pin of the serializer and delay line, clock pins included, is 10 fF, and every data output
+of the deserializer drives like a BUFx4_ASAP7_75t_R, with the kit's transitions for that cell at
+5 ps input transition. The views mark these figures as assumptions.
+
+``make check-analog-views`` links a Liberty view of the block with the three parts of every lane
+(``scripts/analog_views_check.tcl``). At SS and FF it checks that the parts' Liberty, their
+Verilog and the block's south edge agree port by port, reports setup and hold slack of TX and RX
+in every lane and the strobe edges of every received bit, and fails on any miss. The top has no
+Liberty abstract yet, so the target runs the check on a stand-in of the block that sits 1 ps
+inside every port budget. It then runs a serializer 15 ps over its setup budget and a delay line
+with a 4-bit code, which must both fail. With the top's abstract, the check is run on its views
+(``ANALOG_BLOCK_LIB_SS``, ``ANALOG_BLOCK_LIB_FF``) and on the mean clk_phy arrival at the TX
+registers from the sign-off run (``ANALOG_TX_ARRIVAL_SS``, ``ANALOG_TX_ARRIVAL_FF``, in ps).
 
 Test mode
 ---------
