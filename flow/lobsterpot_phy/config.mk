@@ -46,6 +46,9 @@ export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
 export CLOCK_GATE_MIN_WIDTH = 16
+# The nine mismatch counters of a training lane would otherwise become one 144-bit word,
+# counts[0]
+export SYNTH_MAP_ARRAYS = 1
 
 # Floorplan
 export TOP_UTILIZATION = 0.58
@@ -63,7 +66,7 @@ export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/top_post_floorplan.tcl
 # clocks are clock outputs, the lanes' scan outputs are tied low until the chains are
 # stitched, and the lanes' views carry no check on their reset pin.
 export CONSTRAINT_WAIVERS = rst_n clk_rst_n presetn scan_clk clk_dfi_a clk_dfi_b scan_out* \
-  u_lane*/rst_n
+  u_lane*/rst_n u_lane*/clk_rst_n
 export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/top_pins.tcl
 export SCAN_EXCLUDE = */u_write_pointer/* *u_rst_*/*
 export PRE_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/fixed_macros.tcl

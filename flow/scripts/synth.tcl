@@ -4,6 +4,15 @@ read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# Register arrays
+# read_slang turns an unpacked array of registers into a memory, and the memory passes of synth
+# merge the words that one enable writes into a single wide word, whose flops the sign-off RTL
+# comparison cannot pair. Mapped first, every word keeps its own name.
+if { [env_var_equals SYNTH_MAP_ARRAYS 1] } {
+  memory_collect
+  memory_map
+}
+
 # SLVT stays out of mapping and is left to timing repair, which uses it only where needed
 foreach cell [env_var_or_empty SYNTH_DONT_USE_CELLS] {
   lappend lib_dont_use_args -dont_use $cell
