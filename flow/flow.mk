@@ -16,9 +16,11 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_COR
 SYNTH_SCRIPTS = $(PROJECT_DIR)/flow/scripts/synth.tcl $(PROJECT_DIR)/flow/scripts/design_files.py
 # Each stage hashes the scripts of its level. (A pattern of filter-out takes one '%' only.)
 FLOW_SCRIPT_DIR = $(PROJECT_DIR)/flow/scripts
-# ECO scripts (*_eco_*.tcl) run after the stages that they would otherwise hash.
-LAYOUT_SCRIPTS = $(filter-out $(FLOW_SCRIPT_DIR)/synth.tcl $(wildcard $(FLOW_SCRIPT_DIR)/*_eco_*.tcl), \
-  $(wildcard $(FLOW_SCRIPT_DIR)/*.tcl))
+# ECO scripts (*_eco_*.tcl) and the shift-mode Liberty they read run after the stages that they
+# would otherwise hash.
+SHIFT_LIBERTY = $(FLOW_SCRIPT_DIR)/shift_liberty.tcl
+LAYOUT_SCRIPTS = $(filter-out $(FLOW_SCRIPT_DIR)/synth.tcl $(wildcard $(FLOW_SCRIPT_DIR)/*_eco_*.tcl) \
+  $(SHIFT_LIBERTY),$(wildcard $(FLOW_SCRIPT_DIR)/*.tcl))
 LANE_SCRIPTS = $(filter-out $(wildcard $(FLOW_SCRIPT_DIR)/top_*.tcl),$(LAYOUT_SCRIPTS))
 TOP_SCRIPTS = $(filter-out $(wildcard $(FLOW_SCRIPT_DIR)/lane_*.tcl),$(LAYOUT_SCRIPTS))
 
@@ -102,7 +104,7 @@ LANE_ECO_INPUTS = ECO_SOURCE_ODB=$(LANE_RESULTS)/6_final.odb ECO_SOURCE_SPEF=$(L
 .PHONY: lane-eco-shift lane-eco lane-eco-abstract
 lane-eco-shift: lane-final
 	$(STAGE) $(LANE_STAMPS)/eco_shift $(LANE_ECO_OBJECTS)/lane_eco_shift.odb \
-	  $(LANE_STAMPS)/final $(LANE_ECO_LOAD) $(LANE_ECO_SHIFT) $(LANE_SHIFT_SDC) $(LANE_CONFIG) -- \
+	  $(LANE_STAMPS)/final $(LANE_ECO_LOAD) $(LANE_ECO_SHIFT) $(SHIFT_LIBERTY) $(LANE_SHIFT_SDC) $(LANE_CONFIG) -- \
 	  $(LANE_ECO_MAKE) run RUN_SCRIPT=$(LANE_ECO_SHIFT) RUN_LOG_NAME_STEM=lane_eco_shift \
 	  ECO_MODE=shift $(LANE_ECO_INPUTS)
 
@@ -161,9 +163,17 @@ TOP_RESULTS = $(TOP_WORK)/results/asap7/lobsterpot_phy/base
 TOP_STAMPS = $(TOP_WORK)/stamps
 TOP_VERILOG_FILES ?= $(shell $(PROJECT_DIR)/flow/scripts/design_files.py $(PROJECT_DIR) lobsterpot_phy)
 TOP_SDC ?= $(PROJECT_DIR)/constraints/lobsterpot_phy.func.sdc
-# The lane's views for the top: the base layout by default, or the eco variant's results
-# (TOP_LANE_RESULTS), and the lane GDS that the top's GDS takes in (TOP_LANE_GDS)
+# The lane's views for the top come from the lane's final layout, its hold ECO, and the top's
+# synthesis depends on them, so a top is never built on stale views. TOP_LANE_STAGE=early takes
+# the placed lane's views instead, for trials of the top's floorplan and clock tree only.
+TOP_LANE_STAGE ?= final
+ifeq ($(TOP_LANE_STAGE),final)
+TOP_LANE_RESULTS ?= $(LANE_ECO_RESULTS)
+TOP_LANE_VIEWS_TARGET = lane-eco-abstract
+else
 TOP_LANE_RESULTS ?= $(LANE_RESULTS)
+TOP_LANE_VIEWS_TARGET = lane-abstract
+endif
 TOP_LANE_GDS ?= $(TOP_LANE_RESULTS)/6_final.gds
 TOP_MAKE = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) LANE_RESULTS=$(TOP_LANE_RESULTS) \
   TOP_VERILOG_FILES='$(TOP_VERILOG_FILES)' TOP_SDC=$(TOP_SDC)
@@ -171,7 +181,7 @@ LANE_VIEWS = $(TOP_LANE_RESULTS)/byte_lane.lef $(TOP_LANE_RESULTS)/byte_lane_slo
   $(TOP_LANE_RESULTS)/byte_lane_fast.lib $(TOP_LANE_RESULTS)/byte_lane_typical.lib
 
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-check
-top-synth: lane-abstract
+top-synth: $(TOP_LANE_VIEWS_TARGET)
 	$(STAGE) $(TOP_STAMPS)/synth $(TOP_RESULTS)/1_synth.odb \
 	  $(TOP_VERILOG_FILES) $(TOP_SDC) $(TOP_CONFIG) $(SYNTH_SCRIPTS) -- \
 	  $(TOP_MAKE) do-yosys-canonicalize do-yosys do-1_synth
@@ -210,7 +220,7 @@ TOP_HOLD_MODES ?= shift func
 .PHONY: top-hold top-hold-passes
 top-hold: top-grt
 	$(STAGE) $(TOP_STAMPS)/hold $(TOP_RESULTS)/5_1_grt.odb \
-	  $(TOP_STAMPS)/grt $(TOP_HOLD_SCRIPT) $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_CONFIG) $(LANE_VIEWS) -- \
+	  $(TOP_STAMPS)/grt $(TOP_HOLD_SCRIPT) $(SHIFT_LIBERTY) $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_CONFIG) $(LANE_VIEWS) -- \
 	  $(MAKE) --no-print-directory -f $(PROJECT_DIR)/flow/flow.mk top-hold-passes \
 	  TOP_HOLD_MODES='$(TOP_HOLD_MODES)'
 

@@ -237,3 +237,14 @@ reduced by ``convert FILE -resize 900x -colors 64``.
      -
      -
      - flat-timing-1.rst
+   * - shift-timing-1
+     - this record's commit
+     - both, flat
+     - flat timing and shift-mode repair sessions with the gates' rising edge
+     - +125.4 (shift SS)
+     - 0
+     - -307.5 (shift FF), -336.1 at SS
+     -
+     -
+     -
+     - shift-timing-1.rst

@@ -24,7 +24,7 @@ declare -A commands=(
   [four_state_bad]="! scripts/top_sim.sh four_state NO_SHARED_Q_RESET"
   [function_top]="signoff run signoff/lobsterpot_phy.toml --only lock,design,bench,coverage,mutants -j 3 --out build/ci/function_top"
   [function_lane]="signoff run signoff/byte_lane.toml --only lock,design,bench,coverage,mutants -j 3 --out build/ci/function_lane"
-  [flow]="make -f flow/flow.mk lane-place lane-check lane-check-case lane-scan-case top-synth NUM_CORES=4 && signoff run signoff/byte_lane.toml --early $lane_odb --out build/ci/early_lane && signoff run signoff/lobsterpot_phy.toml --early \$(make -s -f flow/flow.mk top-synth-netlist) --out build/ci/early_top && scripts/scan_shift_sim.sh --build build/ci/scan_lane byte_lane $lane_chains $lane_odb"
+  [flow]="make -f flow/flow.mk lane-place lane-check lane-check-case lane-scan-case top-synth NUM_CORES=4 TOP_LANE_STAGE=early && signoff run signoff/byte_lane.toml --early $lane_odb --out build/ci/early_lane && signoff run signoff/lobsterpot_phy.toml --early \$(make -s -f flow/flow.mk top-synth-netlist TOP_LANE_STAGE=early) --out build/ci/early_top && scripts/scan_shift_sim.sh --build build/ci/scan_lane byte_lane $lane_chains $lane_odb"
   [scan_cases]="scripts/scan_shift_sim.sh --build build/ci/scan_small_lane byte_lane tests/cases/scan_lane_small_chains.txt tests/cases/scan_lane_small.v && scripts/scan_shift_sim.sh --build build/ci/scan_small_top --lane-chains tests/cases/scan_lane_small_chains.txt lobsterpot_phy tests/cases/scan_top_small_chains.txt tests/cases/scan_top_small.v tests/cases/scan_lane_small.v && tests/cases/scan_shift_bad.sh --build build/ci/scan_bad"
 )
 order=(fifo_pointer fifo_pointer_bad clock_alignment four_state function_top function_lane flow scan_cases)

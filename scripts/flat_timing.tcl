@@ -36,14 +36,24 @@ proc lane_cells { lane pattern } {
 }
 
 # Libraries
-# The lane's own timing views are left out, so that byte_lane links to its netlist.
+# The lane's own timing views are left out, so that byte_lane links to its netlist. In shift
+# mode the clock gates are read from copies in which a gate held open by SE still passes the
+# rising edge (flow/scripts/shift_liberty.tcl).
+source [file join [file dirname [info script]] .. flow scripts shift_liberty.tcl]
 suppress_msg 1212
 foreach library $::env([string toupper $corner]_LIB_FILES) {
   if { [string match byte_lane_* [file tail $library]] } {
     continue
   }
-  if { [catch { read_liberty [readable $library] } message] } {
+  set file [readable $library]
+  if { $mode eq "shift" && [catch { set file [shift_liberty_copy $library] } message] } {
+    stop "cannot mend the clock gates of $library: $message"
+  }
+  if { [catch { read_liberty $file } message] } {
     stop "cannot read $library: $message"
+  }
+  if { $file ne $library } {
+    file delete $file
   }
 }
 
@@ -176,21 +186,21 @@ foreach {kind delay} {setup max hold min} {
       -to [get_property $path endpoint]
   }
 }
-# Registers that no clock reaches are not timed, and OpenSTA passes no clock through a clock gate
-# whose enable is held at 1 (shift mode), so their count is printed beside the figures
+# Registers that no clock reaches are not timed, nor are those whose clock pin takes no rising
+# edge, as behind a clock gate that OpenSTA reads as passing falling edges alone
 set unclocked 0
+set no_rise 0
 foreach pin [sta::all_registers -clock_pins] {
   if { [llength [get_property $pin clocks]] == 0 } {
     incr unclocked
+  } elseif { [get_property $pin arrival_max_rise] eq "-INF" } {
+    incr no_rise
   }
 }
 puts [format "info  %s  %d register clock pins without a clock" $::label $unclocked]
+verdict [expr { $no_rise == 0 }] "$no_rise register clock pins with a clock take no rising edge"
 
 if { $mode ne "func" } {
-  # The shift SDC holds the clock gates' test enable at 1, and OpenSTA passes no rising edge
-  # through a gate held so: the registers behind the gates are not timed in this session, and
-  # its setup and hold figures leave them out. Sign-off times them.
-  verdict 0 "incomplete: registers behind clock gates held open by test_mode take no clock edge in OpenSTA, so their paths are not in the figures above"
   exit $::failed
 }
 

@@ -8,7 +8,7 @@ logs=build/signoff_all
 mkdir -p "$logs"
 # The lane is delivered as its hold ECO (the eco variant), whose views and GDS the top takes in
 eco=build/flow/byte_lane/results/asap7/byte_lane/eco
-flow="make --no-print-directory -f flow/flow.mk NUM_CORES=$cores LANE_ABSTRACT_SOURCE=6_final TOP_LANE_RESULTS=\$PWD/$eco"
+flow="make --no-print-directory -f flow/flow.mk NUM_CORES=$cores LANE_ABSTRACT_SOURCE=6_final TOP_LANE_STAGE=final"
 
 steps=(
   "lane_layout|$flow lane-final lane-abstract lane-eco lane-eco-abstract"

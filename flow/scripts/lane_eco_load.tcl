@@ -5,7 +5,14 @@
 # (lane_eco_func.tcl), which legalises and routes. ECO_MODE names the pass.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+# The shift pass reads the clock gates so that a gate held open by SE passes the rising edge
+if { $::env(ECO_MODE) eq "shift" } {
+  source $::env(PROJECT_DIR)/flow/scripts/shift_liberty.tcl
+  read_shift_liberty
+} else {
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+}
 set shift_odb $::env(OBJECTS_DIR)/lane_eco_shift.odb
 set shift_cells $::env(OBJECTS_DIR)/lane_eco_shift.txt
 if { $::env(ECO_MODE) eq "shift" } {

@@ -12,9 +12,16 @@
 # the functional pass legalises and routes in either case.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
+# The shift pass reads the clock gates so that a gate held open by SE passes the rising edge.
+# With the stock Liberty no register behind a gate would be repaired.
 set pass $::env(HOLD_PASS)
+if { $pass eq "shift" } {
+  source $::env(PROJECT_DIR)/flow/scripts/shift_liberty.tcl
+  read_shift_liberty
+} else {
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+}
 if { $::env(CORNERS) ne "fast" } {
   utl::error FLW 995 "Top hold: CORNERS is '$::env(CORNERS)'; this repair runs with the fast corner alone."
 }
