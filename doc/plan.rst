@@ -645,6 +645,38 @@ The top's bits 8 to 39 of ``scan_in`` and ``scan_out`` run straight to the lanes
 chain report of each level lists every chain in shift order, and the scan shift simulation
 (``scripts/scan_shift_sim.sh``) shifts a random stream through every chain of both levels.
 
+Top register trees
+~~~~~~~~~~~~~~~~~~
+
+The lanes are hardened, so their registers see each clock at a fixed offset after their pins:
+the lane's own tree. From the flat timing of the routed lanes (flat-timing-1, at SS), the lane
+registers' mean arrival lies 120 ps after the lane pins for clk_phy, 127 ps for clk_h and 175 ps
+for clk_q. Every top register tree is aimed at the lane pins plus that share, the mean of its
+domain's lane registers, and never at the latest top tree, which would lift the top above the
+714 ps insertion limit and move the top-into-lane crossings away from their 59 ps.
+
+After the tree builder has built the tree below each gate, the clock step brings each tree to
+its target (``flow/scripts/top_clock_balance.tcl``). It first trims the twelve lane pins to the
+latest of them, then puts a chain of buffers at the head of each tree as far as its latest leaf
+allows, and then a chain at each leaf that is still early. A lone register that comes well
+after its tree, such as a lockup latch that opens on the falling edge, gets a buffer of its own
+from the top of its tree first. The structure below the gates serves that aim:
+
+* The synthesis clock gates below a divider gate are fed from an early branch of their own, a
+  buffer beside the divider gate with a tree of its own, and are sized to ICGx4 in SLVT. On the
+  divider gate's register tree they came about 180 ps after the registers beside them.
+* Each divider set's counter, enables and clear pipeline, and the ``clk_rst_n`` synchroniser with
+  the shared set, hang on a branch off the tap with the same delay chain in all five sets, so
+  they land with the lanes' clk_phy registers rather than on the tap 200 ps earlier. Their
+  enables then change while the gate's clock is high, and the gate's latch holds them.
+* Each SRAM clock pin has a buffer of its own fed from the net above its register leaf, so its
+  pin load no longer slows that leaf's registers.
+* In test mode the APB mux takes scan_clk from the trunk's first buffer through a delay chain,
+  so the pclk registers see it with the clk_q registers (pclk tree depth included), not 250 ps
+  before them. The mux's function is unchanged, since the root mux also passes scan_clk then.
+* Each forwarded DFI clock leaves through a delay chain that brings its port arrival to its
+  channel's DFI registers' mean clk_q arrival, which the DFI port budgets count from.
+
 Clock budgets
 ~~~~~~~~~~~~~
 

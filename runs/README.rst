@@ -248,3 +248,14 @@ reduced by ``convert FILE -resize 900x -colors 64``.
      -
      -
      - shift-timing-1.rst
+   * - top-tree-trial-2
+     - this record's commit
+     - top (placement of top-route-2)
+     - clock tree, trials of the balancing step
+     - -4.9 (clk_phy)
+     -
+     -
+     -
+     -
+     -
+     - top-tree-trial-2.rst

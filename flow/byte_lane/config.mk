@@ -73,10 +73,16 @@ export SKIP_REPORT_METRICS = 1
 # The SDC is read again once the tree is built, so timing repair sees port budgets that count
 # from the real clock arrival.
 export SKIP_CTS_REPAIR_TIMING = 1
+# Hold repair after the tree took more than 10,000 buffers at a 15 ps margin, most of them on
+# scan-in pins where a flop's output runs straight to its neighbour, and stopped at the
+# resizer's share of the instances (RSZ-0060). With the kit's hold buffers and a 10 ps margin
+# it takes about 5,000; the routed lane's ECO repairs hold again, one corner at a time.
+export POST_CTS_REPAIR_ARGS = -max_buffer_percent 40
+export HOLD_BUFFER_CELLS = HB*
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 # In the libraries' unit, which is ps on this platform
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 10
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/lane_global_route.tcl
