@@ -13,7 +13,7 @@ foreach lane {0 1 2 3} {
 # high for half a clk_phy period. The gates are found by instance name, whether the netlist
 # keeps the hierarchy or not, and a missing one stops the read.
 set divided {}
-foreach gate [get_cells -hierarchical -filter "ref_name == ICGx1_ASAP7_75t_R" *] {
+foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
   set name [get_full_name $gate]
   if {[regexp {g_lane\[(\d)\][./]u_set[./]u_gate_([hq])[./]u_icg$} $name -> lane kind]} {
     set clock clk_${kind}_l$lane
@@ -32,7 +32,7 @@ foreach gate [get_cells -hierarchical -filter "ref_name == ICGx1_ASAP7_75t_R" *]
 # Forwarded DFI clocks
 # clk_dfi_a and clk_dfi_b leave through a fourth gate of the lane 0 and lane 2 sets, which
 # opens with the clk_q gate.
-foreach gate [get_cells -hierarchical -filter "ref_name == ICGx1_ASAP7_75t_R" *] {
+foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
   set name [get_full_name $gate]
   if {![regexp {g_lane\[(\d)\][./]u_set[./]g_dfi[./]u_gate_dfi[./]u_icg$} $name -> lane]} {
     continue

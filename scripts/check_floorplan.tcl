@@ -234,8 +234,10 @@ if { $level == "lobsterpot_phy" } {
     }
     set lane_box [$lane getBBox]
     set log_box [$log getBBox]
-    if { [$lane_box yMin] - [$core yMin] > 0 } {
-      fail "u_lane$index does not stand on the south edge of the core"
+    set band [expr { [um [expr { [$lane_box yMin] - [$core yMin] }]] }]
+    if { $band > $::env(TOP_PORT_BAND) + $::env(MACRO_ROWS_HALO_Y) + 0.01 } {
+      fail "u_lane$index does not stand on the port-buffer band at the south edge of the core\
+        ([format %.2f $band] um above it)"
     }
     if { $previous != "" && [$lane_box xMin] <= [[$previous getBBox] xMax] } {
       fail "u_lane$index is not east of the lane before it"

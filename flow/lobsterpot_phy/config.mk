@@ -54,6 +54,7 @@ export SYNTH_MAP_ARRAYS = 1
 export TOP_UTILIZATION = 0.58
 export TOP_NORTH_STRIP = 35
 export TOP_EDGE_MARGIN = 3.24
+export TOP_PORT_BAND = 1.08
 export TOP_LANE_CHANNEL = 8
 export TOP_PLAIN_CHANNEL = 4
 export TOP_WEST_WIDTH = 45
@@ -83,16 +84,14 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
 # Placement
-# The serializer and deserializer ports run straight onto lane pins, with no row between the
-# die edge and the lane, and the DFI ports land on the DFI pipeline right below them. So the
-# ports get no buffers.
+# Every port gets a buffer. The serializer and deserializer ports' buffers stand in a band of
+# rows between the south edge and the lanes, TOP_PORT_BAND deep, below the lanes' halo.
 export PLACE_DENSITY = 0.62
-export DONT_BUFFER_PORTS = 1
 # A few cells land over the lanes in global placement, further from a free row than the
 # stock 500 sites and 100 rows
 export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 400}
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
-export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/scan_enable_repair.tcl
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/top_pre_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/top_post_place.tcl
 export SKIP_REPORT_METRICS = 1
 
@@ -101,6 +100,10 @@ export SKIP_REPORT_METRICS = 1
 # below the gates to the tree builder through CTS_ARGS. After the tree the SDC is read again,
 # so timing repair sees port budgets that count from the real clock arrival.
 export SKIP_CTS_REPAIR_TIMING = 1
+# The lanes' own tree from their clock pins to their registers' mean at SS, by domain, from
+# the flat timing of the routed lanes (design plan, "Top register trees"); each top tree aims at
+# the lane pins plus this share
+export TOP_LANE_TREE_PS = clk_phy 120 clk_h 127 clk_q 175
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_clock_trunk.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_post_cts.tcl
 # In the libraries' unit, which is ps on this platform

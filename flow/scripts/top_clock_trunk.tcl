@@ -139,9 +139,10 @@ set root_mux [find_one {^u_clock_reset[./]u_root_mux[./]u_mux$}]
 $root_mux swapMaster [$db findMaster AO22x2_ASAP7_75t_SL]
 place_at $root_mux $root_x $root_y
 place_at [find_one {^u_clock_reset[./]u_root_mux[./]u_select_inv$}] [expr { $root_x + 2.0 }] $root_y
+set reset_clear {}
 foreach inst [$block getInsts] {
   if { [regexp {^u_clock_reset[./]u_rst_clear[./]} [plain_name $inst]] } {
-    place_at $inst [expr { $root_x + 4.0 }] [expr { $root_y + 1.0 }]
+    lappend reset_clear $inst
   }
 }
 set root_net [clock_gate_output $root_mux]
@@ -370,6 +371,120 @@ foreach group {0 1 2 3 shared} {
   }
 }
 
+# Divider-set registers on a branch of their own
+# The counters, enables and clear pipelines would otherwise sit on the taps, some 200 ps before
+# the lanes' clk_phy registers. Each set's registers hang on a buffer of their own, which gets
+# the same delay chain in every set after the tree (top_clock_balance.tcl). The clk_rst_n
+# synchroniser joins the shared set's branch.
+set ::trunk_register_branches {}
+set register_master [$db findMaster BUFx4f_ASAP7_75t_SL]
+foreach group {0 1 2 3 shared} {
+  set tap_name [expr { $group eq "shared" ? "clk_trunk_tap_shared" : "clk_trunk_tap$group" }]
+  set tap_net [$block findNet $tap_name]
+  lassign [iterm_point [[dict get $buffers $tap_name] findITerm A]] x y
+  set branch_buffer [odb::dbInst_create $block $register_master ${tap_name}_regs_buf]
+  place_at $branch_buffer [expr { $x - 2.0 }] $y
+  set branch_net [odb::dbNet_create $block ${tap_name}_regs]
+  $branch_net setSigType CLOCK
+  [$branch_buffer findITerm A] connect $tap_net
+  [$branch_buffer findITerm Y] connect $branch_net
+  set registers [dict get $members $group]
+  if { $group eq "shared" } {
+    foreach inst $reset_clear {
+      place_at $inst [expr { $x - 3.0 }] [expr { $y + 1.0 }]
+    }
+    lappend registers {*}$reset_clear
+  }
+  set moved 0
+  foreach inst $registers {
+    if { [is_clock_gate $inst] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] && ([$iterm getNet] == $tap_net || [$iterm getNet] == $root_net) } {
+        $iterm disconnect
+        $iterm connect $branch_net
+        incr moved
+      }
+    }
+  }
+  if { $moved == 0 } {
+    utl::error FLW 994 "Clock trunk: no divider-set register on $tap_name."
+  }
+  lappend ::trunk_register_branches ${tap_name}_regs_buf
+}
+
+# Synthesis clock gates on an early branch
+# A synthesis clock gate on a divider gate's net would be balanced by the tree builder against
+# the registers there, and its own registers would then come about 180 ps later. Every divider
+# gate and the APB mux drive such gates through a buffer of their own instead, and the gates
+# are sized up from the one-drive cell that synthesis gives them.
+set fast_gate [$db findMaster ICGx4_ASAP7_75t_SL]
+set branch_master [$db findMaster BUFx12f_ASAP7_75t_SL]
+set apb_mux [find_one {^u_clock_reset[./]u_apb_mux[./]u_mux$}]
+set drivers [list $apb_mux]
+dict for {group instances} $members {
+  foreach inst $instances {
+    if { [is_clock_gate $inst] } {
+      $inst swapMaster $fast_gate
+      lappend drivers $inst
+    }
+  }
+}
+set ::trunk_gate_branches {}
+set ::trunk_gate_buffers {}
+foreach driver $drivers {
+  set net [clock_gate_output $driver]
+  if { $net == "NULL" } {
+    continue
+  }
+  set gates {}
+  foreach iterm [loads $net] {
+    set inst [$iterm getInst]
+    if { [is_clock_gate $inst] && [[$iterm getMTerm] getName] eq "CLK" } {
+      lappend gates $iterm
+    }
+  }
+  if { [llength $gates] == 0 } {
+    continue
+  }
+  set base [$net getName]
+  set branch_buffer [odb::dbInst_create $block $branch_master ${base}_gates_buf]
+  lassign [$driver getLocation] x y
+  $branch_buffer setLocation [expr { $x + round(2.5 * $dbu) }] $y
+  $branch_buffer setPlacementStatus PLACED
+  set branch_net [odb::dbNet_create $block ${base}_gates]
+  $branch_net setSigType CLOCK
+  [$branch_buffer findITerm Y] connect $branch_net
+  # Its input joins the driver after the tree, since the tree builder would take it into the
+  # driver's register tree
+  lappend ::trunk_gate_buffers [list [$branch_buffer getName] $base]
+  foreach iterm $gates {
+    set inst [$iterm getInst]
+    $iterm disconnect
+    $inst swapMaster $fast_gate
+    [$inst findITerm CLK] connect $branch_net
+  }
+  lappend ::trunk_gate_branches $branch_net
+}
+
+# Scan clock for the APB registers from the trunk
+# In test mode the APB mux passes scan_clk straight from its port, some 250 ps before the core
+# registers see it through the trunk and the trees, and shift paths between the two then miss
+# hold. Its test input takes the trunk's first buffer instead, which carries scan_clk in test
+# mode, through a buffer that gets a delay chain after the tree. The mux's function is
+# unchanged: in test mode the root mux also passes scan_clk. The mux gets the root mux's cell.
+$apb_mux swapMaster [$db findMaster AO22x2_ASAP7_75t_SL]
+set scan_buffer [odb::dbInst_create $block $register_master clk_trunk_scan_pclk_buf]
+place_at $scan_buffer [expr { $root_x + 2.0 }] [expr { $root_buffer_y + 1.0 }]
+set scan_net [odb::dbNet_create $block clk_trunk_scan_pclk]
+$scan_net setSigType CLOCK
+[$scan_buffer findITerm A] connect [$block findNet clk_trunk_root]
+[$scan_buffer findITerm Y] connect $scan_net
+set scan_input [$apb_mux findITerm A1]
+$scan_input disconnect
+$scan_input connect $scan_net
+
 # Legalise, then mark the trunk and the sets firm so that later legalisation leaves them
 proc legalise { } {
   set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
@@ -478,7 +593,7 @@ for { set round 1 } { $round <= 6 && abs($error) > 1.0 } { incr round } {
     $round $shared_length $error]
 }
 legalise
-foreach inst [concat [dict values $buffers] [concat {*}[dict values $members]]] {
+foreach inst [concat [dict values $buffers] [concat {*}[dict values $members]] $reset_clear] {
   $inst setPlacementStatus FIRM
 }
 estimate_parasitics -placement
@@ -499,7 +614,7 @@ dict for {group instances} $members {
     }
   }
 }
-lappend roots [clock_gate_output [find_one {^u_clock_reset[./]u_apb_mux[./]u_mux$}]]
+lappend roots [clock_gate_output $apb_mux] {*}$::trunk_gate_branches
 
 set tree_nets {}
 set ::trunk_detached {}
@@ -516,7 +631,9 @@ while { [llength $roots] > 0 } {
       }
     }
   }
-  if { [llength $sinks] <= 4 } {
+  # A gate branch gets a tree with any number of sinks, since its gates can stand far apart (the
+  # capture-log reader's gate 210 um from the shared gate)
+  if { [llength $sinks] <= 4 && [lsearch -exact $::trunk_gate_branches $net] < 0 } {
     continue
   }
   lappend tree_nets [$net getName]

@@ -1,6 +1,6 @@
 # Top outline from the hardened lane, the SRAMs and the synthesized cell area
-# Lanes stand in a row along the south edge, each followed by a lane channel, its capture-log
-# SRAM and a plain channel. The north strip spans the die above them. The west region takes the
+# Lanes stand in a row along the south edge, above a band of rows for the south ports' buffers,
+# each followed by a lane channel, its capture-log SRAM and a plain channel. The north strip spans the die above them. The west region takes the
 # shared logic that is not in a lane slice, together with the pattern SRAM, at TOP_UTILIZATION.
 
 set block [ord::get_db_block]
@@ -52,7 +52,8 @@ set lane_pitch [expr { $lane_width + $::env(TOP_LANE_CHANNEL) + $sram_width \
 # utilization over the width of the four lanes
 set strip [expr { max($::env(TOP_NORTH_STRIP), \
   $slice_area / $::env(TOP_UTILIZATION) / (4 * $lane_pitch)) }]
-set die_height [expr { $margin + $lane_height + $strip + $margin }]
+set band [expr { $::env(TOP_PORT_BAND) + $::env(MACRO_ROWS_HALO_Y) }]
+set die_height [expr { $margin + $band + $lane_height + $strip + $margin }]
 
 # West region: its logic at the target utilization, plus the pattern SRAM and its channel
 set west_height [expr { $die_height - 2 * $margin }]

@@ -19,7 +19,8 @@ set plain $::env(TOP_PLAIN_CHANNEL)
 set lane_pitch [expr { $lane_width + $channel + $sram_width + $plain }]
 set die_width [expr { [$die dx] / double($dbu) }]
 set core_top [expr { [$core yMax] / double($dbu) }]
-set bottom [expr { [$core yMin] / double($dbu) }]
+# Lanes stand on the band of port-buffer rows, whose top the lanes' halo leaves clear
+set bottom [expr { [$core yMin] / double($dbu) + $::env(TOP_PORT_BAND) + $::env(MACRO_ROWS_HALO_Y) }]
 set west_width [expr { $die_width - 4 * $lane_pitch }]
 
 # The SRAM's address, enables and clock sit in its top 8 um, which reach into the north strip

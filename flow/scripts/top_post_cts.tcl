@@ -75,13 +75,35 @@ foreach entry $::trunk_detached {
       set best_distance $distance
     }
   }
-  $iterm connect $best
+  # A buffer of its own, fed from the net above the leaf, keeps the SRAM's pin load off the
+  # leaf's registers, whose clock slew it doubled, and lands the SRAM with them
+  set source $best
+  set leaf_driver [$best getFirstOutput]
+  if { $leaf_driver != "NULL" && [is_tree_buffer [$leaf_driver getInst]] } {
+    set source [[[$leaf_driver getInst] findITerm A] getNet]
+  }
+  set sram_net [odb::dbNet_create $block ${inst_name}_clk]
+  $sram_net setSigType CLOCK
+  set sram_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL] \
+    ${inst_name}_clk_buf]
+  $sram_buffer setLocation [expr { round($pin_x - 2.0 * [$block getDbUnitsPerMicron]) }] \
+    [expr { round($pin_y) }]
+  $sram_buffer setPlacementStatus PLACED
+  [$sram_buffer findITerm A] connect $source
+  [$sram_buffer findITerm Y] connect $sram_net
+  $iterm connect $sram_net
   incr sram_moves
-  puts [format "Clock trunk: %s/%s on %s, %.1f um from its driver" $inst_name $pin_name \
-    [$best getName] [expr { $best_distance / double([$block getDbUnitsPerMicron]) }]]
+  puts [format "Clock trunk: %s/%s through its own buffer from %s, %.1f um from the leaf's driver" \
+    $inst_name $pin_name [$source getName] [expr { $best_distance / double([$block getDbUnitsPerMicron]) }]]
 }
 puts "Clock trunk: [expr { [llength $::trunk_detached] - $sram_moves }] lane pins back on their gates,\
   $sram_moves SRAM pins on register leaves"
+
+# Gate branches back on their drivers
+foreach entry $::trunk_gate_buffers {
+  lassign $entry buffer_name net_name
+  [[$block findInst $buffer_name] findITerm A] connect [$block findNet $net_name]
+}
 
 # A fixed load on every divider gate
 # In the first top the three gates of a lane's set drove their lane pin together with register
@@ -135,12 +157,21 @@ foreach gate $set_gates {
   # the others (clk_phy) never left the gate's net
   set pins {}
   set rest {}
+  set has_gate_branch 0
   foreach iterm $others {
     if { [[[$iterm getInst] getMaster] getName] eq "byte_lane" } {
       lappend pins $iterm
+    } elseif { [string match *_gates_buf [[$iterm getInst] getName]] } {
+      set has_gate_branch 1
     } else {
       lappend rest $iterm
     }
+  }
+  # Every gate drives a gate-branch buffer, a dummy one where no synthesis gate hangs below it
+  if { !$has_gate_branch } {
+    lappend dummy_buffers [buffer_beside ${base}_gates_buf BUFx12f_ASAP7_75t_SL $gate $gate_net NULL \
+      [expr { round(2.5 * $dbu) }]]
+    incr dummy_loads
   }
   if { [llength $pins] > 0 } {
     set lane_net [odb::dbNet_create $block ${base}_lane]
@@ -179,74 +210,8 @@ foreach gate $set_gates {
 puts "Clock trunk: [llength $set_gates] divider gates, $lane_buffers lane buffers, $tree_buffers tree\
   buffers, $dummy_loads dummy loads"
 
-# Balance of the gate trees
-# The tree builder builds the tree below each gate on its own, so trees of one domain end at
-# different depths. Each tree whose registers see their clock earlier on average than the
-# latest tree's, at SS, gets a chain of buffers between its tree buffer and its tree. With both
-# corners loaded a divided clock takes the slow latency up to its gate at both, which leaves the
-# slow figures true.
-# Off unless TOP_TREE_BALANCE is 1: on its own it leaves the spread inside each tree, where
-# registers behind a second gate come late (runs/top-tree-trial-1.rst).
-if { [env_var_equals TOP_TREE_BALANCE 1] } {
-  source /opt/signoff/sdc.tcl
-  set ::clock_tree_built 1
-  read_sdc $::env(LEVEL_SDC_FILE)
-  estimate_parasitics -placement
-
-  proc tree_mean { clock } {
-    lassign [::clock_arrival::measure $clock] name pins means
-    if { ![dict exists $means slow] } {
-      utl::error FLW 992 "Clock trunk: no slow-corner arrival for $clock."
-    }
-    return [expr { [dict get $means slow] * 1e12 }]
-  }
-
-  set balanced {}
-  for { set lane 0 } { $lane < 4 } { incr lane } {
-    dict set balanced clk_h_l$lane "lane_clk_h\\\[$lane\\\]_tree_buf"
-    dict set balanced clk_q_l$lane "lane_clk_q\\\[$lane\\\]_tree_buf"
-  }
-  dict set balanced clk_h shared_clk_h_tree_buf
-  dict set balanced clk_q shared_clk_q_tree_buf
-  set means {}
-  dict for {clock name} $balanced {
-    if { [$block findInst $name] == "NULL" } {
-      utl::error FLW 993 "Clock trunk: no tree buffer $name for $clock."
-    }
-    dict set means $clock [tree_mean $clock]
-  }
-  set target [tcl::mathfunc::max {*}[dict values $means]]
-  set stage_ps 14.0
-  set chained 0
-  dict for {clock name} $balanced {
-    set stages [expr { int(round(([dict get $means $clock] - $target) / -$stage_ps)) }]
-    if { $stages < 1 } {
-      continue
-    }
-    set head [$block findInst $name]
-    set output [$head findITerm Y]
-    set tree_net [$output getNet]
-    $output disconnect
-    set previous $output
-    for { set stage 1 } { $stage <= $stages } { incr stage } {
-      set net [odb::dbNet_create $block ${name}_delay$stage]
-      $net setSigType CLOCK
-      $previous connect $net
-      set master [expr { $stage == $stages ? "BUFx12f_ASAP7_75t_SL" : "BUFx4f_ASAP7_75t_SL" }]
-      set cell [buffer_beside ${name}_delay$stage $master $head $net NULL \
-        [expr { round((1.0 + $stage) * $dbu) }]]
-      set previous [$cell findITerm Y]
-    }
-    $previous connect $tree_net
-    incr chained $stages
-  }
-  estimate_parasitics -placement
-  set line ""
-  dict for {clock name} $balanced {
-    append line [format " %s %.1f/%.1f" $clock [dict get $means $clock] [tree_mean $clock]]
-  }
-  puts "Clock trunk: $chained delay buffers; mean register arrival at SS before/after (ps):$line"
-}
+# Every register tree on its lanes' mean
+source $::env(PROJECT_DIR)/flow/scripts/top_clock_balance.tcl
 
 source $::env(PROJECT_DIR)/flow/scripts/post_cts.tcl
 

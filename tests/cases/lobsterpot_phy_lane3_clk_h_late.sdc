@@ -5,7 +5,7 @@
 source $::env(PROJECT_DIR)/constraints/lobsterpot_phy.func.sdc
 
 set late_gates 0
-foreach gate [get_cells -hierarchical -filter "ref_name == ICGx1_ASAP7_75t_R" *] {
+foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
   if { [regexp {g_lane\[3\][./]u_set[./]u_gate_h[./]u_icg$} [get_full_name $gate]] } {
     set_assigned_delay -cell -from [get_pins -of_objects $gate -filter "lib_pin_name == CLK"] \
       -to [get_pins -of_objects $gate -filter "lib_pin_name == GCLK"] 300

@@ -102,9 +102,11 @@ Open (signoff/pending):
   means (the step kept behind `TOP_TREE_BALANCE=1`) cut the crossings to 117 ps but not the hold
   misses; the gates inside each tree must first be fed early by the length of their own trees.
 - The top's hold: functional hold was left unrepaired, since buffering the skew away would add
-  some 10,000 cells; shift hold misses by up to 336 ps on registers behind the clock gates,
-  which the flow's shift-mode repair does not see (the shift SDC holds their test enable at 1,
-  and OpenSTA then passes them no edge). Output hold of `apb_prdata` in shift mode misses too.
+  some 10,000 cells; shift hold misses by up to 336 ps, from pclk registers, which take
+  scan_clk through the APB mux, to registers behind the clock gates, which take it some 400 ps
+  later. The flow's shift-mode sessions now time those registers (`shift-timing-1`), and the
+  top's shift repair then stops at its buffer limit (RSZ-0060 after 10,727 buffers). Output
+  hold of `apb_prdata` in shift mode misses too.
 - The trunk once extracted: the shared tap comes 60 ps before the lane taps (67.2 ps of spread,
   limit 20), since its branch was trimmed on the placement estimate; the twelve lane pins
   spread 23.2 ps (limit 20), each lane's three within 12.5 ps.
@@ -122,8 +124,6 @@ Open (signoff/pending):
 - Routing time: the top's detailed routing spends most of its 2 h 34 min in the north strip,
   which holds 96% of the violations after the second pass; the next floorplan gives the strip
   more room.
-- Flat timing in shift mode leaves out the registers behind the clock gates (OpenSTA passes no
-  edge through a gate held open), and the script says so with a FAIL line.
 - The top's own logic is three times the plan's estimate of 16,000 cells, most of it in
   training; without buffers and ties it stays under the 48,000 of the size check.
 - Six mutants survive in the lane (`signoff-lane-2`) without a better test yet.
