@@ -129,9 +129,13 @@ set_output_delay {*}$apb -max 5000 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
 
 # Scan chains
-# Scan data does not move in this mode, but SI pins still have timing checks. A clk_q edge
-# lies at least one clk_phy period from the next edge of every clock that a chain may start
-# or end in, pclk included (1250 ps), so the ports are timed on clk_q.
+# Scan data does not move in this mode, but SI pins still have timing checks. The ports of the
+# top's own chains are timed on clk_q, whose edges lie at least one clk_phy period from the
+# next edge of every clock that a chain may start or end in, pclk included (1250 ps). The
+# lanes' chains 3 and 4 run on clk_phy and clk_h and the others on clk_q, so their ports are
+# timed on the clock of their chain, from its mean arrival at the top's registers of that
+# lane, which the clock step puts on the lane's own registers. (Timed on the shared clk_q, whose
+# tree ends later, a lane 3 chain on clk_phy missed by up to 212 ps.)
 # Chains 6 and 7 of each lane hold its capture FIFO on the lane's strobe tree, which the top
 # does not buffer. Their ports are timed on that strobe, from its mean arrival at the lane's
 # registers. They sit at the southwest corner, up to 350 um from lane 3, so the tester gets
@@ -152,11 +156,24 @@ foreach lane {0 1 2 3} {
   set_output_delay {*}$strobe -max 100 $strobe_outputs
   set_output_delay {*}$strobe -min 0 $strobe_outputs
 }
+set lane_chain_ports {}
+foreach lane {0 1 2 3} {
+  foreach {chain clock} [list 0 clk_q_l$lane 1 clk_q_l$lane 2 clk_q_l$lane 3 clk_phy \
+    4 clk_h_l$lane 5 clk_q_l$lane] {
+    set bit [expr {8 + 8 * $lane + $chain}]
+    set reference [at_mean_arrival $clock]
+    set_input_delay {*}$reference -max 300 [get_ports scan_in\[$bit\]]
+    set_input_delay {*}$reference -min 0 [get_ports scan_in\[$bit\]]
+    set_output_delay {*}$reference -max 300 [get_ports scan_out\[$bit\]]
+    set_output_delay {*}$reference -min 0 [get_ports scan_out\[$bit\]]
+    lappend lane_chain_ports scan_in\[$bit\] scan_out\[$bit\]
+  }
+}
 set core_scan_inputs {}
 set core_scan_outputs {}
 foreach port [get_ports scan_*] {
   set name [get_full_name $port]
-  if { $name in $strobe_chain_ports || $name in {scan_clk scan_en} } {
+  if { $name in $strobe_chain_ports || $name in $lane_chain_ports || $name in {scan_clk scan_en} } {
     continue
   }
   if { [get_property $port direction] eq "input" } {

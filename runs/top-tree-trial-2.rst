@@ -59,6 +59,25 @@ buffer of its own. A run of the step without the repair on the same tree showed 
 (eight stages) and the divider-set registers at their target; the lockup latch change has not
 been run on this placement.
 
+A fourth trial added both, and split every divider gate's registers into parts of at most
+250 by position, each on a buffer beside the gate with a tree of its own: on the first new
+layout (top-early-1) the shared clk_q gate's 869 registers had come out of the tree builder 110
+ps deep with their mean 50 ps after the lanes'. It also ends each chain in a copy of the cell it
+follows, since leaf chains ending in a BUFx12f had left 264 clock pins over the slew limit at
+TT. The project's reports on its database::
+
+    SS                                  top-cts-1       trial-2, fourth
+    clk_phy skew                        251.1 ps        4.9 ps
+    clk_h skew                          200.7 ps        71.1 ps
+    clk_q skew                          239.9 ps        80.9 ps (limit 80)
+    clk_h insertion, top registers      544 to 745 ps   516 to 587 ps
+    clk_q insertion, top registers      447 to 687 ps   572 to 652 ps
+    clk_h to clk_q arrival difference   170.4 ps        81.7 ps
+    clk_q to clk_h arrival difference   193.2 ps        88.7 ps
+    lane pins, worst lane / twelve      9.3 / 9.8 ps    13.1 / 13.5 ps
+    clk_dfi_a, clk_dfi_b against their DFI registers' mean: -19.8 and -21.6 ps (SS),
+    -13.4 and -15.8 ps (FF), limit 30 ps (new check in scripts/trunk_report.tcl)
+
 Not checked here: hold (the clock step's figures mix the corners for divided clocks), the routed
 and extracted figures, and the shift-mode clocks. The layouts with the new RTL run the same step
 (top-early-1).

@@ -144,4 +144,42 @@ dict for {clock pins} $sinks {
     [spread $times]]
 }
 
+# Forwarded DFI clocks against their channel's DFI registers
+# The DFI port budgets count from the mean clk_q arrival at those registers, and the controller
+# times DFI against the forwarded clock, so the two must leave together. The limit is the kit's
+# window for registers on port paths, 30 ps.
+foreach {port lanes} {clk_dfi_a {0 1} clk_dfi_b {2 3}} {
+  set object [get_ports $port]
+  if { $object eq "" } {
+    stop "no port $port"
+  }
+  set port_time ""
+  dict for {key time} [::clock_arrival::edges [lindex [[sta::get_port_pin $object] vertices] 0] rise max] {
+    if { [lindex $key 2] eq "rise" } {
+      set port_time [ps $time]
+    }
+  }
+  if { $port_time eq "" } {
+    stop "no clock arrival at port $port"
+  }
+  set times {}
+  foreach lane $lanes {
+    if { ![dict exists $sinks clk_q_l$lane] } {
+      stop "no registers on clk_q_l$lane"
+    }
+    dict for {pin corners} [dict get $sinks clk_q_l$lane] {
+      if { [regexp {g_slice\[[0-3]\][./]u_dfi_pipe} [get_full_name $pin]] } {
+        lappend times [ps [lindex [dict values $corners] 0]]
+      }
+    }
+  }
+  if { [llength $times] == 0 } {
+    stop "no DFI registers for $port"
+  }
+  set mean [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
+  verdict [expr { abs($port_time - $mean) <= 30.0 }] [format \
+    "%s leaves at %.1f ps, its %d DFI registers' mean %.1f ps, offset %+.1f ps, limit 30 ps" \
+    $port $port_time [llength $times] $mean [expr { $port_time - $mean }]]
+}
+
 exit $::failed

@@ -139,10 +139,16 @@ proc insert_chain { head stages { with_blocks 0 } } {
   set count [expr { [dict exists $::balance_chains $base] ? [dict get $::balance_chains $base] : 0 }]
   dict set ::balance_chains $base [expr { $count + $stages }]
   lassign [$head getLocation] x y
+  # The last stage drives what the head drove, so it copies a buffer head's cell: a leaf chain
+  # ending in a weaker cell than the tree's leaf buffer left 264 clock pins over the slew limit
+  set last_master $::balance_driver_master
+  if { [regexp {^BUF} [[$head getMaster] getName]] } {
+    set last_master [[$head getMaster] getName]
+  }
   set input $net
   for { set stage 1 } { $stage <= $stages } { incr stage } {
     set index [expr { $count + $stage }]
-    set master [expr { $stage == $stages ? $::balance_driver_master : $::balance_stage_master }]
+    set master [expr { $stage == $stages ? $last_master : $::balance_stage_master }]
     set cell [odb::dbInst_create $block [$db findMaster $master] ${base}_delay$index]
     $cell setLocation [expr { $x + round((1.0 + 0.6 * $stage) * $dbu) }] $y
     $cell setPlacementStatus PLACED
@@ -245,19 +251,14 @@ proc leaf_driver { net_name } {
 # A register alone at a leaf far from its tree, or one well after its own leaf, such as a scan
 # lockup latch that opens on the falling edge, which the tree passes some 35 ps later than the
 # rising one, can see its clock 90 ps after the rest of its tree. It gets a buffer of its own
-# fed from the top of the tree, and the leaf chains below bring it to the target.
-proc tree_top_net { leaf_net } {
-  set net [[ord::get_db_block] findNet $leaf_net]
-  set top NULL
-  while { $net != "NULL" } {
-    set driver [$net getFirstOutput]
-    if { $driver == "NULL" || ![string match clkbuf_* [[$driver getInst] getName]] } {
-      break
-    }
-    set top [[[$driver getInst] findITerm A] getNet]
-    set net $top
+# fed from the net above its leaf. (Fed from the top of the tree, three such buffers loaded the
+# shared clk_q tree's root and made all of it 50 ps later.)
+proc tree_parent_net { leaf_net } {
+  set driver [[[ord::get_db_block] findNet $leaf_net] getFirstOutput]
+  if { $driver == "NULL" || ![string match clkbuf_* [[$driver getInst] getName]] } {
+    return NULL
   }
-  return $top
+  return [[[$driver getInst] findITerm A] getNet]
 }
 
 set targets $::balance_targets
@@ -277,7 +278,7 @@ dict for {name tree} $trees {
     if { [llength $mates] > 2 && $time < [mean $mates] + 20.0 } {
       continue
     }
-    set top [tree_top_net [$leaf getName]]
+    set top [tree_parent_net [$leaf getName]]
     if { $top == "NULL" } {
       continue
     }
@@ -301,7 +302,7 @@ if { $lone > 0 } {
   estimate_parasitics -placement
   set trees [measure_trees]
 }
-puts "Clock balance: $lone lone late registers fed from the top of their trees"
+puts "Clock balance: $lone lone late registers fed from above their leaves"
 
 set chained {}
 foreach round {heads leaves leaves} {

@@ -602,6 +602,56 @@ report_taps $latencies "taps after legalisation"
 unset_propagated_clock [all_clocks]
 set ::trunk_buffers [dict keys $buffers]
 
+# Large register trees in parts
+# The tree builder gave the shared clk_q gate's 869 registers one tree 110 ps deep from its first
+# leaf to its last, with its mean 50 ps after the lanes' clk_q registers, and no chain makes a
+# tree earlier. A divider gate with more than 400 registers drives them through parts of at most
+# 250, split by position, each on a buffer beside the gate and given a tree of its own.
+set ::trunk_parts {}
+set part_master [$db findMaster BUFx12f_ASAP7_75t_SL]
+dict for {group instances} $members {
+  foreach gate $instances {
+    if { ![is_clock_gate $gate] } {
+      continue
+    }
+    set net [clock_gate_output $gate]
+    if { $net == "NULL" } {
+      continue
+    }
+    set registers {}
+    foreach iterm [loads $net] {
+      set inst [$iterm getInst]
+      if { ![[$inst getMaster] isBlock] && ![string match *_gates_buf [$inst getName]] } {
+        lassign [iterm_point $iterm] x y
+        lappend registers [list $x $y $iterm]
+      }
+    }
+    if { [llength $registers] <= 400 } {
+      continue
+    }
+    set count [expr { int(ceil([llength $registers] / 250.0)) }]
+    set registers [lsort -real -index 0 $registers]
+    set size [expr { int(ceil([llength $registers] / double($count))) }]
+    set base [$net getName]
+    lassign [$gate getLocation] gate_x gate_y
+    for { set part 0 } { $part < $count } { incr part } {
+      set part_buffer [odb::dbInst_create $block $part_master ${base}_part$part]
+      $part_buffer setLocation [expr { $gate_x + round((4.0 + 1.5 * $part) * $dbu) }] $gate_y
+      $part_buffer setPlacementStatus PLACED
+      set part_net [odb::dbNet_create $block ${base}_part$part]
+      $part_net setSigType CLOCK
+      [$part_buffer findITerm A] connect $net
+      [$part_buffer findITerm Y] connect $part_net
+      foreach entry [lrange $registers [expr { $part * $size }] [expr { ($part + 1) * $size - 1 }]] {
+        set iterm [lindex $entry 2]
+        $iterm disconnect
+        $iterm connect $part_net
+      }
+      lappend ::trunk_parts $part_net
+    }
+  }
+}
+
 # Nets for the tree builder
 # Every clock gate output below the taps and the APB clock get a tree when they have more than
 # four sinks. A gate further down gets its own tree only if its net is listed, so the walk goes
@@ -614,7 +664,7 @@ dict for {group instances} $members {
     }
   }
 }
-lappend roots [clock_gate_output $apb_mux] {*}$::trunk_gate_branches
+lappend roots [clock_gate_output $apb_mux] {*}$::trunk_gate_branches {*}$::trunk_parts
 
 set tree_nets {}
 set ::trunk_detached {}
