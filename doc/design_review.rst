@@ -344,3 +344,23 @@ before the second pass.
        strip's room comes from routing over the lanes on M6 and M7 and from moving logic out of
        it.
      - Sign-off goals; congestion by layer at global routing before and after.
+
+Where the design stands on the closure review and cases 5 and 6:
+
+* Cases 5 and 6, and C4, are fixed in the RTL of b81d385. The bench runs ``wrdelay`` and
+  ``reset_clk`` failed on the RTL before it (halves left with the new delay while old ones were
+  in flight, and the tx outputs kept sending while ``clk_rst_n`` alone held the divided clocks)
+  and pass on it, together with the other ten runs. The V4 part of ``training`` passes.
+* C1 and C2 are answered by the clock step of the top (the plan's "Top register trees"). After
+  the tree of the first layout with it (top-early-1, placement estimate), the 41 clk_phy
+  registers lie within 2.2 ps of each other on the lanes' mean, and skew in each domain is
+  within 80 ps at SS; the crossings among the top's own registers still read 111 and 164 ps, on
+  the spread inside the trees that the tree builder makes. No routed figure and no sign-off of
+  the enable-to-gate checks exist yet.
+* C3: each forwarded clock now leaves through a delay chain onto its DFI registers' mean. After
+  the tree of top-early-1 they leave 27 and 29 ps before it at SS and 29 and 33 ps at FF
+  (``scripts/trunk_report.tcl``, limit 30 ps, so ``clk_dfi_b`` misses at FF); the integration
+  notes and the SDC count the DFI budgets from that mean. Not yet measured routed.
+* C5: the die of top-early-1 is 64,470 um2 against the goal of 64,500, with the band of
+  port-buffer rows; global routing by layer is in its record. The strip's own layout has not
+  changed yet.

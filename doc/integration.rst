@@ -72,9 +72,31 @@ the north edge between the channel's two lanes. Both rise on the same clk_phy ed
 in the block, whatever the reset history, so the controller's DFI phase follows the block.
 
 The forwarded clocks are high for 12.5% of the period (469 ps), so the controller must use their
-rising edges only. DFI inputs and outputs are constrained with 1.9 ns of external delay against
-the forwarded clock. The clocks stop while ``clk_rst_n`` is
-asserted and carry ``scan_clk`` in test mode.
+rising edges only. The block's SDC gives the DFI inputs and outputs 1.9 ns of external delay,
+counted from the mean clk_q arrival at the channel's DFI registers. Each forwarded clock leaves
+through a delay chain that brings its port arrival onto that mean, so the same budgets hold
+against the forwarded clock as the controller sees it, within the offset below. The project's
+trunk report measures the offset at SS and FF and holds it to 30 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - offset at SS
+     - offset at FF
+     - run
+   * - ``clk_dfi_a``
+     - -27.0 ps
+     - -28.9 ps
+     - top-early-1, after the clock tree, placement estimate
+   * - ``clk_dfi_b``
+     - -29.2 ps
+     - -33.0 ps (over the 30 ps)
+     - top-early-1, after the clock tree, placement estimate
+
+A negative offset means the clock leaves before the registers' mean. The routed and extracted
+figures follow with the signed-off top. The clocks stop while ``clk_rst_n`` is asserted and
+carry ``scan_clk`` in test mode.
 
 Serializer clock and TX timing
 ------------------------------

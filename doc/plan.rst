@@ -651,9 +651,13 @@ Top register trees
 The lanes are hardened, so their registers see each clock at a fixed offset after their pins:
 the lane's own tree. From the flat timing of the routed lanes (flat-timing-1, at SS), the lane
 registers' mean arrival lies 120 ps after the lane pins for clk_phy, 127 ps for clk_h and 175 ps
-for clk_q. Every top register tree is aimed at the lane pins plus that share, the mean of its
-domain's lane registers, and never at the latest top tree, which would lift the top above the
-714 ps insertion limit and move the top-into-lane crossings away from their 59 ps.
+for clk_q, each within about 25 ps. Every top register tree is aimed inside its domain's lane
+window, and never at the latest top tree, which would lift the top above the 714 ps insertion
+limit and move the top-into-lane crossings away from their 59 ps. Each tree aims at its lanes'
+mean. The top's own registers cross between clk_h and clk_q by the thousand, and the two lane
+means lie about 50 ps apart, so those crossings keep their 100 ps only if the top's trees end
+within about 25 ps of their targets. Aiming the two 20 ps towards each other was tried and
+lifted the late ends of the trees with them (top-early-1).
 
 After the tree builder has built the tree below each gate, the clock step brings each tree to
 its target (``flow/scripts/top_clock_balance.tcl``). It first trims the twelve lane pins to the

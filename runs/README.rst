@@ -259,3 +259,25 @@ reduced by ``convert FILE -resize 900x -colors 64``.
      -
      -
      - top-tree-trial-2.rst
+   * - lane-route-2
+     - 6fa5447
+     - lane
+     - GDS (before its hold ECO), and a sign-off run of it
+     - +47.7 (sign-off, SS)
+     -
+     - func passes; -122 (shift FF)
+     - 0
+     - 0
+     - 4,652
+     - lane-route-2.rst
+   * - top-early-1
+     - d69d289
+     - top (lane views of lane-route-2's clock tree)
+     - global routing
+     - -212.3 (scan ports, before the SDC change)
+     -
+     -
+     - 0
+     -
+     - 42,534 (with macros)
+     - top-early-1.rst

@@ -100,9 +100,9 @@ export SKIP_REPORT_METRICS = 1
 # below the gates to the tree builder through CTS_ARGS. After the tree the SDC is read again,
 # so timing repair sees port budgets that count from the real clock arrival.
 export SKIP_CTS_REPAIR_TIMING = 1
-# The lanes' own tree from their clock pins to their registers' mean at SS, by domain, from
-# the flat timing of the routed lanes (design plan, "Top register trees"); each top tree aims at
-# the lane pins plus this share
+# Where each top tree aims after the lane pins, at SS, by domain (design plan, "Top register
+# trees"): the lanes' own register means, 120, 127 and 175 ps after the pins in the flat timing
+# of the routed lanes
 export TOP_LANE_TREE_PS = clk_phy 120 clk_h 127 clk_q 175
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_clock_trunk.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_post_cts.tcl
