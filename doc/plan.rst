@@ -498,6 +498,43 @@ Configuration reaches the lanes from clk_q registers, so only the APB register f
 pclk. Paths from the shared logic in the west to lanes 2 and 3 are up to 350 um long and are
 registered on the way at clk_h or clk_q.
 
+The plan counted 16,000 cells for the top's own logic. Synthesis of the RTL of 8102482 (the
+second pass) gives 48,651, three times that, with no unit sized in the estimate beyond the
+total. Counted by unit (cells without the SRAMs and lanes, area in um2):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 12 46
+
+   * - unit
+     - cells
+     - area
+     - why it is this large
+   * - training, four lane slices
+     - 26,430
+     - 3,713
+     - Each slice holds a queue of twelve expected 80-bit halves, compares 72 DQ and DMI bits a
+       half with a mismatch counter per pin, and stages a 128-bit capture-log word. The estimate
+       had no per-lane training logic.
+   * - DFI pipeline, four slices
+     - 7,684
+     - 1,084
+     - One register stage each way is about 590 flops a lane, with the pattern insertion muxes in
+       front of the write side.
+   * - core registers
+     - 5,548
+     - 618
+     - The core copy of every configuration register, the status and mismatch read paths and
+       the 128-bit pattern and log words.
+   * - tracking engine
+     - 3,640
+     - 420
+     - Two channels of count filters, baselines and 16-bit offsets for four bytes.
+   * - APB register file, sequencer, log reader, clock and reset unit
+     - 5,349
+     - 627
+     - Close to what the estimate allowed for them.
+
 Training
 ~~~~~~~~
 

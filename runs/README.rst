@@ -281,3 +281,14 @@ reduced by ``convert FILE -resize 900x -colors 64``.
      -
      - 42,534 (with macros)
      - top-early-1.rst
+   * - lane-eco-3, signoff-lane-3
+     - this record's commit
+     - lane
+     - hold ECO of lane-route-2 to GDS, views, whole sign-off run: SIGNOFF PASS
+     - +29.7 (sign-off, SS)
+     - 0
+     - +5.4 (func FF)
+     -
+     - 0 (router), 0 judged DRC markers
+     - 4,648
+     - lane-eco-3.rst

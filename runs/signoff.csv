@@ -2,19 +2,19 @@ name,figure,value
 byte_lane,bench_read_gbytes_per_s,34.13
 byte_lane,bench_read_latency_edges,13
 byte_lane,bench_write_gbytes_per_s,34.13
-byte_lane,cell_area_um2,4528.33
-byte_lane,core_area_um2,6652.56
-byte_lane,die_area_um2,7017.65
+byte_lane,cell_area_um2,4648.07
+byte_lane,core_area_um2,6707.09
+byte_lane,die_area_um2,7073.34
 byte_lane,excepted_endpoints,294
 byte_lane,exceptions,12
-byte_lane,hold_slack_ns,-0.001118
+byte_lane,hold_slack_ns,0.005394
 byte_lane,max_delays_ns,1.1875
 byte_lane,period_ns,0.9375
-byte_lane,power_mw,7.82398
-byte_lane,setup_slack_ns,0.033258
-byte_lane,synth_cells,23887
-byte_lane,timed_endpoints,25422
-byte_lane,wire_length_um,127191
+byte_lane,power_mw,7.67569
+byte_lane,setup_slack_ns,0.029699
+byte_lane,synth_cells,23953
+byte_lane,timed_endpoints,25480
+byte_lane,wire_length_um,125460
 lobsterpot_phy,bench_read_gbytes_per_s,34.13
 lobsterpot_phy,bench_read_latency_edges,13
 lobsterpot_phy,bench_write_gbytes_per_s,34.13

@@ -26,19 +26,19 @@ figures are from `signoff run` on the routed layout, with extracted parasitics.
 | read throughput, workload | at least 34.0 GB/s | 34.13 GB/s | bench `workload` |
 | write throughput, workload | at least 34.0 GB/s | 34.13 GB/s | bench `workload` |
 | read latency, FIFO read to `dfi_rddata`, worst start phase | 20 clk_phy edges (5 DFI cycles) | 13 edges | bench `phases` |
-| bench | 11 runs, under 40 s, BENCH PASS | 11 of 11 pass | `signoff-lane-2` |
-| line and branch coverage | 90% | lane 100% and 100%, top 98.9% and 98.0% | `signoff-lane-2`, CI |
-| mutants, lane draw | 85% of 30, 70% of 20 control | passes, six survivors listed | `signoff-lane-2` |
-| lane setup slack, SS, func | 0 | +33.3 ps | `signoff-lane-2` |
-| lane hold slack, FF, func and shift | 0 | +1.4 ps (func), -1.1 ps on 10 ports (shift) | `signoff-lane-2` |
-| lane skew in one domain | 80 ps | 22.9 to 35.9 ps at SS, 19.2 to 29.6 ps at FF | `lane-eco-2`, `scripts/clock_report.tcl` |
-| lane tree insertion, its share of 595 and 714 ps | 250 ps | 162 to 238 ps at SS | `lane-eco-2`, `scripts/clock_report.tcl` |
-| ratio crossings inside the lane, its share of 100 ps | 60 ps | 55.8 ps at SS, 34.7 ps at FF | `lane-eco-2`, `scripts/clock_report.tcl` |
-| Gray pointer bit arrival spread | 300 ps | 66.2 ps at SS, 33.8 ps at FF | `lane-eco-2`, `scripts/clock_report.tcl` |
-| lane static IR drop | 1.0% of the 3% per rail | 0.47% (VDD), 0.42% (VSS) | `signoff-lane-2` |
-| lane DRC, LVS, routing | clean | 0 router violations, 0 judged DRC markers, LVS passes | `signoff-lane-2` |
-| lane power, workload | none set | 7.82 mW | `signoff-lane-2` |
-| lane cells placed, utilization | about 26,000, 58% at the start | 28,876, 67.4% after scan, tree and hold buffers, before the ECO's 1,090 hold buffers | `signoff-lane-1` |
+| bench | 12 runs at most, under 40 s, BENCH PASS | 12 of 12 pass | `signoff-lane-3` |
+| line and branch coverage | 90% | passes at both levels | `signoff-lane-3`, CI |
+| mutants | 85% of 30, 70% of 20 control | passes at both levels; four lane survivors and three top survivors listed | `signoff-lane-3`, CI |
+| lane setup slack, every mode and corner | 0 | +29.7 ps (func SS) | `signoff-lane-3` |
+| lane hold slack, every mode and corner | 0 | +5.4 ps (func FF), +6.1 ps (shift FF) | `signoff-lane-3` |
+| lane skew in one domain | 80 ps | 20.2 to 35.2 ps at SS, 15.4 to 36.2 ps at FF | `lane-eco-3`, `scripts/clock_report.tcl` |
+| lane tree insertion, its share of 595 and 714 ps | 250 ps | 163 to 237 ps at SS | `lane-eco-3`, `scripts/clock_report.tcl` |
+| ratio crossings inside the lane, its share of 100 ps | 60 ps | 64.1 ps at SS (clk_h to clk_q, misses its share), 42.4 ps at FF | `lane-eco-3`, `scripts/clock_report.tcl` |
+| Gray pointer bit arrival spread | 300 ps | 67.3 ps at SS, 34.4 ps at FF | `lane-eco-3`, `scripts/clock_report.tcl` |
+| lane static IR drop | 1.0% of the 3% per rail | 0.44% (3.1 mV) | `signoff-lane-3` |
+| lane DRC, LVS, routing | clean | 0 router violations, 0 judged DRC markers, LVS passes | `signoff-lane-3` |
+| lane power, workload | none set | 7.68 mW | `signoff-lane-3` |
+| lane outline, utilization | 7,100 um2 | 68.58 x 103.14 um (7,073 um2), 58% at placement, 70% after scan, tree and 4,953 hold cells | `lane-route-2` |
 | clk_phy trunk, five taps | within 20 ps | 67.2 ps at SS, 50.1 ps at FF, routed and extracted (shared tap 60 ps early; lane taps within 11.5 ps); 3.0 ps after the tree, estimated | `top-route-2`, `top-cts-1`, `scripts/trunk_report.tcl` |
 | the three clock pins of a lane | within 15 ps | 2.6 to 12.5 ps at SS, 0.6 to 8.9 ps at FF, routed and extracted | `top-route-2`, `scripts/trunk_report.tcl` |
 | the twelve lane clock pins | within 20 ps | 23.2 ps at SS, 17.5 ps at FF, routed and extracted | `top-route-2`, `scripts/trunk_report.tcl` |
@@ -46,6 +46,7 @@ figures are from `signoff run` on the routed layout, with extracted parasitics.
 | divided clock insertion, top registers | 714 ps | 560 to 739 ps (clk_h), 470 to 682 ps (clk_q) at SS, routed and extracted | `top-route-2`, `scripts/clock_report.tcl` |
 | clock insertion to the lane registers, flat | 595 ps (clk_phy), 714 ps (clk_h, clk_q) | 558 ps, 568 ps, 597 ps at SS | `flat-timing-1` |
 | ratio crossings, top registers | 100 ps | 205 ps at SS, routed and flat; top into lanes 59 ps | `flat-timing-1` |
+| top clocks after the second pass's clock step, placement estimate | skew 80 ps, crossings 100 ps, lane pins 15 and 20 ps | skew 2.2, 78.7 and 79.8 ps at SS (clk_phy, clk_h, clk_q), clk_q 87.9 ps at FF; crossings among the top's registers 111.4 and 164.3 ps; lane pins within 11.9 ps, twelve within 15.3 ps | `top-early-1` |
 | top setup slack, every mode and corner | 0 | passes (sign-off); flat: -22.3 ps on one functional-mode scan port path at SS | `signoff-top-1`, `flat-timing-1` |
 | top hold slack | 0 | func -107.5 ps (4,065 endpoints miss at FF), shift -336.1 ps at SS (4,588 endpoints miss at FF); functional hold not repaired | `signoff-top-1` |
 | top static IR drop, 30 M9 feed points | 2% | VDD 2.17%, VSS passes | `signoff-top-1` |
@@ -53,82 +54,91 @@ figures are from `signoff run` on the routed layout, with extracted parasitics.
 | top routing | clean | no overflow; detailed routing clean after six passes, 2 h 34 min at 8 threads | `top-route-2` |
 | scan chains, both levels | every chain shifts | lane 8 chains, top 8 chains with 8 lockups, 40 of 40 pass on the final netlists | `scripts/scan_shift_sim.sh`, `top-route-2` |
 | top cells of its own at synthesis | about 16,000 (size check: 48,000 without buffers and ties) | 48,872, of which 44,609 without buffers and ties | `top-place-3` |
+| SLVT share of cells | at most 35% | 0.42% of 170,566 cells (four lanes and the top) | `make check-slvt` on `lane-eco-2` and `top-route-2` |
 | FIFO Gray pointer, every even depth 6 to 16 | one bit per step | passes; fails on a plain Gray pointer | `scripts/fifo_pointer_test.sh` |
 | clk_h and clk_q of all lanes on one clk_phy edge | every edge | 200 clk_h and 100 clk_q edges aligned | `scripts/clock_alignment_sim.sh` |
 | no unknown control output after reset | none | none | `scripts/four_state_sim.sh` |
 
-Both levels are routed to GDS and have a whole sign-off run. The design is not signed off:
-`signoff-lane-2` fails slack on 1.1 ps of hold, and `signoff-top-1` fails slack, electrical,
-clocks, ir, macros, rtl and levels (the lane's verdict), and crossings, which is fixed in the
-configuration since; see signoff/pending.
+The lane is signed off: its second pass (`lane-route-2`, `lane-eco-3`) gives SIGNOFF PASS in
+`signoff-lane-3`. The top is not: its last whole sign-off run (`signoff-top-1`, first pass)
+fails slack, electrical, clocks, ir, macros, rtl, levels and crossings, and its second pass on
+the signed-off lane's views has reached neither routing nor sign-off; see signoff/pending. The
+design is not signed off.
 
 ## Status
 
-RTL freeze: the RTL is frozen at commit 3da8289, the RTL of every layout in this pass. A later
-RTL change needs a reason from a report, a review or a failing test, named in its commit.
+RTL: the first pass was built on the RTL frozen at 3da8289. Since then the RTL changed twice,
+each for a named reason: b81d385 for review cases 5 and 6 (a write-delay change takes effect
+only with the write path empty; `clk_rst_n` alone holds the core until the divided clocks run
+again, the capture FIFOs left running), whose bench runs `wrdelay` and `reset_clk` failed on
+3da8289, and 8102482 for the sign-off rtl check (the LFSR keeps one state instead of four whose
+bits synthesis merged). The layouts of the second pass use this RTL.
 
-The lane figures come from the layout of commit 974f8b9 (`lane-eco-2`, the hold ECO on the
-layout of `lane-route-1`) and its sign-off run (`signoff-lane-2`). The top's figures come from
-the layout of commits 610b39d and 42cab95 (`top-cts-1`, `top-route-2`, with the final stage
-renaming the trunk nets), its sign-off run (`signoff-top-1`) and flat timing (`flat-timing-1`,
-the script of the commit that records it). The testbench, coverage and mutation figures of the
-top come from commit 15f0d85.
+Where the figures come from: the lane's from its second pass, `lane-route-2` and `lane-eco-3`
+(the flow of commit 0105445), and its sign-off run `signoff-lane-3` (SIGNOFF PASS), recorded in
+the commit that adds `runs/lane-eco-3.rst`; the top's sign-off figures still from the first
+pass, `top-route-2` and `signoff-top-1` (commits 610b39d and 42cab95) with `flat-timing-1` and
+`shift-timing-1`; the top's clock figures of the second pass from `top-tree-trial-2` and
+`top-early-1` (after the clock tree, placement estimate, on the lane's clock-tree views). The
+top's bench, coverage and mutant figures come from a run of those checks on commit 7f3584c.
 
 Closed:
 - Specification (doc/plan.rst), interface (doc/interface.rst) and the review table
-  (doc/design_review.rst).
-- Full RTL of both levels, the reference model and the self-checking top-level testbench.
-- Constraints for both levels in `func` and `shift` mode.
-- Scan chains stitched by location at both levels, each inside one former clock domain, with
-  lockup latches between trees of one domain in the top; all 40 chains shift through the final
-  netlists.
-- The lane from RTL to GDS with its hold ECO (`make -f flow/flow.mk lane-eco`), and a whole
-  sign-off run on it (`signoff-lane-2`): every check but slack passes.
-- The top from RTL to GDS, routed clean (`top-route-2`), with a whole sign-off run
-  (`signoff-top-1`): LVS, routing, equivalence, gate-level simulation, power, bench and coverage
-  pass, and setup passes in every mode and corner.
-- Flat timing across the hierarchy on the routed netlists with each lane copy's SPEF
-  (`flat-timing-1`).
+  (doc/design_review.rst), with the closure review's cases C1 to C5 and the second review's
+  cases 5 and 6.
+- Full RTL of both levels, the reference model and the self-checking top-level testbench, which
+  now covers a write-delay change under traffic, `clk_rst_n` alone in mid-traffic and an idle
+  lane outside the training mask (12 runs).
+- Constraints for both levels in `func` and `shift` mode. The lanes' scan ports are timed on
+  their chain's clock in functional mode.
+- Scan chains stitched by location at both levels; all 40 chains shifted through the first
+  pass's final netlists.
+- Shift-mode sessions of the flow and flat timing time the registers behind test-enabled clock
+  gates (`shift-timing-1`).
+- The top's clock structure (design plan, "Top register trees"): every tree aimed inside its
+  lanes' register window, the divider sets' registers on a matched branch, synthesis gates on an
+  early branch, SRAM pins on their own buffers, the APB mux's test input from the trunk, the
+  forwarded DFI clocks on their DFI registers (`top-tree-trial-2`, `top-early-1`).
+- Every top port has a buffer, and the lanes stand on a band of port-buffer rows
+  (`top-early-1`, 64,470 um2 against the goal of 64,500).
+- The top's flow takes the lane's final views by make dependency.
+- Black-box views of the analog parts (views/, `make check-analog-views`) and the SLVT share
+  (`make check-slvt`: 0.42% of the first pass's cells, limit 35%).
+
+Closed in the second pass, besides: the lane, to GDS with its hold ECO and a whole sign-off run
+that passes (`signoff-lane-3`).
 
 Open (signoff/pending):
-- Lane hold in shift mode at FF: -1.1 ps on 10 `dfi_wrdata` input ports after the ECO's full
-  reroute. One more ECO round on the routed lane closes it.
-- The top's register trees. The tree builder builds the tree of each divider gate on its own,
-  and inside each tree it balances the registers against the gates below, not against the
-  registers behind those gates, which come about 180 ps late (`top-tree-trial-1`). Skew (to
-  222 ps through the hierarchy, 530 ps on clk_phy with its 41 root-side registers), clk_h
-  insertion (to 739 ps) and ratio crossings among the top's registers (205 ps) miss their
-  budgets; the crossings from the top into the lanes meet theirs (59 ps). Matching the trees'
-  means (the step kept behind `TOP_TREE_BALANCE=1`) cut the crossings to 117 ps but not the hold
-  misses; the gates inside each tree must first be fed early by the length of their own trees.
-- The top's hold: functional hold was left unrepaired, since buffering the skew away would add
-  some 10,000 cells; shift hold misses by up to 336 ps, from pclk registers, which take
-  scan_clk through the APB mux, to registers behind the clock gates, which take it some 400 ps
-  later. The flow's shift-mode sessions now time those registers (`shift-timing-1`), and the
-  top's shift repair then stops at its buffer limit (RSZ-0060 after 10,727 buffers). Output
-  hold of `apb_prdata` in shift mode misses too.
-- The trunk once extracted: the shared tap comes 60 ps before the lane taps (67.2 ps of spread,
-  limit 20), since its branch was trimmed on the placement estimate; the twelve lane pins
-  spread 23.2 ps (limit 20), each lane's three within 12.5 ps.
-- Electrical: the test-mode net into the divider gates' SE pins comes straight from its port
-  (2.2 ns of slew against 0.32), and 1,914 ports have no buffer, since the top sets
-  `DONT_BUFFER_PORTS`. Clock-pin slew at TT reaches 214 ps (limit 60) on 934 pins.
-- IR: VDD drops 2.17% (limit 2%) at lane 3 with the 30 M9 feed points.
-- The top was placed and routed with the views of `lane-route-1`; the ECO'd lane's LEF differs
-  by 36 nm in the west edge of its obstruction (sign-off's macros check), and the top's
-  sign-off reads the ECO'd views.
-- rtl: 604 registers of the top's final netlist (`mismatch_counts`, `push_data`, one LFSR bit,
-  `partial[0]` of each training lane) do not pair with the RTL, and 247 RTL registers have no
-  partner; equivalence with the synthesised netlist and gate-level simulation pass. Not
-  examined further yet.
-- Routing time: the top's detailed routing spends most of its 2 h 34 min in the north strip,
-  which holds 96% of the violations after the second pass; the next floorplan gives the strip
-  more room.
+- The lane's own clock report misses one of its own budgets: clk_h to clk_q 64.1 ps at SS
+  against the 60 ps that the plan gives the lane trees of the 100 ps crossing budget
+  (`lane-eco-3`); sign-off passes.
+- The top is not yet rebuilt on the second pass's lane views, so it has no routed layout or
+  sign-off run with the new RTL, clock step and port buffers. Its pending rows still carry the
+  first pass's figures (`signoff-top-1`), each with the fix that has landed since.
+- The top's own ratio crossings: on `top-early-1` the crossings among the top's registers read
+  111.4 and 164.3 ps at SS (limit 100), and clk_q skew 87.9 ps at FF (limit 80), with the trees
+  on their lanes' means. The cause is the spread inside the trees that the tree builder makes
+  (leaves of one tree up to 50 ps apart, the latest ones beyond reach of a chain). Aiming clk_h
+  and clk_q towards each other, and tighter clusters, were tried and did not help.
+- Clock-pin slew at TT: 148 ps on 166 of 9,092 pins after the tree of `top-early-1` (214 ps on
+  934 in `signoff-top-1`), at leaves of the tree builder.
+- IR: VDD drops 2.17% (limit 2%) at lane 3 in `signoff-top-1`. Where it builds is not yet
+  analysed, since the sign-off's drop check needs a routed layout.
+- The north strip keeps its layout; global routing of `top-early-1` used 30 to 36% of M2 and
+  M3 and 1.4% of M7, without overflow. The strip's room is not yet measured by region.
+- Forwarded DFI clocks leave 27 to 33 ps before their DFI registers' mean after the tree
+  (`clk_dfi_b` -33.0 ps at FF against the trunk report's 30 ps, `top-early-1`); the chains are
+  set in a session with both corners loaded, whose divided-clock latency mixes them. The
+  routed figure is not measured.
+- Top hold: functional and shift repair at every corner on the rebuilt top, and its buffer count
+  against the 6,389 of the stopped first attempt, are not yet run.
+- Mutants: three survive in the top's draw (a lane's write-busy reset, a training lane's request
+  hold, the core's request condition) and six in the lane's first-pass draw, without better
+  tests yet.
 - The top's own logic is three times the plan's estimate of 16,000 cells, most of it in
   training; without buffers and ties it stays under the 48,000 of the size check.
-- Six mutants survive in the lane (`signoff-lane-2`) without a better test yet.
-- Review finding V4 (an idle lane outside the training mask during a run) has no test, and V3
-  (FIFO depth) is kept with its reason, see doc/design_review.rst.
+- Repeated code that `duplicates` lists in the testbench's new runs, the analog view generator
+  and the clock trunk script is not yet factored.
 
 ## Using the repository
 
@@ -139,13 +149,14 @@ read_slang, Verilator 5, Icarus Verilog 13 and KLayout.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: everything CI runs (source checks, own scripts, the lane through placement, early sign-off) |
-| `make bench` | the eleven bench runs with Verilator |
+| `make bench` | the twelve bench runs with Verilator |
 | `make check-fifo`, `make check-xsim`, `make check-clocks` | the FIFO pointer test, the four-state simulation, the clock-alignment simulation |
 | `make -f flow/flow.mk lane-final lane-abstract lane-eco lane-eco-abstract LANE_ABSTRACT_SOURCE=6_final` | the lane to GDS, its hold ECO (the eco variant) and its views |
-| `make -f flow/flow.mk top-final LANE_ABSTRACT_SOURCE=6_final TOP_LANE_RESULTS=$PWD/build/flow/byte_lane/results/asap7/byte_lane/eco` | the top to GDS on the ECO'd lane, with its hold stage at FF after global routing |
+| `make -f flow/flow.mk top-final` | the top to GDS on the ECO'd lane's views, which it builds first if they are stale, with its hold stage at FF after global routing; `TOP_LANE_STAGE=early LANE_ABSTRACT_SOURCE=4_cts` takes the lane's clock-tree views instead, for trials |
 | `make signoff` | both levels to GDS, `signoff run` at each level and the project's own checks (hours) |
 | `make -f flow/flow.mk handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff |
 | `make check-scan`, `make check-scan-cases` | the scan shift through every chain of both placed levels, and the small cases with their defective copies |
+| `make check-analog-views`, `make check-slvt`, `make check-slvt-cases` | the analog parts' views against a stand-in of the block, the SLVT share of the final netlists, and their defective cases |
 | `make -f flow/flow.mk lane-clocks top-clocks flat-timing` | clock figures per level and flat timing across the hierarchy |
 | `signoff run signoff/byte_lane.toml` | sign-off of a level (after the flow has built it) |
 
