@@ -41,3 +41,8 @@ layout=base``) passed every check it had reached but slack: hold passes in funct
 every corner, setup everywhere; shift mode misses hold, -184 ps at SS and -122 ps at FF from
 ``scan_in[6]`` to the capture FIFO's scan-in pins (555 endpoints at FF), which the ECO's shift
 pass repairs.
+
+The stages before the clock step were stamped by hand twice (``flow/scripts/stage.sh`` with its
+stamp written and the stage not run), after changes that reach only the clock step: the lane
+configuration's repair arguments and hold margin, and ``flow/scripts/post_cts.tcl``'s hold
+buffer cells. Synthesis, floorplan and placement of this layout are those of the first make.
