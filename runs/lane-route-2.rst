@@ -45,4 +45,6 @@ pass repairs.
 The stages before the clock step were stamped by hand twice (``flow/scripts/stage.sh`` with its
 stamp written and the stage not run), after changes that reach only the clock step: the lane
 configuration's repair arguments and hold margin, and ``flow/scripts/post_cts.tcl``'s hold
-buffer cells. Synthesis, floorplan and placement of this layout are those of the first make.
+buffer cells. Synthesis, floorplan and placement of this layout come from the first attempt,
+whose second make ran floorplan and placement again after the shift-mode Liberty script, then
+still hashed into the lane's stages, had changed.
