@@ -292,3 +292,14 @@ reduced by ``convert FILE -resize 900x -colors 64``.
      - 0 (router), 0 judged DRC markers
      - 4,648
      - lane-eco-3.rst
+   * - top-final-1
+     - 7b893a6
+     - top (views of lane-eco-3)
+     - clock tree (run going on)
+     -
+     -
+     -
+     -
+     -
+     -
+     - top-final-1.rst

@@ -46,7 +46,7 @@ figures are from `signoff run` on the routed layout, with extracted parasitics.
 | divided clock insertion, top registers | 714 ps | 560 to 739 ps (clk_h), 470 to 682 ps (clk_q) at SS, routed and extracted | `top-route-2`, `scripts/clock_report.tcl` |
 | clock insertion to the lane registers, flat | 595 ps (clk_phy), 714 ps (clk_h, clk_q) | 558 ps, 568 ps, 597 ps at SS | `flat-timing-1` |
 | ratio crossings, top registers | 100 ps | 205 ps at SS, routed and flat; top into lanes 59 ps | `flat-timing-1` |
-| top clocks after the second pass's clock step, placement estimate | skew 80 ps, crossings 100 ps, lane pins 15 and 20 ps | skew 2.2, 78.7 and 79.8 ps at SS (clk_phy, clk_h, clk_q), clk_q 87.9 ps at FF; crossings among the top's registers 111.4 and 164.3 ps; lane pins within 11.9 ps, twelve within 15.3 ps | `top-early-1` |
+| top clocks after the second pass's clock step, placement estimate | skew 80 ps, crossings 100 ps, lane pins 15 and 20 ps | on the signed-off lane's views: skew 4.7, 90.4 and 75.8 ps at SS (clk_phy, clk_h, clk_q), clk_q 82.4 ps at FF; crossings among the top's registers 105.1 and 123.4 ps; lane pins within 12.2 ps, twelve within 12.7 ps, forwarded clocks 21 to 30 ps before their DFI registers' mean | `top-final-1` |
 | top setup slack, every mode and corner | 0 | passes (sign-off); flat: -22.3 ps on one functional-mode scan port path at SS | `signoff-top-1`, `flat-timing-1` |
 | top hold slack | 0 | func -107.5 ps (4,065 endpoints miss at FF), shift -336.1 ps at SS (4,588 endpoints miss at FF); functional hold not repaired | `signoff-top-1` |
 | top static IR drop, 30 M9 feed points | 2% | VDD 2.17%, VSS passes | `signoff-top-1` |
@@ -112,12 +112,14 @@ Open (signoff/pending):
 - The lane's own clock report misses one of its own budgets: clk_h to clk_q 64.1 ps at SS
   against the 60 ps that the plan gives the lane trees of the 100 ps crossing budget
   (`lane-eco-3`); sign-off passes.
-- The top is not yet rebuilt on the second pass's lane views, so it has no routed layout or
-  sign-off run with the new RTL, clock step and port buffers. Its pending rows still carry the
+- The top's second pass on the signed-off lane's views (`top-final-1`) has reached its clock
+  tree; it has no routed layout or sign-off run yet with the new RTL, clock step and port
+  buffers. Its pending rows still carry the
   first pass's figures (`signoff-top-1`), each with the fix that has landed since.
-- The top's own ratio crossings: on `top-early-1` the crossings among the top's registers read
-  111.4 and 164.3 ps at SS (limit 100), and clk_q skew 87.9 ps at FF (limit 80), with the trees
-  on their lanes' means. The cause is the spread inside the trees that the tree builder makes
+- The top's own ratio crossings and skew: on the signed-off lane's views after the tree
+  (`top-final-1`) the crossings among the top's registers read 105.1 and 123.4 ps at SS (limit
+  100), clk_h skew 90.4 ps at SS and clk_q 82.4 ps at FF (limit 80), with the trees on their
+  lanes' means. The cause is the spread inside the trees that the tree builder makes
   (leaves of one tree up to 50 ps apart, the latest ones beyond reach of a chain). Aiming clk_h
   and clk_q towards each other, and tighter clusters, were tried and did not help.
 - Clock-pin slew at TT: 148 ps on 166 of 9,092 pins after the tree of `top-early-1` (214 ps on
