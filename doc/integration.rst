@@ -86,13 +86,13 @@ trunk report measures the offset at SS and FF and holds it to 30 ps.
      - offset at FF
      - run
    * - ``clk_dfi_a``
-     - -27.0 ps
-     - -28.9 ps
-     - top-early-1, after the clock tree, placement estimate
+     - -27.6 ps
+     - -29.7 ps
+     - top-final-1, after the clock tree, placement estimate
    * - ``clk_dfi_b``
-     - -29.2 ps
-     - -33.0 ps (over the 30 ps)
-     - top-early-1, after the clock tree, placement estimate
+     - -21.4 ps
+     - -28.0 ps
+     - top-final-1, after the clock tree, placement estimate
 
 A negative offset means the clock leaves before the registers' mean. The routed and extracted
 figures follow with the signed-off top. The clocks stop while ``clk_rst_n`` is asserted and

@@ -78,8 +78,9 @@ Where the figures come from: the lane's from its second pass, `lane-route-2` and
 (the flow of commit 0105445), and its sign-off run `signoff-lane-3` (SIGNOFF PASS), recorded in
 the commit that adds `runs/lane-eco-3.rst`; the top's sign-off figures still from the first
 pass, `top-route-2` and `signoff-top-1` (commits 610b39d and 42cab95) with `flat-timing-1` and
-`shift-timing-1`; the top's clock figures of the second pass from `top-tree-trial-2` and
-`top-early-1` (after the clock tree, placement estimate, on the lane's clock-tree views). The
+`shift-timing-1`; the top's clock figures of the second pass from `top-tree-trial-2`,
+`top-early-1` (on the lane's clock-tree views) and `top-final-1` (on the signed-off lane's
+views, commit 7b893a6's flow), all after the clock tree with placement-estimated parasitics. The
 top's bench, coverage and mutant figures come from a run of those checks on commit 7f3584c.
 
 Closed:
@@ -128,10 +129,10 @@ Open (signoff/pending):
   analysed, since the sign-off's drop check needs a routed layout.
 - The north strip keeps its layout; global routing of `top-early-1` used 30 to 36% of M2 and
   M3 and 1.4% of M7, without overflow. The strip's room is not yet measured by region.
-- Forwarded DFI clocks leave 27 to 33 ps before their DFI registers' mean after the tree
-  (`clk_dfi_b` -33.0 ps at FF against the trunk report's 30 ps, `top-early-1`); the chains are
-  set in a session with both corners loaded, whose divided-clock latency mixes them. The
-  routed figure is not measured.
+- Forwarded DFI clocks leave 21 to 30 ps before their DFI registers' mean after the tree on the
+  signed-off lane's views (`top-final-1`, limit 30 ps in the trunk report; on `top-early-1`
+  `clk_dfi_b` was 33.0 ps early at FF). The chains are set in a session with both corners
+  loaded, whose divided-clock latency mixes them. The routed figure is not measured.
 - Top hold: functional and shift repair at every corner on the rebuilt top, and its buffer count
   against the 6,389 of the stopped first attempt, are not yet run.
 - Mutants: three survive in the top's draw (a lane's write-busy reset, a training lane's request
