@@ -9,6 +9,24 @@ create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_clock_uncertainty -setup 300 [get_clocks scan_clk]
 set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 
+# Forwarded DFI clocks
+# The lane 0 and lane 2 sets' fourth gates pass every edge here too, so each forwarded clock
+# port carries scan_clk. It is a clock, as in functional mode, and no data output. (As an output
+# with the budget below, its scan_clk missed hold by 69 ps.)
+set forwarded {}
+foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
+  if {![regexp {g_lane\[(\d)\][./]u_set[./]g_dfi[./]u_gate_dfi[./]u_icg$} [get_full_name $gate] -> lane]} {
+    continue
+  }
+  set port [expr {$lane == 0 ? "clk_dfi_a" : "clk_dfi_b"}]
+  create_generated_clock -name $port -source [get_pins -of_objects $gate -filter "lib_pin_name == CLK"] \
+    -master_clock scan_clk -divide_by 1 [get_ports $port]
+  lappend forwarded $port
+}
+if {[lsort $forwarded] ne {clk_dfi_a clk_dfi_b}} {
+  error "forwarded clock gates found for '$forwarded', not for clk_dfi_a and clk_dfi_b"
+}
+
 # Mode
 # Test mode: clock muxes select scan_clk and the gates' test enables are on.
 set_case_analysis 1 [get_ports test_mode]
@@ -43,9 +61,9 @@ set scan [at_mean_arrival scan_clk]
 
 # Scan chains and functional ports
 # 2000 ps each way for the tester. Functional ports get the same, since the flops behind them
-# shift too and the tester holds the pins. The forwarded clock ports carry scan_clk here.
+# shift too and the tester holds the pins.
 set shift_inputs [get_ports -filter "direction == input" {rx_* dfi_* apb_* scan_in*}]
-set shift_outputs [all_outputs]
+set shift_outputs [get_ports -filter "direction == output" {tx_* dfi_* apb_* scan_out*}]
 set_input_delay {*}$scan -max 2000 $shift_inputs
 set_input_delay {*}$scan -min 0 $shift_inputs
 set_output_delay {*}$scan -max 2000 $shift_outputs

@@ -29,7 +29,14 @@ set shift_odb $::env(OBJECTS_DIR)/top_hold_shift.odb
 set shift_cells $::env(OBJECTS_DIR)/top_hold_shift.txt
 read_db [expr { $pass eq "shift" ? $::env(HOLD_SOURCE_ODB) : $shift_odb }]
 source $::env(PLATFORM_DIR)/setRC.tcl
+# Clock wires on M5, as the tree step estimated them: with the platform's clock RC every tree
+# reads 200 to 350 ps later and thousands of paths seem to miss hold.
+set_wire_rc -clock -layer M5
 set_dont_use $::env(DONT_USE_CELLS)
+# The kit's hold buffers give about twice a buffer's delay per cell, but the platform's
+# don't-use list bars them with every weak cell. With BUFx2 alone the shift pass took 14,188
+# cells and still left 1,727 endpoints short.
+unset_dont_use [get_lib_cells HB*]
 set block [ord::get_db_block]
 
 set before {}
@@ -62,7 +69,8 @@ if { $pass eq "shift" } {
   estimate_parasitics -placement
   hold_report "shift mode at FF, before repair"
   if { "shift" in $::env(TOP_HOLD_MODES) } {
-    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 \
+      -max_buffer_percent 40 -verbose
     hold_report "shift mode at FF, after repair"
   }
   set file [open $shift_cells w]
@@ -76,7 +84,8 @@ read_sdc $::env(LEVEL_SDC_FILE)
 estimate_parasitics -placement
 hold_report "functional mode at FF, before repair"
 if { "func" in $::env(TOP_HOLD_MODES) } {
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 \
+    -max_buffer_percent 40 -verbose
   hold_report "functional mode at FF, after repair"
 }
 
