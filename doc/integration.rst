@@ -128,18 +128,66 @@ estimate, is known. RX data must be valid 375 ps after each ``rdqs_divN`` edge a
 the deserializer must give one more strobe edge after the edge that launches the last word of a
 read.
 
-Views delivered
----------------
+Hand-off set
+------------
 
-The block is handed off as a black box with these views, built by the Makefile from the routed
-database of each level:
+The block is handed off as a black box. ``make handoff`` brings both levels to their final
+layout and views, runs the ratio-crossing report and copies the set into ``build/handoff``, with
+a folder for each level (``byte_lane``, ``lobsterpot_phy``), the analog parts' views in
+``analog`` and the report in ``reports``. The lane is taken from its hold ECO and the top from its
+routed database, signed off or not. ``make -f flow/flow.mk handoff-views`` copies the set from
+layouts and sign-off runs that already exist and runs no stage.
 
-* GDS of ``lobsterpot_phy`` with the four placed ``byte_lane`` partitions
-* LEF abstract with pins and routing blockages up to M7 and power pins on M8 and M9
-* Liberty timing models at SS (0.63 V, 100 C) and FF
-* Verilog netlist and SPEF
-* SDC for the modes ``func`` and ``shift``
-* the timing report of every ratio crossing
+The chip places only ``lobsterpot_phy``. The top's netlist and SPEF stop at its four
+``byte_lane`` instances, so flat simulation and timing read the lane's netlist and SPEF with
+them. In the table, ``LEVEL`` stands for the level's name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 30 42
+
+   * - file
+     - source
+     - use in the chip
+   * - ``LEVEL.gds``
+     - ``6_final.gds`` of the layout
+     - Layout of the block in the chip's GDS. The top's already contains the four lanes.
+   * - ``LEVEL.lef``
+     - abstract of the routed layout, written by the flow
+     - Placement and routing around the block. The top's has pins and routing blockages up to
+       M7 and power pins on M8 and M9.
+   * - ``LEVEL_slow.lib``, ``LEVEL_fast.lib``, ``LEVEL_typical.lib``
+     - timing model of the routed layout with the flow's own extraction, one session a corner
+     - Timing of the chip with the block as one cell, at SS (0.63 V, 100 C), FF (0.77 V, 0 C)
+       and TT (0.70 V, 25 C).
+   * - ``LEVEL.v``
+     - ``6_final.v`` of the layout
+     - Gate-level simulation and flat timing.
+   * - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
+     - extraction of the level's sign-off run, ``build/signoff/LEVEL/parasitics``
+     - Parasitics of the netlist for flat timing. The kit has a single extraction rule deck, so
+       the sign-off run extracts once and the three files are the same.
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - ``constraints/`` at the commit of the manifest
+     - Timing of the netlist in functional and scan-shift mode. The top's external delays are
+       the port budgets given above.
+   * - ``analog/``
+     - ``views/verilog``, ``views/liberty``
+     - Black boxes of the analog parts, described below under Analog part views.
+   * - ``reports/crossing_report.log``
+     - log of ``make -f flow/flow.mk crossing-report``
+     - Timing of every ratio crossing, for the chip's timing review.
+
+``build/handoff/MANIFEST`` is plain text, written by ``scripts/handoff_manifest.py`` once every
+file is in place. It names the commit (``git rev-parse HEAD``) and whether the working tree had
+changes, then for each level the layout database and the sign-off run with its verdict line
+(``SIGNOFF PASS`` only for a signed-off level), and then every file with its size, SHA-256 and
+the file it was copied from. A folder without a manifest is not a hand-off.
+
+The hand-off fails before anything is copied when a file of the set is missing (a SPEF corner,
+say), when a level has no sign-off report, or when a level's sign-off run did not read the layout
+database and GDS that are handed off, because its SPEF would then belong to another layout.
+``HANDOFF_CROSSINGS=no`` leaves the crossing report out, and the manifest says so.
 
 The SRAMs have only a typical view, so timing figures through them and the Liberty models that
 contain them are estimates. The analog serializers, receivers and delay lines are outside the

@@ -276,21 +276,46 @@ top-abstract-views:
 	$(TOP_MAKE) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/write_abstract.tcl \
 	  RUN_LOG_NAME_STEM=abstract_typical ABSTRACT_CORNER=typical ABSTRACT_SOURCE=6_final
 
-# Hand-off views of both levels in build/handoff
-HANDOFF = $(PROJECT_DIR)/build/handoff
-.PHONY: handoff
-handoff: top-abstract
-	for level in byte_lane lobsterpot_phy; do \
-	  results=$(FLOW_BUILD)/$$level/results/asap7/$$level/base; \
-	  mkdir -p $(HANDOFF)/$$level; \
-	  cp $$results/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
-	  cp $$results/6_final.v $(HANDOFF)/$$level/$$level.v; \
-	  cp $$results/6_final.spef $(HANDOFF)/$$level/$$level.spef; \
-	  cp $$results/$$level.lef $$results/$${level}_slow.lib $$results/$${level}_fast.lib \
-	    $$results/$${level}_typical.lib $(HANDOFF)/$$level/; \
-	  cp $(PROJECT_DIR)/constraints/$$level.func.sdc $(PROJECT_DIR)/constraints/$$level.shift.sdc \
-	    $(HANDOFF)/$$level/; \
+# Hand-off set in build/handoff with its manifest: both levels, the analog parts' views and the
+# ratio-crossing report. The lane goes out as its hold ECO, and each level's SPEF comes from its
+# sign-off run.
+HANDOFF ?= $(PROJECT_DIR)/build/handoff
+SIGNOFF_OUT ?= $(PROJECT_DIR)/build/signoff
+HANDOFF_LIB_CORNERS ?= slow fast typical
+HANDOFF_SPEF_CORNERS ?= SS TT FF
+HANDOFF_ANALOG_PARTS = lp_serializer lp_deserializer lp_delay_line
+HANDOFF_CROSSINGS ?= yes
+HANDOFF_CROSSING_LOG ?= $(TOP_WORK)/logs/asap7/lobsterpot_phy/base/crossing_report.log
+
+# Files of a level as NAME=SOURCE, NAME inside $(HANDOFF): $(1) the level, $(2) its results
+handoff_level = $(1)/$(1).gds=$(2)/6_final.gds $(1)/$(1).v=$(2)/6_final.v $(1)/$(1).lef=$(2)/$(1).lef \
+  $(foreach corner,$(HANDOFF_LIB_CORNERS),$(1)/$(1)_$(corner).lib=$(2)/$(1)_$(corner).lib) \
+  $(foreach corner,$(HANDOFF_SPEF_CORNERS),$(1)/$(1)_$(corner).spef=$(SIGNOFF_OUT)/$(1)/parasitics/$(corner).spef) \
+  $(foreach mode,func shift,$(1)/$(1).$(mode).sdc=$(PROJECT_DIR)/constraints/$(1).$(mode).sdc)
+HANDOFF_FILES = $(call handoff_level,byte_lane,$(LANE_ECO_RESULTS)) \
+  $(call handoff_level,lobsterpot_phy,$(TOP_RESULTS)) \
+  $(foreach part,$(HANDOFF_ANALOG_PARTS),analog/$(part).v=$(PROJECT_DIR)/views/verilog/$(part).v \
+    $(foreach corner,ss ff,analog/$(part)_$(corner).lib=$(PROJECT_DIR)/views/liberty/$(part)_$(corner).lib)) \
+  $(if $(filter yes,$(HANDOFF_CROSSINGS)),reports/crossing_report.log=$(HANDOFF_CROSSING_LOG))
+HANDOFF_MANIFEST = $(PROJECT_DIR)/scripts/handoff_manifest.py --handoff $(HANDOFF) \
+  --level byte_lane $(LANE_ECO_RESULTS) $(SIGNOFF_OUT)/byte_lane \
+  --level lobsterpot_phy $(TOP_RESULTS) $(SIGNOFF_OUT)/lobsterpot_phy \
+  $(if $(filter yes,$(HANDOFF_CROSSINGS)),--crossings $(HANDOFF_CROSSING_LOG)) $(HANDOFF_FILES)
+
+.PHONY: handoff handoff-views
+handoff: top-abstract lane-eco-abstract
+	$(if $(filter yes,$(HANDOFF_CROSSINGS)),$(MAKE) --no-print-directory -f $(PROJECT_DIR)/flow/flow.mk crossing-report)
+	$(MAKE) --no-print-directory -f $(PROJECT_DIR)/flow/flow.mk handoff-views
+
+# The old set goes first, so that a hand-off that fails leaves no manifest behind
+handoff-views:
+	$(if $(strip $(HANDOFF)),,$(error HANDOFF names no folder))
+	rm -rf $(addprefix $(HANDOFF)/,MANIFEST byte_lane lobsterpot_phy analog reports)
+	$(HANDOFF_MANIFEST) --check
+	for file in $(HANDOFF_FILES); do \
+	  mkdir -p $(HANDOFF)/$$(dirname $${file%%=*}) && cp $${file#*=} $(HANDOFF)/$${file%%=*} || exit 1; \
 	done
+	$(HANDOFF_MANIFEST)
 
 # Tap balance of the clk_phy trunk, and a case with a weak shared tap on which it must fail
 .PHONY: top-trunk top-trunk-case
@@ -359,3 +384,34 @@ flat-timing-case:
 	  > $(TOP_WORK)/cases/flat_timing.log 2>&1; then \
 	  echo "flat_timing passed a top with a 300 ps clk_h gate in lane 3"; exit 1; fi
 	grep "FAIL  func slow  clk_phy to clk_h arrival difference" $(TOP_WORK)/cases/flat_timing.log
+
+# Ratio crossings of the flat top and its lanes at SS and FF, with the SDCs' multicycle paths.
+# ORFS's run writes the report to CROSSING_LOG.
+CROSSING_LOG_STEM ?= crossing_report
+CROSSING_LOG = $(TOP_WORK)/logs/asap7/lobsterpot_phy/base/$(CROSSING_LOG_STEM).log
+CROSSING_CORNERS ?= slow fast
+.PHONY: crossing-report crossing-report-case
+crossing-report:
+	$(TOP_MAKE) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/crossing_report.tcl RUN_LOG_NAME_STEM=$(CROSSING_LOG_STEM) \
+	  FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) FLAT_LANE_SPEF=$(FLAT_LANE_SPEF) \
+	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+	  FLAT_FUNC_SDC=$(FLAT_FUNC_SDC) CROSSING_LANE_SDC=$(CROSSING_LANE_SDC) CROSSING_CORNERS='$(CROSSING_CORNERS)'
+
+# The report must fail on a top whose lane 3 clk_h gate takes 300 ps, and on one with a false
+# path between two ratio clocks. SS alone shows both.
+crossing-report-case:
+	mkdir -p $(TOP_WORK)/cases
+	if $(MAKE) --no-print-directory -f $(PROJECT_DIR)/flow/flow.mk crossing-report CROSSING_CORNERS=slow \
+	  CROSSING_LOG_STEM=case_crossing_clk_h_late \
+	  FLAT_FUNC_SDC=$(PROJECT_DIR)/tests/cases/lobsterpot_phy_lane3_clk_h_late.sdc \
+	  > $(TOP_WORK)/cases/crossing_clk_h_late.log 2>&1; then \
+	  echo "crossing_report passed a top with a 300 ps clk_h gate in lane 3"; exit 1; fi
+	grep "FAIL  slow  clk_phy to clk_h inside u_lane3, .* arrival difference" $(TOP_WORK)/cases/crossing_clk_h_late.log
+	if $(MAKE) --no-print-directory -f $(PROJECT_DIR)/flow/flow.mk crossing-report CROSSING_CORNERS=slow \
+	  CROSSING_LOG_STEM=case_crossing_false_path \
+	  FLAT_FUNC_SDC=$(PROJECT_DIR)/tests/cases/lobsterpot_phy_ratio_false_path.sdc \
+	  > $(TOP_WORK)/cases/crossing_false_path.log 2>&1; then \
+	  echo "crossing_report passed a false path from clk_q_l1 to clk_h_l1"; exit 1; fi
+	grep "FAIL  slow  set_false_path at lobsterpot_phy_ratio_false_path.sdc line 6 is declared from clk_q to clk_h" \
+	  $(TOP_WORK)/cases/crossing_false_path.log
+	grep "FAIL  slow  clk_q to clk_h inside u_lane1, .* not timed at setup" $(TOP_WORK)/cases/crossing_false_path.log

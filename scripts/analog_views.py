@@ -28,6 +28,13 @@ PARTS = {
 }
 
 
+def search(pattern, text, what, path):
+    match = re.search(pattern, text, re.M)
+    if match is None:
+        sys.exit(f"FAIL  no {what} in {path}")
+    return match
+
+
 def kit_figures(corner):
     """Header figures of the kit's corner and the transitions of the port driver at 5 ps input."""
     path = FLOW_HOME / "platforms/asap7/lib/NLDM" / KIT_LIBRARY.format(corner=corner.upper())
@@ -38,32 +45,22 @@ def kit_figures(corner):
         sys.exit(f"FAIL  cannot read {path}: {error}")
     figures = {}
     for key in ("nom_process", "nom_temperature", "nom_voltage"):
-        match = re.search(rf"^\s*{key} : ([\d.]+);", text, re.M)
-        if match is None:
-            sys.exit(f"FAIL  no {key} in {path}")
-        figures[key] = match.group(1)
-    match = re.search(r"operating_conditions \((\w+)\)", text)
-    if match is None:
-        sys.exit(f"FAIL  no operating conditions in {path}")
-    figures["conditions"] = match.group(1)
+        figures[key] = search(rf"^\s*{key} : ([\d.]+);", text, key, path).group(1)
+    figures["conditions"] = search(r"operating_conditions \((\w+)\)", text, "operating conditions", path).group(1)
 
     start = text.find(f"cell ({PORT_DRIVER})")
     end = text.find("\n  cell (", start + 1)
     if start < 0:
         sys.exit(f"FAIL  no {PORT_DRIVER} in {path}")
     cell = text[start:end]
-    match = re.search(r"max_capacitance : ([\d.]+);", cell)
-    if match is None:
-        sys.exit(f"FAIL  no max_capacitance on {PORT_DRIVER} in {path}")
-    figures["max_capacitance"] = match.group(1)
+    figures["max_capacitance"] = search(
+        r"max_capacitance : ([\d.]+);", cell, f"max_capacitance on {PORT_DRIVER}", path).group(1)
     for table in ("rise_transition", "fall_transition"):
-        match = re.search(
+        match = search(
             rf"{table} \(\w+\) \{{\s*index_1 \(\"([^\"]+)\"\);\s*index_2 \(\"([^\"]+)\"\);"
             rf"\s*values \( \\\s*\"([^\"]+)\"",
-            cell,
+            cell, f"{table} on {PORT_DRIVER}", path,
         )
-        if match is None:
-            sys.exit(f"FAIL  no {table} on {PORT_DRIVER} in {path}")
         if match.group(1).split(",")[0].strip() != "5":
             sys.exit(f"FAIL  {PORT_DRIVER} {table} does not start at 5 ps input transition in {path}")
         figures["loads"] = match.group(2)
@@ -161,44 +158,22 @@ def pin_group(name, width):
     return [f"    pin ({name}) {{"]
 
 
-def receiving_part(cell, clock, pins, setup, hold):
+def part_cell(cell, direction, clock, load, pins, arcs):
     lines = [
         f"  cell ({cell}) {{",
         "    is_macro_cell : true;",
         "    dont_touch : true;",
         "    dont_use : true;",
         f"    pin ({clock}) {{",
-        "      direction : input;",
+        f"      direction : {direction};",
         "      clock : true;",
-        f"      capacitance : {PORT_LOAD:.10g};",
+        f"      {load};",
         "    }",
     ]
     for name, width in pins:
         lines += pin_group(name, width)
-        lines += ["      direction : input;", f"      capacitance : {PORT_LOAD:.10g};"]
-        lines += constraint("setup_rising", clock, setup, 6)
-        lines += constraint("hold_rising", clock, hold, 6)
-        lines.append("    }")
-    lines.append("  }")
-    return lines
-
-
-def driving_part(cell, clock, pins, kit):
-    lines = [
-        f"  cell ({cell}) {{",
-        "    is_macro_cell : true;",
-        "    dont_touch : true;",
-        "    dont_use : true;",
-        f"    pin ({clock}) {{",
-        "      direction : output;",
-        "      clock : true;",
-        f"      max_capacitance : {kit['max_capacitance']};",
-        "    }",
-    ]
-    for name, width in pins:
-        lines += pin_group(name, width)
-        lines += ["      direction : output;", f"      max_capacitance : {kit['max_capacitance']};"]
-        lines += launch(clock, RX_CLOCK_TO_OUTPUT, kit, 6)
+        lines += [f"      direction : {direction};", f"      {load};"]
+        lines += arcs
         lines.append("    }")
     lines.append("  }")
     return lines
@@ -242,10 +217,13 @@ def write_view(cell, corner, kit, directory, setup=TX_SETUP, hold=TX_HOLD, pins=
     lines += bus_types(pins)
     if direction == "input":
         lines += receiving_notes(clock)
-        lines += receiving_part(cell, clock, pins, setup, hold)
+        load = f"capacitance : {PORT_LOAD:.10g}"
+        arcs = constraint("setup_rising", clock, setup, 6) + constraint("hold_rising", clock, hold, 6)
     else:
         lines += driving_notes()
-        lines += driving_part(cell, clock, pins, kit)
+        load = f"max_capacitance : {kit['max_capacitance']}"
+        arcs = launch(clock, RX_CLOCK_TO_OUTPUT, kit, 6)
+    lines += part_cell(cell, direction, clock, load, pins, arcs)
     lines.append("}")
     path = Path(directory) / (name or f"{cell}_{corner}.lib")
     path.write_text("\n".join(lines) + "\n")
