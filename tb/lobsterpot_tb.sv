@@ -131,8 +131,7 @@ module lobsterpot_tb;
   logic dfi_osc_valid [2];
   logic [15:0] dfi_osc_count [2];
   logic dfi_init_complete;
-  logic clk_dfi_a;
-  logic clk_dfi_b;
+  logic clk_dfi [2];
 
   logic [11:0] apb_paddr;
   logic apb_psel;
@@ -244,8 +243,8 @@ module lobsterpot_tb;
     .dfi_osc_count_b(dfi_osc_count[1]),
 
     .dfi_init_complete(dfi_init_complete),
-    .clk_dfi_a(clk_dfi_a),
-    .clk_dfi_b(clk_dfi_b),
+    .clk_dfi_a(clk_dfi[0]),
+    .clk_dfi_b(clk_dfi[1]),
 
     .pclk(pclk),
     .presetn(presetn),
@@ -1197,6 +1196,7 @@ module lobsterpot_tb;
     function automatic void tracking_edge(int channel, longint x);
       bit req;
       int step;
+      longint key;
       req = dfi_phyupd_req[channel];
       if (rst_n === 1'b0) begin
         if (x > reset_fall_edge && (req !== 1'b0 || dfi_osc_req[channel] !== 1'b0)) begin
@@ -1241,6 +1241,16 @@ module lobsterpot_tb;
       end
       if (req !== 1'b1 && req_previous[channel] && !ack_drive[channel]) begin
         fail($sformatf("channel %0d update request dropped before it was acknowledged", channel));
+      end
+
+      // A step waits until neither byte of the channel holds a half in its write path, so by
+      // the edge at which the request falls every beat written before the acknowledge is on tx
+      if (req !== 1'b1 && req_previous[channel]) begin
+        for (int lane = 2 * channel; lane < 2 * channel + 2; lane++) begin
+          if (tx_expect[lane].last(key) && key >= 8 * (x + 1)) begin
+            fail($sformatf("channel %0d update request fell at edge %0d while lane %0d still had a write beat due at position %0d; the step must wait until both bytes' sts_wr_busy is 0", channel, x, lane, key));
+          end
+        end
       end
       req_previous[channel] = (req === 1'b1);
       if (req === 1'b1 && !ack_drive[channel]) begin
@@ -1582,6 +1592,23 @@ module lobsterpot_tb;
       wait_dfi(8);
     endtask
 
+    // CLEAR_TRACKING and its effect on the model
+    task automatic clear_tracking();
+      command(CMD_CLEAR_TRACKING);
+      for (int lane = 0; lane < 4; lane++) begin
+        trk_offset[lane] = 0;
+      end
+      tracking[0].clear();
+      tracking[1].clear();
+    endtask
+
+    // Tracking off, then the offsets read back once any step under way has landed
+    task automatic stop_tracking();
+      cfg_write(ADDR_TRK_CFG, 32'h0);
+      wait_dfi(20);
+      check_offsets();
+    endtask
+
     // Plan builders
     task automatic push_traffic(logic [3:0] lanes, int words, int read_percent, int write_percent);
       dfi_word_t word;
@@ -1668,7 +1695,7 @@ module lobsterpot_tb;
         wait_edges(1);
       end
       wait_edges(8);
-      @(posedge clk_dfi_a);
+      @(posedge clk_dfi[0]);
       edge_base = raw_edge();
       edge_known = 1;
       presetn_request = 1;
@@ -1691,23 +1718,28 @@ module lobsterpot_tb;
       cfg_write(ADDR_WR_DLY + 4 * lane, write_delay);
     endtask
 
-    // rst_n alone. Reads still due become stale words, sent once rst_n has risen.
-    task automatic reset_assert(bit junk_during_reset);
-      junk_request = junk_during_reset;
+    // rst_n or clk_rst_n to a new level, at a random point between two clk_phy edges
+    task automatic move_reset(bit clock_reset, logic level);
       reset_fraction = $urandom_range(10, 90) * 0.01;
-      rst_n_request = 0;
-      while (rst_n !== 1'b0) begin
+      if (clock_reset) begin
+        clk_rst_n_request = level;
+      end else begin
+        rst_n_request = level;
+      end
+      while ((clock_reset ? clk_rst_n : rst_n) !== level) begin
         wait_edges(1);
       end
     endtask
 
+    // rst_n alone. Reads still due become stale words, sent once rst_n has risen.
+    task automatic reset_assert(bit junk_during_reset);
+      junk_request = junk_during_reset;
+      move_reset(0, 1'b0);
+    endtask
+
     task automatic reset_release(int stale_gap);
       stale_gap_request = stale_gap;
-      reset_fraction = $urandom_range(10, 90) * 0.01;
-      rst_n_request = 1;
-      while (rst_n !== 1'b1) begin
-        wait_edges(1);
-      end
+      move_reset(0, 1'b1);
     endtask
 
     // Release inside clk_phy cycle [E_k, E_k+1) with k mod 4 = phase
@@ -1722,35 +1754,14 @@ module lobsterpot_tb;
       end
     endtask
 
-    // clk_rst_n alone, with rst_n high
-    task automatic clock_reset_assert();
-      reset_fraction = $urandom_range(10, 90) * 0.01;
-      clk_rst_n_request = 0;
-      while (clk_rst_n !== 1'b0) begin
-        wait_edges(1);
-      end
-    endtask
-
-    task automatic clock_reset_release();
-      reset_fraction = $urandom_range(10, 90) * 0.01;
-      clk_rst_n_request = 1;
-      while (clk_rst_n !== 1'b1) begin
-        wait_edges(1);
-      end
-    endtask
-
-    // Called by the reset agent in the time step in which rst_n falls
-    function automatic void core_reset_fell();
+    // The core is held from the edge after fall: the plan is dropped, halves due later are
+    // lost and the model returns to its reset state
+    function automatic void hold_core(longint fall);
       longint key;
       reset_wait = 1;
-      reset_fall_edge = edge_before_now();
+      reset_fall_edge = fall;
       for (int lane = 0; lane < 4; lane++) begin
         plan[lane].delete();
-        stale_words[lane].delete();
-        while (deliver[lane].first(key)) begin
-          stale_words[lane].push_back(deliver[lane][key]);
-          deliver[lane].delete(key);
-        end
         while (read_expect[lane].last(key) && key / 4 > reset_fall_edge) begin
           read_expect[lane].delete(key);
         end
@@ -1759,6 +1770,19 @@ module lobsterpot_tb;
         end
       end
       model_core_reset();
+    endfunction
+
+    // Called by the reset agent in the time step in which rst_n falls
+    function automatic void core_reset_fell();
+      longint key;
+      for (int lane = 0; lane < 4; lane++) begin
+        stale_words[lane].delete();
+        while (deliver[lane].first(key)) begin
+          stale_words[lane].push_back(deliver[lane][key]);
+          deliver[lane].delete(key);
+        end
+      end
+      hold_core(edge_before_now());
 
       // Words written while the write pointer is held must vanish
       if (junk_request) begin
@@ -1797,7 +1821,6 @@ module lobsterpot_tb;
     // clk_rst_n alone falls: the core is held as under rst_n while the capture FIFOs run on, so
     // the words of reads in flight still arrive, and more follow
     function automatic void clock_reset_fell();
-      longint key;
       clock_hold = 1;
       clock_watch = 1;
       clock_stop_reported = 0;
@@ -1806,21 +1829,12 @@ module lobsterpot_tb;
       clock_fall_edge = edge_before_now();
       clock_rise_edge = NONE;
       clock_restart_edge = NONE;
-      reset_wait = 1;
-      reset_fall_edge = clock_fall_edge;
       read_note = $sformatf(" (clk_rst_n alone fell after edge %0d: reads in flight are lost)", clock_fall_edge);
+      hold_core(clock_fall_edge);
       for (int lane = 0; lane < 4; lane++) begin
-        plan[lane].delete();
-        while (read_expect[lane].last(key) && key / 4 > reset_fall_edge) begin
-          read_expect[lane].delete(key);
-        end
-        while (tx_expect[lane].last(key) && key / 8 > reset_fall_edge) begin
-          tx_expect[lane].delete(key);
-        end
         tx_note[lane] = $sformatf(" (clk_rst_n alone fell after edge %0d: tx must be 0 from edge %0d on)", clock_fall_edge, clock_fall_edge + 1);
         junk_words(lane, clock_fall_edge + 3, 4);
       end
-      model_core_reset();
     endfunction
 
     function automatic void clock_reset_rose();
@@ -1964,6 +1978,8 @@ module lobsterpot_tb;
       window_start = edge_now() + 4 * 120;
       window_start -= window_start % 4;
       window_end = window_start + 4 * 400;
+      wait_dfi(100);
+      reg_expect(ADDR_STATUS, 32'h0000_0F01, "STATUS under full-rate writes on every lane");
       quiesce();
 
       seconds_ns = (window_end - window_start) * period_ns;
@@ -2079,33 +2095,9 @@ module lobsterpot_tb;
       end
     endtask
 
-    // Full-rate reads, each half with a single or a double error
-    task automatic push_error_stream(logic [3:0] lanes, int words);
-      dfi_word_t word;
-      link_half_t half;
-      int first;
-      for (int w = 0; w < words; w++) begin
-        for (int lane = 0; lane < 4; lane++) begin
-          if (lanes[lane]) begin
-            word = new_word(4'hF, 4'b0);
-            word.rd_given = 4'hF;
-            word.rd_second = 4'b1010;
-            for (int p = 0; p < 4; p++) begin
-              first = $urandom_range(0, 79);
-              half = flip_bit(clean_half(cfg_rd_code, 1), first);
-              if ($urandom_range(0, 1)) begin
-                half = flip_bit(half, (first + $urandom_range(1, 79)) % 80);
-              end
-              word.rd_words[80*p +: 80] = half;
-            end
-            plan[lane].push_back(word);
-          end
-        end
-      end
-    endtask
-
-    // Full-rate reads, every half with one error on lanes outside double_lanes and two on those
-    task automatic push_error_class_stream(logic [3:0] double_lanes, int words);
+    // Full-rate reads on every lane, each half with one error and a second one at random, or
+    // a second one on double_lanes alone
+    task automatic push_error_stream(int words, bit random_double, logic [3:0] double_lanes = 4'b0);
       dfi_word_t word;
       link_half_t half;
       int first;
@@ -2117,7 +2109,7 @@ module lobsterpot_tb;
           for (int p = 0; p < 4; p++) begin
             first = $urandom_range(0, 79);
             half = flip_bit(clean_half(cfg_rd_code, 1), first);
-            if (double_lanes[lane]) begin
+            if (random_double ? $urandom_range(0, 1) : double_lanes[lane]) begin
               half = flip_bit(half, (first + $urandom_range(1, 79)) % 80);
             end
             word.rd_words[80*p +: 80] = half;
@@ -2240,10 +2232,10 @@ module lobsterpot_tb;
 
       // Both counts past 1024 on every lane
       read_error_percent = 0;
-      push_error_stream(4'hF, 300);
+      push_error_stream(300, 1);
       quiesce();
       check_lane_status();
-      push_error_stream(4'hF, 350);
+      push_error_stream(350, 1);
       quiesce();
       check_lane_status();
       for (int lane = 0; lane < 4; lane++) begin
@@ -2255,7 +2247,7 @@ module lobsterpot_tb;
       // Counts through 8192 and 32768 up to saturation, uncorrectable on lanes 0 and 1 and
       // corrected on lanes 2 and 3
       foreach (count_steps[i]) begin
-        push_error_class_stream(4'b0011, count_steps[i]);
+        push_error_stream(count_steps[i], 0, 4'b0011);
         quiesce();
         check_lane_status();
       end
@@ -2491,6 +2483,18 @@ module lobsterpot_tb;
       end
     endtask
 
+    // Mismatch counts of all lanes, and the first capture-log words of the given lanes
+    task automatic check_read_run(logic [3:0] lanes, int words);
+      check_mismatch();
+      for (int lane = 0; lane < 4; lane++) begin
+        if (lanes[lane]) begin
+          for (int k = 0; k < words; k++) begin
+            check_log(lane, k);
+          end
+        end
+      end
+    endtask
+
     // One training run: the controller issues the halves, the top substitutes or compares them
     task automatic training_run(bit use_sram, bit read_run, logic [3:0] mask, int length, logic [31:0] seed, bit full_rate, logic [3:0] busy_lanes = 4'hF);
       int halves;
@@ -2594,11 +2598,7 @@ module lobsterpot_tb;
       train_flips.push_back('{lane: 2, half: 6, beat: 1, pin: 8});
       training_run(1, 1, 4'b0110, 3, 0, 0);
       train_flips.delete();
-      check_mismatch();
-      for (int k = 0; k < 4; k++) begin
-        check_log(1, k);
-        check_log(2, k);
-      end
+      check_read_run(4'b0110, 4);
 
       // Read run from the LFSR with seed 0, a capture-log read while it runs
       fork
@@ -2619,12 +2619,7 @@ module lobsterpot_tb;
           end
         end
       join
-      check_mismatch();
-      for (int lane = 0; lane < 4; lane++) begin
-        for (int k = 0; k < 6; k++) begin
-          check_log(lane, k);
-        end
-      end
+      check_read_run(4'hF, 6);
       command(CMD_CLEAR_MISMATCH);
       for (int lane = 0; lane < 4; lane++) begin
         for (int pin = 0; pin < 9; pin++) begin
@@ -2645,22 +2640,12 @@ module lobsterpot_tb;
       train_flips.push_back('{lane: 2, half: 14, beat: 4, pin: 6});
       training_run(1, 1, 4'b1111, 7, 0, 1);
       train_flips.delete();
-      check_mismatch();
-      for (int lane = 0; lane < 4; lane++) begin
-        for (int k = 0; k < 8; k++) begin
-          check_log(lane, k);
-        end
-      end
+      check_read_run(4'hF, 8);
       train_flips.push_back('{lane: 1, half: 4, beat: 3, pin: 0});
       train_flips.push_back('{lane: 3, half: 23, beat: 7, pin: 7});
       training_run(0, 1, 4'b1111, 11, $urandom, 1);
       train_flips.delete();
-      check_mismatch();
-      for (int lane = 0; lane < 4; lane++) begin
-        for (int k = 0; k < 12; k++) begin
-          check_log(lane, k);
-        end
-      end
+      check_read_run(4'hF, 12);
       cfg_write(ADDR_RD_LAT + 8, 17);
       cfg_write(ADDR_RD_LAT + 12, 17);
 
@@ -2803,12 +2788,10 @@ module lobsterpot_tb;
       end
       reg_expect(ADDR_TRK_FILT, {16'b0, tracking[0].filtered[15:0]}, "TRK_FILT_A");
       reg_expect(ADDR_TRK_FILT + 4, {16'b0, tracking[1].filtered[15:0]}, "TRK_FILT_B");
-      cfg_write(ADDR_TRK_CFG, 32'h0);
-      wait_dfi(20);
+      stop_tracking();
       if (step_queue[0].size() != 0 || step_queue[1].size() != 0) begin
         fail("tracking steps due were never taken");
       end
-      check_offsets();
       if (handshakes[0] != 5 || handshakes[1] != 4) begin
         fail($sformatf("%0d and %0d update handshakes, expected 5 and 4", handshakes[0], handshakes[1]));
       end
@@ -2838,17 +2821,10 @@ module lobsterpot_tb;
       end
       reg_expect(ADDR_TRK_FILT, {16'b0, tracking[0].filtered[15:0]}, "TRK_FILT_A after shifted filtering");
       reg_expect(ADDR_TRK_FILT + 4, {16'b0, tracking[1].filtered[15:0]}, "TRK_FILT_B after shifted filtering");
-      cfg_write(ADDR_TRK_CFG, 32'h0);
-      wait_dfi(20);
-      check_offsets();
+      stop_tracking();
 
       // Clear
-      command(CMD_CLEAR_TRACKING);
-      for (int lane = 0; lane < 4; lane++) begin
-        trk_offset[lane] = 0;
-      end
-      tracking[0].clear();
-      tracking[1].clear();
+      clear_tracking();
       check_offsets();
       reg_expect(ADDR_TRK_FILT, 0, "TRK_FILT_A after CLEAR_TRACKING");
       reg_expect(ADDR_TRK_FILT + 4, 0, "TRK_FILT_B after CLEAR_TRACKING");
@@ -2903,29 +2879,15 @@ module lobsterpot_tb;
       ack_delay[0] = 3;
       ack_delay[1] = 6;
       cfg_write(ADDR_TRK_CFG, (40 << 16) | 32'h3);
-      begin
-        int guard;
-        guard = 0;
-        while ((osc_answers[0].size() != 0 || osc_answers[1].size() != 0 || osc_due[0] != NONE || osc_due[1] != NONE
-                || step_queue[0].size() != 0 || step_queue[1].size() != 0 || ack_drive[0] || ack_drive[1]
-                || dfi_phyupd_req[0] === 1'b1 || dfi_phyupd_req[1] === 1'b1) && guard < 2000) begin
-          wait_dfi(1);
-          guard++;
-        end
-        if (guard >= 2000) begin
-          fail("tracking steps with a write before the acknowledge did not finish");
-        end
-      end
+      wait_tracking_idle("steps with a write before the acknowledge");
       lead_write[0] = 0;
       lead_write[1] = 0;
-      cfg_write(ADDR_TRK_CFG, 32'h0);
-      wait_dfi(20);
+      stop_tracking();
       for (int channel = 0; channel < 2; channel++) begin
         if (handshakes[channel] - first_handshake[channel] != 9 || lead_writes[channel] != 9) begin
           fail($sformatf("channel %0d: %0d update handshakes with %0d writes just before the acknowledge, expected 9 of each", channel, handshakes[channel] - first_handshake[channel], lead_writes[channel]));
         end
       end
-      check_offsets();
       push_full(4'hF, 6, 1, 1);
       quiesce();
 
@@ -2979,9 +2941,7 @@ module lobsterpot_tb;
       if (handshakes[0] - first_handshake[0] != 2 || handshakes[1] - first_handshake[1] != 1) begin
         fail($sformatf("%0d and %0d steps around a new TRK_BASE_A, expected 2 and 1", handshakes[0] - first_handshake[0], handshakes[1] - first_handshake[1]));
       end
-      cfg_write(ADDR_TRK_CFG, 32'h0);
-      wait_dfi(20);
-      check_offsets();
+      stop_tracking();
       push_full(4'hF, 6, 1, 1);
       quiesce();
 
@@ -3020,12 +2980,7 @@ module lobsterpot_tb;
         reg_expect(ADDR_TRK_FILT, {16'b0, tracking[0].filtered[15:0]}, $sformatf("TRK_FILT_A against the model %s", when));
         reg_expect(ADDR_TRK_FILT + 4, {16'b0, tracking[1].filtered[15:0]}, $sformatf("TRK_FILT_B against the model %s", when));
         if (round == 0) begin
-          command(CMD_CLEAR_TRACKING);
-          for (int lane = 0; lane < 4; lane++) begin
-            trk_offset[lane] = 0;
-          end
-          tracking[0].clear();
-          tracking[1].clear();
+          clear_tracking();
           if (tracking[0].base != 3000 || tracking[1].base != 4000) begin
             fail($sformatf("bench: model BASE %0d %0d after CLEAR_TRACKING", tracking[0].base, tracking[1].base));
           end
@@ -3034,9 +2989,7 @@ module lobsterpot_tb;
           reg_expect(ADDR_TRK_FILT + 4, 0, "TRK_FILT_B right after CLEAR_TRACKING");
         end
       end
-      cfg_write(ADDR_TRK_CFG, 32'h0);
-      wait_dfi(20);
-      check_offsets();
+      stop_tracking();
       push_full(4'hF, 6, 1, 1);
       quiesce();
     endtask
@@ -3218,7 +3171,7 @@ module lobsterpot_tb;
       // clk_rst_n alone with reads and writes in every stage of every lane
       push_full(4'hF, 80, 1, 1);
       wait_dfi(30);
-      clock_reset_assert();
+      move_reset(1, 1'b0);
       wait_edges(8);
       hold_enables();
       for (int lane = 0; lane < 4; lane++) begin
@@ -3251,7 +3204,7 @@ module lobsterpot_tb;
       // after it. That one may be refused or may wait for the core; either way it must complete.
       @(posedge pclk);
       #0.5ns;
-      clock_reset_release();
+      move_reset(1, 1'b1);
       apb_access(1, ADDR_PAT_ADDR, 9, data, early_error, wait_cycles);
       if (wait_cycles > 400) begin
         fail("PAT_ADDR write in the first pclk cycle after clk_rst_n rose never completed");
@@ -3830,23 +3783,15 @@ module lobsterpot_tb;
 
   // Pin writers call class functions only. A process that has waited inside a class task
   // loses the simulator's tracking of its later pin writes.
-  always @(posedge clk_dfi_a) begin
-    longint x;
-    if (edge_known) begin
-      x = env.dfi_edge_arrived(0);
-      #(0.25 * period_ns * 1ns);
-      env.dfi_sample(0, x);
-      drive_channel(0);
-    end
-  end
-
-  always @(posedge clk_dfi_b) begin
-    longint x;
-    if (edge_known) begin
-      x = env.dfi_edge_arrived(1);
-      #(0.25 * period_ns * 1ns);
-      env.dfi_sample(1, x);
-      drive_channel(1);
+  for (genvar channel = 0; channel < 2; channel++) begin : dfi_controller
+    always @(posedge clk_dfi[channel]) begin
+      longint x;
+      if (edge_known) begin
+        x = env.dfi_edge_arrived(channel);
+        #(0.25 * period_ns * 1ns);
+        env.dfi_sample(channel, x);
+        drive_channel(channel);
+      end
     end
   end
 
