@@ -1,6 +1,6 @@
 # Procedures shared by the project's own clock and timing reports (clock_report.tcl,
-# flat_timing.tcl, trunk_report.tcl). Each report sets ::label, the session's corner or mode
-# and corner, before it sources this file.
+# crossing_report.tcl, flat_timing.tcl, trunk_report.tcl). Each report sets ::label, the
+# session's corner or mode and corner, before it sources this file.
 set ::failed 0
 
 proc verdict { passed text } {
