@@ -242,6 +242,45 @@ top-final: top-route
 	  $(TOP_STAMPS)/route $(TOP_CONFIG) $(TOP_SCRIPTS) $(TOP_LANE_GDS) -- \
 	  $(TOP_MAKE) LANE_GDS=$(TOP_LANE_GDS) do-finish do-gds
 
+# ECO on the routed top as the eco variant: repair passes of one mode and one corner each, on the
+# routed top's SPEF, then legalisation, rerouting of the changed nets and the GDS
+TOP_ECO_SCRIPT = $(FLOW_SCRIPT_DIR)/top_eco_route.tcl
+TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/lobsterpot_phy/eco
+TOP_ECO_OBJECTS = $(TOP_WORK)/objects/asap7/lobsterpot_phy/eco
+TOP_ECO_MAKE = $(TOP_MAKE) FLOW_VARIANT=eco TOP_SHIFT_SDC=$(TOP_SHIFT_SDC)
+TOP_ECO_PASSES ?= shift:fast func:fast shift:slow func:slow
+TOP_ECO_SPEF ?= $(TOP_RESULTS)/6_final.spef
+TOP_ECO_HOLD_MARGIN ?= 5
+TOP_ECO_SETUP_MARGIN ?= 5
+.PHONY: top-eco top-eco-steps
+top-eco: top-final
+	$(STAGE) $(TOP_STAMPS)/eco $(TOP_ECO_RESULTS)/6_final.gds \
+	  $(TOP_STAMPS)/final $(TOP_ECO_SCRIPT) $(SHIFT_LIBERTY) $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_CONFIG) \
+	  $(TOP_ECO_SPEF) $(LANE_VIEWS) -- \
+	  $(MAKE) --no-print-directory -f $(PROJECT_DIR)/flow/flow.mk top-eco-steps \
+	  TOP_ECO_PASSES='$(TOP_ECO_PASSES)' TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	  TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN)
+
+top-eco-steps:
+	mkdir -p $(TOP_ECO_OBJECTS) $(TOP_ECO_RESULTS)
+	rm -f $(TOP_ECO_OBJECTS)/eco_cells.txt $(TOP_ECO_RESULTS)/6_1_fill.odb
+	touch $(TOP_ECO_OBJECTS)/eco_cells.txt
+	input=$(TOP_RESULTS)/6_final.odb; \
+	for pass in $(TOP_ECO_PASSES); do \
+	  mode=$${pass%%:*}; corner=$${pass#*:}; \
+	  output=$(TOP_ECO_OBJECTS)/eco_$${mode}_$$corner.odb; \
+	  $(TOP_ECO_MAKE) CORNERS=$$corner run RUN_SCRIPT=$(TOP_ECO_SCRIPT) \
+	    RUN_LOG_NAME_STEM=top_eco_$${mode}_$$corner ECO_STEP=repair ECO_MODE=$$mode \
+	    ECO_INPUT_ODB=$$input ECO_OUTPUT_ODB=$$output ECO_SPEF=$(TOP_ECO_SPEF) \
+	    ECO_CELLS=$(TOP_ECO_OBJECTS)/eco_cells.txt ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	    ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) || exit 1; \
+	  input=$$output; \
+	done; \
+	$(TOP_ECO_MAKE) run RUN_SCRIPT=$(TOP_ECO_SCRIPT) RUN_LOG_NAME_STEM=top_eco_route ECO_STEP=route \
+	  ECO_INPUT_ODB=$$input ECO_CELLS=$(TOP_ECO_OBJECTS)/eco_cells.txt
+	test -f $(TOP_ECO_RESULTS)/6_1_fill.odb
+	$(TOP_ECO_MAKE) LANE_GDS=$(TOP_LANE_GDS) do-6_report do-gds
+
 top-check: top-place
 	$(TOP_MAKE) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.tcl \
 	  RUN_LOG_NAME_STEM=check_floorplan CHECK_ODB=$(or $(CHECK_ODB),$(TOP_RESULTS)/3_place.odb)
@@ -285,7 +324,7 @@ HANDOFF_LIB_CORNERS ?= slow fast typical
 HANDOFF_SPEF_CORNERS ?= SS TT FF
 HANDOFF_ANALOG_PARTS = lp_serializer lp_deserializer lp_delay_line
 HANDOFF_CROSSINGS ?= yes
-HANDOFF_CROSSING_LOG ?= $(TOP_WORK)/logs/asap7/lobsterpot_phy/base/crossing_report.log
+HANDOFF_CROSSING_LOG ?= $(CROSSING_LOG)
 
 # Files of a level as NAME=SOURCE, NAME inside $(HANDOFF): $(1) the level, $(2) its results
 handoff_level = $(1)/$(1).gds=$(2)/6_final.gds $(1)/$(1).v=$(2)/6_final.v $(1)/$(1).lef=$(2)/$(1).lef \
@@ -317,11 +356,13 @@ handoff-views:
 	done
 	$(HANDOFF_MANIFEST)
 
-# Tap balance of the clk_phy trunk, and a case with a weak shared tap on which it must fail
+# Tap balance of the clk_phy trunk (TRUNK_ODB and TRUNK_SPEF name a routed database and its
+# SPEF), and a case with a weak shared tap on which it must fail
 .PHONY: top-trunk top-trunk-case
 top-trunk: top-cts
 	$(TOP_MAKE) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/trunk_report.tcl \
-	  RUN_LOG_NAME_STEM=trunk_report TRUNK_ODB=$(or $(TRUNK_ODB),$(TOP_RESULTS)/4_cts.odb)
+	  RUN_LOG_NAME_STEM=trunk_report TRUNK_ODB=$(or $(TRUNK_ODB),$(TOP_RESULTS)/4_cts.odb) \
+	  TRUNK_SPEF=$(TRUNK_SPEF)
 
 top-trunk-case: top-cts
 	mkdir -p $(TOP_WORK)/cases

@@ -5,11 +5,13 @@ patience = 4
 [vars]
 # The lane's layout that the top takes in: the routed lane (base) or its hold ECO (eco)
 lane = "build/flow/byte_lane/results/asap7/byte_lane/eco"
+# The top's layout: the routed top (base) or its ECO (eco, make -f flow/flow.mk top-eco)
+layout = "base"
 
 [files]
 synth = "build/flow/lobsterpot_phy/results/asap7/lobsterpot_phy/base/1_2_yosys.v"
-odb = "build/flow/lobsterpot_phy/results/asap7/lobsterpot_phy/base/6_final.odb"
-gds = "build/flow/lobsterpot_phy/results/asap7/lobsterpot_phy/base/6_final.gds"
+odb = "build/flow/lobsterpot_phy/results/asap7/lobsterpot_phy/$layout/6_final.odb"
+gds = "build/flow/lobsterpot_phy/results/asap7/lobsterpot_phy/$layout/6_final.gds"
 
 [[mode]]
 name = "func"

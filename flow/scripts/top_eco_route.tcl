@@ -1,0 +1,155 @@
+# ECO on the routed top, as the eco variant
+# ECO_STEP repair runs one repair pass in a session of its own, with one mode (ECO_MODE) and one
+# corner (CORNERS) loaded, on the extracted parasitics of that corner. With several corners a
+# divided clock takes the slow corner's latency up to its gate at the fast one too, and OpenSTA
+# can neither replace nor unset an input delay with a reference pin, so a second mode cannot
+# follow the first. Each pass reads the database of the pass before and adds the names of its
+# new and resized cells to ECO_CELLS. ECO_STEP route legalises those cells with every other cell
+# locked, reroutes their nets and fills.
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+
+set step $::env(ECO_STEP)
+set cells_file $::env(ECO_CELLS)
+
+if { $step eq "repair" } {
+  set mode $::env(ECO_MODE)
+  set corner $::env(CORNERS)
+  if { [llength $corner] != 1 } {
+    utl::error FLW 997 "Top ECO: CORNERS is '$corner'; a repair pass loads one corner."
+  }
+
+  # The shift pass reads the clock gates so that a gate held open by SE passes the rising edge
+  if { $mode eq "shift" } {
+    source $::env(PROJECT_DIR)/flow/scripts/shift_liberty.tcl
+    read_shift_liberty
+  } else {
+    source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  }
+  read_db $::env(ECO_INPUT_ODB)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_dont_use $::env(DONT_USE_CELLS)
+  # The kit's hold buffers, which the platform's don't-use list bars with every weak cell
+  unset_dont_use [get_lib_cells HB*]
+  set block [ord::get_db_block]
+  remove_fillers
+
+  # Parasitics
+  # The routed top's SPEF, read for the one corner. Nets that an earlier pass split have no
+  # parasitics and take wire load estimates; their stale wires still count, which is close,
+  # since repair buffers sit beside their loads.
+  read_spef -corner $corner $::env(ECO_SPEF)
+
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+  }
+
+  set ::clock_tree_built 1
+  read_sdc [expr { $mode eq "shift" ? $::env(TOP_SHIFT_SDC) : $::env(LEVEL_SDC_FILE) }]
+  puts "Top ECO: $mode mode at $corner, before repair"
+  report_worst_slack -min -digits 1
+  report_tns -min -digits 1
+  report_worst_slack -max -digits 1
+  report_tns -max -digits 1
+  if { $corner eq "slow" && $mode eq "func" } {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+  }
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 \
+    -max_buffer_percent 10 -verbose
+  puts "Top ECO: $mode mode at $corner, after repair"
+  report_worst_slack -min -digits 1
+  report_tns -min -digits 1
+  report_worst_slack -max -digits 1
+  report_tns -max -digits 1
+
+  set names {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName] } {
+      lappend names $name
+    }
+  }
+  set file [open $cells_file a]
+  if { [llength $names] > 0 } {
+    puts $file [join $names \n]
+  }
+  close $file
+  puts "Top ECO: $mode mode at $corner, [llength $names] cells added or resized"
+  write_db $::env(ECO_OUTPUT_ODB)
+  exit
+}
+
+# Legalisation and routing
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_INPUT_ODB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC_FILE)
+
+set changed {}
+set file [open $cells_file]
+foreach name [lsort -unique [split [string trim [read $file]] \n]] {
+  if { $name eq "" } {
+    continue
+  }
+  set inst [$block findInst $name]
+  if { $inst eq "NULL" } {
+    utl::error FLW 998 "Top ECO: the repair passes' cell $name is gone."
+  }
+  dict set changed $inst 1
+}
+close $file
+puts "Top ECO: [dict size $changed] cells added or resized in the repair passes"
+
+# Unchanged cells are locked, so that only new and resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+  if { ![dict exists $changed $inst] && [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets of the new, resized and moved cells
+source $::env(FASTROUTE_TCL)
+source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
+global_route -start_incremental
+set rerouted {}
+foreach inst [dict keys $changed] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && ![$net isSpecial] } {
+      # Reconnected, so that the incremental global route counts the net as changed
+      $iterm disconnect
+      $iterm connect $net
+      lappend rerouted $net
+    }
+  }
+}
+set rerouted [lsort -unique $rerouted]
+foreach net $rerouted {
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "Top ECO: [llength $rerouted] nets rerouted"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/maze.log {*}$::env(DETAILED_ROUTE_ARGS)
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc
