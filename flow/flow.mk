@@ -243,15 +243,18 @@ top-final: top-route
 	  $(TOP_MAKE) LANE_GDS=$(TOP_LANE_GDS) do-finish do-gds
 
 # ECO on the routed top as the eco variant: repair passes of one mode and one corner each, on the
-# routed top's SPEF, then legalisation, rerouting of the changed nets and the GDS
+# routed top's SPEF, then legalisation, rerouting of the changed nets and the GDS. The clock pass
+# splits clock leaves whose edges are slower than TOP_ECO_CLOCK_SLEW at TT; the others repair
+# hold, and setup at SS.
 TOP_ECO_SCRIPT = $(FLOW_SCRIPT_DIR)/top_eco_route.tcl
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/lobsterpot_phy/eco
 TOP_ECO_OBJECTS = $(TOP_WORK)/objects/asap7/lobsterpot_phy/eco
 TOP_ECO_MAKE = $(TOP_MAKE) FLOW_VARIANT=eco TOP_SHIFT_SDC=$(TOP_SHIFT_SDC)
-TOP_ECO_PASSES ?= shift:fast func:fast shift:slow func:slow
+TOP_ECO_PASSES ?= clock:typical shift:fast func:fast shift:slow func:slow
 TOP_ECO_SPEF ?= $(TOP_RESULTS)/6_final.spef
 TOP_ECO_HOLD_MARGIN ?= 5
 TOP_ECO_SETUP_MARGIN ?= 5
+TOP_ECO_CLOCK_SLEW ?= 55
 .PHONY: top-eco top-eco-steps
 top-eco: top-final
 	$(STAGE) $(TOP_STAMPS)/eco $(TOP_ECO_RESULTS)/6_final.gds \
@@ -259,7 +262,7 @@ top-eco: top-final
 	  $(TOP_ECO_SPEF) $(LANE_VIEWS) -- \
 	  $(MAKE) --no-print-directory -f $(PROJECT_DIR)/flow/flow.mk top-eco-steps \
 	  TOP_ECO_PASSES='$(TOP_ECO_PASSES)' TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
-	  TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN)
+	  TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) TOP_ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW)
 
 top-eco-steps:
 	mkdir -p $(TOP_ECO_OBJECTS) $(TOP_ECO_RESULTS)
@@ -273,7 +276,8 @@ top-eco-steps:
 	    RUN_LOG_NAME_STEM=top_eco_$${mode}_$$corner ECO_STEP=repair ECO_MODE=$$mode \
 	    ECO_INPUT_ODB=$$input ECO_OUTPUT_ODB=$$output ECO_SPEF=$(TOP_ECO_SPEF) \
 	    ECO_CELLS=$(TOP_ECO_OBJECTS)/eco_cells.txt ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
-	    ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) || exit 1; \
+	    ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) \
+	    TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES)' || exit 1; \
 	  input=$$output; \
 	done; \
 	$(TOP_ECO_MAKE) run RUN_SCRIPT=$(TOP_ECO_SCRIPT) RUN_LOG_NAME_STEM=top_eco_route ECO_STEP=route \
@@ -299,7 +303,8 @@ top-scan-case: top-place
 	grep "FAIL  chain [0-9]* holds flops of former clock domains pclk and clk_h" \
 	  $(TOP_WORK)/cases/scan_check.log
 
-# Views of the routed top for chip integration, one session a corner
+# Views of the routed top for chip integration, one session a corner. The top's configuration
+# names no typical libraries, so the typical session takes the platform's.
 .PHONY: top-abstract
 top-abstract: top-final
 	$(STAGE) $(TOP_STAMPS)/abstract $(TOP_RESULTS)/lobsterpot_phy_typical.lib \
@@ -313,7 +318,8 @@ top-abstract-views:
 	$(TOP_MAKE) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/write_abstract.tcl \
 	  RUN_LOG_NAME_STEM=abstract_fast ABSTRACT_CORNER=fast ABSTRACT_SOURCE=6_final
 	$(TOP_MAKE) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/write_abstract.tcl \
-	  RUN_LOG_NAME_STEM=abstract_typical ABSTRACT_CORNER=typical ABSTRACT_SOURCE=6_final
+	  RUN_LOG_NAME_STEM=abstract_typical ABSTRACT_CORNER=typical ABSTRACT_SOURCE=6_final \
+	  TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES)'
 
 # Hand-off set in build/handoff with its manifest: both levels, the analog parts' views and the
 # ratio-crossing report. The lane goes out as its hold ECO, and each level's SPEF comes from its

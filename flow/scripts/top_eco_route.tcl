@@ -5,7 +5,8 @@
 # can neither replace nor unset an input delay with a reference pin, so a second mode cannot
 # follow the first. Each pass reads the database of the pass before and adds the names of its
 # new and resized cells to ECO_CELLS. ECO_STEP route legalises those cells with every other cell
-# locked, reroutes their nets and fills.
+# locked, reroutes their nets and fills. ECO_MODE clock, at the typical corner, clones the
+# drivers of clock leaves whose edges are too slow.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 
@@ -14,9 +15,9 @@ set cells_file $::env(ECO_CELLS)
 
 if { $step eq "repair" } {
   set mode $::env(ECO_MODE)
-  set corner $::env(CORNERS)
-  if { [llength $corner] != 1 } {
-    utl::error FLW 997 "Top ECO: CORNERS is '$corner'; a repair pass loads one corner."
+  set eco_corner $::env(CORNERS)
+  if { [llength $eco_corner] != 1 } {
+    utl::error FLW 997 "Top ECO: CORNERS is '$eco_corner'; a repair pass loads one corner."
   }
 
   # The shift pass reads the clock gates so that a gate held open by SE passes the rising edge
@@ -38,7 +39,7 @@ if { $step eq "repair" } {
   # The routed top's SPEF, read for the one corner. Nets that an earlier pass split have no
   # parasitics and take wire load estimates; their stale wires still count, which is close,
   # since repair buffers sit beside their loads.
-  read_spef -corner $corner $::env(ECO_SPEF)
+  read_spef -corner $eco_corner $::env(ECO_SPEF)
 
   set before {}
   foreach inst [$block getInsts] {
@@ -47,17 +48,81 @@ if { $step eq "repair" } {
 
   set ::clock_tree_built 1
   read_sdc [expr { $mode eq "shift" ? $::env(TOP_SHIFT_SDC) : $::env(LEVEL_SDC_FILE) }]
-  puts "Top ECO: $mode mode at $corner, before repair"
+
+  # Clock leaves with slow edges
+  # A leaf whose sinks lie far apart gives its farthest clock pins edges slower than the
+  # specification's 60 ps at TT. Its driver is cloned: the copy takes the same input and
+  # drives the half of the sinks across the longer side of their box, from their centre, so
+  # that their latency stays close to the other half's.
+  if { $mode eq "clock" } {
+    set slow_nets {}
+    foreach pin [sta::all_registers -clock_pins] {
+      if { [get_property $pin slew_max] > $::env(ECO_CLOCK_SLEW) } {
+        dict set slow_nets [[sta::sta_to_db_pin $pin] getNet] 1
+      }
+    }
+    set clones 0
+    foreach net [dict keys $slow_nets] {
+      set name [$net getName]
+      set driver [$net getFirstOutput]
+      if { $driver eq "NULL" } {
+        utl::error FLW 999 "Top ECO: no driver found for clock net $name."
+      }
+      set source [$driver getInst]
+      if { ![string match BUF* [[$source getMaster] getName]] } {
+        puts "Top ECO: clock net $name is driven by [$source getName], no buffer, and is left as it is"
+        continue
+      }
+      set input_net [[$source findITerm A] getNet]
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if { [$iterm isInputSignal] } {
+          lassign [$iterm getAvgXY] found x y
+          lappend loads [list $x $y $iterm]
+        }
+      }
+      set xs [lmap load $loads { lindex $load 0 }]
+      set ys [lmap load $loads { lindex $load 1 }]
+      set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+      set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+      set loads [lsort -integer -index [expr { $width >= $height ? 0 : 1 }] $loads]
+      set far [lrange $loads [expr { [llength $loads] / 2 }] end]
+      set clone [odb::dbInst_create $block [$source getMaster] [$source getName]_clone]
+      set clone_net [odb::dbNet_create $block ${name}_clone]
+      $clone_net setSigType CLOCK
+      if { [$net getNonDefaultRule] ne "NULL" } {
+        $clone_net setNonDefaultRule [$net getNonDefaultRule]
+      }
+      [$clone findITerm A] connect $input_net
+      [$clone findITerm Y] connect $clone_net
+      set sum_x 0
+      set sum_y 0
+      foreach load $far {
+        [lindex $load 2] disconnect
+        [lindex $load 2] connect $clone_net
+        incr sum_x [lindex $load 0]
+        incr sum_y [lindex $load 1]
+      }
+      $clone setLocation [expr { $sum_x / [llength $far] }] [expr { $sum_y / [llength $far] }]
+      $clone setPlacementStatus PLACED
+      incr clones
+    }
+    puts "Top ECO: [dict size $slow_nets] clock nets over $::env(ECO_CLOCK_SLEW) ps at $eco_corner, $clones drivers cloned"
+  }
+
+  puts "Top ECO: $mode mode at $eco_corner, before repair"
   report_worst_slack -min -digits 1
   report_tns -min -digits 1
   report_worst_slack -max -digits 1
   report_tns -max -digits 1
-  if { $corner eq "slow" && $mode eq "func" } {
+  if { $eco_corner eq "slow" && $mode eq "func" } {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
   }
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 \
-    -max_buffer_percent 10 -verbose
-  puts "Top ECO: $mode mode at $corner, after repair"
+  if { $mode ne "clock" } {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 \
+      -max_buffer_percent 10 -verbose
+  }
+  puts "Top ECO: $mode mode at $eco_corner, after repair"
   report_worst_slack -min -digits 1
   report_tns -min -digits 1
   report_worst_slack -max -digits 1
@@ -75,7 +140,7 @@ if { $step eq "repair" } {
     puts $file [join $names \n]
   }
   close $file
-  puts "Top ECO: $mode mode at $corner, [llength $names] cells added or resized"
+  puts "Top ECO: $mode mode at $eco_corner, [llength $names] cells added or resized"
   write_db $::env(ECO_OUTPUT_ODB)
   exit
 }
