@@ -11,6 +11,25 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 
 set step $::env(ECO_STEP)
+
+# The first clock gate or clock mux above a clock net, through buffers and inverters
+proc clock_gate_above { net } {
+  for { set depth 0 } { $depth < 64 } { incr depth } {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      return ""
+    }
+    set inst [$driver getInst]
+    if { ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] } {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+    if { $net eq "NULL" } {
+      return ""
+    }
+  }
+  return ""
+}
 set cells_file $::env(ECO_CELLS)
 
 if { $step eq "repair" } {
@@ -108,6 +127,79 @@ if { $step eq "repair" } {
       incr clones
     }
     puts "Top ECO: [dict size $slow_nets] clock nets over $::env(ECO_CLOCK_SLEW) ps at $eco_corner, $clones drivers cloned"
+
+    # Lone registers far from their tree
+    # A register whose clock arrives more than ECO_CLOCK_OUTLIER ps outside the band of 5% to
+    # 95% of its clock's registers sets that clock's skew alone. It moves to the nearest leaf of
+    # the same clock gate whose registers lie within 5 ps of the clock's median, if one is
+    # within 30 um. Leaves behind another gate are never used, so no register changes its gating.
+    source /opt/signoff/sdc.tcl
+    set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+    set moved 0
+    set moved_cells {}
+    dict for {clock pins} $latencies {
+      set times {}
+      set leaves {}
+      dict for {pin corners} $pins {
+        set time [expr { [lindex [dict values $corners] 0] * 1e12 }]
+        set iterm [sta::sta_to_db_pin $pin]
+        lappend times $time
+        dict lappend leaves [$iterm getNet] $time
+      }
+      set sorted [lsort -real $times]
+      set count [llength $sorted]
+      if { $count < 40 } {
+        continue
+      }
+      set low [lindex $sorted [expr { $count / 20 }]]
+      set high [lindex $sorted [expr { $count - 1 - $count / 20 }]]
+      set median [lindex $sorted [expr { $count / 2 }]]
+      set good {}
+      dict for {net values} $leaves {
+        set mean [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]
+        set driver [$net getFirstOutput]
+        if { abs($mean - $median) <= 5.0 && $driver ne "NULL"
+             && [string match BUF* [[[$driver getInst] getMaster] getName]] } {
+          lappend good $net
+        }
+      }
+      dict for {pin corners} $pins {
+        set time [expr { [lindex [dict values $corners] 0] * 1e12 }]
+        if { $time <= $high + $::env(ECO_CLOCK_OUTLIER) && $time >= $low - $::env(ECO_CLOCK_OUTLIER) } {
+          continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        set gate [clock_gate_above [$iterm getNet]]
+        lassign [$iterm getAvgXY] found x y
+        set best ""
+        set best_distance [expr { 30.0 * [$block getDbUnitsPerMicron] }]
+        foreach net $good {
+          if { $net eq [$iterm getNet] || [clock_gate_above $net] ne $gate } {
+            continue
+          }
+          lassign [[[$net getFirstOutput] getInst] getLocation] net_x net_y
+          set distance [expr { abs($net_x - $x) + abs($net_y - $y) }]
+          if { $distance < $best_distance } {
+            set best $net
+            set best_distance $distance
+          }
+        }
+        if { $best eq "" } {
+          puts [format "Top ECO: %s %s at %.1f ps (band %.1f to %.1f) has no leaf to move to" \
+            $clock [[$iterm getInst] getName] $time $low $high]
+          continue
+        }
+        puts [format "Top ECO: %s %s at %.1f ps (band %.1f to %.1f) moves from %s to %s" $clock \
+          [[$iterm getInst] getName] $time $low $high [[$iterm getNet] getName] [$best getName]]
+        # Both leaves' drivers are listed with the register, so that both nets are routed again
+        lappend moved_cells [[$iterm getInst] getName] \
+          [[[[$iterm getNet] getFirstOutput] getInst] getName] [[[$best getFirstOutput] getInst] getName]
+        $iterm disconnect
+        $iterm connect $best
+        incr moved
+      }
+    }
+    puts "Top ECO: $moved registers moved to another leaf of their clock gate"
   }
 
   puts "Top ECO: $mode mode at $eco_corner, before repair"
@@ -129,6 +221,9 @@ if { $step eq "repair" } {
   report_tns -max -digits 1
 
   set names {}
+  if { $mode eq "clock" } {
+    lappend names {*}$moved_cells
+  }
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if { ![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName] } {
