@@ -1,48 +1,25 @@
 # Clock insertion, skew, ratio crossings and Gray pointer spread of one level at SS and FF
 # Usage: make -f flow/flow.mk lane-clocks|top-clocks [CLOCK_ODB=db] [CLOCK_SPEF=spef] [CLOCK_SDC=sdc] NUM_CORES=2
 
+source [file join [file dirname [info script]] report_procs.tcl]
+
 # One session per corner
-# With both corners loaded, a generated clock's latency mixes them, so each corner runs in a
-# session of its own and this one only collects the exit codes.
 if { ![info exists ::env(CLOCK_CORNER)] } {
-  set status 0
-  foreach corner {slow fast} {
-    set ::env(CLOCK_CORNER) $corner
-    if { [catch { exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
-      [info script] >@ stdout 2>@ stderr }] } {
-      puts "FAIL  $corner  session ended with a miss or an error"
-      set status 1
-    }
-  }
-  exit $status
+  exit [run_sessions [list $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+    [info script]] CLOCK_CORNER {slow fast}]
 }
 
 set corner $::env(CLOCK_CORNER)
 set ::label $corner
-source [file join [file dirname [info script]] report_procs.tcl]
 
 # Libraries and database
 suppress_message STA 1212
 set database $::env(CLOCK_ODB)
-if { [catch {
-  foreach library $::env([string toupper $corner]_LIB_FILES) {
-    read_liberty $library
-  }
-  read_db $database
-} message] } {
-  stop "cannot read $database: $message"
-}
-set block [ord::get_db_block]
+set block [read_corner_database $corner $database]
 set level [$block getName]
 
 # Clock tree present
-set tree_buffers 0
-foreach inst [$block getInsts] {
-  if { [string match clkbuf_* [$inst getName]] } {
-    incr tree_buffers
-  }
-}
-if { $tree_buffers == 0 } {
+if { [instance_count $block clkbuf_*] == 0 } {
   stop "$database has no clock tree buffers (clkbuf_*)"
 }
 
@@ -153,60 +130,24 @@ foreach domain $expected {
   verdict [expr { [ps $skew] <= $skew_limit }] "$domain skew [ps $skew] ps, limit $skew_limit ps"
 }
 
-# Ratio crossings
-# Each path end between two of clk_phy, clk_h and clk_q is traced back to all of its launching
-# registers, and every pair's clock arrivals are compared.
-
-set ratio {clk_phy clk_h clk_q}
+# Ratio crossings between clk_phy, clk_h and clk_q
 set pairs 0
-foreach launch $ratio {
-  foreach capture $ratio {
-    if { $launch eq $capture } {
-      continue
-    }
-    set launch_clocks [domain_clocks $launch]
-    set capture_clocks [domain_clocks $capture]
-    if { ![llength $launch_clocks] || ![llength $capture_clocks] } {
-      continue
-    }
-    set worst -1
-    set count 0
-    set ends [find_timing_paths -from [get_clocks $launch_clocks] -to [get_clocks $capture_clocks] \
-      -path_delay max -group_path_count 1000000 -endpoint_path_count 1]
-    foreach end $ends {
-      set endpoint [get_property $end endpoint]
-      set capture_register [get_full_name [$endpoint instance]]
-      set capture_clock [get_name [get_property $end endpoint_clock]]
-      if { ![dict exists $arrival $capture_register $capture_clock] } {
-        continue
-      }
-      set capture_time [dict get $arrival $capture_register $capture_clock]
-      foreach start [get_fanin -to $endpoint -startpoints_only -flat -trace_arcs enabled] {
-        set launch_register [get_full_name [$start instance]]
-        if { ![dict exists $arrival $launch_register] } {
-          continue
-        }
-        dict for {clock time} [dict get $arrival $launch_register] {
-          if { $clock ni $launch_clocks } {
-            continue
-          }
-          incr count
-          set difference [expr { abs($time - $capture_time) }]
-          if { $difference > $worst } {
-            set worst $difference
-            set worst_pair "$launch_register ($clock [ps $time]) to $capture_register ($capture_clock [ps $capture_time])"
-          }
-        }
-      }
-    }
-    if { $count == 0 } {
-      continue
-    }
-    incr pairs $count
-    verdict [expr { [ps $worst] <= $crossing_limit }] \
-      "$launch to $capture arrival difference [ps $worst] ps over $count register pairs,\
-      $crossing_kind $crossing_limit ps, worst $worst_pair"
+foreach {launch capture} [domain_pairs] {
+  set launch_clocks [domain_clocks $launch]
+  set capture_clocks [domain_clocks $capture]
+  if { ![llength $launch_clocks] || ![llength $capture_clocks] } {
+    continue
   }
+  set crossing [dict get [crossing_differences $launch_clocks $capture_clocks $arrival 1000000] all]
+  set count [dict get $crossing count]
+  if { $count == 0 } {
+    continue
+  }
+  incr pairs $count
+  set worst [dict get $crossing difference]
+  verdict [expr { [ps $worst] <= $crossing_limit }] \
+    "$launch to $capture arrival difference [ps $worst] ps over $count register pairs,\
+    $crossing_kind $crossing_limit ps, worst [dict get $crossing pair]"
 }
 if { $pairs == 0 } {
   verdict 0 "no ratio-crossing register pair found"

@@ -96,12 +96,10 @@ if { ![info exists ::env(CROSSING_SESSION)] } {
     set corners $::env(CROSSING_CORNERS)
   }
   set missed {}
+  set command [list sta -no_splash -threads $::env(NUM_CORES) -exit [info script]]
   foreach session [list lane {*}$corners] {
-    set ::env(CROSSING_SESSION) $session
     set start [clock seconds]
-    if { [catch { exec sta -no_splash -threads $::env(NUM_CORES) -exit [info script] \
-      >@ stdout 2>@ stderr }] } {
-      puts "FAIL  $session  session ended with a miss or an error"
+    if { [run_sessions $command CROSSING_SESSION [list $session]] } {
       lappend missed $session
       set status 1
     }

@@ -1,29 +1,17 @@
 # Flat timing of lobsterpot_phy with its four lanes, func and shift at SS and FF
 # Usage: make -f flow/flow.mk flat-timing [FLAT_LANE_NETLIST=v] [FLAT_LANE_SPEF=spef] [FLAT_TOP_NETLIST=v] [FLAT_TOP_SPEF=spef] NUM_CORES=2
 
+source [file join [file dirname [info script]] report_procs.tcl]
+
 # One sta session per mode and corner
-# With both corners loaded, a generated clock's latency mixes them, so each corner runs in a
-# session of its own and this one only collects the exit codes.
 if { ![info exists ::env(FLAT_CORNER)] } {
-  set status 0
-  foreach mode {func shift} {
-    foreach corner {slow fast} {
-      set ::env(FLAT_MODE) $mode
-      set ::env(FLAT_CORNER) $corner
-      if { [catch { exec sta -no_splash -threads $::env(NUM_CORES) -exit [info script] \
-        >@ stdout 2>@ stderr }] } {
-        puts "FAIL  $mode $corner  session ended with a miss or an error"
-        set status 1
-      }
-    }
-  }
-  exit $status
+  exit [run_sessions [list sta -no_splash -threads $::env(NUM_CORES) -exit [info script]] \
+    {FLAT_MODE FLAT_CORNER} {{func slow} {func fast} {shift slow} {shift fast}}]
 }
 
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set ::label "$mode $corner"
-source [file join [file dirname [info script]] report_procs.tcl]
 
 # Flat design and its constraints
 source [file join [file dirname [info script]] flat_design.tcl]
@@ -116,70 +104,25 @@ foreach domain {clk_phy clk_h clk_q rdqs_div0 rdqs_div1 rdqs_div2 rdqs_div3} {
   verdict [expr { [ps $skew] <= 100 }] "$domain skew [ps $skew] ps over [llength $times] registers, limit 100 ps"
 }
 
-# Ratio crossings
-# Each path end between two of clk_phy, clk_h and clk_q is traced back to all of its launching
-# registers, and every pair's clock arrivals are compared. Pairs launched in the top and
-# captured in a lane are counted again on their own line.
-
-set ratio {clk_phy clk_h clk_q}
+# Ratio crossings between clk_phy, clk_h and clk_q
+# Pairs launched in the top and captured in a lane are counted again on their own line.
 set pairs 0
 set into_lanes 0
-foreach launch $ratio {
-  foreach capture $ratio {
-    if { $launch eq $capture } {
+foreach {launch capture} [domain_pairs] {
+  set launch_clocks [domain_clocks $launch]
+  set capture_clocks [domain_clocks $capture]
+  set crossing [crossing_differences $launch_clocks $capture_clocks $arrival 10000000 {^u_lane\d/}]
+  incr pairs [dict get $crossing all count]
+  incr into_lanes [dict get $crossing into count]
+  foreach {group text} {all "" into ", top into lanes"} {
+    set count [dict get $crossing $group count]
+    if { $count == 0 } {
       continue
     }
-    set launch_clocks [domain_clocks $launch]
-    set capture_clocks [domain_clocks $capture]
-    set worst {all -1 into_lanes -1}
-    set count {all 0 into_lanes 0}
-    set ends [find_timing_paths -from [get_clocks $launch_clocks] -to [get_clocks $capture_clocks] \
-      -path_delay max -group_path_count 10000000 -endpoint_path_count 1]
-    foreach end $ends {
-      set endpoint [get_property $end endpoint]
-      set capture_register [get_full_name [$endpoint instance]]
-      set capture_clock [get_name [get_property $end endpoint_clock]]
-      if { ![dict exists $arrival $capture_register $capture_clock] } {
-        continue
-      }
-      set capture_time [dict get $arrival $capture_register $capture_clock]
-      set in_lane [regexp {^u_lane\d/} $capture_register]
-      foreach start [get_fanin -to $endpoint -startpoints_only -flat -trace_arcs enabled] {
-        set launch_register [get_full_name [$start instance]]
-        if { ![dict exists $arrival $launch_register] } {
-          continue
-        }
-        set groups all
-        if { $in_lane && ![regexp {^u_lane\d/} $launch_register] } {
-          lappend groups into_lanes
-        }
-        dict for {clock time} [dict get $arrival $launch_register] {
-          if { $clock ni $launch_clocks } {
-            continue
-          }
-          set difference [expr { abs($time - $capture_time) }]
-          foreach group $groups {
-            dict incr count $group
-            if { $difference > [dict get $worst $group] } {
-              dict set worst $group $difference
-              dict set worst_pair $group \
-                "$launch_register ($clock [ps $time]) to $capture_register ($capture_clock [ps $capture_time])"
-            }
-          }
-        }
-      }
-    }
-    incr pairs [dict get $count all]
-    incr into_lanes [dict get $count into_lanes]
-    foreach {group text} {all "" into_lanes ", top into lanes"} {
-      if { [dict get $count $group] == 0 } {
-        continue
-      }
-      set difference [dict get $worst $group]
-      verdict [expr { [ps $difference] <= 100 }] \
-        "$launch to $capture$text arrival difference [ps $difference] ps over [dict get $count $group]\
-        register pairs, limit 100 ps, worst [dict get $worst_pair $group]"
-    }
+    set difference [dict get $crossing $group difference]
+    verdict [expr { [ps $difference] <= 100 }] \
+      "$launch to $capture$text arrival difference [ps $difference] ps over $count\
+      register pairs, limit 100 ps, worst [dict get $crossing $group pair]"
   }
 }
 if { $pairs == 0 } {

@@ -2,25 +2,16 @@
 # Usage, under the top's flow settings: make -f $FLOW_HOME/Makefile ... run
 #   RUN_SCRIPT=scripts/trunk_report.tcl TRUNK_ODB=<4_cts.odb or later> [TRUNK_SPEF=<spef>]
 
+source [file join [file dirname [info script]] report_procs.tcl]
+
 # One session per corner
-# A generated clock's latency mixes the corners when both are loaded, so each corner runs in a
-# session of its own and this one only collects the exit codes.
 if { ![info exists ::env(TRUNK_CORNER)] } {
-  set status 0
-  foreach corner {slow fast} {
-    set ::env(TRUNK_CORNER) $corner
-    if { [catch { exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads 4 \
-      [info script] >@ stdout 2>@ stderr }] } {
-      puts "FAIL  $corner  the $corner session ended with an error or a miss"
-      set status 1
-    }
-  }
-  exit $status
+  exit [run_sessions [list $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads 4 [info script]] \
+    TRUNK_CORNER {slow fast} {the $label session ended with an error or a miss}]
 }
 
 set corner $::env(TRUNK_CORNER)
 set ::label $corner
-source [file join [file dirname [info script]] report_procs.tcl]
 
 # Libraries, database, constraints with the clocks propagated
 suppress_message STA 1212
@@ -29,15 +20,7 @@ if { ![info exists ::env(TRUNK_ODB)] } {
   stop "TRUNK_ODB names no database"
 }
 set database $::env(TRUNK_ODB)
-if { [catch {
-  foreach library $::env([string toupper $corner]_LIB_FILES) {
-    read_liberty $library
-  }
-  read_db $database
-} message] } {
-  stop "cannot read $database: $message"
-}
-set block [ord::get_db_block]
+set block [read_corner_database $corner $database]
 set ::clock_tree_built 1
 if { [catch { read_sdc $::env(LEVEL_SDC_FILE) } message] } {
   stop "cannot read $::env(LEVEL_SDC_FILE): $message"
@@ -72,12 +55,7 @@ proc spread { values } {
 }
 
 # Trunk present
-set trunk_buffers 0
-foreach inst [$block getInsts] {
-  if { [string match clk_trunk_* [$inst getName]] } {
-    incr trunk_buffers
-  }
-}
+set trunk_buffers [instance_count $block clk_trunk_*]
 if { $trunk_buffers == 0 } {
   stop "$database has no trunk buffers (clk_trunk_*)"
 }
