@@ -84,6 +84,25 @@ dict for {clock pins} $sinks {
   }
 }
 
+# TX registers
+# The serializer's capture clock is matched to the mean clk_phy arrival at the registers that
+# launch the tx ports, which the integration notes give from this line.
+foreach start [get_fanin -to [get_ports tx_*] -startpoints_only -flat] {
+  set register [get_full_name [$start instance]]
+  if { [dict exists $arrival $register clk_phy] } {
+    dict set tx_registers $register [dict get $arrival $register clk_phy]
+  }
+}
+if { ![info exists tx_registers] } {
+  verdict 0 "no clk_phy register launches a tx port"
+} else {
+  set tx_times [dict values $tx_registers]
+  set tx_mean [expr { [tcl::mathop::+ {*}$tx_times] / [llength $tx_times] }]
+  puts [format "info  %s  TX registers: %d, clk_phy arrival mean %.1f ps, %.1f to %.1f ps" $::label \
+    [llength $tx_times] [ps $tx_mean] [ps [tcl::mathfunc::min {*}$tx_times]] \
+    [ps [tcl::mathfunc::max {*}$tx_times]]]
+}
+
 # Insertion to the lane registers, and skew over all registers of a domain
 set insertion_limits {clk_phy 595 clk_h 714 clk_q 714}
 foreach domain {clk_phy clk_h clk_q rdqs_div0 rdqs_div1 rdqs_div2 rdqs_div3} {
