@@ -303,3 +303,25 @@ reduced by ``convert FILE -resize 900x -colors 64``.
      -
      -
      - top-final-1.rst
+   * - mutants-2
+     - 64e5ae7, then the bench of this record's commit
+     - both levels
+     - mutation check
+     - lane 27 of 30, top 29 then 30 of 30
+     -
+     -
+     -
+     -
+     -
+     - mutants-2.rst
+   * - crossing-report-1
+     - a7f35a5's report on top-route-2
+     - flat top with four lanes
+     - ratio-crossing report
+     - crossings in the top 205.2 ps (limit 100)
+     -
+     - -85.6 (clk_q to clk_h in the top, FF)
+     -
+     -
+     -
+     - crossing-report-1.rst
