@@ -28,7 +28,7 @@ figures are from `signoff run` on the routed layout, with extracted parasitics.
 | read latency, FIFO read to `dfi_rddata`, worst start phase | 20 clk_phy edges (5 DFI cycles) | 13 edges | bench `phases` |
 | bench | 12 runs at most, under 40 s, BENCH PASS | 12 of 12 pass | `signoff-lane-3` |
 | line and branch coverage | 90% | passes at both levels | `signoff-lane-3`, CI |
-| mutants | 85% of 30, 70% of 20 control | passes at both levels; four lane survivors and three top survivors listed | `signoff-lane-3`, CI |
+| mutants | 85% of 30, 70% of 20 control | lane 27 of 30 (control 19 of 20), top 30 of 30 (control 18 of 20); four lane survivors and two top survivors explained | `mutants-2` |
 | lane setup slack, every mode and corner | 0 | +29.7 ps (func SS) | `signoff-lane-3` |
 | lane hold slack, every mode and corner | 0 | +5.4 ps (func FF), +6.1 ps (shift FF) | `signoff-lane-3` |
 | lane skew in one domain | 80 ps | 20.2 to 35.2 ps at SS, 15.4 to 36.2 ps at FF | `lane-eco-3`, `scripts/clock_report.tcl` |
@@ -135,9 +135,9 @@ Open (signoff/pending):
   loaded, whose divided-clock latency mixes them. The routed figure is not measured.
 - Top hold: functional and shift repair at every corner on the rebuilt top, and its buffer count
   against the 6,389 of the stopped first attempt, are not yet run.
-- Mutants: three survive in the top's draw (a lane's write-busy reset, a training lane's request
-  hold, the core's request condition) and six in the lane's first-pass draw, without better
-  tests yet.
+- Mutants (`mutants-2`): two survive in the top's draw (a training lane's request hold, the
+  core registers' read-data enable) and four in the lane's; none changes what the ports show as
+  the specification defines them. The bench now kills the top's write-busy reset mutant.
 - The top's own logic is three times the plan's estimate of 16,000 cells, most of it in
   training; without buffers and ties it stays under the 48,000 of the size check.
 - Repeated code that `duplicates` lists in the testbench's new runs, the analog view generator
