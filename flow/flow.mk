@@ -400,6 +400,13 @@ lane-clocks: lane-cts
 	$(LANE_MAKE) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report \
 	  CLOCK_ODB=$(or $(CLOCK_ODB),$(LANE_RESULTS)/4_cts.odb) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_SDC=$(CLOCK_SDC)
 
+# Standard-cell density of the top by region (north strip, west region, south pockets), on its
+# placed database or DENSITY_ODB
+.PHONY: top-density
+top-density: top-place
+	DENSITY_ODB=$(or $(DENSITY_ODB),$(TOP_RESULTS)/3_place.odb) openroad -no_init -no_splash -exit \
+	  $(PROJECT_DIR)/scripts/region_density.tcl
+
 top-clocks: top-cts
 	$(TOP_MAKE) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report \
 	  CLOCK_ODB=$(or $(CLOCK_ODB),$(TOP_RESULTS)/4_cts.odb) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_SDC=$(CLOCK_SDC)
