@@ -295,12 +295,12 @@ reduced by ``convert FILE -resize 900x -colors 64``.
    * - top-final-1
      - 7b893a6
      - top (views of lane-eco-3)
-     - clock tree (run going on)
+     - hold stage; detailed routing stopped in its fourth pass when the machine was replaced
+     - +238.9 (FF, after hold)
      -
-     -
-     -
-     -
-     -
+     - +14.1 (func FF)
+     - 0
+     - 26,431, 6,767, 5,726 (passes 1 to 3)
      -
      - top-final-1.rst
    * - mutants-2
@@ -325,3 +325,14 @@ reduced by ``convert FILE -resize 900x -colors 64``.
      -
      -
      - crossing-report-1.rst
+   * - top-density-trial-1
+     - 48afefc's parent, placement target 0.62 and 0.50
+     - top (placed lane's views)
+     - global routing
+     - not judged (unbuffered lane clock pins in the views)
+     -
+     -
+     - 0
+     -
+     - strip 53.5% and 47.0% of its rows
+     - top-density-trial-1.rst

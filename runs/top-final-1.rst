@@ -73,3 +73,13 @@ the worst DFI input from -54.3 to -65.0 ps, since the DFI registers of one lane 
 90 ps at FF, and was not kept; placing each part buffer of the large trees at its registers'
 centroid (a clock-tree trial on this placement) left them where the tree step already puts them
 and changed no figure of the clock report.
+
+Detailed routing
+----------------
+
+``make -f flow/flow.mk top-route NUM_CORES=10`` on the hold stage's database. The first pass
+took 52 minutes and left 26,431 violations, the second 6,767 (95% of them in the north strip,
+y from 105 um, mostly end-of-line keep-outs on M2), the third 5,726. The run was stopped in its
+fourth pass, 2 hours 40 minutes in, when the machine it ran on was replaced; no routed database
+of this run exists. The rebuild on the next machine takes the placement target of
+top-density-trial-1.
