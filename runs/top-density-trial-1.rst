@@ -63,10 +63,37 @@ of either run. M6 and M7 over the lanes stay nearly free in both: the lane's abs
 the layers it uses (M1 to M5), but the strip's long east-west wires have both ends in the strip
 and the router keeps them there.
 
+The clock trees at 0.50
+-----------------------
+
+A third build, ``d50f``, took 0.50 at 6 threads on the routed lane's views (``TOP_LANE_STAGE=early
+LANE_ABSTRACT_SOURCE=6_final``, the lane of the rebuild before its ECO, whose clock pins load the
+top as the final lane does) through the clock step, and the project's clock report read its
+clock-tree database (placement estimate, one corner a session)::
+
+    PASS  slow  clk_phy skew 3.4 ps, limit 80 ps
+    FAIL  slow  clk_h insertion 506.6 to 759.1 ps over 5063 registers, limit 714 ps
+    FAIL  slow  clk_h skew 252.5 ps, limit 80 ps
+    FAIL  slow  clk_q insertion 574.7 to 735.5 ps over 3517 registers, limit 714 ps
+    FAIL  slow  clk_q skew 160.9 ps, limit 80 ps
+    FAIL  slow  clk_h to clk_q arrival difference 203.9 ps over 13715 register pairs, limit 100 ps
+    FAIL  slow  clk_q to clk_h arrival difference 172.9 ps over 15327 register pairs, limit 100 ps
+    FAIL  fast  clk_h skew 226.1 ps, limit 80 ps
+    FAIL  fast  clk_q skew 127.6 ps, limit 80 ps
+
+At 0.62 on the signed-off lane's views (top-final-1) the same report read clk_h skew 90.4 ps and
+clk_q 75.8 ps at SS, and crossings of 105.1 and 123.4 ps. The registers that leave the strip
+for the west region and the pockets take the trees with them: the clock step's trees below each
+divider gate then span the die, and their late leaves (clk_h to 759 ps, the sequencer's clk_q
+registers to 706 ps) lie beyond what the step's chains can reach.
+
 Decision
 --------
 
-The flow takes 0.50 (``flow/lobsterpot_phy/config.mk``). Its cost is wire: whether the longer
-nets cost setup or clock figures is read on the rebuilt top, which takes the lane's final views.
-Neither trial reached detailed routing, so the effect on the router's violations and run time is
-not measured here.
+The flow keeps 0.62 (``flow/lobsterpot_phy/config.mk``). The lower target buys the strip room
+that the detailed router needs, but it breaks the clock figures that sign-off judges, which the
+router's run time does not. Room for the strip has to come from a placement that keeps each
+domain's registers together (regions for the training slices, or the strip's registers kept
+inside it while its combinational cells spread), which neither trial tried. Neither trial
+reached detailed routing, so the effect on the router's violations and run time is not
+measured here.

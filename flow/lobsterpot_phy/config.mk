@@ -86,11 +86,13 @@ export IO_PLACER_V = M5
 # Placement
 # Every port gets a buffer. The serializer and deserializer ports' buffers stand in a band of
 # rows between the south edge and the lanes, TOP_PORT_BAND deep, below the lanes' halo.
-# The cells fill about 41% of the free rows. At a target density of 0.62 the placer packed the
-# north strip to 53% (59 of its 155 10-um bins at 60% or more) and left the west region at 19%
-# and the south pockets at 11%; at 0.50 the strip holds 47% (3 bins) and the global route's
-# demand in the strip falls on every layer (runs/top-density-trial-1.rst).
-export PLACE_DENSITY = 0.50
+# The cells fill about 41% of the free rows. At a target density of 0.62 the placer packs the
+# north strip to 53% (59 of its 155 10-um bins at 60% or more); at 0.50 the strip holds 47% and
+# the global route's demand in it falls on every layer, but the registers spread into the west
+# region and the pockets, and the clock step's trees on the lane's routed views spread with them:
+# clk_h skew 252.5 ps at SS against 90.4 ps at 0.62 (runs/top-density-trial-1.rst). The flow
+# keeps 0.62.
+export PLACE_DENSITY = 0.62
 # A few cells land over the lanes in global placement, further from a free row than the
 # stock 500 sites and 100 rows
 export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 400}
