@@ -10,7 +10,7 @@ byte_lane,exceptions,12
 byte_lane,hold_slack_ns,0.005394
 byte_lane,max_delays_ns,1.1875
 byte_lane,period_ns,0.9375
-byte_lane,power_mw,7.67569
+byte_lane,power_mw,7.66728
 byte_lane,setup_slack_ns,0.029699
 byte_lane,synth_cells,23953
 byte_lane,timed_endpoints,25480
