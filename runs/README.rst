@@ -336,3 +336,36 @@ reduced by ``convert FILE -resize 900x -colors 64``.
      -
      - strip 53.5% and 47.0% of its rows
      - top-density-trial-1.rst
+   * - lane-rebuild-1
+     - a9b6d68
+     - byte_lane
+     - GDS with its hold ECO, views (rebuild on a new machine)
+     - +29.7 (sign-off, SS)
+     - 0
+     - +5.4 (func FF)
+     -
+     - 0 (router); passes as lane-route-2 and lane-eco-3
+     - 4,648
+     - lane-rebuild-1.rst
+   * - signoff-lane-4
+     - a9b6d68's lane
+     - byte_lane
+     - whole sign-off run: SIGNOFF PASS
+     - +29.7 (SS)
+     - 0
+     - +5.4 (func FF)
+     -
+     - 0
+     -
+     - lane-rebuild-1.rst
+   * - top-final-2
+     - 9575223
+     - top (views of lane-rebuild-1)
+     - hold stage; detailed routing going on
+     - +238.9 (FF, after hold)
+     -
+     - +14.1 (func FF), -7.3 (shift FF, one endpoint)
+     - 0
+     -
+     -
+     - top-final-2.rst

@@ -60,10 +60,12 @@ figures are from `signoff run` on the routed layout, with extracted parasitics.
 | no unknown control output after reset | none | none | `scripts/four_state_sim.sh` |
 
 The lane is signed off: its second pass (`lane-route-2`, `lane-eco-3`) gives SIGNOFF PASS in
-`signoff-lane-3`. The top is not: its last whole sign-off run (`signoff-top-1`, first pass)
-fails slack, electrical, clocks, ir, macros, rtl, levels and crossings, and its second pass on
-the signed-off lane's views has reached neither routing nor sign-off; see signoff/pending. The
-design is not signed off.
+`signoff-lane-3`, and the same lane rebuilt from the repository on a new machine
+(`lane-rebuild-1`) gives SIGNOFF PASS again in `signoff-lane-4`. The top is not: its last whole
+sign-off run (`signoff-top-1`, first pass) fails slack, electrical, clocks, ir, macros, rtl,
+levels and crossings, and its second pass on the signed-off lane's views (`top-final-2`, rebuilt
+after the machine that held `top-final-1` was replaced) has reached its hold stage and detailed
+routing, but no sign-off run; see signoff/pending. The design is not signed off.
 
 ## Status
 
@@ -76,11 +78,14 @@ bits synthesis merged). The layouts of the second pass use this RTL.
 
 Where the figures come from: the lane's from its second pass, `lane-route-2` and `lane-eco-3`
 (the flow of commit 0105445), and its sign-off run `signoff-lane-3` (SIGNOFF PASS), recorded in
-the commit that adds `runs/lane-eco-3.rst`; the top's sign-off figures still from the first
+the commit that adds `runs/lane-eco-3.rst`, and repeated by `lane-rebuild-1` and
+`signoff-lane-4` on the flow of commit a9b6d68 (the commit that adds `runs/lane-rebuild-1.rst`
+records them); the top's sign-off figures still from the first
 pass, `top-route-2` and `signoff-top-1` (commits 610b39d and 42cab95) with `flat-timing-1` and
 `shift-timing-1`; the top's clock figures of the second pass from `top-tree-trial-2`,
 `top-early-1` (on the lane's clock-tree views) and `top-final-1` (on the signed-off lane's
-views, commit 7b893a6's flow), all after the clock tree with placement-estimated parasitics. The
+views, commit 7b893a6's flow, repeated by `top-final-2` on commit 9575223's flow), all after the
+clock tree with placement-estimated parasitics. The
 top's bench, coverage and mutant figures come from a run of those checks on commit 7f3584c.
 
 Closed:
@@ -113,10 +118,10 @@ Open (signoff/pending):
 - The lane's own clock report misses one of its own budgets: clk_h to clk_q 64.1 ps at SS
   against the 60 ps that the plan gives the lane trees of the 100 ps crossing budget
   (`lane-eco-3`); sign-off passes.
-- The top's second pass on the signed-off lane's views (`top-final-1`) has reached its clock
-  tree; it has no routed layout or sign-off run yet with the new RTL, clock step and port
-  buffers. Its pending rows still carry the
-  first pass's figures (`signoff-top-1`), each with the fix that has landed since.
+- The top's second pass on the signed-off lane's views (`top-final-2`) has passed its hold
+  stage; it has no routed layout or sign-off run yet with the new RTL, clock step and port
+  buffers. Its pending rows still carry the first pass's figures (`signoff-top-1`), each with
+  the fix that has landed since.
 - The top's own ratio crossings and skew: on the signed-off lane's views after the tree
   (`top-final-1`) the crossings among the top's registers read 105.1 and 123.4 ps at SS (limit
   100), clk_h skew 90.4 ps at SS and clk_q 82.4 ps at FF (limit 80), with the trees on their
@@ -127,14 +132,20 @@ Open (signoff/pending):
   934 in `signoff-top-1`), at leaves of the tree builder.
 - IR: VDD drops 2.17% (limit 2%) at lane 3 in `signoff-top-1`. Where it builds is not yet
   analysed, since the sign-off's drop check needs a routed layout.
-- The north strip keeps its layout; global routing of `top-early-1` used 30 to 36% of M2 and
-  M3 and 1.4% of M7, without overflow. The strip's room is not yet measured by region.
+- The north strip keeps its layout. Measured by region (`top-density-trial-1`): at the
+  placement target of 0.62 the strip holds 53.5% of its free rows (59 of 155 10-um bins at 60%
+  or more) while the west region holds 19% and the south pockets 11%. A target of 0.50 brings
+  the strip to 47% and lowers its busy gcells on every layer, but the registers spread with the
+  cells and the clock step's trees with them (clk_h skew 252.5 ps at SS against 90.4 ps), so
+  the flow keeps 0.62. A placement that keeps each domain's registers together while the strip's
+  other cells spread has not been tried.
 - Forwarded DFI clocks leave 21 to 30 ps before their DFI registers' mean after the tree on the
   signed-off lane's views (`top-final-1`, limit 30 ps in the trunk report; on `top-early-1`
   `clk_dfi_b` was 33.0 ps early at FF). The chains are set in a session with both corners
   loaded, whose divided-clock latency mixes them. The routed figure is not measured.
-- Top hold: functional and shift repair at every corner on the rebuilt top, and its buffer count
-  against the 6,389 of the stopped first attempt, are not yet run.
+- Top hold: the hold stage repairs at FF only, with 2,978 of the kit's hold cells against the
+  6,389 buffers of the stopped first attempt (`top-final-1`, `top-final-2`); SS and TT are left
+  to the top's ECO stage on the routed top, which has not run.
 - Mutants (`mutants-2`): two survive in the top's draw (a training lane's request hold, the
   core registers' read-data enable) and four in the lane's; none changes what the ports show as
   the specification defines them. The bench now kills the top's write-busy reset mutant.
