@@ -369,3 +369,14 @@ reduced by ``convert FILE -resize 900x -colors 64``.
      -
      -
      - top-final-2.rst
+   * - signoff-lane-release-1
+     - a9b6d68's lane
+     - byte_lane
+     - sign-off with the release bars: SIGNOFF PASS, 28 checks
+     - +29.7 (SS)
+     - 0
+     - +5.4 (func FF)
+     -
+     - 0
+     -
+     - lane-rebuild-1.rst

@@ -48,3 +48,14 @@ at 12 threads, took 43 minutes::
 Every figure that ``--record`` writes to ``runs/signoff.csv`` is that of signoff-lane-3 (setup
 +29.7 ps at SS, hold +5.4 ps at FF, 23,953 cells at synthesis) but the workload's power, 7.667
 mW against 7.676 mW, which the power check takes from a simulation on the final netlist.
+
+Release bars (signoff-lane-release-1)
+-------------------------------------
+
+``signoff run --release -j 3 signoff/byte_lane.toml --out build/signoff/release_lane`` on the
+same layout, beside the top's detailed routing at 12 threads, took 44 minutes. The release run
+takes the record check in (28 checks against 27) and has nothing open to allow::
+
+    SIGNOFF PASS byte_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+Its figures are those of signoff-lane-4.

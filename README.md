@@ -130,8 +130,11 @@ Open (signoff/pending):
   and clk_q towards each other, and tighter clusters, were tried and did not help.
 - Clock-pin slew at TT: 148 ps on 166 of 9,092 pins after the tree of `top-early-1` (214 ps on
   934 in `signoff-top-1`), at leaves of the tree builder.
-- IR: VDD drops 2.17% (limit 2%) at lane 3 in `signoff-top-1`. Where it builds is not yet
-  analysed, since the sign-off's drop check needs a routed layout.
+- IR: VDD drops 2.17% (limit 2%) at lane 3 in `signoff-top-1`; VSS passes. All four lanes
+  meet the top grid through the same 247 M5-M6 vias a rail, but the feed array's last VDD
+  column lies 37.7 um from the die's east edge (VSS's 18.1 um), so lane 3, SRAM 3 and the
+  strip's east end draw VDD from one column. Where along the grid the drop builds is to be read
+  from the sign-off's per-node voltages on the routed second pass, which has not run.
 - The north strip keeps its layout. Measured by region (`top-density-trial-1`): at the
   placement target of 0.62 the strip holds 53.5% of its free rows (59 of 155 10-um bins at 60%
   or more) while the west region holds 19% and the south pockets 11%. A target of 0.50 brings
