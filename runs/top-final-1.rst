@@ -53,10 +53,16 @@ the platform's don't-use list bars the kit's hold cells. The flow of commit b80e
 =====================================  ================  ================  ================
 hold stage                             first pass        BUFx2 only        HB cells
 =====================================  ================  ================  ================
-hold cells, shift and functional       6,389 (stopped)   18,753            2,978
+insertions, the resizer's RSZ-0032     6,389 (stopped)   18,753            2,978
+hold cells in the database afterwards  not counted       not counted       11,234
 shift hold at FF after repair          stopped           -85.8 ps          -69.0 ps
 functional hold at FF after the stage  stopped           +14.0 ps          +14.1 ps
 =====================================  ================  ================  ================
+
+The resizer's own line undercounts the cells: the database after this stage (counted on
+top-final-2, which repeats the build) holds 11,234 HB cells, 10,996 of them new in the shift
+pass (named ``hold*``) and 238 in the functional pass, where RSZ-0032 reports 2,740 and 238.
+The other columns give the resizer's lines only.
 
 The shift pass's last miss, -69.0 and -64.6 ps, was the forwarded clock ports, which the shift
 SDC timed as data outputs against the mean scan_clk arrival. They are clocks in shift mode as

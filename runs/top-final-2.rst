@@ -37,10 +37,14 @@ and the trunk report, which passes at both corners: tap spread 2.7 ps at SS and 
 each lane's three pins within 12.2 ps, the twelve within 12.7 ps at SS and 9.0 ps at FF, the
 forwarded clocks 21.4 to 29.7 ps before their DFI registers' mean (limit 30 ps).
 
-The hold stage inserted 2,740 hold cells in its shift pass (worst -120.5 ps before, -7.3 ps
-after, on one endpoint; top-final-1's pass ended at -69.0 ps on the forwarded clock ports, which
-the shift SDC of b80e8ee now times as clocks) and 238 in its functional pass (+14.1 ps at FF
-after legalisation, setup +238.9 ps at FF). Global routing after the stage, without overflow::
+The hold stage's shift pass ended at -7.3 ps on one endpoint (-120.5 ps before; top-final-1's
+pass ended at -69.0 ps on the forwarded clock ports, which the shift SDC of b80e8ee now times as
+clocks), its functional pass at +14.1 ps at FF after legalisation, setup +238.9 ps at FF. The
+resizer's lines report 2,740 and 238 inserted hold buffers, but the database afterwards holds
+11,234 HB cells, where the clock-tree and setup databases hold none: 10,996 new cells of the
+shift pass (``objects/.../top_hold_shift.txt``, every one named ``hold*``) and 238 of the
+functional pass. Of the 11,234, 6,356 drive a scan-in pin, 1,776 a D pin and 27 another hold
+cell (a session on ``5_1_grt.odb``). Global routing after the stage, without overflow::
 
     M2              536931        172318           32.09%             0 /  0 /  0
     M3              787204        286673           36.42%             0 /  0 /  0
@@ -48,3 +52,38 @@ after legalisation, setup +238.9 ps at FF). Global routing after the stage, with
     M5              929457        207046           22.28%             0 /  0 /  0
     M6              981542        239838           24.43%             0 /  0 /  0
     M7             1387402         50910            3.67%             0 /  0 /  0
+
+Detailed routing and the strip's hot squares
+--------------------------------------------
+
+``make -f flow/flow.mk top-final`` at 12 threads. The first pass took 37 minutes and left
+26,431 violations, the second 56 minutes and 6,767: the same counts as top-final-1 at 10
+threads. ``scripts/drc_regions.py`` on the second pass's report (``5_route_drc.rpt-1.rpt``)::
+
+    north    6434 (95.1%)  layers: M2 3071, M3 1527, M4 1298, V3 202, M5 162, V4 108, M6 36, ...
+    north  types: Lef58EolKeepOut 3184, Metal Spacing 1006, Short 794, Lef58SpacingEndOfLine 751, ...
+    west      125 ( 1.8%)
+    south     208 ( 3.1%)
+    square x 340-360 um, y 120-140 um: 1036
+    square x 260-280 um, y 120-140 um: 645
+    square x 40-60 um, y 120-140 um: 520
+    square x 280-300 um, y 120-140 um: 492
+    square x 160-180 um, y 120-140 um: 445
+
+A session on the database after the hold stage counted the cells of those squares (cell area
+against the square's 400 um2, the largest modules and masters)::
+
+    x 340-360: 2468 cells, 313.0 um2 (78%)  u_training/u_lane3 1428, g_slice[3].u_dfi_pipe 648  HB4 651, AO21 275
+    x 260-280: 2195 cells, 287.5 um2 (72%)  u_training/u_lane2 1538, g_slice[2].u_dfi_pipe 343  HB4 446, AO21 205
+    x 160-180: 2277 cells, 309.4 um2 (77%)  u_training/u_lane1 1273, g_slice[1].u_dfi_pipe 502  HB4 575, SDFH 266
+    x 200-220: 1859 cells, 256.5 um2 (64%)  u_training/u_lane1 1603                              AND2 274, HB4 187
+    x  40-60:  1646 cells, 203.1 um2 (51%)  u_training/u_lane0 1029, g_slice[0].u_dfi_pipe 341  HB4 348, AO21 174
+
+Each hot square is a training lane's compare logic beside its DFI slice, and the most common
+cell in four of the five is the hold stage's HB4 (0.102 um2 each): 2,207 HB4 sit in these five
+squares, and without them the squares would hold 42 to 63% of their area instead of 51 to 78%
+(the square with the most violations from 62% to 78%). Most of the stage's cells repair shift mode on scan-in pins (6,356), that is
+the chains' links between registers whose scan_clk arrives through different trees. The
+strip's worst congestion in this pass is therefore made after placement, by the shift-mode
+hold repair, and a chain order that keeps each link on one tree (or one leaf) would remove most
+of it at its cause.

@@ -140,15 +140,21 @@ Open (signoff/pending):
   or more) while the west region holds 19% and the south pockets 11%. A target of 0.50 brings
   the strip to 47% and lowers its busy gcells on every layer, but the registers spread with the
   cells and the clock step's trees with them (clk_h skew 252.5 ps at SS against 90.4 ps), so
-  the flow keeps 0.62. A placement that keeps each domain's registers together while the strip's
-  other cells spread has not been tried.
+  the flow keeps 0.62. In the routed rebuild (`top-final-2`) 95% of the router's violations
+  after its second pass lie in the strip, 1,036 of them in one 20-um square over training lane
+  3, and the five worst squares hold 2,207 of the hold stage's cells (HB4), which lift them from
+  42-63% to 51-78% of their area; 6,356 of the stage's 11,234 hold cells serve scan-in pins in
+  shift mode. A chain order that keeps each scan link on one clock tree, and a placement that
+  keeps each domain's registers together while the strip's other cells spread, have not been
+  tried.
 - Forwarded DFI clocks leave 21 to 30 ps before their DFI registers' mean after the tree on the
   signed-off lane's views (`top-final-1`, limit 30 ps in the trunk report; on `top-early-1`
   `clk_dfi_b` was 33.0 ps early at FF). The chains are set in a session with both corners
   loaded, whose divided-clock latency mixes them. The routed figure is not measured.
-- Top hold: the hold stage repairs at FF only, with 2,978 of the kit's hold cells against the
-  6,389 buffers of the stopped first attempt (`top-final-1`, `top-final-2`); SS and TT are left
-  to the top's ECO stage on the routed top, which has not run.
+- Top hold: the hold stage repairs at FF only. It adds 11,234 of the kit's hold cells, 10,996
+  of them in shift mode and 6,356 of all on scan-in pins (`top-final-2`); the resizer's own line
+  reports 2,978, and the 6,389 of the stopped first attempt is the resizer's figure as well. SS and TT are
+  left to the top's ECO stage on the routed top, which has not run.
 - Mutants (`mutants-2`): two survive in the top's draw (a training lane's request hold, the
   core registers' read-data enable) and four in the lane's; none changes what the ports show as
   the specification defines them. The bench now kills the top's write-busy reset mutant.
