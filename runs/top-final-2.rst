@@ -82,8 +82,11 @@ against the square's 400 um2, the largest modules and masters)::
 Each hot square is a training lane's compare logic beside its DFI slice, and the most common
 cell in four of the five is the hold stage's HB4 (0.102 um2 each): 2,207 HB4 sit in these five
 squares, and without them the squares would hold 42 to 63% of their area instead of 51 to 78%
-(the square with the most violations from 62% to 78%). Most of the stage's cells repair shift mode on scan-in pins (6,356). The chains are stitched tree
-after tree within each divider set's tree, so a link joins two flops of one tree, but a direct
+(the square with the most violations from 62% to 78%).
+
+Most of the stage's cells repair shift mode on scan-in pins (6,356). The chains are stitched
+tree after tree (a tree being all that one divider set's gate clocks), so a link joins two
+flops of one tree, but a direct
 link from one flop's output to the next one's scan input has little delay to set against the
 skew between the two flops' leaves and the stage's 15 ps margin. The strip's worst congestion
 in this pass is thus made after placement, by the shift-mode hold repair. Whether chains ordered
