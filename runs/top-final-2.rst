@@ -89,6 +89,16 @@ tree after tree (a tree being all that one divider set's gate clocks), so a link
 flops of one tree, but a direct
 link from one flop's output to the next one's scan input has little delay to set against the
 skew between the two flops' leaves and the stage's 15 ps margin. The strip's worst congestion
-in this pass is thus made after placement, by the shift-mode hold repair. Whether chains ordered
-leaf by leaf, a delay cell in each link at stitching time (placed with the flops), or a shift
-margin of its own would remove most of these cells has not been tried.
+in this pass is thus made after placement, by the shift-mode hold repair.
+
+A session as the shift pass opens it (FF alone, the shift Liberty of the clock gates, clock wires
+at M5, placement estimate) read the hold slack of every scan-in pin on the database before the
+stage (``5_1_grt_setup.odb``): of 8,903 timed pins, 1 is below -60 ps, 3 between -60 and -30,
+79 between -30 and -15, 1,695 between -15 and 0, 4,490 between 0 and 15 ps and 2,635 at 15 ps
+or more. Most of the 6,356 scan-in hold cells thus go to links that already meet hold on the
+estimate and lie within the stage's 15 ps margin, which stands for the difference between the
+placement estimate and extraction. That difference for scan links, which are short local wires,
+can be measured on the routed top (estimate against extracted slack on the same pins); a shift
+margin set from it, with the routed top's ECO pass repairing what extraction shows, would take
+most of these cells out of the strip. Neither has been run; chains ordered leaf by leaf were
+not tried either.

@@ -144,9 +144,11 @@ Open (signoff/pending):
   after its second pass lie in the strip, 1,036 of them in one 20-um square over training lane
   3, and the five worst squares hold 2,207 of the hold stage's cells (HB4), which lift them from
   42-63% to 51-78% of their area; 6,356 of the stage's 11,234 hold cells serve scan-in pins in
-  shift mode. Chains ordered leaf by leaf, a delay cell in each scan link placed with its flops,
-  and a placement that keeps each domain's registers together while the strip's other cells
-  spread have not been tried.
+  shift mode; 4,490 of the 8,903 scan-in pins meet hold on the placement estimate but lie within
+  the stage's 15 ps margin. The next step measures that margin's need on the routed top
+  (estimated against extracted slack on the scan links); chains ordered leaf by leaf and a
+  placement that keeps each domain's registers together while the strip's other cells spread
+  have not been tried.
 - Forwarded DFI clocks leave 21 to 30 ps before their DFI registers' mean after the tree on the
   signed-off lane's views (`top-final-1`, limit 30 ps in the trunk report; on `top-early-1`
   `clk_dfi_b` was 33.0 ps early at FF). The chains are set in a session with both corners
