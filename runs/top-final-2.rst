@@ -100,5 +100,13 @@ estimate and lie within the stage's 15 ps margin, which stands for the differenc
 placement estimate and extraction. That difference for scan links, which are short local wires,
 can be measured on the routed top (estimate against extracted slack on the same pins); a shift
 margin set from it, with the routed top's ECO pass repairing what extraction shows, would take
-most of these cells out of the strip. Neither has been run; chains ordered leaf by leaf were
-not tried either.
+most of these cells out of the strip. Chains ordered leaf by leaf were not tried.
+
+The same comparison on the routed lane (lane-rebuild-1's ECO'd database, shift SDC, FF, 6,115
+scan-in pins; extracted slack minus the placement estimate's on each pin)::
+
+    quantile 0.001: -12.2 ps    0.01: -5.8 ps    0.05: -3.9 ps    0.5: -0.4 ps
+    quantile 0.95:   +2.3 ps    0.99: +3.8 ps    min -20.9 ps     max +7.0 ps
+
+On the lane a 6 ps margin covers 99% of the scan links and 15 ps all but about 0.05%. The top's
+own figure waits for its routed database.
