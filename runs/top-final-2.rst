@@ -110,3 +110,19 @@ scan-in pins; extracted slack minus the placement estimate's on each pin)::
 
 On the lane a 6 ps margin covers 99% of the scan links and 15 ps all but about 0.05%. The top's
 own figure waits for its routed database.
+
+A shift pass with a 6 ps margin (the stage's script as committed, ``HOLD_SLACK_MARGIN=6`` on
+the command line, shift pass alone, at 3 threads into a scratch work folder, on the same
+``5_1_grt_setup.odb``)::
+
+    [INFO RSZ-0032] Inserted 6566 hold buffers.
+    Top hold: shift mode at FF, after repair
+    worst slack min 6.0
+
+It added 6,566 HB cells (area +1.5%) against the 15 ps pass's 10,996 (+2.6%), 2,778 of them on
+scan-in pins against 6,356, and left no endpoint under its margin, where the 15 ps pass ended at
+-7.3 ps. Its functional pass, legalisation and routing were not run, so its effect on the hot
+squares and on the router is not measured.
+
+Detailed routing's third pass left 5,726 violations, as in top-final-1.
+
