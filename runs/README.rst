@@ -361,12 +361,12 @@ reduced by ``convert FILE -resize 900x -colors 64``.
    * - top-final-2
      - 9575223
      - top (views of lane-rebuild-1)
-     - hold stage; detailed routing going on
+     - hold stage; detailed routing at 14 violations after pass 12, still going
      - +238.9 (FF, after hold)
      -
      - +14.1 (func FF), -7.3 (shift FF, one endpoint)
      - 0
-     -
+     - 26,431 (pass 1), 6,767, 5,726, 739, ... 14 (pass 12)
      -
      - top-final-2.rst
    * - signoff-lane-release-1

@@ -124,5 +124,11 @@ scan-in pins against 6,356, and left no endpoint under its margin, where the 15 
 -7.3 ps. Its functional pass, legalisation and routing were not run, so its effect on the hot
 squares and on the router is not measured.
 
-Detailed routing's third pass left 5,726 violations, as in top-final-1.
+Detailed routing's third pass left 5,726 violations, as in top-final-1. The later passes, at
+12 threads, left 739, 289, 119, 50, 29, 23, 23, 14 and 14 (passes 4 to 12, about 3 hours 45
+minutes from the first pass's start). From the eighth pass on, every violation left lies in the
+one 20-um square over training lane 3 (x 340 to 360 um, y 120 to 140 um) that held 1,036 after
+the second pass: 23 after pass 9 and 14 after pass 12, on M2 to M5, mostly end-of-line
+keep-outs. The run was still going when this record was written; if the session's end stops it,
+no routed database of this build exists either.
 

@@ -119,7 +119,9 @@ Open (signoff/pending):
   against the 60 ps that the plan gives the lane trees of the 100 ps crossing budget
   (`lane-eco-3`); sign-off passes.
 - The top's second pass on the signed-off lane's views (`top-final-2`) has passed its hold
-  stage; it has no routed layout or sign-off run yet with the new RTL, clock step and port
+  stage; its detailed routing stood at 14 violations after 12 passes (3 h 45 min at 12
+  threads), all in one 20-um square over training lane 3, when the figures of this README were
+  written. It has no routed layout or sign-off run yet with the new RTL, clock step and port
   buffers. Its pending rows still carry the first pass's figures (`signoff-top-1`), each with
   the fix that has landed since.
 - The top's own ratio crossings and skew: on the signed-off lane's views after the tree
