@@ -217,20 +217,27 @@ top-grt-steps:
 TOP_SHIFT_SDC ?= $(PROJECT_DIR)/constraints/lobsterpot_phy.shift.sdc
 TOP_HOLD_SCRIPT = $(FLOW_SCRIPT_DIR)/top_eco_hold.tcl
 TOP_HOLD_MODES ?= shift func
+# The stage's own hold margin, in place of HOLD_SLACK_MARGIN. On the routed lane, extracted minus
+# estimated scan-in hold slack was within -5.8 ps on 99% of 6,115 pins (runs/top-final-2.rst).
+# At 15 ps the stage put 11,270 hold cells into the top, most of them on endpoints that already
+# met hold on the estimate, and they crowd the north strip's worst router squares; at 6 ps the
+# shift pass takes 6,566 and the functional pass 34 (runs/top-final-3.rst). The routed top's ECO
+# stage repairs hold on extracted parasitics at every corner.
+TOP_HOLD_MARGIN ?= 6
 .PHONY: top-hold top-hold-passes
 top-hold: top-grt
 	$(STAGE) $(TOP_STAMPS)/hold $(TOP_RESULTS)/5_1_grt.odb \
 	  $(TOP_STAMPS)/grt $(TOP_HOLD_SCRIPT) $(SHIFT_LIBERTY) $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_CONFIG) $(LANE_VIEWS) -- \
 	  $(MAKE) --no-print-directory -f $(PROJECT_DIR)/flow/flow.mk top-hold-passes \
-	  TOP_HOLD_MODES='$(TOP_HOLD_MODES)'
+	  TOP_HOLD_MODES='$(TOP_HOLD_MODES)' TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN)
 
 top-hold-passes:
 	$(TOP_MAKE) CORNERS=fast run RUN_SCRIPT=$(TOP_HOLD_SCRIPT) RUN_LOG_NAME_STEM=top_hold_shift \
 	  HOLD_PASS=shift HOLD_SOURCE_ODB=$(TOP_RESULTS)/5_1_grt_setup.odb TOP_SHIFT_SDC=$(TOP_SHIFT_SDC) \
-	  TOP_HOLD_MODES='$(TOP_HOLD_MODES)'
+	  TOP_HOLD_MODES='$(TOP_HOLD_MODES)' TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN)
 	$(TOP_MAKE) CORNERS=fast run RUN_SCRIPT=$(TOP_HOLD_SCRIPT) RUN_LOG_NAME_STEM=top_hold_func \
 	  HOLD_PASS=func HOLD_SOURCE_ODB=$(TOP_RESULTS)/5_1_grt_setup.odb TOP_SHIFT_SDC=$(TOP_SHIFT_SDC) \
-	  TOP_HOLD_MODES='$(TOP_HOLD_MODES)'
+	  TOP_HOLD_MODES='$(TOP_HOLD_MODES)' TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN)
 
 top-route: top-hold
 	$(STAGE) $(TOP_STAMPS)/route $(TOP_RESULTS)/5_route.odb \

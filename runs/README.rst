@@ -369,6 +369,28 @@ reduced by ``convert FILE -resize 900x -colors 64``.
      - 26,431 (pass 1), 6,767, 5,726, 739, ... 14 (pass 12)
      -
      - top-final-2.rst
+   * - top-final-3a
+     - (working tree after 5dd914f)
+     - top (views of lane-rebuild-1)
+     - hold stage at 6 ps shift, 15 ps functional; routing stopped in pass 1
+     - +238.9 (FF, after hold)
+     -
+     - +6.0 (shift FF), +15.0 (func FF)
+     - 0
+     -
+     -
+     - top-final-3.rst
+   * - top-final-3
+     - this record's commit
+     - top (views of lane-rebuild-1)
+     - hold stage at 6 ps; detailed routing
+     - +238.9 (FF, after hold)
+     -
+     - +6.0 (shift FF), +5.9 (func FF)
+     - 0
+     -
+     -
+     - top-final-3.rst
    * - signoff-lane-release-1
      - a9b6d68's lane
      - byte_lane

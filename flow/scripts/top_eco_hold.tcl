@@ -7,9 +7,10 @@
 # functional pass legalises the new and resized cells of both passes with every other cell
 # locked, routes the top globally again and writes 5_1_grt.odb for detailed routing. (An
 # incremental global route left the database without the routes that detailed routing loads.)
-# Parasitics are estimated from placement, as in the tree step; HOLD_SLACK_MARGIN covers the
-# difference to extraction. TOP_HOLD_MODES names the modes whose hold is repaired (shift, func);
-# the functional pass legalises and routes in either case.
+# Parasitics are estimated from placement, as in the tree step; TOP_HOLD_MARGIN covers the
+# difference to extraction.
+# TOP_HOLD_MODES names the modes whose hold is repaired (shift, func); the functional pass
+# legalises and routes in either case.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 
@@ -69,7 +70,7 @@ if { $pass eq "shift" } {
   estimate_parasitics -placement
   hold_report "shift mode at FF, before repair"
   if { "shift" in $::env(TOP_HOLD_MODES) } {
-    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 \
+    repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -setup_margin 0 \
       -max_buffer_percent 40 -verbose
     hold_report "shift mode at FF, after repair"
   }
@@ -84,7 +85,7 @@ read_sdc $::env(LEVEL_SDC_FILE)
 estimate_parasitics -placement
 hold_report "functional mode at FF, before repair"
 if { "func" in $::env(TOP_HOLD_MODES) } {
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 \
+  repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -setup_margin 0 \
     -max_buffer_percent 40 -verbose
   hold_report "functional mode at FF, after repair"
 }

@@ -1,0 +1,76 @@
+top-final-3: the top's hold stage at a 6 ps margin
+==================================================
+
+The top of top-final-2 (commit 9575223, lane-rebuild-1's views) was taken again from its global
+route, with the hold stage's margin lowered from 15 ps to 6 ps, at 12 threads
+(``make -f flow/flow.mk top-final``). Synthesis to global routing were unchanged and skipped.
+
+Why the margin
+--------------
+
+Detailed routing of top-final-2 spent hours in the north strip, where the hold stage's cells lift
+the worst 20-um squares to 72-78% of their area. A session on that build's hold database traced
+each hold cell to the pin it serves: 6,356 serve scan-in pins and most of the others the D pins
+and port buffers behind input ports. Two thirds of the stage's cells go to endpoints that already
+met hold on the placement estimate and lie inside the 15 ps margin, which stands for the
+difference between the estimate and extraction. On the routed lane that difference was within
+-5.8 ps on 99% of 6,115 scan-in pins (top-final-2), so the stage now repairs to 6 ps
+(``TOP_HOLD_MARGIN`` in ``flow/flow.mk``) and the ECO stage on the routed, extracted top repairs
+what is left, at every corner.
+
+A first try lowered the shift pass alone (top-final-3a). Its functional pass at 15 ps then
+found 4,953 endpoints and inserted 3,556 hold buffers, 11,270 cells in all against top-final-2's
+11,234: in functional mode the scan-in pins are timed too, and the shift pass at 15 ps had been
+covering the functional D pins as well. The hot square over training lane 3 stood at 79%. Its
+detailed routing was stopped in the first pass. A functional pass at 6 ps on the same shift
+database (scratch session) found 73 endpoints and inserted 34 buffers, and the stage took both
+margins to 6 ps.
+
+Hold stage
+----------
+
+802 s. From the stage's logs (fast corner alone, placement estimate)::
+
+    Top hold: shift mode at FF, before repair       worst slack min -120.5
+    [INFO RSZ-0046] Found 5971 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 6566 hold buffers.
+    Top hold: shift mode at FF, after repair        worst slack min 6.0
+    Top hold: functional mode at FF, before repair  worst slack min -33.1
+    [INFO RSZ-0046] Found 73 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 34 hold buffers.
+    Top hold: 6600 cells added or resized in both passes
+    Top hold: functional mode at FF, after legalisation
+    worst slack min 5.9     worst slack max 238.9
+
+=========================  ===============  =====================  ==============
+figure                     top-final-2      top-final-3a           top-final-3
+=========================  ===============  =====================  ==============
+margin, shift / func       15 / 15 ps       6 / 15 ps              6 / 6 ps
+hold cells                 11,234           11,270                 6,600
+on scan-in pins            6,356            6,352                  2,778
+square x 340-360 um        78%, 651 HB      79%, 675 HB            75%, 533 HB
+square x 260-280 um        72%, 446 HB      71%, 431 HB            68%, 282 HB
+square x 160-180 um        77%, 575 HB      77%, 559 HB            72%, 347 HB
+square x 280-300 um        75%, 261 HB      77%, 311 HB            72%, 133 HB
+square x 40-60 um          51%, 348 HB      50%, 315 HB            47%, 199 HB
+=========================  ===============  =====================  ==============
+
+(Squares are 20 um high at y 120-140 um; the share is cell area over the square's 400 um2.)
+Global routing after the stage, without overflow, usage by layer::
+
+    layer   top-final-2   top-final-3
+    M2      32.09%        31.58%
+    M3      36.42%        35.92%
+    M4      30.71%        29.50%
+    M5      22.28%        20.50%
+    M6      24.43%        23.72%
+    M7       3.67%         3.11%
+
+What the shift pass's cells serve, from a session on the stage's database with the shift pass's
+cell list: 2,778 end on scan-in pins, 1,523 on D pins of scan flops, 1,266 on port buffers and
+the rest on gates ahead of D pins. In shift mode OpenSTA keeps the scan flops' D hold checks,
+although the library states them only while SE is low. A path from a training lane's clk_h
+register into a DFI slice's clk_q register, for one, meets hold at +34.9 ps with a 42 ps HB4 in
+it, since the capturing clk_q leaf comes 114 ps after the launching clk_h leaf in this mode.
+Sign-off's timing also runs OpenSTA (its help names OpenSTA's reports), so the stage keeps
+repairing these checks. Whether sign-off keeps them has not been read from its reports yet.
