@@ -74,3 +74,45 @@ register into a DFI slice's clk_q register, for one, meets hold at +34.9 ps with
 it, since the capturing clk_q leaf comes 114 ps after the launching clk_h leaf in this mode.
 Sign-off's timing also runs OpenSTA (its help names OpenSTA's reports), so the stage keeps
 repairing these checks. Whether sign-off keeps them has not been read from its reports yet.
+
+Where the static drop builds
+----------------------------
+
+Sign-off's ir check runs OpenROAD's grid solver with the kit's sheet resistances (0.38 to 0.40
+ohm a square on M6 to M9, 6.3 to 8.2 ohm a cut for V6 to V8, as its generated script for the lane
+lists them), feeding each rail at the thirty points of the feed array. A scratch session set up
+the solver the same way on this build's database after the hold stage (5_1_grt.odb, lanes at
+7.667 mW, SRAMs at 3 mW, the cells at the solver's own power, 70 mW in all against sign-off's
+64.8 mW on the workload) and read the worst drop with one group of layers made nearly ideal
+(resistance times 0.01) or the grid changed. Not committed: it repeats no check, and sign-off
+judges the result.
+
+=============================================  ========  ========
+case                                           VDD       VSS
+=============================================  ========  ========
+as built (signoff-top-1: VDD 2.17%)            2.24%     2.04%
+grid built again by pdngen, same script        2.26%
+M8 and M9 ideal                                0.78%
+M9 ideal                                       1.02%
+M8 ideal                                       1.53%
+V7 and V8 ideal                                2.15%
+M5 to M7 with V5 and V6 ideal                  1.13%
+M9 straps twice as many (pitch 10.8 um)        2.14%
+M8 straps twice as many                        1.70%
+M8 and M9 straps twice as many                 1.64%
+M8 straps four times as many (pitch 5.4 um)    1.20%
+M8 four times, M9 twice                        1.15%
+ECO below (M8 pairs copied at 5.4 um)          1.20%     1.07%
+=============================================  ========  ========
+
+M9 cannot simply be widened: the deck's M9.W.5 bars M9 wider than 2 um, and M8's LEF maximum is
+2 um too. More M9 straps do little, since current from a feed point reaches the M8 straps within
+a few um; the drop builds along the M8 straps, 21.6 um apart, that carry it sideways from the
+fed M9 columns to the lanes' M6 straps. Lane 3 lies furthest from its columns (the last VDD
+column is 37.7 um from the east edge). M8 carries no signal, so the top's ECO stage
+(``flow/scripts/top_eco_route.tcl``) now repeats every M8 pair of the floorplan at 5.4 um with
+copies of the V7 and V8 arrays that join it to the M7 and M9 straps (18 straps and 1,080 arrays
+a rail on this database). The feed array and the M9 pins that the integration notes describe
+stay as they are. The floorplan's grid script is left unchanged until the top is built again,
+so that this build's floorplan stays repeatable; the ECO stage makes the grid of the delivered
+top.
