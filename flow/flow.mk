@@ -244,10 +244,17 @@ top-route: top-hold
 	  $(TOP_STAMPS)/hold $(TOP_CONFIG) $(TOP_SCRIPTS) -- \
 	  $(TOP_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+TOP_NAMES_SCRIPT = $(FLOW_SCRIPT_DIR)/top_eco_names.tcl
 top-final: top-route
 	$(STAGE) $(TOP_STAMPS)/final $(TOP_RESULTS)/6_final.gds \
-	  $(TOP_STAMPS)/route $(TOP_CONFIG) $(TOP_SCRIPTS) $(TOP_LANE_GDS) -- \
-	  $(TOP_MAKE) LANE_GDS=$(TOP_LANE_GDS) do-finish do-gds
+	  $(TOP_STAMPS)/route $(TOP_CONFIG) $(TOP_SCRIPTS) $(TOP_NAMES_SCRIPT) $(TOP_LANE_GDS) -- \
+	  $(MAKE) --no-print-directory -f $(PROJECT_DIR)/flow/flow.mk top-final-steps
+
+.PHONY: top-final-steps
+top-final-steps:
+	$(TOP_MAKE) do-6_1_fill
+	$(TOP_MAKE) run RUN_SCRIPT=$(TOP_NAMES_SCRIPT) RUN_LOG_NAME_STEM=6_1_names
+	$(TOP_MAKE) LANE_GDS=$(TOP_LANE_GDS) do-6_1_fill.sdc do-6_final.sdc do-6_report elapsed do-gds
 
 # ECO on the routed top as the eco variant: repair passes of one mode and one corner each, on the
 # routed top's SPEF, then legalisation, rerouting of the changed nets and the GDS. The clock pass
