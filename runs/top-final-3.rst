@@ -116,3 +116,67 @@ a rail on this database). The feed array and the M9 pins that the integration no
 stay as they are. The floorplan's grid script is left unchanged until the top is built again,
 so that this build's floorplan stays repeatable; the ECO stage makes the grid of the delivered
 top.
+
+Detailed routing
+----------------
+
+At 12 threads the router reached zero violations in its tenth pass, 2 h 38 min after the stage
+began (top-final-2 stood at 14 after its twelfth pass, 3 h 45 min)::
+
+    pass        1       2       3      4      5     6    7    8    9   10
+    top-final-2 26,431  6,767   5,726  739    289   119  50   29   23  23 ...
+    top-final-3 24,848  5,576   4,383  502    101   22   5    1    1   0
+    minutes     32      47      34     21     10    5    2    1    1    5
+
+After the second pass the square over training lane 3 held 783 violations (1,036 in
+top-final-2), and after the fourth 151; 94% of the second pass's violations lay in the north
+strip, as before. The routed picture ``lobsterpot_phy_routed.png`` is this build's.
+
+The final stage then stopped in its report: OpenSTA refused the extracted SPEF (``STA-1670 ...
+6_final.spef line 56123, syntax error``) at a net named
+``clkbuf_2_1_0_u_apb_regfile\__1577__delay1``. The clock step names its delay stages after tree
+buffers whose names hold an escaped '/', and its map of '/' to '_' keeps the backslash. The
+final stage now renames such nets and cells before its report (``flow/scripts/top_eco_names.tcl``,
+646 on this build, commit c6b361d), and the stage passed in 7 min. The clock step itself keeps
+the faulty map until the top is built again, so that this build stays repeatable.
+
+Sign-off of the routed top before its ECO (signoff-top-2a)
+----------------------------------------------------------
+
+``signoff run signoff/lobsterpot_phy.toml -j 8 --only`` with every group but drc, bench,
+gatesim, coverage, mutants and design, on the final database of this build (layout ``base``).
+What it found, beside the hold misses that the ECO stage is there to repair:
+
+- The tree step left a copy of the shared clk_h gate-branch buffer
+  (``clone_1_shared_clk_h_gates_buf``, present from ``4_cts.odb`` on, the only ``clone_`` cell
+  of the top) with its input open. The synthesis gate of ``u_training/u_log_read`` hangs on that
+  copy, so its 128 ``log_read_data`` registers took no clock: structure ``undriven`` and
+  ``clocked/func``, rtl ``clocks`` and ``registers`` (128 of 9,083), crossings. None of the
+  project's flow scripts creates a ``clone_`` cell; which step of the tree stage does, was not
+  found.
+- The clock step's delay stages on the forwarded clocks moved each port to the end of its chain,
+  but the output buffer's net kept the port's name (``clk_dfi_a``), so the written netlist joins
+  the two: structure ``loop`` and ``drivers``, rtl ``outputs`` and ``loops``.
+- The divider clear net runs unbuffered from ``u_rst_clear`` at the clk_phy port to the five
+  divider sets: 99.5 fF on ``u_rst_clear/_3_/Y`` (limit 92.16), 1.26 ns slew on 148 pins, and
+  setup -17.9 ps at SS into ``u_shared_set/clear_pipe[0]``.
+- Hold: functional -56.1 ps at FF on 444 endpoints, shift -86.4 ps at FF on 1,389, and 71 and 592
+  at TT. Extracted against estimated hold slack on the same database (FF, every scan-in and D
+  pin) shows why: on scan-in pins 1% lie beyond -19.1 ps, on D pins 5% beyond -38.9 ps
+  (functional) and -40.2 ps (shift), where the routed lane's scan links stayed within -5.8 ps
+  for 99%. The top's difference follows its clock trees, whose routed skew is larger than the
+  estimate (below), so neither 6 nor 15 ps of margin in the hold stage would have covered it.
+- Static drop passes: VDD 1.79% and VSS 1.56% (limit 2%), before the ECO's M8 straps.
+- Setup passes in every other mode and corner; placement, size, grid, parasitics, corners,
+  power, LVS and lock pass; the rows for port buffers, shift output hold, the lane's LEF and VDD
+  drop have nothing left under them.
+
+The project's clock report on the same database (routed, extracted) reads clk_h skew 128.6 ps
+and clk_q 104.2 ps at SS (90.4 and 75.8 ps after the tree on the placement estimate), ratio
+crossings 137.0 and 129.6 ps at SS; the trunk report reads a tap spread of 50.2 ps at SS (the
+shared tap 45 to 50 ps before the lanes'), twelve lane pins within 20.7 ps (limit 20) and
+``clk_dfi_b`` 33.0 ps before its DFI registers' mean at FF (limit 30).
+
+The ECO stage now joins each ``clone_`` buffer's open input to its original's input and renames
+a net that bears a port's name without reaching the port (its clock pass), and runs
+``repair_design`` before the setup repair at SS.

@@ -65,6 +65,42 @@ if { $step eq "repair" } {
     dict set before [$inst getName] [[$inst getMaster] getName]
   }
 
+  # Copies of clock buffers with an open input
+  # The tree step left a copy of a branch buffer (clone_1_shared_clk_h_gates_buf) with its input
+  # open, so the synthesis gate below it passed no clock (runs/top-final-3.rst). Each such copy
+  # takes its original's input.
+  set joined {}
+  if { $mode eq "clock" } {
+    foreach inst [$block getInsts] {
+      if { ![regexp {^clone_[0-9]+_(.*)$} [$inst getName] -> original_name] } {
+        continue
+      }
+      set input [$inst findITerm A]
+      if { $input eq "NULL" || [$input getNet] ne "NULL" } {
+        continue
+      }
+      set original [$block findInst $original_name]
+      if { $original eq "NULL" || [[$original findITerm A] getNet] eq "NULL" } {
+        utl::error FLW 992 "Top ECO: [$inst getName] has an open input and no original to copy it from."
+      }
+      $input connect [[$original findITerm A] getNet]
+      lappend joined [$inst getName]
+    }
+    puts "Top ECO: [llength $joined] clock buffers with an open input joined to their original's input"
+
+    # Nets that bear a port's name but no longer reach it
+    # The clock step's delay stages moved the forwarded clock ports to the end of their chains,
+    # and the output buffer's net kept the port's name, so the written netlist joined the two
+    # (signoff: loops and fighting drivers on clk_dfi_a and clk_dfi_b).
+    foreach port [$block getBTerms] {
+      set net [$block findNet [$port getName]]
+      if { $net ne "NULL" && $net ne [$port getNet] } {
+        $net rename [$port getName]_chain
+        puts "Top ECO: net [$port getName] renamed [$port getName]_chain"
+      }
+    }
+  }
+
   set ::clock_tree_built 1
   read_sdc [expr { $mode eq "shift" ? $::env(TOP_SHIFT_SDC) : $::env(LEVEL_SDC_FILE) }]
 
@@ -208,6 +244,8 @@ if { $step eq "repair" } {
   report_worst_slack -max -digits 1
   report_tns -max -digits 1
   if { $eco_corner eq "slow" && $mode eq "func" } {
+    # The divider clear net runs unbuffered from the clk_phy port to every divider set
+    repair_design -verbose
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
   }
   if { $mode ne "clock" } {
@@ -222,7 +260,7 @@ if { $step eq "repair" } {
 
   set names {}
   if { $mode eq "clock" } {
-    lappend names {*}$moved_cells
+    lappend names {*}$moved_cells {*}$joined
   }
   foreach inst [$block getInsts] {
     set name [$inst getName]
