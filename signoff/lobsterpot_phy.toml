@@ -6,7 +6,7 @@ patience = 4
 # The lane's layout that the top takes in: the routed lane (base) or its hold ECO (eco)
 lane = "build/flow/byte_lane/results/asap7/byte_lane/eco"
 # The top's layout: the routed top (base) or its ECO (eco, make -f flow/flow.mk top-eco)
-layout = "base"
+layout = "eco"
 
 [files]
 synth = "build/flow/lobsterpot_phy/results/asap7/lobsterpot_phy/base/1_2_yosys.v"

@@ -301,10 +301,15 @@ foreach name [lsort -unique [split [string trim [read $file]] \n]] {
 close $file
 puts "Top ECO: [dict size $changed] cells added or resized in the repair passes"
 
-# Unchanged cells are locked, so that only new and resized cells move
+# Unchanged cells are locked, so that only new and resized cells move. A resized cell that the
+# clock step had fixed (u_rst_clear/_3_ at the clk_phy port) must move as well.
 set locked {}
 foreach inst [$block getInsts] {
-  if { ![dict exists $changed $inst] && [$inst getPlacementStatus] eq "PLACED" } {
+  if { [dict exists $changed $inst] } {
+    if { [$inst getPlacementStatus] in {FIRM FIXED} } {
+      $inst setPlacementStatus PLACED
+    }
+  } elseif { [$inst getPlacementStatus] eq "PLACED" } {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
