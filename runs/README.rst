@@ -381,14 +381,25 @@ reduced by ``convert FILE -resize 900x -colors 64``.
      -
      - top-final-3.rst
    * - top-final-3
-     - this record's commit
+     - 3a45049 (final stage c6b361d)
      - top (views of lane-rebuild-1)
-     - hold stage at 6 ps; detailed routing
+     - GDS; detailed routing clean after 10 passes, 2 h 38 min at 12 threads
      - +238.9 (FF, after hold)
      -
-     - +6.0 (shift FF), +5.9 (func FF)
+     - +6.0 (shift FF), +5.9 (func FF), estimate
      - 0
+     - 24,848 (pass 1), 5,576, 4,383, 502, 101, 22, 5, 1, 1, 0
      -
+     - top-final-3.rst
+   * - signoff-top-2a
+     - top-final-3
+     - top (base layout, before its ECO)
+     - sign-off without drc and the function checks: fails structure, crossings, equiv, electrical, slack, rtl
+     - -17.9 (func SS)
+     - -35.0
+     - -56.1 (func FF), -86.4 (shift FF)
+     -
+     - 0
      -
      - top-final-3.rst
    * - signoff-lane-release-1

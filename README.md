@@ -10,7 +10,7 @@ and FF, in functional and scan-shift mode.
 
 ![Routed top](runs/lobsterpot_phy_routed.png)
 
-The routed top (434.2 x 144.7 um, run `top-route-2`, the flow's final routing view): the four
+The routed top (435.7 x 148.0 um die, run `top-final-3`, the flow's final routing view): the four
 hardened lanes (large blocks) along the south edge, each capture-log SRAM east of its lane, the
 pattern SRAM in the west region, and the top's own logic in the north strip and the west region.
 The placed view is `runs/lobsterpot_phy_place.png`.
@@ -46,26 +46,29 @@ figures are from `signoff run` on the routed layout, with extracted parasitics.
 | divided clock insertion, top registers | 714 ps | 560 to 739 ps (clk_h), 470 to 682 ps (clk_q) at SS, routed and extracted | `top-route-2`, `scripts/clock_report.tcl` |
 | clock insertion to the lane registers, flat | 595 ps (clk_phy), 714 ps (clk_h, clk_q) | 558 ps, 568 ps, 597 ps at SS | `flat-timing-1` |
 | ratio crossings, top registers | 100 ps | 205 ps at SS, routed and flat; top into lanes 59 ps | `flat-timing-1` |
+| top clocks of the second pass, routed and extracted | skew 80 ps, crossings 100 ps | skew 43.2, 128.6 and 104.2 ps at SS (clk_phy, clk_h, clk_q), clk_q 98.6 ps at FF; crossings among the top's registers 137.0 and 129.6 ps at SS | `top-final-3`, `scripts/clock_report.tcl` |
+| top trunk of the second pass, routed and extracted | taps within 20 ps, a lane's pins 15 ps, the twelve 20 ps, forwarded clocks 30 ps | taps 50.2 ps at SS (the shared tap 45 to 50 ps early), lane pins 10.2 to 15.1 ps, the twelve 20.7 ps at SS and 15.8 ps at FF, forwarded clocks 21.3 to 33.0 ps before their DFI registers' mean | `top-final-3`, `scripts/trunk_report.tcl` |
 | top clocks after the second pass's clock step, placement estimate | skew 80 ps, crossings 100 ps, lane pins 15 and 20 ps | on the signed-off lane's views: skew 4.7, 90.4 and 75.8 ps at SS (clk_phy, clk_h, clk_q), clk_q 82.4 ps at FF; crossings among the top's registers 105.1 and 123.4 ps; lane pins within 12.2 ps, twelve within 12.7 ps, forwarded clocks 21 to 30 ps before their DFI registers' mean | `top-final-1` |
-| top setup slack, every mode and corner | 0 | passes (sign-off); flat: -22.3 ps on one functional-mode scan port path at SS | `signoff-top-1`, `flat-timing-1` |
-| top hold slack | 0 | func -107.5 ps (4,065 endpoints miss at FF), shift -336.1 ps at SS (4,588 endpoints miss at FF); functional hold not repaired | `signoff-top-1` |
-| top static IR drop, 30 M9 feed points | 2% | VDD 2.17%, VSS passes | `signoff-top-1` |
-| top LVS, routing | clean | LVS passes, no open, short or rule violation | `signoff-top-1` |
-| top routing | clean | no overflow; detailed routing clean after six passes, 2 h 34 min at 8 threads | `top-route-2` |
-| scan chains, both levels | every chain shifts | lane 8 chains, top 8 chains with 8 lockups, 40 of 40 pass on the final netlists | `scripts/scan_shift_sim.sh`, `top-route-2` |
+| top setup slack, every mode and corner | 0 | routed second pass before its ECO: -17.9 ps at SS on the unbuffered divider clear net (2 endpoints), the rest passes | `signoff-top-2a` |
+| top hold slack | 0 | routed second pass before its ECO: func -56.1 ps (444 endpoints at FF), shift -86.4 ps (1,389 at FF) | `signoff-top-2a` |
+| top static IR drop, 30 M9 feed points | 2% | VDD 1.79%, VSS 1.56% (routed second pass before the ECO's M8 straps) | `signoff-top-2a` |
+| top LVS, routing | clean | LVS passes, no open, short or rule violation | `signoff-top-2a` |
+| top routing | clean | no overflow; detailed routing clean after ten passes, 2 h 38 min at 12 threads | `top-final-3` |
+| scan chains, both levels | every chain shifts | lane 8 chains, top 8 chains with 8 lockups, 40 of 40 pass on the placed netlists | `scripts/scan_shift_sim.sh`, `top-final-3` |
 | top cells of its own at synthesis | about 16,000 (size check: 48,000 without buffers and ties) | 48,872, of which 44,609 without buffers and ties | `top-place-3` |
-| SLVT share of cells | at most 35% | 0.42% of 170,566 cells (four lanes and the top) | `make check-slvt` on `lane-eco-2` and `top-route-2` |
+| SLVT share of cells | at most 35% | 0.90% of 178,456 cells (four lanes and the top) | `make check-slvt` on `lane-rebuild-1` and `top-final-3` |
 | FIFO Gray pointer, every even depth 6 to 16 | one bit per step | passes; fails on a plain Gray pointer | `scripts/fifo_pointer_test.sh` |
 | clk_h and clk_q of all lanes on one clk_phy edge | every edge | 200 clk_h and 100 clk_q edges aligned | `scripts/clock_alignment_sim.sh` |
 | no unknown control output after reset | none | none | `scripts/four_state_sim.sh` |
 
 The lane is signed off: its second pass (`lane-route-2`, `lane-eco-3`) gives SIGNOFF PASS in
 `signoff-lane-3`, and the same lane rebuilt from the repository on a new machine
-(`lane-rebuild-1`) gives SIGNOFF PASS again in `signoff-lane-4`. The top is not: its last whole
-sign-off run (`signoff-top-1`, first pass) fails slack, electrical, clocks, ir, macros, rtl,
-levels and crossings, and its second pass on the signed-off lane's views (`top-final-2`, rebuilt
-after the machine that held `top-final-1` was replaced) has reached its hold stage and detailed
-routing, but no sign-off run; see signoff/pending. The design is not signed off.
+(`lane-rebuild-1`) gives SIGNOFF PASS again in `signoff-lane-4`. The top is not: its second
+pass is routed (`top-final-3`, commit 3a45049's flow), and a sign-off run of every group but drc
+and the function checks on it (`signoff-top-2a`) fails structure, rtl, equiv and crossings on
+two layout defects of the clock step, electrical and setup on an unbuffered reset net, and hold.
+The top's ECO stage, which repairs those, and its sign-off had not finished when this was
+written; see signoff/pending. The design is not signed off.
 
 ## Status
 
@@ -80,9 +83,11 @@ Where the figures come from: the lane's from its second pass, `lane-route-2` and
 (the flow of commit 0105445), and its sign-off run `signoff-lane-3` (SIGNOFF PASS), recorded in
 the commit that adds `runs/lane-eco-3.rst`, and repeated by `lane-rebuild-1` and
 `signoff-lane-4` on the flow of commit a9b6d68 (the commit that adds `runs/lane-rebuild-1.rst`
-records them); the top's sign-off figures still from the first
-pass, `top-route-2` and `signoff-top-1` (commits 610b39d and 42cab95) with `flat-timing-1` and
-`shift-timing-1`; the top's clock figures of the second pass from `top-tree-trial-2`,
+records them); the top's routed second pass from `top-final-3` (commit 3a45049's flow, the
+final stage of c6b361d) and its partial sign-off `signoff-top-2a`, recorded in
+`runs/top-final-3.rst`; the top's first-pass figures from `top-route-2` and `signoff-top-1`
+(commits 610b39d and 42cab95) with `flat-timing-1` and `shift-timing-1`; the top's clock
+figures after the tree of the second pass from `top-tree-trial-2`,
 `top-early-1` (on the lane's clock-tree views) and `top-final-1` (on the signed-off lane's
 views, commit 7b893a6's flow, repeated by `top-final-2` on commit 9575223's flow), all after the
 clock tree with placement-estimated parasitics. The
@@ -118,47 +123,41 @@ Open (signoff/pending):
 - The lane's own clock report misses one of its own budgets: clk_h to clk_q 64.1 ps at SS
   against the 60 ps that the plan gives the lane trees of the 100 ps crossing budget
   (`lane-eco-3`); sign-off passes.
-- The top's second pass on the signed-off lane's views (`top-final-2`) has passed its hold
-  stage; its detailed routing stood at 14 violations after 12 passes (3 h 45 min at 12
-  threads), all in one 20-um square over training lane 3, when the figures of this README were
-  written. It has no routed layout or sign-off run yet with the new RTL, clock step and port
-  buffers. Its pending rows still carry the first pass's figures (`signoff-top-1`), each with
-  the fix that has landed since.
-- The top's own ratio crossings and skew: on the signed-off lane's views after the tree
-  (`top-final-1`) the crossings among the top's registers read 105.1 and 123.4 ps at SS (limit
-  100), clk_h skew 90.4 ps at SS and clk_q 82.4 ps at FF (limit 80), with the trees on their
-  lanes' means. The cause is the spread inside the trees that the tree builder makes
-  (leaves of one tree up to 50 ps apart, the latest ones beyond reach of a chain). Aiming clk_h
-  and clk_q towards each other, and tighter clusters, were tried and did not help.
+- The top's second pass is routed (`top-final-3`): the hold stage repairs to 6 ps instead of
+  15 ps (6,600 hold cells instead of 11,234), the north strip's worst square fell from 78% to
+  75% of its area, and detailed routing reached zero violations in ten passes (2 h 38 min at 12
+  threads). Its sign-off before the ECO stage (`signoff-top-2a`) found two defects that the clock
+  step left in the layout: a copy of a clock branch buffer with its input open, under which the
+  128 `log_read_data` registers take no clock, and the forwarded clock ports' nets, which the
+  written netlist joins to their chain heads (loops, fighting drivers). The ECO stage joins the
+  open input, renames the nets and buffers the divider clear net (148 pins over the slew limit,
+  setup -17.9 ps at SS); its run and a whole sign-off of its result were not finished when this
+  was written. The clock step's own fault (which step makes the `clone_` buffer, and the names
+  it builds from escaped ones) is not fixed, so that this build stays repeatable.
+- Top hold before the ECO stage: functional -56.1 ps at FF on 444 endpoints, shift -86.4 ps on
+  1,389 (`signoff-top-2a`). The estimate that the hold stage repairs on differs from extraction
+  far more at the top than in the lane: 5% of D pins lie beyond -38.9 ps (the lane's scan links
+  99% within -5.8 ps), since the top's routed clock trees spread more than estimated. The ECO
+  stage repairs hold on extracted parasitics at FF and SS; TT is not repaired on its own.
+- The top's clocks, routed and extracted (`top-final-3`): clk_h skew 128.6 ps and clk_q 104.2 ps
+  at SS (limit 80; 90.4 and 75.8 ps after the tree on the estimate), crossings among the top's
+  registers 137.0 and 129.6 ps (limit 100), the shared tap 45 to 50 ps before the lane taps
+  (spread 50.2 ps, limit 20), the twelve lane pins 20.7 ps (limit 20) and `clk_dfi_b` 33.0 ps
+  before its DFI registers' mean at FF (limit 30). The cause is the spread inside the trees that
+  the tree builder makes and the taps trimmed on the placement estimate; aiming clk_h and clk_q
+  towards each other and tighter clusters were tried and did not help.
 - Clock-pin slew at TT: 148 ps on 166 of 9,092 pins after the tree of `top-early-1` (214 ps on
-  934 in `signoff-top-1`), at leaves of the tree builder.
-- IR: VDD drops 2.17% (limit 2%) at lane 3 in `signoff-top-1`; VSS passes. All four lanes
-  meet the top grid through the same 247 M5-M6 vias a rail, but the feed array's last VDD
-  column lies 37.7 um from the die's east edge (VSS's 18.1 um), so lane 3, SRAM 3 and the
-  strip's east end draw VDD from one column. Where along the grid the drop builds is to be read
-  from the sign-off's per-node voltages on the routed second pass, which has not run.
-- The north strip keeps its layout. Measured by region (`top-density-trial-1`): at the
-  placement target of 0.62 the strip holds 53.5% of its free rows (59 of 155 10-um bins at 60%
-  or more) while the west region holds 19% and the south pockets 11%. A target of 0.50 brings
-  the strip to 47% and lowers its busy gcells on every layer, but the registers spread with the
-  cells and the clock step's trees with them (clk_h skew 252.5 ps at SS against 90.4 ps), so
-  the flow keeps 0.62. In the routed rebuild (`top-final-2`) 95% of the router's violations
-  after its second pass lie in the strip, 1,036 of them in one 20-um square over training lane
-  3, and the five worst squares hold 2,207 of the hold stage's cells (HB4), which lift them from
-  42-63% to 51-78% of their area; 6,356 of the stage's 11,234 hold cells serve scan-in pins in
-  shift mode; 4,490 of the 8,903 scan-in pins meet hold on the placement estimate but lie within
-  the stage's 15 ps margin. The next step measures that margin's need on the routed top
-  (estimated against extracted slack on the scan links); chains ordered leaf by leaf and a
-  placement that keeps each domain's registers together while the strip's other cells spread
-  have not been tried.
-- Forwarded DFI clocks leave 21 to 30 ps before their DFI registers' mean after the tree on the
-  signed-off lane's views (`top-final-1`, limit 30 ps in the trunk report; on `top-early-1`
-  `clk_dfi_b` was 33.0 ps early at FF). The chains are set in a session with both corners
-  loaded, whose divided-clock latency mixes them. The routed figure is not measured.
-- Top hold: the hold stage repairs at FF only. It adds 11,234 of the kit's hold cells, 10,996
-  of them in shift mode and 6,356 of all on scan-in pins (`top-final-2`); the resizer's own line
-  reports 2,978, and the 6,389 of the stopped first attempt is the resizer's figure as well. SS and TT are
-  left to the top's ECO stage on the routed top, which has not run.
+  934 in `signoff-top-1`), at leaves of the tree builder; the ECO stage's clock pass splits the
+  leaves over 55 ps at TT.
+- IR: the routed second pass drops 1.79% on VDD and 1.56% on VSS (`signoff-top-2a`, limit 2%).
+  A solver session set up as sign-off's showed the drop building along the M8 straps, and the
+  ECO stage repeats the M8 grid at 5.4 um (VDD 2.24% to 1.20% in that session); its effect in
+  sign-off is not yet measured.
+- The north strip keeps its layout (placement target 0.62, `top-density-trial-1`). After the
+  hold stage at 6 ps its five worst 20-um squares hold 47 to 75% of their area. Of the 6,600 hold
+  cells, 2,778 serve scan-in pins and about 3,800 D pins and port buffers in shift mode, where
+  OpenSTA keeps the scan flops' D hold checks that the library states only for SE low; sign-off
+  runs OpenSTA too, so they are repaired. Chains ordered leaf by leaf have not been tried.
 - Mutants (`mutants-2`): two survive in the top's draw (a training lane's request hold, the
   core registers' read-data enable) and four in the lane's; none changes what the ports show as
   the specification defines them. The bench now kills the top's write-busy reset mutant.
