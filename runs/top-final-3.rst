@@ -151,9 +151,13 @@ What it found, beside the hold misses that the ECO stage is there to repair:
   (``clone_1_shared_clk_h_gates_buf``, present from ``4_cts.odb`` on, the only ``clone_`` cell
   of the top) with its input open. The synthesis gate of ``u_training/u_log_read`` hangs on that
   copy, so its 128 ``log_read_data`` registers took no clock: structure ``undriven`` and
-  ``clocked/func``, rtl ``clocks`` and ``registers`` (128 of 9,083), crossings. None of the
-  project's flow scripts creates a ``clone_`` cell; which step of the tree stage does, was not
-  found.
+  ``clocked/func``, rtl ``clocks`` and ``registers`` (128 of 9,083), crossings, and constrained
+  (128 clock pins without a clock, 261 unconstrained endpoints). None of the project's flow
+  scripts creates a ``clone_`` cell. The tree builder's log names the net (``CTS-0041 Net
+  "shared_clk_h_gates" has 1 sinks. Skipping...``) and the OpenROAD binary holds a routine
+  ``TritonCTS::cloneClockGaters`` and the prefixes ``clone_`` and ``clonenet_``, so the tree
+  builder probably made the copy; the tool's code was not read, and it has no option that turns
+  the copy off.
 - The clock step's delay stages on the forwarded clocks moved each port to the end of its chain,
   but the output buffer's net kept the port's name (``clk_dfi_a``), so the written netlist joins
   the two: structure ``loop`` and ``drivers``, rtl ``outputs`` and ``loops``.
@@ -166,6 +170,8 @@ What it found, beside the hold misses that the ECO stage is there to repair:
   (functional) and -40.2 ps (shift), where the routed lane's scan links stayed within -5.8 ps
   for 99%. The top's difference follows its clock trees, whose routed skew is larger than the
   estimate (below), so neither 6 nor 15 ps of margin in the hold stage would have covered it.
+- Clock-pin slew at TT: 235.3 ps on 376 of 8,943 clock pins (limit 60), worst at
+  ``u_core_regs/hs_rdata[0]``.
 - Static drop passes: VDD 1.79% and VSS 1.56% (limit 2%), before the ECO's M8 straps.
 - Setup passes in every other mode and corner; placement, size, grid, parasitics, corners,
   power, LVS and lock pass; the rows for port buffers, shift output hold, the lane's LEF and VDD

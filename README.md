@@ -132,8 +132,9 @@ Open (signoff/pending):
   written netlist joins to their chain heads (loops, fighting drivers). The ECO stage joins the
   open input, renames the nets and buffers the divider clear net (148 pins over the slew limit,
   setup -17.9 ps at SS); its run and a whole sign-off of its result were not finished when this
-  was written. The clock step's own fault (which step makes the `clone_` buffer, and the names
-  it builds from escaped ones) is not fixed, so that this build stays repeatable.
+  was written. The faults themselves are not fixed in the clock step, so that this build stays
+  repeatable: the tree builder probably makes the `clone_` buffer (OpenROAD's clock gater
+  cloning), and the clock step builds names from escaped ones.
 - Top hold before the ECO stage: functional -56.1 ps at FF on 444 endpoints, shift -86.4 ps on
   1,389 (`signoff-top-2a`). The estimate that the hold stage repairs on differs from extraction
   far more at the top than in the lane: 5% of D pins lie beyond -38.9 ps (the lane's scan links
@@ -146,9 +147,9 @@ Open (signoff/pending):
   before its DFI registers' mean at FF (limit 30). The cause is the spread inside the trees that
   the tree builder makes and the taps trimmed on the placement estimate; aiming clk_h and clk_q
   towards each other and tighter clusters were tried and did not help.
-- Clock-pin slew at TT: 148 ps on 166 of 9,092 pins after the tree of `top-early-1` (214 ps on
-  934 in `signoff-top-1`), at leaves of the tree builder; the ECO stage's clock pass splits the
-  leaves over 55 ps at TT.
+- Clock-pin slew at TT: 235.3 ps on 376 of 8,943 clock pins of the routed top
+  (`signoff-top-2a`, limit 60; 148 ps on 166 pins after the tree of `top-early-1`), at leaves of
+  the tree builder; the ECO stage's clock pass splits the drivers of leaves over 55 ps at TT.
 - IR: the routed second pass drops 1.79% on VDD and 1.56% on VSS (`signoff-top-2a`, limit 2%).
   A solver session set up as sign-off's showed the drop building along the M8 straps, and the
   ECO stage repeats the M8 grid at 5.4 um (VDD 2.24% to 1.20% in that session); its effect in
