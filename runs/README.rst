@@ -402,6 +402,17 @@ reduced by ``convert FILE -resize 900x -colors 64``.
      - 0
      -
      - top-final-3.rst
+   * - top-eco-1
+     - 303f824
+     - top (ECO of top-final-3)
+     - repair passes done (2,139 cells); detailed routing stopped in pass 3 with DRT-1231
+     -
+     -
+     -
+     -
+     - 7,826 (pass 1), 2,204 (pass 2)
+     -
+     - top-final-3.rst
    * - signoff-lane-release-1
      - a9b6d68's lane
      - byte_lane

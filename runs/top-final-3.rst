@@ -186,3 +186,36 @@ shared tap 45 to 50 ps before the lanes'), twelve lane pins within 20.7 ps (limi
 The ECO stage now joins each ``clone_`` buffer's open input to its original's input and renames
 a net that bears a port's name without reaching the port (its clock pass), and runs
 ``repair_design`` before the setup repair at SS.
+
+The ECO stage on the routed top (top-eco-1)
+-------------------------------------------
+
+``make -f flow/flow.mk top-eco`` (commit 303f824's stage, passes in sessions of one corner on
+the routed top's SPEF, legalisation and routing at 10 threads). Two earlier starts were
+stopped to add the fixes above, and a third stopped in its legalisation (``DPL-0033``: the
+resized ``u_rst_clear/_3_`` stayed where the clock step had fixed it, over a neighbour); the
+stage now frees resized cells that were fixed. The fourth start::
+
+    Top ECO: 1 clock buffers with an open input joined to their original's input
+    Top ECO: net clk_dfi_a renamed clk_dfi_a_chain
+    Top ECO: 46 clock nets over 55 ps at typical, 46 drivers cloned
+    Top ECO: clock mode at typical, 74 cells added or resized
+    Top ECO: shift mode at fast, 2007 cells added or resized
+    Top ECO: func mode at fast, 4 cells added or resized
+    Top ECO: shift mode at slow, 0 cells added or resized
+    Top ECO: func mode at slow, 65 cells added or resized
+    Top ECO: 2139 cells added or resized in the repair passes
+    Top ECO: 4137 nets rerouted
+
+Legalisation moved cells up to 45.2 um, since the strip has little room beside the repaired
+endpoints. Detailed routing then ran as a pass over the whole top: 7,826 violations after its
+first pass (35 min), 2,204 after its second (37 min), and in its third it stopped::
+
+    [ERROR DRT-1231] Pin u_training/u_lane3/_10468_/A does not have access point
+
+``_10468_`` is not among the stage's cells; its net kept its old wires, and the router lost the
+pin's access once it tore that net up to clear a violation nearby. No ECO'd database exists, so
+the sign-off configuration's ``layout = "eco"`` points at nothing yet. The next attempt must
+also free the wires of the nets around the moved cells (or all signal wires, keeping the
+guides), and costs a route of the top; a smaller ECO needs the routed clock trees closer to
+their estimate first, since most of its 2,139 cells repair hold that extraction moved.

@@ -67,8 +67,8 @@ The lane is signed off: its second pass (`lane-route-2`, `lane-eco-3`) gives SIG
 pass is routed (`top-final-3`, commit 3a45049's flow), and a sign-off run of every group but drc
 and the function checks on it (`signoff-top-2a`) fails structure, rtl, equiv and crossings on
 two layout defects of the clock step, electrical and setup on an unbuffered reset net, and hold.
-The top's ECO stage, which repairs those, and its sign-off had not finished when this was
-written; see signoff/pending. The design is not signed off.
+The top's ECO stage, which repairs those, stopped in its detailed routing (`top-eco-1`); see
+signoff/pending. The design is not signed off.
 
 ## Status
 
@@ -131,8 +131,11 @@ Open (signoff/pending):
   128 `log_read_data` registers take no clock, and the forwarded clock ports' nets, which the
   written netlist joins to their chain heads (loops, fighting drivers). The ECO stage joins the
   open input, renames the nets and buffers the divider clear net (148 pins over the slew limit,
-  setup -17.9 ps at SS); its run and a whole sign-off of its result were not finished when this
-  was written. The faults themselves are not fixed in the clock step, so that this build stays
+  setup -17.9 ps at SS). Its run on `top-final-3` (`top-eco-1`) finished the repair passes
+  (2,139 cells, most of them shift-mode hold at FF) but its detailed routing, a pass over the
+  whole top after legalisation moved cells up to 45 um, stopped in its third pass on a pin
+  without an access point (DRT-1231, on a net that the stage had not touched). No ECO'd top
+  exists yet, so the sign-off configuration, which now reads the ECO'd top, has no layout. The faults themselves are not fixed in the clock step, so that this build stays
   repeatable: the tree builder probably makes the `clone_` buffer (OpenROAD's clock gater
   cloning), and the clock step builds names from escaped ones.
 - Top hold before the ECO stage: functional -56.1 ps at FF on 444 endpoints, shift -86.4 ps on
