@@ -219,3 +219,24 @@ the sign-off configuration's ``layout = "eco"`` points at nothing yet. The next 
 also free the wires of the nets around the moved cells (or all signal wires, keeping the
 guides), and costs a route of the top; a smaller ECO needs the routed clock trees closer to
 their estimate first, since most of its 2,139 cells repair hold that extraction moved.
+
+The clock step mended at the cause (top-cts-fix-1)
+--------------------------------------------------
+
+The copy comes from the order of the clock step: the trunk script takes each gate-branch buffer's
+input off before the tree builder runs and puts it back afterwards, and the tree builder copied
+``shared_clk_h_gates_buf`` in between, so only the original got its input back. The step that
+puts the inputs back now also joins every ``clone_`` copy of a branch buffer
+(``flow/scripts/top_post_cts.tcl``), the delay stages' names drop the escape with the '/'
+(``flow/scripts/top_clock_balance.tcl``), and a chain head's net that bears a port's name is
+renamed when the port moves to the chain's end. The top was built again from its floorplan
+through the tree stage with these scripts (``make -f flow/flow.mk top-cts`` at 14 threads;
+floorplan 163 s, placement 666 s, tree 767 s). A session on its ``4_cts.odb``::
+
+    Clock trunk: clone_1_shared_clk_h_gates_buf joined to shared_clk_h
+    CHECK clones 1 open 0 escaped_names 0 port_name_nets 0
+
+The balance lines repeat top-final-3's but for the clk_h registers' earliest arrival (483.6 ps
+against 459.6 ps, the 128 log-read registers now on their tree) and the tap figures are the
+same (spread 2.6 ps at SS). The later stages of this build were not run again; the final and
+ECO stages keep their renames as checks that find nothing on a top built this way.

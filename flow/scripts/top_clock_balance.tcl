@@ -135,7 +135,9 @@ proc insert_chain { head stages { with_blocks 0 } } {
   if { [llength $moved] + [llength $ports] == 0 } {
     return 0
   }
-  set base [string map {/ _} [$head getName]]
+  # A tree buffer's name holds an escaped '/' (clkbuf_0_u_apb_regfile\/_1577_), and a stray
+  # backslash in the stages' names breaks the SPEF reader
+  regsub -all {\\?/} [$head getName] _ base
   set count [expr { [dict exists $::balance_chains $base] ? [dict get $::balance_chains $base] : 0 }]
   dict set ::balance_chains $base [expr { $count + $stages }]
   lassign [$head getLocation] x y
@@ -164,6 +166,10 @@ proc insert_chain { head stages { with_blocks 0 } } {
   foreach port $ports {
     $port disconnect
     $port connect $input
+    # The head's net must not keep the port's name, or the written netlist joins the two
+    if { [$net getName] eq [$port getName] } {
+      $net rename [$port getName]_chain
+    }
   }
   return $stages
 }

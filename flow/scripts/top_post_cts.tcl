@@ -100,9 +100,24 @@ puts "Clock trunk: [expr { [llength $::trunk_detached] - $sram_moves }] lane pin
   $sram_moves SRAM pins on register leaves"
 
 # Gate branches back on their drivers
+# The tree builder may copy a branch buffer while its input is off, and the copy needs the same
+# input (clone_1_shared_clk_h_gates_buf in runs/top-final-3.rst)
+set copies {}
+foreach inst [$block getInsts] {
+  if { [regexp {^clone_[0-9]+_(.*)$} [$inst getName] -> original] } {
+    dict lappend copies $original $inst
+  }
+}
 foreach entry $::trunk_gate_buffers {
   lassign $entry buffer_name net_name
-  [[$block findInst $buffer_name] findITerm A] connect [$block findNet $net_name]
+  set net [$block findNet $net_name]
+  [[$block findInst $buffer_name] findITerm A] connect $net
+  if { [dict exists $copies $buffer_name] } {
+    foreach copy [dict get $copies $buffer_name] {
+      [$copy findITerm A] connect $net
+      puts "Clock trunk: [$copy getName] joined to $net_name"
+    }
+  }
 }
 
 # A fixed load on every divider gate
