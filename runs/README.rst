@@ -413,6 +413,17 @@ reduced by ``convert FILE -resize 900x -colors 64``.
      - 7,826 (pass 1), 2,204 (pass 2)
      -
      - top-final-3.rst
+   * - top-cts-fix-1
+     - c3db24f
+     - top (views of lane-rebuild-1)
+     - clock tree stage, to check the clock step's fixes
+     -
+     -
+     -
+     -
+     -
+     -
+     - top-final-3.rst
    * - signoff-lane-release-1
      - a9b6d68's lane
      - byte_lane

@@ -135,9 +135,10 @@ Open (signoff/pending):
   (2,139 cells, most of them shift-mode hold at FF) but its detailed routing, a pass over the
   whole top after legalisation moved cells up to 45 um, stopped in its third pass on a pin
   without an access point (DRT-1231, on a net that the stage had not touched). No ECO'd top
-  exists yet, so the sign-off configuration, which now reads the ECO'd top, has no layout. The faults themselves are not fixed in the clock step, so that this build stays
-  repeatable: the tree builder probably makes the `clone_` buffer (OpenROAD's clock gater
-  cloning), and the clock step builds names from escaped ones.
+  exists yet, so the sign-off configuration, which now reads the ECO'd top, has no layout. The clock step now mends both faults at their cause (the tree builder copied a
+  branch buffer while the trunk script had its input off; names and the forwarded clocks' nets),
+  shown on a top rebuilt through its tree stage (`top-cts-fix-1`); the later stages of that
+  build have not run.
 - Top hold before the ECO stage: functional -56.1 ps at FF on 444 endpoints, shift -86.4 ps on
   1,389 (`signoff-top-2a`). The estimate that the hold stage repairs on differs from extraction
   far more at the top than in the lane: 5% of D pins lie beyond -38.9 ps (the lane's scan links
