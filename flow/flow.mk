@@ -272,6 +272,10 @@ TOP_ECO_CLOCK_SLEW ?= 55
 TOP_ECO_CLOCK_OUTLIER ?= 12
 # M8 pitch after the ECO, a quarter of the floorplan's
 TOP_ECO_M8_PITCH ?= 5.4
+# Cells within this reach (um) of a changed cell in its row lose their nets' wires too, and the
+# detailed router starts again at most this often after DRT-1231 (flow/scripts/top_eco_route.tcl)
+TOP_ECO_NEIGHBOUR ?= 1.0
+TOP_ECO_ROUTE_RETRIES ?= 3
 .PHONY: top-eco top-eco-steps
 top-eco: top-final
 	$(STAGE) $(TOP_STAMPS)/eco $(TOP_ECO_RESULTS)/6_final.gds \
@@ -280,7 +284,8 @@ top-eco: top-final
 	  $(MAKE) --no-print-directory -f $(PROJECT_DIR)/flow/flow.mk top-eco-steps \
 	  TOP_ECO_PASSES='$(TOP_ECO_PASSES)' TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	  TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) TOP_ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) \
-	  TOP_ECO_CLOCK_OUTLIER=$(TOP_ECO_CLOCK_OUTLIER) TOP_ECO_M8_PITCH=$(TOP_ECO_M8_PITCH)
+	  TOP_ECO_CLOCK_OUTLIER=$(TOP_ECO_CLOCK_OUTLIER) TOP_ECO_M8_PITCH=$(TOP_ECO_M8_PITCH) \
+	  TOP_ECO_NEIGHBOUR=$(TOP_ECO_NEIGHBOUR) TOP_ECO_ROUTE_RETRIES=$(TOP_ECO_ROUTE_RETRIES)
 
 top-eco-steps:
 	mkdir -p $(TOP_ECO_OBJECTS) $(TOP_ECO_RESULTS)
@@ -300,7 +305,8 @@ top-eco-steps:
 	  input=$$output; \
 	done; \
 	$(TOP_ECO_MAKE) run RUN_SCRIPT=$(TOP_ECO_SCRIPT) RUN_LOG_NAME_STEM=top_eco_route ECO_STEP=route \
-	  ECO_INPUT_ODB=$$input ECO_CELLS=$(TOP_ECO_OBJECTS)/eco_cells.txt ECO_M8_PITCH=$(TOP_ECO_M8_PITCH)
+	  ECO_INPUT_ODB=$$input ECO_CELLS=$(TOP_ECO_OBJECTS)/eco_cells.txt ECO_M8_PITCH=$(TOP_ECO_M8_PITCH) \
+	  ECO_NEIGHBOUR=$(TOP_ECO_NEIGHBOUR) ECO_ROUTE_RETRIES=$(TOP_ECO_ROUTE_RETRIES)
 	test -f $(TOP_ECO_RESULTS)/6_1_fill.odb
 	$(TOP_ECO_MAKE) LANE_GDS=$(TOP_LANE_GDS) do-6_report do-gds
 

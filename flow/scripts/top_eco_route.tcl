@@ -345,8 +345,96 @@ foreach net $rerouted {
 puts "Top ECO: [llength $rerouted] nets rerouted"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/maze.log {*}$::env(DETAILED_ROUTE_ARGS)
+# Neighbours of the changed cells
+# On top-final-3 the router stopped in its third pass with DRT-1231 (a pin without an access
+# point) on u_training/u_lane3/_10468_, a cell that the stage had not changed, 7 um from new hold
+# buffers (runs/top-final-3.rst, top-eco-1). The router picks each cell's access pattern with
+# its neighbours in the row, so a cell beside a new or moved one can lose the access point that
+# its kept wires end on. The wires of every net on a cell within ECO_NEIGHBOUR um of a changed
+# cell in the same row are taken off as well; their global routes stay, so only the detailed
+# router sees them again.
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr { round($::env(ECO_NEIGHBOUR) * $dbu) }]
+set bin_width [expr { 5 * $dbu }]
+set bins {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP} } {
+    continue
+  }
+  set box [$inst getBBox]
+  for { set bin [expr { [$box xMin] / $bin_width }] } { $bin <= [$box xMax] / $bin_width } { incr bin } {
+    dict lappend bins [list [$box yMin] $bin] $inst
+  }
+}
+proc neighbour_nets { inst reach bins bin_width } {
+  set box [$inst getBBox]
+  set x0 [expr { [$box xMin] - $reach }]
+  set x1 [expr { [$box xMax] + $reach }]
+  set nets {}
+  for { set bin [expr { $x0 / $bin_width }] } { $bin <= $x1 / $bin_width } { incr bin } {
+    set key [list [$box yMin] $bin]
+    if { ![dict exists $bins $key] } {
+      continue
+    }
+    foreach other [dict get $bins $key] {
+      set other_box [$other getBBox]
+      if { [$other_box xMax] < $x0 || [$other_box xMin] > $x1 } {
+        continue
+      }
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if { $net ne "NULL" && ![$net isSpecial] } {
+          lappend nets $net
+        }
+      }
+    }
+  }
+  return $nets
+}
+proc destroy_wires { nets } {
+  set count 0
+  foreach net [lsort -unique $nets] {
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  return $count
+}
+set neighbours {}
+foreach inst [dict keys $changed] {
+  lappend neighbours {*}[neighbour_nets $inst $reach $bins $bin_width]
+}
+puts "Top ECO: wires of [destroy_wires $neighbours] more nets on the changed cells' neighbours taken off"
+
+# Detailed routing, again after DRT-1231
+# Should the router still find a kept pin without an access point, that cell's and its
+# neighbours' nets lose their wires and the router starts again, at most ECO_ROUTE_RETRIES times.
+for { set attempt 0 } { 1 } { incr attempt } {
+  utl::teeStringBegin
+  set failed [catch { detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/maze.log {*}$::env(DETAILED_ROUTE_ARGS) } message options]
+  set text [utl::teeStringEnd]
+  if { !$failed } {
+    break
+  }
+  if { $attempt >= $::env(ECO_ROUTE_RETRIES)
+       || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin] } {
+    error $message [dict get $options -errorinfo]
+  }
+  set inst [$block findInst [join [lrange [split $pin /] 0 end-1] /]]
+  if { $inst eq "NULL" } {
+    error $message [dict get $options -errorinfo]
+  }
+  set nets [neighbour_nets $inst $reach $bins $bin_width]
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial] } {
+      lappend nets [$iterm getNet]
+    }
+  }
+  puts "Top ECO: DRT-1231 on $pin; wires of [destroy_wires $nets] nets around [$inst getName] taken off, routing again"
+}
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 filler_placement $::env(FILL_CELLS)
