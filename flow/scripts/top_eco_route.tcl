@@ -392,10 +392,11 @@ proc neighbour_nets { inst reach bins bin_width } {
   }
   return $nets
 }
+# A net without a global route keeps its wires, since the detailed router would have no guide
 proc destroy_wires { nets } {
   set count 0
   foreach net [lsort -unique $nets] {
-    if { [$net getWire] ne "NULL" } {
+    if { [$net getWire] ne "NULL" && [llength [$net getGuides]] > 0 } {
       odb::dbWire_destroy [$net getWire]
       incr count
     }
