@@ -60,9 +60,9 @@ check-analog-views:
 	  echo "analog_views_check passed a delay line with a 4-bit code"; exit 1; fi
 	grep "FAIL  SS  south edge: lp_delay_line tx_dly (input, 4 bits) meets tx_dly_l0" $(ANALOG_BUILD)/narrow.log
 
-# SLVT share of the block from the final netlists of both levels
+# SLVT share of the block from the final netlists of both levels (the lane and the ECO'd top)
 check-slvt:
-	scripts/slvt_share.py $(TOP_LANE_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.v
+	scripts/slvt_share.py $(TOP_LANE_RESULTS)/6_final.v $(TOP_ECO_RESULTS)/6_final.v
 
 # The share check on two small defective lanes, which must fail: one over the share and one
 # cut off inside an instance
