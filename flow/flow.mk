@@ -257,14 +257,19 @@ top-final-steps:
 	$(TOP_MAKE) LANE_GDS=$(TOP_LANE_GDS) do-6_1_fill.sdc do-6_final.sdc do-6_report elapsed do-gds
 
 # ECO on the routed top as the eco variant: repair passes of one mode and one corner each, on the
-# routed top's SPEF, then legalisation, rerouting of the changed nets and the GDS. The clock pass
-# splits clock leaves whose edges are slower than TOP_ECO_CLOCK_SLEW at TT; the others repair
-# hold, and setup at SS.
+# routed top's SPEF, then legalisation, rerouting of the changed nets and the GDS. The trim pass
+# takes delay stages out of register trees that come late against their targets at SS on the
+# extracted parasitics, or puts more into early ones (TOP_ECO_TRIM_STAGE_PS a stage, at most
+# TOP_ECO_TRIM_MOST a tree); the clock pass splits clock leaves whose edges are slower than
+# TOP_ECO_CLOCK_SLEW at TT; the others repair hold, and setup at SS.
 TOP_ECO_SCRIPT = $(FLOW_SCRIPT_DIR)/top_eco_route.tcl
+TOP_ECO_TRIM_SCRIPT = $(FLOW_SCRIPT_DIR)/top_eco_trim.tcl
+TOP_ECO_TRIM_STAGE_PS ?= 13
+TOP_ECO_TRIM_MOST ?= 6
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/lobsterpot_phy/eco
 TOP_ECO_OBJECTS = $(TOP_WORK)/objects/asap7/lobsterpot_phy/eco
 TOP_ECO_MAKE = $(TOP_MAKE) FLOW_VARIANT=eco TOP_SHIFT_SDC=$(TOP_SHIFT_SDC)
-TOP_ECO_PASSES ?= clock:typical shift:fast func:fast shift:slow func:slow
+TOP_ECO_PASSES ?= trim:slow clock:typical shift:fast func:fast shift:slow func:slow
 TOP_ECO_SPEF ?= $(TOP_RESULTS)/6_final.spef
 TOP_ECO_HOLD_MARGIN ?= 5
 TOP_ECO_SETUP_MARGIN ?= 5
@@ -279,13 +284,14 @@ TOP_ECO_ROUTE_RETRIES ?= 3
 .PHONY: top-eco top-eco-steps
 top-eco: top-final
 	$(STAGE) $(TOP_STAMPS)/eco $(TOP_ECO_RESULTS)/6_final.gds \
-	  $(TOP_STAMPS)/final $(TOP_ECO_SCRIPT) $(SHIFT_LIBERTY) $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_CONFIG) \
+	  $(TOP_STAMPS)/final $(TOP_ECO_SCRIPT) $(TOP_ECO_TRIM_SCRIPT) $(SHIFT_LIBERTY) $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_CONFIG) \
 	  $(TOP_ECO_SPEF) $(LANE_VIEWS) -- \
 	  $(MAKE) --no-print-directory -f $(PROJECT_DIR)/flow/flow.mk top-eco-steps \
 	  TOP_ECO_PASSES='$(TOP_ECO_PASSES)' TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	  TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) TOP_ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) \
 	  TOP_ECO_CLOCK_OUTLIER=$(TOP_ECO_CLOCK_OUTLIER) TOP_ECO_M8_PITCH=$(TOP_ECO_M8_PITCH) \
-	  TOP_ECO_NEIGHBOUR=$(TOP_ECO_NEIGHBOUR) TOP_ECO_ROUTE_RETRIES=$(TOP_ECO_ROUTE_RETRIES)
+	  TOP_ECO_NEIGHBOUR=$(TOP_ECO_NEIGHBOUR) TOP_ECO_ROUTE_RETRIES=$(TOP_ECO_ROUTE_RETRIES) \
+	  TOP_ECO_TRIM_STAGE_PS=$(TOP_ECO_TRIM_STAGE_PS) TOP_ECO_TRIM_MOST=$(TOP_ECO_TRIM_MOST)
 
 top-eco-steps:
 	mkdir -p $(TOP_ECO_OBJECTS) $(TOP_ECO_RESULTS)
@@ -300,7 +306,8 @@ top-eco-steps:
 	    ECO_INPUT_ODB=$$input ECO_OUTPUT_ODB=$$output ECO_SPEF=$(TOP_ECO_SPEF) \
 	    ECO_CELLS=$(TOP_ECO_OBJECTS)/eco_cells.txt ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	    ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) \
-	    ECO_CLOCK_OUTLIER=$(TOP_ECO_CLOCK_OUTLIER) \
+	    ECO_CLOCK_OUTLIER=$(TOP_ECO_CLOCK_OUTLIER) ECO_TRIM_STAGE_PS=$(TOP_ECO_TRIM_STAGE_PS) \
+	    ECO_TRIM_MOST=$(TOP_ECO_TRIM_MOST) ECO_TRIM_STAGE_CELL=BUFx4f_ASAP7_75t_SL \
 	    TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES)' || exit 1; \
 	  input=$$output; \
 	done; \

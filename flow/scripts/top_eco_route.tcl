@@ -5,8 +5,9 @@
 # can neither replace nor unset an input delay with a reference pin, so a second mode cannot
 # follow the first. Each pass reads the database of the pass before and adds the names of its
 # new and resized cells to ECO_CELLS. ECO_STEP route legalises those cells with every other cell
-# locked, reroutes their nets and fills. ECO_MODE clock, at the typical corner, clones the
-# drivers of clock leaves whose edges are too slow.
+# locked, reroutes their nets and fills. ECO_MODE trim, at the slow corner, takes delay stages
+# out of register trees that come late against their targets (top_eco_trim.tcl); ECO_MODE clock,
+# at the typical corner, clones the drivers of clock leaves whose edges are too slow.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 
@@ -39,6 +40,9 @@ if { $step eq "repair" } {
     utl::error FLW 997 "Top ECO: CORNERS is '$eco_corner'; a repair pass loads one corner."
   }
 
+  if { $mode eq "trim" && $eco_corner ne "slow" } {
+    utl::error FLW 986 "Top ECO: the trim pass runs at the slow corner, not '$eco_corner'."
+  }
   # The shift pass reads the clock gates so that a gate held open by SE passes the rising edge
   if { $mode eq "shift" } {
     source $::env(PROJECT_DIR)/flow/scripts/shift_liberty.tcl
@@ -103,6 +107,12 @@ if { $step eq "repair" } {
 
   set ::clock_tree_built 1
   read_sdc [expr { $mode eq "shift" ? $::env(TOP_SHIFT_SDC) : $::env(LEVEL_SDC_FILE) }]
+
+  # Register trees on their targets, on the extracted arrivals at SS (top_eco_trim.tcl)
+  if { $mode eq "trim" } {
+    source /opt/signoff/sdc.tcl
+    source $::env(PROJECT_DIR)/flow/scripts/top_eco_trim.tcl
+  }
 
   # Clock leaves with slow edges
   # A leaf whose sinks lie far apart gives its farthest clock pins edges slower than the
@@ -248,7 +258,7 @@ if { $step eq "repair" } {
     repair_design -verbose
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
   }
-  if { $mode ne "clock" } {
+  if { $mode ni {clock trim} } {
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 \
       -max_buffer_percent 10 -verbose
   }
@@ -261,6 +271,9 @@ if { $step eq "repair" } {
   set names {}
   if { $mode eq "clock" } {
     lappend names {*}$moved_cells {*}$joined
+  }
+  if { $mode eq "trim" } {
+    lappend names {*}$::trim_cells
   }
   foreach inst [$block getInsts] {
     set name [$inst getName]
