@@ -9,6 +9,9 @@
 # is set against the same target, and the delay stages that the clock step put at the tree's
 # head are taken out where the tree is late, or more added where it is early.
 # Sets ::trim_cells to the cells whose nets change.
+# trim_arrival and trim_tree_head repeat slow_arrival and tree_head of the clock step
+# (top_clock_balance.tcl), which runs when sourced and is hashed by every stage of the top; they
+# are to be shared when the top is next built from its floorplan.
 
 set ::trim_cells {}
 set block [ord::get_db_block]
