@@ -90,3 +90,16 @@ Tried on top-final-3's final database and SPEF (scratch copies): 116 head stages
 stages out of 75 trees and 70 leaves; the worst setup slack at SS on the old SPEF, with the
 changed nets partly annotated, went from -17.9 ps to -54.0 ps (before the tap stages were
 dropped from the pass).
+
+Detailed routing
+----------------
+
+The stage took 11,307 s; the router reached zero violations in its thirteenth pass, 2 h 59 min
+at 12 threads (top-final-3: tenth pass, 2 h 38 min)::
+
+    pass        1       2      3      4    5    6    7   8   9   10  11  12  13
+    violations  25,500  6,443  5,526  641  191  104  40  37  33  33  1   1   0
+    minutes     41      52     28     19   9    6    5   5   4   3   1   1   4
+
+From the seventh pass on, 23 of the 33 violations lay in one spot near x 144 um, y 140 um, on
+M2 to M5 between training and lane 1's DFI slice, with VSS straps.

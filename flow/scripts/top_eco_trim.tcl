@@ -337,4 +337,7 @@ foreach {port lanes} {clk_dfi_a {0 1} clk_dfi_b {2 3}} {
   puts [format "Top ECO trim: %s left at %.1f ps at SS, its DFI registers' mean %.1f ps, %d stages out" \
     $port [expr { [trim_mean $times] + $error }] [trim_mean $times] $take]
 }
-set ::trim_cells [lsort -unique $::trim_cells]
+# A stage listed as a load of an earlier stage that went may have gone itself
+set ::trim_cells [lmap name [lsort -unique $::trim_cells] {
+  expr { [[ord::get_db_block] findInst $name] eq "NULL" ? [continue] : $name }
+}]
