@@ -424,6 +424,39 @@ reduced by ``convert FILE -resize 900x -colors 64``.
      -
      -
      - top-final-3.rst
+   * - top-final-4
+     - 1e1bf19
+     - top (tree of top-cts-fix-1, views of lane-rebuild-1)
+     - GDS: global route, hold stage (8,702 cells), detailed routing clean in 13 passes (2 h 59 min)
+     -
+     -
+     -
+     - 0
+     - 0
+     -
+     - top-final-4.rst
+   * - signoff-top-3a
+     - top-final-4
+     - top (base layout, before its ECO)
+     - sign-off without drc and the function checks: structure, equiv, rtl and crossings pass but for rows to remove; fails electrical, slack
+     - -57.0 (func SS)
+     - -79.4
+     - -55.4 (func FF), -73.7 (shift FF)
+     -
+     - 0
+     -
+     - top-final-4.rst
+   * - top-eco-2
+     - a537839
+     - top (ECO of top-final-4)
+     - trim pass and repair passes (1,392 cells after 169 duplicate names left out); routing step run again by hand
+     -
+     -
+     -
+     -
+     -
+     -
+     - top-final-4.rst
    * - signoff-lane-release-1
      - a9b6d68's lane
      - byte_lane

@@ -86,20 +86,66 @@ their registers time the gates' enables. The taps are reported and left: with st
 the shared tap, its divided trees would come late, and the shared clk_q tree (869 registers) has
 no head stage to take out.
 
-Tried on top-final-3's final database and SPEF (scratch copies): 116 head stages and 154 leaf
-stages out of 75 trees and 70 leaves; the worst setup slack at SS on the old SPEF, with the
-changed nets partly annotated, went from -17.9 ps to -54.0 ps (before the tap stages were
-dropped from the pass).
+Tried on top-final-3's final database and SPEF (scratch copies, before the forwarded clocks'
+part was added): 116 head stages and 154 leaf stages out of 75 trees and 70 leaves, setup at SS
+unchanged at -17.9 ps (the divider clear net). A fresh session on the trimmed database with the
+old SPEF (the changed nets partly annotated) read at SS:
 
-Detailed routing
-----------------
+=================  ===============================  ===============================
+clocks             top-final-3 routed (min-max)     after the trim pass (min-max)
+=================  ===============================  ===============================
+clk_h, all         489.1 to 617.7, skew 128.6        489.1 to 603.0, skew 113.9
+clk_h_l0 to l3     means 559.0 to 569.5              means 532.6 to 548.2
+clk_q, all         581.9 to 686.1, skew 104.2        540.5 to 646.7, skew 106.2
+clk_q_l0 to l3     means 614.1 to 624.7              means 559.1 to 565.5
+clk_dfi_a, b       21.3, 28.2 ps before the regs     16.8, 7.5 ps before the regs
+=================  ===============================  ===============================
 
-The stage took 11,307 s; the router reached zero violations in its thirteenth pass, 2 h 59 min
-at 12 threads (top-final-3: tenth pass, 2 h 38 min)::
+The means come to their targets (clk_h 515.9, clk_q 568.4 ps), while the spread inside the
+trees stays: the latest leaves have no stage left to take out (the 144-register trees of
+``u_training/u_laneN/_11258_`` have none or one, and the shared clk_q tree's head has none).
+A tree stage with the slow corner alone would avoid the 38 ps at its cause; a trial with
+``CORNERS = slow`` for the tree stage stopped in the trunk script, which reads the fast corner
+too (``FLW-0987 Clock trunk: no clk_phy arrival at ... (fast)``), so the tree stage still
+balances in its two-corner session and the ECO stage trims.
 
-    pass        1       2      3      4    5    6    7   8   9   10  11  12  13
-    violations  25,500  6,443  5,526  641  191  104  40  37  33  33  1   1   0
-    minutes     41      52     28     19   9    6    5   5   4   3   1   1   4
+Clock figures of the routed top before its ECO
+----------------------------------------------
 
-From the seventh pass on, 23 of the 33 violations lay in one spot near x 144 um, y 140 um, on
-M2 to M5 between training and lane 1's DFI slice, with VSS straps.
+``make -f flow/flow.mk top-clocks`` and ``top-trunk`` on this build's ``6_final.odb`` and SPEF:
+
+- clk_h skew 121.8 ps at SS (90.8 at FF), clk_q 110.9 ps (133.6 at FF), limit 80; clk_phy
+  58.9 ps, pclk 49.1 ps.
+- Ratio crossings among the top's registers: clk_h to clk_q 147.2 ps and clk_q to clk_h 169.0
+  ps at SS, limit 100.
+- Taps: lane taps 327.2 to 335.2 ps, shared tap 269.4 ps at SS (spread 65.8 ps, limit 20).
+- The twelve lane pins 395.6 to 415.1 ps at SS (19.5 ps, limit 20), each lane's three within
+  13.8 ps (limit 15); clk_dfi_a and clk_dfi_b leave 21.6 and 20.0 ps before their DFI
+  registers' mean at SS (limit 30).
+
+The ECO stage (top-eco-2)
+-------------------------
+
+``make -f flow/flow.mk top-eco NUM_CORES=11`` (commit a537839's stage), beside a partial
+sign-off of this build at 3 cores::
+
+    Top ECO trim: lane taps 335.2 329.3 327.2 328.0, shared 269.4 ps at SS, extracted
+    Top ECO trim: 114 head stages taken out and 2 put in on 76 trees, 181 leaf stages taken out on 73 leaves
+    Top ECO trim: clk_dfi_a left at 608.6 ps at SS, its DFI registers' mean 572.3 ps, 3 stages out
+    Top ECO trim: clk_dfi_b left at 607.1 ps at SS, its DFI registers' mean 569.8 ps, 3 stages out
+
+    pass            before: hold, setup (ps)   after       cells
+    trim:slow       -28.1, -57.0               (no repair)  439
+    clock:typical   -48.4, +49.5               (no repair)  135 (54 slow clock nets split)
+    shift:fast      -55.9, +611.8              +5.0         958
+    func:fast       -1.7, +123.4               +5.0         1
+    shift:slow      +17.4, +391.9              +17.4        0
+    func:slow       +8.4, -57.0                +10.6 setup  83
+
+The shift pass at FF took 958 cells where top-eco-1 (top-final-3, no trim) took 2,007. The
+routing step then stopped at once: the trim pass had listed chain stages that it took out right
+after (``FLW-0998 Top ECO: the repair passes' cell clkbuf_leaf_0_shared_clk_q_part1_delay2 is
+gone``). The trim pass now leaves such cells out of its list, and the routing step and the final
+report were run again by hand on the passes' database with the cell list less those 169 names
+(1,392 cells): legalisation moved cells up to 52.1 um; 2,579 nets were rerouted and the wires of
+8,285 more on the changed cells' row neighbours taken off.
