@@ -11,7 +11,7 @@ run's placed database by ``scripts/layout_boxes.tcl`` (openroad) and
 ``scripts/layout_picture.py`` (klayout): standard cells in blue, macros in orange. The routed
 picture ``byte_lane_routed.png`` (lane-eco-2) is the routing view that the flow's final report
 writes (``reports/asap7/byte_lane/eco/final_routing.webp.png``), reduced by
-``convert FILE -resize 400x -colors 64``; ``lobsterpot_phy_routed.png`` (top-final-3) is the top's,
+``convert FILE -resize 400x -colors 64``; ``lobsterpot_phy_routed.png`` (top-final-4, before its ECO) is the top's,
 reduced by ``convert FILE -resize 900x -colors 64``.
 
 .. list-table::

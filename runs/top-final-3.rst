@@ -130,7 +130,7 @@ began (top-final-2 stood at 14 after its twelfth pass, 3 h 45 min)::
 
 After the second pass the square over training lane 3 held 783 violations (1,036 in
 top-final-2), and after the fourth 151; 94% of the second pass's violations lay in the north
-strip, as before. The routed picture ``lobsterpot_phy_routed.png`` is this build's.
+strip, as before. The routed picture ``lobsterpot_phy_routed.png`` was this build's until top-final-4.
 
 The final stage then stopped in its report: OpenSTA refused the extracted SPEF (``STA-1670 ...
 6_final.spef line 56123, syntax error``) at a net named

@@ -149,3 +149,5 @@ gone``). The trim pass now leaves such cells out of its list, and the routing st
 report were run again by hand on the passes' database with the cell list less those 169 names
 (1,392 cells): legalisation moved cells up to 52.1 um; 2,579 nets were rerouted and the wires of
 8,285 more on the changed cells' row neighbours taken off.
+
+The routed picture ``lobsterpot_phy_routed.png`` is this build's, before its ECO stage.

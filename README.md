@@ -10,7 +10,7 @@ and FF, in functional and scan-shift mode.
 
 ![Routed top](runs/lobsterpot_phy_routed.png)
 
-The routed top (435.7 x 148.0 um die, run `top-final-3`, the flow's final routing view): the four
+The routed top (435.7 x 148.0 um die, run `top-final-4` before its ECO, the flow's final routing view): the four
 hardened lanes (large blocks) along the south edge, each capture-log SRAM east of its lane, the
 pattern SRAM in the west region, and the top's own logic in the north strip and the west region.
 The placed view is `runs/lobsterpot_phy_place.png`.
@@ -46,14 +46,14 @@ figures are from `signoff run` on the routed layout, with extracted parasitics.
 | divided clock insertion, top registers | 714 ps | 560 to 739 ps (clk_h), 470 to 682 ps (clk_q) at SS, routed and extracted | `top-route-2`, `scripts/clock_report.tcl` |
 | clock insertion to the lane registers, flat | 595 ps (clk_phy), 714 ps (clk_h, clk_q) | 558 ps, 568 ps, 597 ps at SS | `flat-timing-1` |
 | ratio crossings, top registers | 100 ps | 205 ps at SS, routed and flat; top into lanes 59 ps | `flat-timing-1` |
-| top clocks of the second pass, routed and extracted | skew 80 ps, crossings 100 ps | skew 43.2, 128.6 and 104.2 ps at SS (clk_phy, clk_h, clk_q), clk_q 98.6 ps at FF; crossings among the top's registers 137.0 and 129.6 ps at SS | `top-final-3`, `scripts/clock_report.tcl` |
-| top trunk of the second pass, routed and extracted | taps within 20 ps, a lane's pins 15 ps, the twelve 20 ps, forwarded clocks 30 ps | taps 50.2 ps at SS (the shared tap 45 to 50 ps early), lane pins 10.2 to 15.1 ps, the twelve 20.7 ps at SS and 15.8 ps at FF, forwarded clocks 21.3 to 33.0 ps before their DFI registers' mean | `top-final-3`, `scripts/trunk_report.tcl` |
+| top clocks of the second pass, routed and extracted | skew 80 ps, crossings 100 ps | before the ECO: skew 58.9, 121.8 and 110.9 ps at SS (clk_phy, clk_h, clk_q), clk_q 133.6 ps at FF; crossings among the top's registers 147.2 and 169.0 ps at SS | `top-final-4`, `scripts/clock_report.tcl` |
+| top trunk of the second pass, routed and extracted | taps within 20 ps, a lane's pins 15 ps, the twelve 20 ps, forwarded clocks 30 ps | before the ECO: taps 65.8 ps at SS (the shared tap 58 to 66 ps early), lane pins 9.8 to 13.8 ps, the twelve 19.5 ps at SS and 14.7 ps at FF, forwarded clocks 20.0 to 26.6 ps before their DFI registers' mean | `top-final-4`, `scripts/trunk_report.tcl` |
 | top clocks after the second pass's clock step, placement estimate | skew 80 ps, crossings 100 ps, lane pins 15 and 20 ps | on the signed-off lane's views: skew 4.7, 90.4 and 75.8 ps at SS (clk_phy, clk_h, clk_q), clk_q 82.4 ps at FF; crossings among the top's registers 105.1 and 123.4 ps; lane pins within 12.2 ps, twelve within 12.7 ps, forwarded clocks 21 to 30 ps before their DFI registers' mean | `top-final-1` |
-| top setup slack, every mode and corner | 0 | routed second pass before its ECO: -17.9 ps at SS on the unbuffered divider clear net (2 endpoints), the rest passes | `signoff-top-2a` |
-| top hold slack | 0 | routed second pass before its ECO: func -56.1 ps (444 endpoints at FF), shift -86.4 ps (1,389 at FF) | `signoff-top-2a` |
-| top static IR drop, 30 M9 feed points | 2% | VDD 1.79%, VSS 1.56% (routed second pass before the ECO's M8 straps) | `signoff-top-2a` |
-| top LVS, routing | clean | LVS passes, no open, short or rule violation | `signoff-top-2a` |
-| top routing | clean | no overflow; detailed routing clean after ten passes, 2 h 38 min at 12 threads | `top-final-3` |
+| top setup slack, every mode and corner | 0 | routed second pass before its ECO: -57.0 ps at SS on the unbuffered divider clear net (2 endpoints), the rest passes | `signoff-top-3a` |
+| top hold slack | 0 | routed second pass before its ECO: func -55.4 ps (739 endpoints at FF), shift -73.7 ps (1,023 at FF), shift output hold -40.6 ps (33 `apb_prdata` at FF) | `signoff-top-3a` |
+| top static IR drop, 30 M9 feed points | 2% | VDD 1.79%, VSS 1.56% (routed second pass before the ECO's M8 straps) | `signoff-top-3a` |
+| top LVS, routing | clean | LVS passes, no open, short or rule violation | `signoff-top-3a` |
+| top routing | clean | no overflow; detailed routing clean after thirteen passes, 2 h 59 min at 12 threads | `top-final-4` |
 | scan chains, both levels | every chain shifts | lane 8 chains, top 8 chains with 8 lockups, 40 of 40 pass on the placed netlists | `scripts/scan_shift_sim.sh`, `top-final-3` |
 | top cells of its own at synthesis | about 16,000 (size check: 48,000 without buffers and ties) | 48,872, of which 44,609 without buffers and ties | `top-place-3` |
 | SLVT share of cells | at most 35% | 0.90% of 178,456 cells (four lanes and the top) | `make check-slvt` on `lane-rebuild-1` and `top-final-3` |
@@ -64,11 +64,13 @@ figures are from `signoff run` on the routed layout, with extracted parasitics.
 The lane is signed off: its second pass (`lane-route-2`, `lane-eco-3`) gives SIGNOFF PASS in
 `signoff-lane-3`, and the same lane rebuilt from the repository on a new machine
 (`lane-rebuild-1`) gives SIGNOFF PASS again in `signoff-lane-4`. The top is not: its second
-pass is routed (`top-final-3`, commit 3a45049's flow), and a sign-off run of every group but drc
-and the function checks on it (`signoff-top-2a`) fails structure, rtl, equiv and crossings on
-two layout defects of the clock step, electrical and setup on an unbuffered reset net, and hold.
-The top's ECO stage, which repairs those, stopped in its detailed routing (`top-eco-1`); see
-signoff/pending. The design is not signed off.
+pass, built again on the mended clock step, is routed (`top-final-4`, commit 1e1bf19's flow),
+and a sign-off run of every group but drc and the function checks on it before its ECO stage
+(`signoff-top-3a`) passes structure, equiv, rtl, crossings, LVS, routing, IR and the rest but
+fails electrical and setup on the unbuffered divider clear net, and hold. The top's ECO stage
+(`top-eco-2`), which repairs those on the extracted parasitics and now also trims the register
+trees, has run its repair passes; its routing step is running again and its sign-off has not
+run. See signoff/pending. The design is not signed off.
 
 ## Status
 
@@ -83,9 +85,11 @@ Where the figures come from: the lane's from its second pass, `lane-route-2` and
 (the flow of commit 0105445), and its sign-off run `signoff-lane-3` (SIGNOFF PASS), recorded in
 the commit that adds `runs/lane-eco-3.rst`, and repeated by `lane-rebuild-1` and
 `signoff-lane-4` on the flow of commit a9b6d68 (the commit that adds `runs/lane-rebuild-1.rst`
-records them); the top's routed second pass from `top-final-3` (commit 3a45049's flow, the
-final stage of c6b361d) and its partial sign-off `signoff-top-2a`, recorded in
-`runs/top-final-3.rst`; the top's first-pass figures from `top-route-2` and `signoff-top-1`
+records them); the top's routed second pass from `top-final-4` (commit 1e1bf19's flow, on the
+tree of `top-cts-fix-1`, commit c3db24f's clock step) and its partial sign-off
+`signoff-top-3a`, recorded in `runs/top-final-4.rst` (the commit that adds that record's
+sign-off section); earlier routed figures from `top-final-3` and `signoff-top-2a`
+(`runs/top-final-3.rst`); the top's first-pass figures from `top-route-2` and `signoff-top-1`
 (commits 610b39d and 42cab95) with `flat-timing-1` and `shift-timing-1`; the top's clock
 figures after the tree of the second pass from `top-tree-trial-2`,
 `top-early-1` (on the lane's clock-tree views) and `top-final-1` (on the signed-off lane's
@@ -123,44 +127,48 @@ Open (signoff/pending):
 - The lane's own clock report misses one of its own budgets: clk_h to clk_q 64.1 ps at SS
   against the 60 ps that the plan gives the lane trees of the 100 ps crossing budget
   (`lane-eco-3`); sign-off passes.
-- The top's second pass is routed (`top-final-3`): the hold stage repairs to 6 ps instead of
-  15 ps (6,600 hold cells instead of 11,234), the north strip's worst square fell from 78% to
-  75% of its area, and detailed routing reached zero violations in ten passes (2 h 38 min at 12
-  threads). Its sign-off before the ECO stage (`signoff-top-2a`) found two defects that the clock
-  step left in the layout: a copy of a clock branch buffer with its input open, under which the
-  128 `log_read_data` registers take no clock, and the forwarded clock ports' nets, which the
-  written netlist joins to their chain heads (loops, fighting drivers). The ECO stage joins the
-  open input, renames the nets and buffers the divider clear net (148 pins over the slew limit,
-  setup -17.9 ps at SS). Its run on `top-final-3` (`top-eco-1`) finished the repair passes
-  (2,139 cells, most of them shift-mode hold at FF) but its detailed routing, a pass over the
-  whole top after legalisation moved cells up to 45 um, stopped in its third pass on a pin
-  without an access point (DRT-1231, on a net that the stage had not touched). No ECO'd top
-  exists yet, so the sign-off configuration, which now reads the ECO'd top, has no layout. The clock step now mends both faults at their cause (the tree builder copied a
-  branch buffer while the trunk script had its input off; names and the forwarded clocks' nets),
-  shown on a top rebuilt through its tree stage (`top-cts-fix-1`); the later stages of that
-  build have not run.
-- Top hold before the ECO stage: functional -56.1 ps at FF on 444 endpoints, shift -86.4 ps on
-  1,389 (`signoff-top-2a`). The estimate that the hold stage repairs on differs from extraction
-  far more at the top than in the lane: 5% of D pins lie beyond -38.9 ps (the lane's scan links
-  99% within -5.8 ps), since the top's routed clock trees spread more than estimated. The ECO
-  stage repairs hold on extracted parasitics at FF and SS; TT is not repaired on its own.
-- The top's clocks, routed and extracted (`top-final-3`): clk_h skew 128.6 ps and clk_q 104.2 ps
-  at SS (limit 80; 90.4 and 75.8 ps after the tree on the estimate), crossings among the top's
-  registers 137.0 and 129.6 ps (limit 100), the shared tap 45 to 50 ps before the lane taps
-  (spread 50.2 ps, limit 20), the twelve lane pins 20.7 ps (limit 20) and `clk_dfi_b` 33.0 ps
-  before its DFI registers' mean at FF (limit 30). The cause is the spread inside the trees that
-  the tree builder makes and the taps trimmed on the placement estimate; aiming clk_h and clk_q
-  towards each other and tighter clusters were tried and did not help.
-- Clock-pin slew at TT: 235.3 ps on 376 of 8,943 clock pins of the routed top
+- The top's second pass, built again on the mended clock step (`top-final-4`), is routed: the
+  hold stage took 8,702 cells (6,600 in `top-final-3`; the shift-mode ports' budgets now count
+  from an earlier register), and detailed routing reached zero violations in thirteen passes
+  (2 h 59 min at 12 threads). Its sign-off before the ECO stage (`signoff-top-3a`) passes
+  structure, equiv, rtl and crossings: the clock step's two defects of `top-final-3` (a copy of
+  a clock branch buffer with its input open, the forwarded clock ports' nets) are gone, and all
+  9,083 registers pair with the RTL. It fails electrical (the unbuffered divider clear net,
+  1.32 ns slew on 197 pins; a clear-pipeline flop and a hold buffer over their capacitance
+  limits), setup (-57.0 ps at SS on that net), hold and shift output hold.
+- The ECO stage on `top-final-4` (`top-eco-2`): its new trim pass took 114 head stages and 181
+  leaf stages out of late register trees and 3 stages out of each forwarded clock's chain, on
+  the extracted arrivals at SS; its shift pass at FF then took 958 cells (2,007 in `top-eco-1`
+  without the trim). Its routing step stopped at once on a cell list that named stages the trim
+  pass had taken out; the pass now leaves them out, and the routing step is running again by
+  hand on the passes' database. Routing after a DRT-1231 (`top-eco-1`) now also frees the
+  wires of the changed cells' row neighbours and starts again on the failing cell's nets.
+- Top hold before the ECO stage: functional -55.4 ps at FF on 739 endpoints, shift -73.7 ps on
+  1,023, shift output hold -40.6 ps on 33 `apb_prdata` ports (`signoff-top-3a`). The hold stage
+  repairs on the placement estimate, and the routed trees differ from it. The ECO stage repairs
+  hold on extracted parasitics at FF and SS; TT is not repaired on its own.
+- The top's clocks, routed and extracted, before the ECO (`top-final-4`): clk_h skew 121.8 ps
+  and clk_q 110.9 ps at SS (limit 80), crossings among the top's registers 147.2 and 169.0 ps
+  (limit 100), the shared tap 58 to 66 ps before the lane taps (spread 65.8 ps, limit 20). Two
+  causes were found: the tree stage balances in a session with both corners loaded, where a
+  divided clock's arrival at SS reads 38 ps early (clk_h mean 501.4 against 540.0 ps with the
+  slow corner alone), so every divided tree was built about 38 ps late; and routing moves the
+  lane taps' trees 20 to 31 ps later and the shared tap's trees up to 42 ps earlier than the
+  estimate. The ECO stage's trim pass corrects the trees' means on the extracted figures (on
+  `top-final-3`'s database: clk_h skew 128.6 to 113.9 ps, the lane taps' trees onto their
+  targets); the spread inside the trees stays, and the taps are left. A tree stage with the
+  slow corner alone stopped in the trunk script, which reads the fast corner as well.
+- Clock-pin slew at TT: 235.3 ps on 376 of 8,943 clock pins of `top-final-3`
   (`signoff-top-2a`, limit 60; 148 ps on 166 pins after the tree of `top-early-1`), at leaves of
   the tree builder; the ECO stage's clock pass splits the drivers of leaves over 55 ps at TT.
-- IR: the routed second pass drops 1.79% on VDD and 1.56% on VSS (`signoff-top-2a`, limit 2%).
+- IR: the routed second pass drops 1.79% on VDD and 1.56% on VSS before the ECO
+  (`signoff-top-3a`, as in `signoff-top-2a`; limit 2%).
   A solver session set up as sign-off's showed the drop building along the M8 straps, and the
   ECO stage repeats the M8 grid at 5.4 um (VDD 2.24% to 1.20% in that session); its effect in
   sign-off is not yet measured.
 - The north strip keeps its layout (placement target 0.62, `top-density-trial-1`). After the
-  hold stage at 6 ps its five worst 20-um squares hold 47 to 75% of their area. Of the 6,600 hold
-  cells, 2,778 serve scan-in pins and about 3,800 D pins and port buffers in shift mode, where
+  hold stage at 6 ps in `top-final-3` its five worst 20-um squares held 47 to 75% of their area.
+  Of those 6,600 hold cells, 2,778 serve scan-in pins and about 3,800 D pins and port buffers in shift mode, where
   OpenSTA keeps the scan flops' D hold checks that the library states only for SE low; sign-off
   runs OpenSTA too, so they are repaired. Chains ordered leaf by leaf have not been tried.
 - Mutants (`mutants-2`): two survive in the top's draw (a training lane's request hold, the
@@ -169,7 +177,8 @@ Open (signoff/pending):
 - The top's own logic is three times the plan's estimate of 16,000 cells, most of it in
   training; without buffers and ties it stays under the 48,000 of the size check.
 - Repeated code that `duplicates` lists in the testbench's new runs, the analog view generator
-  and the clock trunk script is not yet factored.
+  and the clock trunk script is not yet factored; the ECO stage's trim pass repeats two
+  procedures of the clock step, which every stage of the top hashes.
 
 ## Using the repository
 
