@@ -151,3 +151,23 @@ report were run again by hand on the passes' database with the cell list less th
 8,285 more on the changed cells' row neighbours taken off.
 
 The routed picture ``lobsterpot_phy_routed.png`` is this build's, before its ECO stage.
+
+Sign-off of the routed top before its ECO (signoff-top-3a)
+----------------------------------------------------------
+
+``signoff run -j 3 -D layout=base signoff/lobsterpot_phy.toml --only`` with every group but drc,
+bench, gatesim, coverage, mutants, design and goals, on this build's final database, beside the
+ECO stage:
+
+- structure, equiv, rtl and crossings pass but for their pending rows, which had nothing left
+  under them and are gone: no open clock buffer input, no loop or fighting driver at the
+  forwarded clock ports, all 9,083 registers pair with the RTL and the synthesised netlist.
+- placement, size, grid, LVS, parasitics, corners, power, IR (VDD 1.79%, VSS 1.56%), routing
+  and macros pass.
+- electrical: the divider clear net, 1.32 ns slew on 197 pins at SS (``clear_pipe[0]/D``), and
+  three pins over their capacitance limits (``u_shared_set/clear_pipe[1]`` QN 54.65 fF against
+  46.08, ``hold17781/Y`` 27.53 fF against 23.04).
+- slack: setup -57.0 ps at SS on two endpoints of that net; hold func -18.0 (SS, 110
+  endpoints), -36.9 (TT, 320), -55.4 ps (FF, 739); shift -18.0 (SS, 110), -40.3 (TT, 336), -73.7
+  ps (FF, 1,023); shift output hold -20.2 (TT) and -40.6 ps (FF) on 33 ``apb_prdata`` ports,
+  from ``u_apb_regfile/prdata[13]``.
