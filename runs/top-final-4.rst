@@ -171,3 +171,22 @@ ECO stage:
   endpoints), -36.9 (TT, 320), -55.4 ps (FF, 739); shift -18.0 (SS, 110), -40.3 (TT, 336), -73.7
   ps (FF, 1,023); shift output hold -20.2 (TT) and -40.6 ps (FF) on 33 ``apb_prdata`` ports,
   from ``u_apb_regfile/prdata[13]``.
+- clocks: clock-pin slew at TT 175.7 ps on 477 of 9,071 pins (limit 60), worst at
+  ``u_clock_reset/u_rst_shared_h/sync_rst_n``; everything else in the group passes.
+- constrained, exceptions, sdc and levels pass: every register clock pin takes a clock (128
+  did not on top-final-3). The run took 88 min at 3 cores; its verdict line::
+
+    SIGNOFF FAIL lobsterpot_phy (not signed off): 15 passed; failed: equiv, rtl, structure,
+    crossings, slack; open: clocks, electrical; not applicable: antenna; not run: design, bench,
+    coverage, mutants, gatesim, frozen, drc, rebuilt, goals, faults, record
+
+  (equiv, rtl, structure and crossings fail only on the rows that are now gone.)
+
+The ECO stage's routing, run again
+----------------------------------
+
+With the neighbours' wires taken off as well, the first pass ended with 27,454 violations (41
+min) and the second with 4,326, near a route of the whole top (25,500 and 6,443 in this build's
+own routing): freeing every net on a cell beside a changed one reaches most of the north
+strip. Freeing them only after a DRT-1231, on the failing cell, would keep the first pass as
+small as top-eco-1's (7,826) at the risk of starting again.

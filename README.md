@@ -141,7 +141,9 @@ Open (signoff/pending):
   the extracted arrivals at SS; its shift pass at FF then took 958 cells (2,007 in `top-eco-1`
   without the trim). Its routing step stopped at once on a cell list that named stages the trim
   pass had taken out; the pass now leaves them out, and the routing step is running again by
-  hand on the passes' database. Routing after a DRT-1231 (`top-eco-1`) now also frees the
+  hand on the passes' database (27,454 and 4,326 violations after its first two passes, close
+  to a route of the whole top, since the neighbours' freed nets reach most of the north
+  strip). Routing after a DRT-1231 (`top-eco-1`) now also frees the
   wires of the changed cells' row neighbours and starts again on the failing cell's nets.
 - Top hold before the ECO stage: functional -55.4 ps at FF on 739 endpoints, shift -73.7 ps on
   1,023, shift output hold -40.6 ps on 33 `apb_prdata` ports (`signoff-top-3a`). The hold stage
@@ -158,8 +160,8 @@ Open (signoff/pending):
   `top-final-3`'s database: clk_h skew 128.6 to 113.9 ps, the lane taps' trees onto their
   targets); the spread inside the trees stays, and the taps are left. A tree stage with the
   slow corner alone stopped in the trunk script, which reads the fast corner as well.
-- Clock-pin slew at TT: 235.3 ps on 376 of 8,943 clock pins of `top-final-3`
-  (`signoff-top-2a`, limit 60; 148 ps on 166 pins after the tree of `top-early-1`), at leaves of
+- Clock-pin slew at TT: 175.7 ps on 477 of 9,071 clock pins of `top-final-4` before its ECO
+  (`signoff-top-3a`; 235.3 ps on 376 pins of `top-final-3`; limit 60; 148 ps on 166 pins after the tree of `top-early-1`), at leaves of
   the tree builder; the ECO stage's clock pass splits the drivers of leaves over 55 ps at TT.
 - IR: the routed second pass drops 1.79% on VDD and 1.56% on VSS before the ECO
   (`signoff-top-3a`, as in `signoff-top-2a`; limit 2%).
