@@ -190,3 +190,8 @@ min) and the second with 4,326, near a route of the whole top (25,500 and 6,443 
 own routing): freeing every net on a cell beside a changed one reaches most of the north
 strip. Freeing them only after a DRT-1231, on the failing cell, would keep the first pass as
 small as top-eco-1's (7,826) at the risk of starting again.
+
+Its detailed routing then reached zero violations in its twelfth pass, 2 h 41 min at 11
+threads (27,454 / 4,326 / 3,304 / 1,090 / 159 / 34 / 5 / 1 / 1 / 1 / 1 / 0), and the step
+added the M8 straps (18 and 1,080 V7 and V8 arrays a rail). Its final report and GDS were
+running when this record was written; no sign-off of the ECO'd top has run.

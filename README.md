@@ -69,8 +69,8 @@ and a sign-off run of every group but drc and the function checks on it before i
 (`signoff-top-3a`) passes structure, equiv, rtl, crossings, LVS, routing, IR and the rest but
 fails electrical and setup on the unbuffered divider clear net, and hold. The top's ECO stage
 (`top-eco-2`), which repairs those on the extracted parasitics and now also trims the register
-trees, has run its repair passes; its routing step is running again and its sign-off has not
-run. See signoff/pending. The design is not signed off.
+trees, has run its repair passes and, run again by hand, its routing (zero violations); its sign-off
+has not run. See signoff/pending. The design is not signed off.
 
 ## Status
 
@@ -141,9 +141,9 @@ Open (signoff/pending):
   the extracted arrivals at SS; its shift pass at FF then took 958 cells (2,007 in `top-eco-1`
   without the trim). Its routing step stopped at once on a cell list that named stages the trim
   pass had taken out; the pass now leaves them out, and the routing step is running again by
-  hand on the passes' database (27,454 and 4,326 violations after its first two passes, close
-  to a route of the whole top, since the neighbours' freed nets reach most of the north
-  strip). Routing after a DRT-1231 (`top-eco-1`) now also frees the
+  hand on the passes' database: zero violations in its twelfth pass (2 h 41 min; 27,454 and
+  4,326 after the first two, close to a route of the whole top, since the neighbours' freed nets
+  reach most of the north strip). No sign-off of the ECO'd top has run. Routing after a DRT-1231 (`top-eco-1`) now also frees the
   wires of the changed cells' row neighbours and starts again on the failing cell's nets.
 - Top hold before the ECO stage: functional -55.4 ps at FF on 739 endpoints, shift -73.7 ps on
   1,023, shift output hold -40.6 ps on 33 `apb_prdata` ports (`signoff-top-3a`). The hold stage
