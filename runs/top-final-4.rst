@@ -193,5 +193,15 @@ small as top-eco-1's (7,826) at the risk of starting again.
 
 Its detailed routing then reached zero violations in its twelfth pass, 2 h 41 min at 11
 threads (27,454 / 4,326 / 3,304 / 1,090 / 159 / 34 / 5 / 1 / 1 / 1 / 1 / 0), and the step
-added the M8 straps (18 and 1,080 V7 and V8 arrays a rail). Its final report and GDS were
-running when this record was written; no sign-off of the ECO'd top has run.
+added the M8 straps (18 and 1,080 V7 and V8 arrays a rail); the final report and GDS followed
+(make's exit status 0 at 09:39). No sign-off of the ECO'd top has run. The project's scripts on
+it:
+
+- ``scripts/clock_report.tcl`` and ``scripts/flat_timing.tcl`` stop: 1,074 drivers without
+  parasitics in the ECO'd top's SPEF (``eco/6_final.spef``); which drivers was not read, so the
+  trim pass's effect on the extracted trees is not yet measured.
+- ``scripts/trunk_report.tcl``: taps 326.8 to 335.5 ps and shared 268.9 ps at SS (spread 66.6
+  ps), the twelve lane pins 20.4 ps (limit 20), each lane's three within 13.9 ps, clk_dfi_a and
+  clk_dfi_b 16.9 and 14.0 ps before their DFI registers' mean (21.6 and 20.0 before the ECO).
+- ``make check-slvt``: 0.72% of 181,328 cells (four lanes and the ECO'd top), limit 35%.
+- ``make check-scan``: 40 of 40 chains shift (placed netlists, unchanged).

@@ -56,7 +56,7 @@ figures are from `signoff run` on the routed layout, with extracted parasitics.
 | top routing | clean | no overflow; detailed routing clean after thirteen passes, 2 h 59 min at 12 threads | `top-final-4` |
 | scan chains, both levels | every chain shifts | lane 8 chains, top 8 chains with 8 lockups, 40 of 40 pass on the placed netlists | `scripts/scan_shift_sim.sh`, `top-final-3` |
 | top cells of its own at synthesis | about 16,000 (size check: 48,000 without buffers and ties) | 48,872, of which 44,609 without buffers and ties | `top-place-3` |
-| SLVT share of cells | at most 35% | 0.90% of 178,456 cells (four lanes and the top) | `make check-slvt` on `lane-rebuild-1` and `top-final-3` |
+| SLVT share of cells | at most 35% | 0.72% of 181,328 cells (four lanes and the ECO'd top) | `make check-slvt` on `lane-rebuild-1` and `top-eco-2` |
 | FIFO Gray pointer, every even depth 6 to 16 | one bit per step | passes; fails on a plain Gray pointer | `scripts/fifo_pointer_test.sh` |
 | clk_h and clk_q of all lanes on one clk_phy edge | every edge | 200 clk_h and 100 clk_q edges aligned | `scripts/clock_alignment_sim.sh` |
 | no unknown control output after reset | none | none | `scripts/four_state_sim.sh` |
@@ -143,7 +143,10 @@ Open (signoff/pending):
   pass had taken out; the pass now leaves them out, and the routing step is running again by
   hand on the passes' database: zero violations in its twelfth pass (2 h 41 min; 27,454 and
   4,326 after the first two, close to a route of the whole top, since the neighbours' freed nets
-  reach most of the north strip). No sign-off of the ECO'd top has run. Routing after a DRT-1231 (`top-eco-1`) now also frees the
+  reach most of the north strip). No sign-off of the ECO'd top has run; the clock report and flat
+  timing stop on it at 1,074 drivers without parasitics in its SPEF (not yet traced), and its
+  trunk report reads taps 66.6 ps apart, the twelve lane pins 20.4 ps (limit 20) and the
+  forwarded clocks 14.0 to 16.9 ps before their DFI registers' mean. Routing after a DRT-1231 (`top-eco-1`) now also frees the
   wires of the changed cells' row neighbours and starts again on the failing cell's nets.
 - Top hold before the ECO stage: functional -55.4 ps at FF on 739 endpoints, shift -73.7 ps on
   1,023, shift output hold -40.6 ps on 33 `apb_prdata` ports (`signoff-top-3a`). The hold stage
