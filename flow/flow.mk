@@ -96,6 +96,11 @@ LANE_SHIFT_SDC ?= $(PROJECT_DIR)/constraints/byte_lane.shift.sdc
 LANE_ECO_LOAD = $(PROJECT_DIR)/flow/scripts/lane_eco_load.tcl
 LANE_ECO_SHIFT = $(PROJECT_DIR)/flow/scripts/lane_eco_shift.tcl
 LANE_ECO_FUNC = $(PROJECT_DIR)/flow/scripts/lane_eco_func.tcl
+ECO_ROUTE_SCRIPT = $(PROJECT_DIR)/flow/scripts/shared_eco_route.tcl
+# After DRT-1231 on a kept pin, the nets of the cells within this reach (um) in its row lose
+# their wires and the detailed router starts again, at most this often (shared_eco_route.tcl)
+LANE_ECO_NEIGHBOUR ?= 1.0
+LANE_ECO_ROUTE_RETRIES ?= 5
 LANE_ECO_RESULTS = $(LANE_WORK)/results/asap7/byte_lane/eco
 LANE_ECO_OBJECTS = $(LANE_WORK)/objects/asap7/byte_lane/eco
 LANE_ECO_MAKE = $(LANE_MAKE) FLOW_VARIANT=eco
@@ -110,13 +115,15 @@ lane-eco-shift: lane-final
 
 lane-eco: lane-eco-shift
 	$(STAGE) $(LANE_STAMPS)/eco $(LANE_ECO_RESULTS)/6_final.gds \
-	  $(LANE_STAMPS)/eco_shift $(LANE_ECO_LOAD) $(LANE_ECO_FUNC) $(LANE_SDC) $(LANE_CONFIG) -- \
-	  $(MAKE) --no-print-directory -f $(PROJECT_DIR)/flow/flow.mk lane-eco-steps
+	  $(LANE_STAMPS)/eco_shift $(LANE_ECO_LOAD) $(LANE_ECO_FUNC) $(ECO_ROUTE_SCRIPT) $(LANE_SDC) $(LANE_CONFIG) -- \
+	  $(MAKE) --no-print-directory -f $(PROJECT_DIR)/flow/flow.mk lane-eco-steps \
+	  LANE_ECO_NEIGHBOUR=$(LANE_ECO_NEIGHBOUR) LANE_ECO_ROUTE_RETRIES=$(LANE_ECO_ROUTE_RETRIES)
 
 .PHONY: lane-eco-steps
 lane-eco-steps:
 	$(LANE_ECO_MAKE) run RUN_SCRIPT=$(LANE_ECO_FUNC) RUN_LOG_NAME_STEM=lane_eco_func \
-	  ECO_MODE=func $(LANE_ECO_INPUTS)
+	  ECO_MODE=func $(LANE_ECO_INPUTS) ECO_NEIGHBOUR=$(LANE_ECO_NEIGHBOUR) \
+	  ECO_ROUTE_RETRIES=$(LANE_ECO_ROUTE_RETRIES)
 	test -f $(LANE_ECO_RESULTS)/6_1_fill.odb
 	$(LANE_ECO_MAKE) do-6_report do-gds
 
@@ -277,14 +284,14 @@ TOP_ECO_CLOCK_SLEW ?= 55
 TOP_ECO_CLOCK_OUTLIER ?= 12
 # M8 pitch after the ECO, a quarter of the floorplan's
 TOP_ECO_M8_PITCH ?= 5.4
-# Cells within this reach (um) of a changed cell in its row lose their nets' wires too, and the
-# detailed router starts again at most this often after DRT-1231 (flow/scripts/top_eco_route.tcl)
+# After DRT-1231 on a kept pin, the nets of the cells within this reach (um) in its row lose
+# their wires and the detailed router starts again, at most this often (shared_eco_route.tcl)
 TOP_ECO_NEIGHBOUR ?= 1.0
-TOP_ECO_ROUTE_RETRIES ?= 3
+TOP_ECO_ROUTE_RETRIES ?= 5
 .PHONY: top-eco top-eco-steps
 top-eco: top-final
 	$(STAGE) $(TOP_STAMPS)/eco $(TOP_ECO_RESULTS)/6_final.gds \
-	  $(TOP_STAMPS)/final $(TOP_ECO_SCRIPT) $(TOP_ECO_TRIM_SCRIPT) $(SHIFT_LIBERTY) $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_CONFIG) \
+	  $(TOP_STAMPS)/final $(TOP_ECO_SCRIPT) $(TOP_ECO_TRIM_SCRIPT) $(ECO_ROUTE_SCRIPT) $(SHIFT_LIBERTY) $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_CONFIG) \
 	  $(TOP_ECO_SPEF) $(LANE_VIEWS) -- \
 	  $(MAKE) --no-print-directory -f $(PROJECT_DIR)/flow/flow.mk top-eco-steps \
 	  TOP_ECO_PASSES='$(TOP_ECO_PASSES)' TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
@@ -295,8 +302,8 @@ top-eco: top-final
 
 top-eco-steps:
 	mkdir -p $(TOP_ECO_OBJECTS) $(TOP_ECO_RESULTS)
-	rm -f $(TOP_ECO_OBJECTS)/eco_cells.txt $(TOP_ECO_RESULTS)/6_1_fill.odb
-	touch $(TOP_ECO_OBJECTS)/eco_cells.txt
+	rm -f $(TOP_ECO_OBJECTS)/eco_cells.txt $(TOP_ECO_OBJECTS)/eco_nets.txt $(TOP_ECO_RESULTS)/6_1_fill.odb
+	touch $(TOP_ECO_OBJECTS)/eco_cells.txt $(TOP_ECO_OBJECTS)/eco_nets.txt
 	input=$(TOP_RESULTS)/6_final.odb; \
 	for pass in $(TOP_ECO_PASSES); do \
 	  mode=$${pass%%:*}; corner=$${pass#*:}; \
@@ -304,7 +311,8 @@ top-eco-steps:
 	  $(TOP_ECO_MAKE) CORNERS=$$corner run RUN_SCRIPT=$(TOP_ECO_SCRIPT) \
 	    RUN_LOG_NAME_STEM=top_eco_$${mode}_$$corner ECO_STEP=repair ECO_MODE=$$mode \
 	    ECO_INPUT_ODB=$$input ECO_OUTPUT_ODB=$$output ECO_SPEF=$(TOP_ECO_SPEF) \
-	    ECO_CELLS=$(TOP_ECO_OBJECTS)/eco_cells.txt ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	    ECO_CELLS=$(TOP_ECO_OBJECTS)/eco_cells.txt ECO_NETS=$(TOP_ECO_OBJECTS)/eco_nets.txt \
+	    ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	    ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) \
 	    ECO_CLOCK_OUTLIER=$(TOP_ECO_CLOCK_OUTLIER) ECO_TRIM_STAGE_PS=$(TOP_ECO_TRIM_STAGE_PS) \
 	    ECO_TRIM_MOST=$(TOP_ECO_TRIM_MOST) ECO_TRIM_STAGE_CELL=BUFx4f_ASAP7_75t_SL \
@@ -312,7 +320,8 @@ top-eco-steps:
 	  input=$$output; \
 	done; \
 	$(TOP_ECO_MAKE) run RUN_SCRIPT=$(TOP_ECO_SCRIPT) RUN_LOG_NAME_STEM=top_eco_route ECO_STEP=route \
-	  ECO_INPUT_ODB=$$input ECO_CELLS=$(TOP_ECO_OBJECTS)/eco_cells.txt ECO_M8_PITCH=$(TOP_ECO_M8_PITCH) \
+	  ECO_INPUT_ODB=$$input ECO_CELLS=$(TOP_ECO_OBJECTS)/eco_cells.txt \
+	  ECO_NETS=$(TOP_ECO_OBJECTS)/eco_nets.txt ECO_M8_PITCH=$(TOP_ECO_M8_PITCH) \
 	  ECO_NEIGHBOUR=$(TOP_ECO_NEIGHBOUR) ECO_ROUTE_RETRIES=$(TOP_ECO_ROUTE_RETRIES)
 	test -f $(TOP_ECO_RESULTS)/6_1_fill.odb
 	$(TOP_ECO_MAKE) LANE_GDS=$(TOP_LANE_GDS) do-6_report do-gds

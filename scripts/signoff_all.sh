@@ -3,16 +3,22 @@
 # Every step runs even when an earlier one fails, and the summary lists the failures.
 set -uo pipefail
 cd "$(dirname "$0")/.."
-cores=${NUM_CORES:-8}
+# The lane's and the top's records were made at 8 and 12 threads, and a run repeats exactly only
+# at its own count. The lane's sign-off runs at 3 beside the top's layout.
+lane_cores=${LANE_CORES:-8}
+top_cores=${TOP_CORES:-12}
 logs=build/signoff_all
 mkdir -p "$logs"
 # The lane is delivered as its hold ECO (the eco variant), whose views and GDS the top takes in
 eco=build/flow/byte_lane/results/asap7/byte_lane/eco
-flow="make --no-print-directory -f flow/flow.mk NUM_CORES=$cores LANE_ABSTRACT_SOURCE=6_final TOP_LANE_STAGE=final"
+options="LANE_ABSTRACT_SOURCE=6_final TOP_LANE_STAGE=final"
+lane_flow="make --no-print-directory -f flow/flow.mk NUM_CORES=$lane_cores $options"
+flow="make --no-print-directory -f flow/flow.mk NUM_CORES=$top_cores $options"
 
+# A step whose name ends in '&' runs beside the steps after it
 steps=(
-  "lane_layout|$flow lane-final lane-abstract lane-eco lane-eco-abstract"
-  "lane_signoff|signoff run signoff/byte_lane.toml"
+  "lane_layout|$lane_flow lane-final lane-abstract lane-eco lane-eco-abstract"
+  "lane_signoff&|signoff run -j 3 signoff/byte_lane.toml"
   "top_layout|$flow top-eco"
   "top_signoff|signoff run signoff/lobsterpot_phy.toml"
   "scan_shift|make --no-print-directory check-scan LANE_ABSTRACT_SOURCE=6_final"
@@ -34,17 +40,35 @@ steps=(
 )
 
 failed=()
-for step in "${steps[@]}"; do
-  name=${step%%|*}
-  command=${step#*|}
-  echo "=== $name: $command"
-  if bash -c "$command" >"$logs/$name.log" 2>&1; then
+verdict() {
+  local name=$1 status=$2
+  if [ "$status" -eq 0 ]; then
     echo "PASS  $name"
   else
     echo "FAIL  $name (log $logs/$name.log)"
     tail -n 5 "$logs/$name.log"
     failed+=("$name")
   fi
+}
+
+background=()
+for step in "${steps[@]}"; do
+  name=${step%%|*}
+  command=${step#*|}
+  echo "=== $(date +%H:%M:%S) $name: $command"
+  if [ "${name%&}" != "$name" ]; then
+    name=${name%&}
+    bash -c "$command" >"$logs/$name.log" 2>&1 &
+    background+=("$name:$!")
+    continue
+  fi
+  bash -c "$command" >"$logs/$name.log" 2>&1
+  verdict "$name" $?
+done
+for job in "${background[@]}"; do
+  status=0
+  wait "${job#*:}" || status=$?
+  verdict "${job%%:*}" $status
 done
 
 echo "${#steps[@]} steps, ${#failed[@]} failed${failed:+: ${failed[*]}}"

@@ -92,10 +92,10 @@ puts "ECO: [llength $rerouted] nets rerouted"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # Every other signal wire goes too, and the router starts again from the global routes
-# With only the changed nets open, detailed routing stopped twice in its third pass with
-# DRT-1231 on a flop's D pin that no edit touched (runs/lane-eco-1.rst). The likely cause is
-# that new cells beside it changed its access, which the router does not work out again for a
-# net that keeps its wires.
+# With only the changed nets open, detailed routing stopped in its third pass with DRT-1231 on
+# a flop's pin that no edit touched (runs/lane-eco-1.rst), and after freeing that flop's
+# neighbours it left 257 spacing violations between kept clock wires and VDD that no later
+# pass cleared (runs/lane-rebuild-2.rst).
 set cleared 0
 foreach net [$block getNets] {
   if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
@@ -105,9 +105,11 @@ foreach net [$block getNets] {
 }
 puts "ECO: wires of $cleared more signal nets cleared"
 
+source $::env(PROJECT_DIR)/flow/scripts/shared_eco_route.tcl
 set_propagated_clock [all_clocks]
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1
+eco_detailed_route $block $::env(ECO_NEIGHBOUR) $::env(ECO_ROUTE_RETRIES) \
+  $::env(REPORTS_DIR)/eco_route_drc.rpt $::env(RESULTS_DIR)/maze.log {-verbose 1}
+eco_check_routed $block
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 filler_placement $::env(FILL_CELLS)

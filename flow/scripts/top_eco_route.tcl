@@ -69,6 +69,23 @@ if { $step eq "repair" } {
     dict set before [$inst getName] [[$inst getMaster] getName]
   }
 
+  # Pins of every signal net before the pass
+  # A net whose pins change with no new or resized cell on it (a pin swap, a removed buffer)
+  # must be routed again too, or its kept wires miss a pin.
+  proc net_pins { net } {
+    set pins [lmap iterm [$net getITerms] {
+      string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+    }]
+    lappend pins {*}[lmap bterm [$net getBTerms] { $bterm getName }]
+    return [lsort $pins]
+  }
+  set before_nets {}
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] } {
+      dict set before_nets [$net getName] [net_pins $net]
+    }
+  }
+
   # Copies of clock buffers with an open input
   # The tree step left a copy of a branch buffer (clone_1_shared_clk_h_gates_buf) with its input
   # open, so the synthesis gate below it passed no clock (runs/top-final-3.rst). Each such copy
@@ -287,6 +304,21 @@ if { $step eq "repair" } {
   }
   close $file
   puts "Top ECO: $mode mode at $eco_corner, [llength $names] cells added or resized"
+
+  set nets {}
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if { ![$net isSpecial] && (![dict exists $before_nets $name]
+                                || [dict get $before_nets $name] ne [net_pins $net]) } {
+      lappend nets $name
+    }
+  }
+  set file [open $::env(ECO_NETS) a]
+  if { [llength $nets] > 0 } {
+    puts $file [join $nets \n]
+  }
+  close $file
+  puts "Top ECO: $mode mode at $eco_corner, [llength $nets] nets new or with other pins"
   write_db $::env(ECO_OUTPUT_ODB)
   exit
 }
@@ -349,6 +381,27 @@ foreach inst [dict keys $changed] {
     }
   }
 }
+set file [open $::env(ECO_NETS)]
+set gone 0
+foreach name [lsort -unique [split [string trim [read $file]] \n]] {
+  if { $name eq "" } {
+    continue
+  }
+  set net [$block findNet $name]
+  # A later pass can remove a net that an earlier one made
+  if { $net eq "NULL" } {
+    incr gone
+    continue
+  }
+  set iterm [lindex [$net getITerms] 0]
+  if { $iterm ne "" } {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lappend rerouted $net
+}
+close $file
+puts "Top ECO: $gone nets that the passes listed are gone"
 set rerouted [lsort -unique $rerouted]
 foreach net $rerouted {
   if { [$net getWire] ne "NULL" } {
@@ -358,97 +411,18 @@ foreach net $rerouted {
 puts "Top ECO: [llength $rerouted] nets rerouted"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# Neighbours of the changed cells
-# On top-final-3 the router stopped in its third pass with DRT-1231 (a pin without an access
-# point) on u_training/u_lane3/_10468_, a cell that the stage had not changed, 7 um from new hold
-# buffers (runs/top-final-3.rst, top-eco-1). The router picks each cell's access pattern with
-# its neighbours in the row, so a cell beside a new or moved one can lose the access point that
-# its kept wires end on. The wires of every net on a cell within ECO_NEIGHBOUR um of a changed
-# cell in the same row are taken off as well; their global routes stay, so only the detailed
-# router sees them again.
-set dbu [$block getDbUnitsPerMicron]
-set reach [expr { round($::env(ECO_NEIGHBOUR) * $dbu) }]
-set bin_width [expr { 5 * $dbu }]
-set bins {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if { [$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP} } {
-    continue
-  }
-  set box [$inst getBBox]
-  for { set bin [expr { [$box xMin] / $bin_width }] } { $bin <= [$box xMax] / $bin_width } { incr bin } {
-    dict lappend bins [list [$box yMin] $bin] $inst
-  }
-}
-proc neighbour_nets { inst reach bins bin_width } {
-  set box [$inst getBBox]
-  set x0 [expr { [$box xMin] - $reach }]
-  set x1 [expr { [$box xMax] + $reach }]
-  set nets {}
-  for { set bin [expr { $x0 / $bin_width }] } { $bin <= $x1 / $bin_width } { incr bin } {
-    set key [list [$box yMin] $bin]
-    if { ![dict exists $bins $key] } {
-      continue
-    }
-    foreach other [dict get $bins $key] {
-      set other_box [$other getBBox]
-      if { [$other_box xMax] < $x0 || [$other_box xMin] > $x1 } {
-        continue
-      }
-      foreach iterm [$other getITerms] {
-        set net [$iterm getNet]
-        if { $net ne "NULL" && ![$net isSpecial] } {
-          lappend nets $net
-        }
-      }
-    }
-  }
-  return $nets
-}
-# A net without a global route keeps its wires, since the detailed router would have no guide
-proc destroy_wires { nets } {
-  set count 0
-  foreach net [lsort -unique $nets] {
-    if { [$net getWire] ne "NULL" && [llength [$net getGuides]] > 0 } {
-      odb::dbWire_destroy [$net getWire]
-      incr count
-    }
-  }
-  return $count
-}
-set neighbours {}
-foreach inst [dict keys $changed] {
-  lappend neighbours {*}[neighbour_nets $inst $reach $bins $bin_width]
-}
-puts "Top ECO: wires of [destroy_wires $neighbours] more nets on the changed cells' neighbours taken off"
-
-# Detailed routing, again after DRT-1231
-# Should the router still find a kept pin without an access point, that cell's and its
-# neighbours' nets lose their wires and the router starts again, at most ECO_ROUTE_RETRIES times.
-for { set attempt 0 } { 1 } { incr attempt } {
-  utl::teeStringBegin
-  set failed [catch { detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-    -output_maze $::env(RESULTS_DIR)/maze.log {*}$::env(DETAILED_ROUTE_ARGS) } message options]
-  set text [utl::teeStringEnd]
-  if { !$failed } {
-    break
-  }
-  if { $attempt >= $::env(ECO_ROUTE_RETRIES)
-       || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin] } {
-    error $message [dict get $options -errorinfo]
-  }
-  set inst [$block findInst [join [lrange [split $pin /] 0 end-1] /]]
-  if { $inst eq "NULL" } {
-    error $message [dict get $options -errorinfo]
-  }
-  set nets [neighbour_nets $inst $reach $bins $bin_width]
-  foreach iterm [$inst getITerms] {
-    if { [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial] } {
-      lappend nets [$iterm getNet]
-    }
-  }
-  puts "Top ECO: DRT-1231 on $pin; wires of [destroy_wires $nets] nets around [$inst getName] taken off, routing again"
-}
+# Detailed routing of the open nets, again after DRT-1231 (shared_eco_route.tcl)
+# top-eco-2 also took the wires off every net of a cell within ECO_NEIGHBOUR um of a changed
+# cell before the first pass, against DRT-1231: 8,285 more nets, a first pass of 27,454
+# violations and 2 h 41 min of routing, near a route of the whole top. Neighbours now lose their
+# wires only around a pin that the router reports without an access point.
+# Violations between kept wires can outlast every pass (257 on the lane, runs/lane-rebuild-2.rst),
+# so a try ends after 20 passes and the routine opens their nets.
+source $::env(PROJECT_DIR)/flow/scripts/shared_eco_route.tcl
+eco_detailed_route $block $::env(ECO_NEIGHBOUR) $::env(ECO_ROUTE_RETRIES) \
+  $::env(REPORTS_DIR)/eco_route_drc.rpt $::env(RESULTS_DIR)/maze.log \
+  [concat $::env(DETAILED_ROUTE_ARGS) -droute_end_iter 20]
+eco_check_routed $block
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 filler_placement $::env(FILL_CELLS)
