@@ -468,3 +468,36 @@ reduced by ``convert FILE -resize 900x -colors 64``.
      - 0
      -
      - lane-rebuild-1.rst
+   * - lane-rebuild-2
+     - 8086227
+     - byte_lane
+     - GDS with its hold ECO, as lane-rebuild-1; an ECO route with the other wires kept left 257 violations, and the stage clears every wire again
+     - +29.7 (SS)
+     - 0
+     - +5.4 (func FF)
+     - 0
+     - 0
+     -
+     - lane-rebuild-2.rst
+   * - signoff-lane-5
+     - lane-rebuild-2
+     - byte_lane
+     - whole sign-off: SIGNOFF PASS, 27 checks
+     - +29.7 (SS)
+     - 0
+     - +5.4 (func FF)
+     -
+     - 0
+     -
+     - lane-rebuild-2.rst
+   * - top-padding-trial-1
+     - 8086227
+     - top (views of lane-rebuild-2)
+     - clock tree and global routing with one site of cell padding; stopped in the hold stage
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - top-padding-trial-1.rst

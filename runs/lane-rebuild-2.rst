@@ -59,3 +59,14 @@ the lane's floorplan database, which has no routing, it stopped as it should::
 
 The top's ECO stage routes with the other wires kept, since a route of the whole top takes about
 three hours; its first run with these additions has not been made.
+
+Sign-off (signoff-lane-5)
+-------------------------
+
+``signoff run -j 3 signoff/byte_lane.toml --record`` on the rebuilt lane, beside two top builds
+of 6 threads, took about 42 minutes::
+
+    SIGNOFF PASS byte_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+The sixteen figures that ``--record`` writes are those already in ``runs/signoff.csv`` (setup
++29.7 ps at SS, hold +5.4 ps at FF, 7.667 mW), so the file did not change.
