@@ -26,6 +26,10 @@ bins)::
     padded  west   cells  983.6 of  2942.6 um2 free (33.4%), worst bin 54.5%
     padded  pockets cells 569.9 of  2986.2 um2 free (19.1%), worst bin 48.7%
 
+A session script that sums cell area by unit in the flow's placed strip found the four training
+lanes at 3,892 of its 6,637 um2 (24,454 cells), the DFI slices at 1,247, the port buffers at 175
+and the rest at 1,322.
+
 Global routing, without overflow in either, took 298 s padded against 614 s. The router's usage
 over the die and, from ``scripts/guide_congestion.py``, the strip's share of gcells that use half
 of the layer's tracks or more:

@@ -62,15 +62,19 @@ figures are from `signoff run` on the routed layout, with extracted parasitics.
 | no unknown control output after reset | none | none | `scripts/four_state_sim.sh` |
 
 The lane is signed off: its second pass (`lane-route-2`, `lane-eco-3`) gives SIGNOFF PASS in
-`signoff-lane-3`, and the same lane rebuilt from the repository on a new machine
-(`lane-rebuild-1`) gives SIGNOFF PASS again in `signoff-lane-4`. The top is not: its second
+`signoff-lane-3`, and the same lane rebuilt from the repository on two new machines
+(`lane-rebuild-1`, `lane-rebuild-2`) gives SIGNOFF PASS again in `signoff-lane-4` and
+`signoff-lane-5`. The top is not: its second
 pass, built again on the mended clock step, is routed (`top-final-4`, commit 1e1bf19's flow),
 and a sign-off run of every group but drc and the function checks on it before its ECO stage
 (`signoff-top-3a`) passes structure, equiv, rtl, crossings, LVS, routing, IR and the rest but
 fails electrical and setup on the unbuffered divider clear net, and hold. The top's ECO stage
 (`top-eco-2`), which repairs those on the extracted parasitics and now also trims the register
 trees, has run its repair passes and, run again by hand, its routing (zero violations); its sign-off
-has not run. See signoff/pending. The design is not signed off.
+has not run. On the machine that replaced it the top is being built again from commit 8086227
+(`top-final-5`, which repeats `top-final-4` through the hold stage) and its ECO stage will take
+the new routing step, which keeps the other nets' wires. See signoff/pending. The design is not
+signed off.
 
 ## Status
 
@@ -85,7 +89,8 @@ Where the figures come from: the lane's from its second pass, `lane-route-2` and
 (the flow of commit 0105445), and its sign-off run `signoff-lane-3` (SIGNOFF PASS), recorded in
 the commit that adds `runs/lane-eco-3.rst`, and repeated by `lane-rebuild-1` and
 `signoff-lane-4` on the flow of commit a9b6d68 (the commit that adds `runs/lane-rebuild-1.rst`
-records them); the top's routed second pass from `top-final-4` (commit 1e1bf19's flow, on the
+records them), and again by `lane-rebuild-2` and `signoff-lane-5` on commit 8086227 (recorded
+in commit 6c8c027); the top's routed second pass from `top-final-4` (commit 1e1bf19's flow, on the
 tree of `top-cts-fix-1`, commit c3db24f's clock step) and its partial sign-off
 `signoff-top-3a`, recorded in `runs/top-final-4.rst` (the commit that adds that record's
 sign-off section); earlier routed figures from `top-final-3` and `signoff-top-2a`
@@ -146,8 +151,14 @@ Open (signoff/pending):
   reach most of the north strip). No sign-off of the ECO'd top has run; the clock report and flat
   timing stop on it at 1,074 drivers without parasitics in its SPEF (not yet traced), and its
   trunk report reads taps 66.6 ps apart, the twelve lane pins 20.4 ps (limit 20) and the
-  forwarded clocks 14.0 to 16.9 ps before their DFI registers' mean. Routing after a DRT-1231 (`top-eco-1`) now also frees the
-  wires of the changed cells' row neighbours and starts again on the failing cell's nets.
+  forwarded clocks 14.0 to 16.9 ps before their DFI registers' mean. The routing step no longer
+  frees the changed cells' row neighbours beforehand (that made it a route of the whole top):
+  it opens the nets of changed cells and every net whose pins a pass changed, frees the
+  neighbours of a pin that the router reports without an access point, opens the nets named in
+  violations left after a try, and stops if violations or unrouted nets remain. On the lane the
+  same routine with kept wires left 257 violations until their nets were opened
+  (`lane-rebuild-2`), so the lane's ECO still routes every net. Its first run on the top has not
+  been made.
 - Top hold before the ECO stage: functional -55.4 ps at FF on 739 endpoints, shift -73.7 ps on
   1,023, shift output hold -40.6 ps on 33 `apb_prdata` ports (`signoff-top-3a`). The hold stage
   repairs on the placement estimate, and the routed trees differ from it. The ECO stage repairs
@@ -171,7 +182,11 @@ Open (signoff/pending):
   A solver session set up as sign-off's showed the drop building along the M8 straps, and the
   ECO stage repeats the M8 grid at 5.4 um (VDD 2.24% to 1.20% in that session); its effect in
   sign-off is not yet measured.
-- The north strip keeps its layout (placement target 0.62, `top-density-trial-1`). After the
+- The north strip keeps its layout (placement target 0.62, `top-density-trial-1`). One site of
+  padding on every cell (`top-padding-trial-1`) lowered the strip's busy share by 4 to 10
+  points and halved the global route's time, but the registers that left the strip doubled the
+  clock skew (clk_q 189.6 ps at SS), so it is not taken. The training lanes are 59% of the
+  strip's cell area. After the
   hold stage at 6 ps in `top-final-3` its five worst 20-um squares held 47 to 75% of their area.
   Of those 6,600 hold cells, 2,778 serve scan-in pins and about 3,800 D pins and port buffers in shift mode, where
   OpenSTA keeps the scan flops' D hold checks that the library states only for SE low; sign-off
