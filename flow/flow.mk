@@ -288,21 +288,23 @@ TOP_ECO_M8_PITCH ?= 5.4
 # their wires and the detailed router starts again, at most this often (shared_eco_route.tcl)
 TOP_ECO_NEIGHBOUR ?= 1.0
 TOP_ECO_ROUTE_RETRIES ?= 5
-.PHONY: top-eco top-eco-steps
-top-eco: top-final
-	$(STAGE) $(TOP_STAMPS)/eco $(TOP_ECO_RESULTS)/6_final.gds \
-	  $(TOP_STAMPS)/final $(TOP_ECO_SCRIPT) $(TOP_ECO_TRIM_SCRIPT) $(ECO_ROUTE_SCRIPT) $(SHIFT_LIBERTY) $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_CONFIG) \
+.PHONY: top-eco-repair top-eco-repair-passes top-eco top-eco-steps
+# The repair passes are a stage of their own, so that a routing step that stops starts again
+# from their database
+TOP_ECO_REPAIRED = $(TOP_ECO_OBJECTS)/eco_repaired.odb
+top-eco-repair: top-final
+	$(STAGE) $(TOP_STAMPS)/eco_repair $(TOP_ECO_REPAIRED) \
+	  $(TOP_STAMPS)/final $(TOP_ECO_SCRIPT) $(TOP_ECO_TRIM_SCRIPT) $(SHIFT_LIBERTY) $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_CONFIG) \
 	  $(TOP_ECO_SPEF) $(LANE_VIEWS) -- \
-	  $(MAKE) --no-print-directory -f $(PROJECT_DIR)/flow/flow.mk top-eco-steps \
+	  $(MAKE) --no-print-directory -f $(PROJECT_DIR)/flow/flow.mk top-eco-repair-passes \
 	  TOP_ECO_PASSES='$(TOP_ECO_PASSES)' TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	  TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) TOP_ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) \
-	  TOP_ECO_CLOCK_OUTLIER=$(TOP_ECO_CLOCK_OUTLIER) TOP_ECO_M8_PITCH=$(TOP_ECO_M8_PITCH) \
-	  TOP_ECO_NEIGHBOUR=$(TOP_ECO_NEIGHBOUR) TOP_ECO_ROUTE_RETRIES=$(TOP_ECO_ROUTE_RETRIES) \
+	  TOP_ECO_CLOCK_OUTLIER=$(TOP_ECO_CLOCK_OUTLIER) \
 	  TOP_ECO_TRIM_STAGE_PS=$(TOP_ECO_TRIM_STAGE_PS) TOP_ECO_TRIM_MOST=$(TOP_ECO_TRIM_MOST)
 
-top-eco-steps:
-	mkdir -p $(TOP_ECO_OBJECTS) $(TOP_ECO_RESULTS)
-	rm -f $(TOP_ECO_OBJECTS)/eco_cells.txt $(TOP_ECO_OBJECTS)/eco_nets.txt $(TOP_ECO_RESULTS)/6_1_fill.odb
+top-eco-repair-passes:
+	mkdir -p $(TOP_ECO_OBJECTS)
+	rm -f $(TOP_ECO_OBJECTS)/eco_cells.txt $(TOP_ECO_OBJECTS)/eco_nets.txt $(TOP_ECO_REPAIRED)
 	touch $(TOP_ECO_OBJECTS)/eco_cells.txt $(TOP_ECO_OBJECTS)/eco_nets.txt
 	input=$(TOP_RESULTS)/6_final.odb; \
 	for pass in $(TOP_ECO_PASSES); do \
@@ -319,8 +321,20 @@ top-eco-steps:
 	    TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES)' || exit 1; \
 	  input=$$output; \
 	done; \
+	cp $$input $(TOP_ECO_REPAIRED)
+
+top-eco: top-eco-repair
+	$(STAGE) $(TOP_STAMPS)/eco $(TOP_ECO_RESULTS)/6_final.gds \
+	  $(TOP_STAMPS)/eco_repair $(TOP_ECO_SCRIPT) $(ECO_ROUTE_SCRIPT) $(TOP_SDC) $(TOP_CONFIG) $(LANE_VIEWS) -- \
+	  $(MAKE) --no-print-directory -f $(PROJECT_DIR)/flow/flow.mk top-eco-steps \
+	  TOP_ECO_M8_PITCH=$(TOP_ECO_M8_PITCH) TOP_ECO_NEIGHBOUR=$(TOP_ECO_NEIGHBOUR) \
+	  TOP_ECO_ROUTE_RETRIES=$(TOP_ECO_ROUTE_RETRIES)
+
+top-eco-steps: top-eco-repair
+	mkdir -p $(TOP_ECO_RESULTS)
+	rm -f $(TOP_ECO_RESULTS)/6_1_fill.odb
 	$(TOP_ECO_MAKE) run RUN_SCRIPT=$(TOP_ECO_SCRIPT) RUN_LOG_NAME_STEM=top_eco_route ECO_STEP=route \
-	  ECO_INPUT_ODB=$$input ECO_CELLS=$(TOP_ECO_OBJECTS)/eco_cells.txt \
+	  ECO_INPUT_ODB=$(TOP_ECO_REPAIRED) ECO_CELLS=$(TOP_ECO_OBJECTS)/eco_cells.txt \
 	  ECO_NETS=$(TOP_ECO_OBJECTS)/eco_nets.txt ECO_M8_PITCH=$(TOP_ECO_M8_PITCH) \
 	  ECO_NEIGHBOUR=$(TOP_ECO_NEIGHBOUR) ECO_ROUTE_RETRIES=$(TOP_ECO_ROUTE_RETRIES)
 	test -f $(TOP_ECO_RESULTS)/6_1_fill.odb

@@ -501,3 +501,14 @@ reduced by ``convert FILE -resize 900x -colors 64``.
      -
      -
      - top-padding-trial-1.rst
+   * - top-final-5
+     - 8086227
+     - top (views of lane-rebuild-2)
+     - through the hold stage, as top-final-4; detailed routing at 14 threads running
+     -
+     -
+     - +5.9 (func FF, estimate)
+     - 0
+     -
+     -
+     - top-final-5.rst

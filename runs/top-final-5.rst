@@ -1,0 +1,34 @@
+top-final-5: the top rebuilt on a new machine
+=============================================
+
+The top was built from commit 8086227 on the lane views of lane-rebuild-2:
+``make -f flow/flow.mk top-hold NUM_CORES=6`` beside the padding trial (top-padding-trial-1),
+then ``make -f flow/flow.mk top-eco NUM_CORES=14`` for detailed routing, the final stage and the
+ECO stage, with nothing else running but short report sessions.
+
+==============================  ==========  =======
+stage                           time        threads
+==============================  ==========  =======
+synthesis                       2 min 39 s  6
+floorplan                       2 min 30 s  6
+placement                       11 min 37 s 6
+clock tree                      13 min 24 s 6
+global routing                  10 min 14 s 6
+hold stage                      13 min 35 s 6
+==============================  ==========  =======
+
+Every stage through the hold stage repeats top-final-4, although that build ran them at 12 and
+14 threads: the hold stage's shift pass found 6,082 endpoints and inserted 8,700 buffers, its
+functional pass 2, with a largest move of 43.2 um; the first three routing passes left 25,500,
+6,443 and 5,526 violations, as before.
+
+The clock report on the tree database (placement estimate, one corner a session)::
+
+    PASS  slow  clk_h skew 63.6 ps, limit 80 ps
+    PASS  slow  clk_q skew 75.8 ps, limit 80 ps
+    FAIL  slow  clk_h to clk_q arrival difference 105.1 ps over 13843 register pairs, limit 100 ps
+    FAIL  slow  clk_q to clk_h arrival difference 114.1 ps over 15583 register pairs, limit 100 ps
+    FAIL  fast  clk_q skew 82.4 ps, limit 80 ps
+
+The trunk report passes at both corners: taps 2.7 ps apart at SS, the twelve lane pins within
+12.7 ps, the forwarded clocks 27.6 and 21.4 ps before their DFI registers' mean.
