@@ -504,11 +504,11 @@ reduced by ``convert FILE -resize 900x -colors 64``.
    * - top-final-5
      - 8086227
      - top (views of lane-rebuild-2)
-     - through the hold stage, as top-final-4; detailed routing at 14 threads running
+     - GDS: as top-final-4 through detailed routing (13 passes, 2 h 11 min at 14 threads); ECO stage running
      -
      -
      - +5.9 (func FF, estimate)
      - 0
-     -
+     - 0
      -
      - top-final-5.rst

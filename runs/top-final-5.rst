@@ -15,12 +15,14 @@ placement                       11 min 37 s 6
 clock tree                      13 min 24 s 6
 global routing                  10 min 14 s 6
 hold stage                      13 min 35 s 6
+detailed routing and fill       2 h 17 min  14
 ==============================  ==========  =======
 
 Every stage through the hold stage repeats top-final-4, although that build ran them at 12 and
 14 threads: the hold stage's shift pass found 6,082 endpoints and inserted 8,700 buffers, its
-functional pass 2, with a largest move of 43.2 um; the first three routing passes left 25,500,
-6,443 and 5,526 violations, as before.
+functional pass 2, with a largest move of 43.2 um; detailed routing took the same thirteen passes (25,500, 6,443, 5,526, 641, 191, 104, 40, 37, 33,
+33, 1, 1 and 0 violations), 2 h 11 min of routing at 14 threads against 2 h 59 min at 12, with a
+peak of 30.6 GB.
 
 The clock report on the tree database (placement estimate, one corner a session)::
 
@@ -32,3 +34,16 @@ The clock report on the tree database (placement estimate, one corner a session)
 
 The trunk report passes at both corners: taps 2.7 ps apart at SS, the twelve lane pins within
 12.7 ps, the forwarded clocks 27.6 and 21.4 ps before their DFI registers' mean.
+
+Where the routed clock wires run
+--------------------------------
+
+The tree stage and the hold stage estimate clock wires as M5
+(``set_wire_rc -clock -layer M5``: 0.0193 ohm and 0.172 fF per um in the platform's table). A
+session script summed the routed clock nets' wire by layer in ``5_route.odb`` (2,480 nets,
+42,630 um): M2 15.9%, M3 33.3%, M4 27.0%, M5 16.4%, M6 5.5%, M7 1.9%. Weighted by the same
+table, that is 0.0290 ohm and 0.172 fF per um: the capacitance matches the estimate and the
+resistance is half as large again. This fits the routed lane-tap trees coming 20 to 31 ps after
+their estimate (top-final-3), and it is a cause that the tree stage can act on: either
+estimate with the routed mix, or keep the clock nets on M4 and above in global routing so that
+the M5 estimate holds. Neither has been tried.
