@@ -47,3 +47,20 @@ resistance is half as large again. This fits the routed lane-tap trees coming 20
 their estimate (top-final-3), and it is a cause that the tree stage can act on: either
 estimate with the routed mix, or keep the clock nets on M4 and above in global routing so that
 the M5 estimate holds. Neither has been tried.
+
+ECO stage
+---------
+
+The repair passes (``eco_repair``, 14 threads, about 12 minutes in all) repeat top-eco-2's: the
+trim pass takes 114 head stages and 181 leaf stages out and puts 2 in; the clock pass clones 54
+leaf drivers and moves 27 registers; the shift pass at FF inserts 958 hold buffers (1,157
+endpoints, worst -55.9 ps before); the functional pass at FF one; the shift pass at SS none; the
+functional pass at SS takes setup from -57.0 to +10.6 ps with 83 cells. The passes now also
+list every net whose pins they changed (135, 161, 1,881, 2, 0 and 109). The routing step opens
+2,626 nets (top-eco-2: 2,579 and, beforehand, 8,285 neighbours') and routes with the other
+wires kept.
+
+Its first pass took about 20 minutes and left 6,094 violations, against 27,454 in top-eco-2; the
+second pass was still running 15 minutes later, when the session that ran the build ended. The
+routing step, the ECO'd top's GDS and its sign-off have not finished in this build; with the
+repair passes now a stage of their own, a rerun starts at the routing step.

@@ -72,8 +72,10 @@ fails electrical and setup on the unbuffered divider clear net, and hold. The to
 (`top-eco-2`), which repairs those on the extracted parasitics and now also trims the register
 trees, has run its repair passes and, run again by hand, its routing (zero violations); its sign-off
 has not run. On the machine that replaced it the top is being built again from commit 8086227
-(`top-final-5`, which repeats `top-final-4` through the hold stage) and its ECO stage will take
-the new routing step, which keeps the other nets' wires. See signoff/pending. The design is not
+(`top-final-5`, which repeats `top-final-4` through detailed routing, in 2 h 11 min at 14
+threads); its ECO stage's repair passes repeat `top-eco-2`'s, and its new routing step, which
+keeps the other nets' wires, left 6,094 violations after its first pass (27,454 in
+`top-eco-2`) and had not finished when the session ended. See signoff/pending. The design is not
 signed off.
 
 ## Status
@@ -157,8 +159,8 @@ Open (signoff/pending):
   neighbours of a pin that the router reports without an access point, opens the nets named in
   violations left after a try, and stops if violations or unrouted nets remain. On the lane the
   same routine with kept wires left 257 violations until their nets were opened
-  (`lane-rebuild-2`), so the lane's ECO still routes every net. Its first run on the top has not
-  been made.
+  (`lane-rebuild-2`), so the lane's ECO still routes every net. Its first run on the top
+  (`top-final-5`) had passed its first pass when the session ended.
 - Top hold before the ECO stage: functional -55.4 ps at FF on 739 endpoints, shift -73.7 ps on
   1,023, shift output hold -40.6 ps on 33 `apb_prdata` ports (`signoff-top-3a`). The hold stage
   repairs on the placement estimate, and the routed trees differ from it. The ECO stage repairs
