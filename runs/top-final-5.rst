@@ -60,7 +60,8 @@ list every net whose pins they changed (135, 161, 1,881, 2, 0 and 109). The rout
 2,626 nets (top-eco-2: 2,579 and, beforehand, 8,285 neighbours') and routes with the other
 wires kept.
 
-Its first pass took about 20 minutes and left 6,094 violations, against 27,454 in top-eco-2; the
-second pass was still running 15 minutes later, when the session that ran the build ended. The
+Its first three passes left 6,094, 1,169 and 1,027 violations (top-eco-2: 27,454, 4,326 and
+3,304) in about an hour at 14 threads; the fourth was running when the session that ran the
+build ended. The
 routing step, the ECO'd top's GDS and its sign-off have not finished in this build; with the
 repair passes now a stage of their own, a rerun starts at the routing step.
