@@ -461,7 +461,8 @@ top-density: top-place
 
 top-clocks: top-cts
 	$(TOP_MAKE) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report \
-	  CLOCK_ODB=$(or $(CLOCK_ODB),$(TOP_RESULTS)/4_cts.odb) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_SDC=$(CLOCK_SDC)
+	  CLOCK_ODB=$(or $(CLOCK_ODB),$(TOP_RESULTS)/4_cts.odb) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_SDC=$(CLOCK_SDC) \
+	  CLOCK_ESTIMATE=$(CLOCK_ESTIMATE)
 
 # The report must fail on a lane whose clk_h arrives 150 ps late
 .PHONY: lane-clocks-case

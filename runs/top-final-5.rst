@@ -46,7 +46,36 @@ table, that is 0.0290 ohm and 0.172 fF per um: the capacitance matches the estim
 resistance is half as large again. This fits the routed lane-tap trees coming 20 to 31 ps after
 their estimate (top-final-3), and it is a cause that the tree stage can act on: either
 estimate with the routed mix, or keep the clock nets on M4 and above in global routing so that
-the M5 estimate holds. Neither has been tried.
+the M5 estimate holds.
+
+Clock layers at global routing (a session trial on this build's ``4_cts.odb``, 2 threads each):
+the top's global route repeated with its layer adjustments, once as the flow runs it and once
+with ``set_routing_layers -signal M2-M7 -clock M4-M7``. The two routes came out identical
+(757,072 um, the same demand on every layer; 1,648 of the 2,480 clock nets are non-leaf nets of
+signal type CLOCK), so the installed global router does not act on the clock range here, and
+that way is closed. The clock report on the first route's own layers
+(``CLOCK_ESTIMATE=global_routing``, new in ``scripts/clock_report.tcl``; it stops on a
+database without guides, seen on ``4_cts.odb``) sits between the tree stage's estimate and the
+routed figures of top-final-4::
+
+    PASS  slow  clk_phy skew 21.3 ps, limit 80 ps
+    FAIL  slow  clk_h skew 87.5 ps, limit 80 ps
+    FAIL  slow  clk_q skew 83.7 ps, limit 80 ps
+    FAIL  slow  clk_h to clk_q arrival difference 125.7 ps over 13843 register pairs, limit 100 ps
+    FAIL  slow  clk_q to clk_h arrival difference 121.6 ps over 15583 register pairs, limit 100 ps
+    PASS  fast  clk_h skew 64.8 ps, limit 80 ps
+    PASS  fast  clk_q skew 76.6 ps, limit 80 ps
+    FAIL  fast  clk_h to clk_q arrival difference 110.7 ps over 13843 register pairs, limit 100 ps
+
+A session script listed each register's arrival at SS with its chain of clock drivers. The
+trees' means lie where the clock step aims them (clk_h 572.8 ps, clk_q 631.7 ps: 59 ps apart,
+against the 48 ps between the lanes' own means), and most trees keep within 10 to 25 ps of their
+mean. The worst crossings come from single leaves: on the shared clk_q tree the leaves of its
+third part reach 666 to 674 ps and two leaves of its first part carry seven delay stages (660 to
+662 ps), the core registers' read-data gate's leaves carry two to four (655 to 676 ps), while
+the leaves below training lane 0's synthesis gates and the sequencer's push-data gate stay at
+549 to 552 ps. The crossings' 100 ps leave each tree about 25 ps on either side of its target,
+so leaf chains set on the placement estimate need trimming on figures that hold after routing.
 
 ECO stage
 ---------
@@ -62,6 +91,24 @@ wires kept.
 
 Its first three passes left 6,094, 1,169 and 1,027 violations (top-eco-2: 27,454, 4,326 and
 3,304) in about an hour at 14 threads; the fourth was running when the session that ran the
-build ended. The
-routing step, the ECO'd top's GDS and its sign-off have not finished in this build; with the
-repair passes now a stage of their own, a rerun starts at the routing step.
+build ended.
+
+Run again from the ``eco_repair`` stamp (14 threads), the routing step repeated those passes
+exactly and went on: 6,094 / 1,169 / 1,027 / 170 / 88 / 44 / 39 / 39 / ... / 0, 1 h 56 min of
+detailed routing (the last passes ran on one or two threads, on a knot of training lane 0's
+root clock nets near (47.9, 127.6) um). The new check then stopped the stage::
+
+    [ERROR FLW-0983] ECO route: 1074 signal nets without wires, first u_training/u_lane2/net19241 ...
+
+These are the nets that the repair passes made (the hold buffers' outputs, the setup pass's and
+the clock pass's new nets): 1,076 of the 2,626 rerouted nets had no global route. The global
+router starts in the routing session from the database and knows only the nets it holds then,
+so reconnecting a pin of a net made in an earlier session does not mark it for the incremental
+route; the detailed router passes over a net without a guide. A session probe on
+``eco_repaired.odb`` showed it: after ``global_route -end_incremental`` the same 1,076 nets had
+no guide; with each of them made again inside the incremental window (same name and signal
+type, its pins moved over), 2 remained, two cloned clock leaf drivers of the clock pass that
+drive nothing. The 1,074 drivers without parasitics that stopped the clock report and flat
+timing on top-eco-2 were these nets. The routing step now makes such nets again before the
+incremental route, and writes its database before the check, so that an open net can be looked
+at without routing again.

@@ -1,5 +1,6 @@
 # Clock insertion, skew, ratio crossings and Gray pointer spread of one level at SS and FF
-# Usage: make -f flow/flow.mk lane-clocks|top-clocks [CLOCK_ODB=db] [CLOCK_SPEF=spef] [CLOCK_SDC=sdc] NUM_CORES=2
+# Usage: make -f flow/flow.mk lane-clocks|top-clocks [CLOCK_ODB=db] [CLOCK_SPEF=spef] [CLOCK_SDC=sdc]
+#   [CLOCK_ESTIMATE=placement|global_routing] NUM_CORES=2
 
 source [file join [file dirname [info script]] report_procs.tcl]
 
@@ -52,6 +53,13 @@ if { [info exists ::env(CLOCK_SPEF)] } {
 if { $spef eq "" && [string match 6_* [file tail $database]] } {
   set spef [file rootname $database].spef
 }
+set estimate placement
+if { [info exists ::env(CLOCK_ESTIMATE)] && $::env(CLOCK_ESTIMATE) ne "" } {
+  set estimate $::env(CLOCK_ESTIMATE)
+}
+if { $estimate ni {placement global_routing} } {
+  stop "CLOCK_ESTIMATE is $estimate, not placement or global_routing"
+}
 if { $spef ne "" } {
   if { ![file readable $spef] } {
     stop "no SPEF $spef"
@@ -64,6 +72,16 @@ if { $spef ne "" } {
     stop "$missing drivers without parasitics after $spef"
   }
   set parasitics $spef
+} elseif { $estimate eq "global_routing" } {
+  # The global route's own layers; the database must hold its guides
+  if { [catch { estimate_parasitics -global_routing } message] } {
+    stop "no global-route estimate on $database: $message"
+  }
+  set missing [missing_parasitics]
+  if { $missing > 0 } {
+    stop "$missing drivers without parasitics after the global-route estimate"
+  }
+  set parasitics "global-route estimate"
 } else {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement

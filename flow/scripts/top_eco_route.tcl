@@ -408,7 +408,36 @@ foreach net $rerouted {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "Top ECO: [llength $rerouted] nets rerouted"
+# A net that a repair pass made in a session of its own has no global route, and the global
+# router, which starts here from the database, knows only the nets it held then: reconnecting
+# such a net's pins leaves it without a guide, and the detailed router passes over it. In
+# top-final-5 that left 1,074 nets open (FLW-0983 after a clean route; the SPEF of top-eco-2
+# had 1,074 drivers without parasitics). Each such net is made again here, under its own name
+# and signal type, so that the incremental global route routes it as a new net.
+set remade 0
+set kept {}
+foreach net $rerouted {
+  if { [llength [$net getGuides]] > 0 || [llength [$net getBTerms]] > 0 } {
+    lappend kept $net
+    continue
+  }
+  set name [$net getName]
+  set type [$net getSigType]
+  set iterms [$net getITerms]
+  foreach iterm $iterms {
+    $iterm disconnect
+  }
+  odb::dbNet_destroy $net
+  set net [odb::dbNet_create $block $name]
+  $net setSigType $type
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  lappend kept $net
+  incr remade
+}
+set rerouted $kept
+puts "Top ECO: [llength $rerouted] nets rerouted, $remade of them made again for the global router"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # Detailed routing of the open nets, again after DRT-1231 (shared_eco_route.tcl)
@@ -422,6 +451,8 @@ source $::env(PROJECT_DIR)/flow/scripts/shared_eco_route.tcl
 eco_detailed_route $block $::env(ECO_NEIGHBOUR) $::env(ECO_ROUTE_RETRIES) \
   $::env(REPORTS_DIR)/eco_route_drc.rpt $::env(RESULTS_DIR)/maze.log \
   [concat $::env(DETAILED_ROUTE_ARGS) -droute_end_iter 20]
+# Kept before the check, so that a net left open can be looked at without routing again
+write_db $::env(OBJECTS_DIR)/eco_routed.odb
 eco_check_routed $block
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
