@@ -490,6 +490,17 @@ reduced by ``convert FILE -resize 900x -colors 64``.
      - 0
      -
      - lane-rebuild-2.rst
+   * - signoff-lane-6
+     - f250002
+     - byte_lane
+     - release run (--release): SIGNOFF PASS, 28 checks
+     - +29.7 (SS)
+     - 0
+     - +5.4 (func FF)
+     -
+     - 0
+     -
+     - signoff-lane-6.rst
    * - top-padding-trial-1
      - 8086227
      - top (views of lane-rebuild-2)
