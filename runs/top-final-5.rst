@@ -77,6 +77,16 @@ the leaves below training lane 0's synthesis gates and the sequencer's push-data
 549 to 552 ps. The crossings' 100 ps leave each tree about 25 ps on either side of its target,
 so leaf chains set on the placement estimate need trimming on figures that hold after routing.
 
+The same listing on the routed, extracted ``6_final`` of this build (before its ECO) against
+the global-route estimate, register by register at SS: routed minus estimate is -4.5 ps on
+average for clk_h (spread 10.7 ps) and -3.6 ps for clk_q (14.9 ps), but single branches move far
+more. The core registers' read-data gate's second leaf (``hs_rdata``, ``hs_error``) comes 75 ps
+earlier once routed, and the APB registers' leaf with four stages 69 ps earlier (pclk is 45 ps
+earlier on average), while the shared clk_q tree's third part comes up to 23 ps later (689 to
+694 ps, the routed clk_q maximum). Routed, clk_h spans 500.3 to 622.1 ps and clk_q 583.3 to
+694.2 ps. The global-route estimate is therefore no ground for trimming either; the ECO stage's
+trim pass, on the extracted parasitics, is.
+
 ECO stage
 ---------
 
@@ -112,3 +122,23 @@ drive nothing. The 1,074 drivers without parasitics that stopped the clock repor
 timing on top-eco-2 were these nets. The routing step now makes such nets again before the
 incremental route, and writes its database before the check, so that an open net can be looked
 at without routing again.
+
+The routing step run again with that change (commit 773758d; the repair passes ran again, as
+the stage hashes the script, and repeated their figures; 14 threads): 2,626 nets rerouted,
+1,076 of them made again for the global router. With the repair passes' 1,074 nets now routed
+as well, the first try's passes left 9,857 / 1,565 / 11,192 / 2,871 / 2,572 / 1,639 / 1,478 /
+1,414 / 1,405 / 1,386 / 1,367 / 1,315 / 1,311 and then 1,305 ten times, 1 h 49 min in all. The
+1,305 lie mostly in one knot: 336 in the 20-um square at (40, 120) um and 88 below it, on M2
+(601) and M3 (227), Metal Spacing (735) and shorts (278), between the power rails (VDD 209, VSS
+160) and the root clock nets of training lane 0's synthesis gates
+(``clknet_0_u_training/u_lane0/_05824_`` and four more, 35 to 66 each), which carry the tree
+builder's double-spacing rule; the same nets held the last 39 violations of the run before the
+fix. The routine then took the wires off the 752 nets named in them and started a second try
+(10,195 / 2,903 / 2,519 in its first three passes), which was still running when this record
+was written; the ECO'd top has no GDS, SPEF or sign-off yet.
+
+What this shows for the next build: the knot is the north strip's densest corner, where training
+lane 0's gated root nets with their non-default rule meet the rails; the ECO's new cells (958
+hold buffers in the shift pass) land in the same rows. Either the training lane's gates move out
+of that corner (the plan's floorplan work on the strip), or those root nets lose the rule there.
+Neither has been tried.

@@ -73,10 +73,15 @@ fails electrical and setup on the unbuffered divider clear net, and hold. The to
 trees, has run its repair passes and, run again by hand, its routing (zero violations); its sign-off
 has not run. On the machine that replaced it the top is being built again from commit 8086227
 (`top-final-5`, which repeats `top-final-4` through detailed routing, in 2 h 11 min at 14
-threads); its ECO stage's repair passes repeat `top-eco-2`'s, and its new routing step, which
-keeps the other nets' wires, left 6,094 violations after its first pass (27,454 in
-`top-eco-2`) and had not finished when the session ended. See signoff/pending. The design is not
-signed off.
+threads); its ECO stage's repair passes repeat `top-eco-2`'s. Its routing step, which keeps
+the other nets' wires, reached zero violations, but the new check found 1,074 nets that the
+repair passes had made without a global route (FLW-0983; the same nets had stopped the clock
+report and flat timing on `top-eco-2`). The step now makes those nets again for the global
+router (commit 773758d); run so, its first try stopped at 1,305 violations in one corner of the
+north strip (training lane 0's gated root clock nets against the rails), and its second try was
+running at the commit of this text, so the ECO'd top has no GDS or sign-off yet. See
+signoff/pending and `runs/top-final-5.rst`. The lane's release run passes (`signoff-lane-6`).
+The design is not signed off.
 
 ## Status
 
@@ -92,7 +97,8 @@ Where the figures come from: the lane's from its second pass, `lane-route-2` and
 the commit that adds `runs/lane-eco-3.rst`, and repeated by `lane-rebuild-1` and
 `signoff-lane-4` on the flow of commit a9b6d68 (the commit that adds `runs/lane-rebuild-1.rst`
 records them), and again by `lane-rebuild-2` and `signoff-lane-5` on commit 8086227 (recorded
-in commit 6c8c027); the top's routed second pass from `top-final-4` (commit 1e1bf19's flow, on the
+in commit 6c8c027), whose release run `signoff-lane-6` (configuration of commit f250002) passes
+too; the top's routed second pass from `top-final-4` (commit 1e1bf19's flow, on the
 tree of `top-cts-fix-1`, commit c3db24f's clock step) and its partial sign-off
 `signoff-top-3a`, recorded in `runs/top-final-4.rst` (the commit that adds that record's
 sign-off section); earlier routed figures from `top-final-3` and `signoff-top-2a`
@@ -159,8 +165,10 @@ Open (signoff/pending):
   neighbours of a pin that the router reports without an access point, opens the nets named in
   violations left after a try, and stops if violations or unrouted nets remain. On the lane the
   same routine with kept wires left 257 violations until their nets were opened
-  (`lane-rebuild-2`), so the lane's ECO still routes every net. Its first run on the top
-  (`top-final-5`) had passed its first pass when the session ended.
+  (`lane-rebuild-2`), so the lane's ECO still routes every net. On the top (`top-final-5`) it
+  first routed clean with 1,074 of the repair passes' nets left open (stopped by FLW-0983), and,
+  with those nets given a global route, left 1,305 violations after 20 passes in training lane
+  0's corner of the north strip; the retry on the 752 nets named in them had not ended.
 - Top hold before the ECO stage: functional -55.4 ps at FF on 739 endpoints, shift -73.7 ps on
   1,023, shift output hold -40.6 ps on 33 `apb_prdata` ports (`signoff-top-3a`). The hold stage
   repairs on the placement estimate, and the routed trees differ from it. The ECO stage repairs
