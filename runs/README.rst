@@ -515,7 +515,7 @@ reduced by ``convert FILE -resize 900x -colors 64``.
    * - top-final-5
      - 8086227
      - top (views of lane-rebuild-2)
-     - GDS: as top-final-4 through detailed routing (13 passes, 2 h 11 min at 14 threads); ECO stage: first routing run clean but 1,074 nets open (FLW-0983); second run stuck at 1,305 after 20 passes, retry running
+     - GDS: as top-final-4 through detailed routing (13 passes, 2 h 11 min at 14 threads); ECO stage: first routing run clean but 1,074 nets open (FLW-0983); second run stuck at 1,305 in four tries, stopped by hand
      -
      -
      - +5.9 (func FF, estimate)

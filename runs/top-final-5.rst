@@ -126,16 +126,21 @@ at without routing again.
 The routing step run again with that change (commit 773758d; the repair passes ran again, as
 the stage hashes the script, and repeated their figures; 14 threads): 2,626 nets rerouted,
 1,076 of them made again for the global router. With the repair passes' 1,074 nets now routed
-as well, the first try's passes left 9,857 / 1,565 / 11,192 / 2,871 / 2,572 / 1,639 / 1,478 /
-1,414 / 1,405 / 1,386 / 1,367 / 1,315 / 1,311 and then 1,305 ten times, 1 h 49 min in all. The
-1,305 lie mostly in one knot: 336 in the 20-um square at (40, 120) um and 88 below it, on M2
-(601) and M3 (227), Metal Spacing (735) and shorts (278), between the power rails (VDD 209, VSS
-160) and the root clock nets of training lane 0's synthesis gates
-(``clknet_0_u_training/u_lane0/_05824_`` and four more, 35 to 66 each), which carry the tree
-builder's double-spacing rule; the same nets held the last 39 violations of the run before the
-fix. The routine then took the wires off the 752 nets named in them and started a second try
-(10,195 / 2,903 / 2,519 in its first three passes), which was still running when this record
-was written; the ECO'd top has no GDS, SPEF or sign-off yet.
+as well, the first try left 9,857 and 1,565 violations and stopped on DRT-1231 (no access point
+on ``u_apb_regfile/prdata[21]$_SDFF_PN0_/SE``); with the wires of 15 nets around that cell
+taken off, the second try's passes left 11,192 / 2,871 / 2,572 / 1,639 / 1,478 / 1,414 / 1,405
+/ 1,386 / 1,367 / 1,315 / 1,311 and then 1,305 ten times. The 1,305 lie mostly in one knot: 336
+in the 20-um square at (40, 120) um and 88 below it, on M2 (601) and M3 (227), Metal Spacing
+(735) and shorts (278), between the power rails (VDD 209, VSS 160) and the root clock nets of
+training lane 0's synthesis gates (``clknet_0_u_training/u_lane0/_05824_`` and four more, 35 to
+66 each), which carry the tree builder's double-spacing rule; the same nets held the last 39
+violations of the run before the fix. The routine then took the wires off the 752 nets named
+in them and routed again, three times: each try came back to exactly 1,305 (10,195 ... 1,305
+and 10,137 ... 1,305), since the rails, which cannot move, are in most of them. The stage was
+stopped by hand in its fifth try, after about 5 h 50 min of routing; the ECO'd top has no GDS,
+SPEF or sign-off. Taking off the wires of the named nets does not help where one side of a
+violation is a power rail: the routine should stop after a try that ends where the one before
+it did.
 
 What this shows for the next build: the knot is the north strip's densest corner, where training
 lane 0's gated root nets with their non-default rule meet the rails; the ECO's new cells (958

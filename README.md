@@ -77,9 +77,9 @@ threads); its ECO stage's repair passes repeat `top-eco-2`'s. Its routing step, 
 the other nets' wires, reached zero violations, but the new check found 1,074 nets that the
 repair passes had made without a global route (FLW-0983; the same nets had stopped the clock
 report and flat timing on `top-eco-2`). The step now makes those nets again for the global
-router (commit 773758d); run so, its first try stopped at 1,305 violations in one corner of the
-north strip (training lane 0's gated root clock nets against the rails), and its second try was
-running at the commit of this text, so the ECO'd top has no GDS or sign-off yet. See
+router (commit 773758d); run so, it came back to 1,305 violations in four tries in one corner
+of the north strip (training lane 0's gated root clock nets against the rails) and was stopped
+by hand, so the ECO'd top has no GDS or sign-off yet. See
 signoff/pending and `runs/top-final-5.rst`. The lane's release run passes (`signoff-lane-6`).
 The design is not signed off.
 
@@ -167,8 +167,9 @@ Open (signoff/pending):
   same routine with kept wires left 257 violations until their nets were opened
   (`lane-rebuild-2`), so the lane's ECO still routes every net. On the top (`top-final-5`) it
   first routed clean with 1,074 of the repair passes' nets left open (stopped by FLW-0983), and,
-  with those nets given a global route, left 1,305 violations after 20 passes in training lane
-  0's corner of the north strip; the retry on the 752 nets named in them had not ended.
+  with those nets given a global route, left 1,305 violations in training lane 0's corner of the
+  north strip in each of four tries (the retries free the 752 nets named in them, but the rails
+  in most of them cannot move); it was stopped by hand.
 - Top hold before the ECO stage: functional -55.4 ps at FF on 739 endpoints, shift -73.7 ps on
   1,023, shift output hold -40.6 ps on 33 `apb_prdata` ports (`signoff-top-3a`). The hold stage
   repairs on the placement estimate, and the routed trees differ from it. The ECO stage repairs
