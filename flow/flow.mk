@@ -269,6 +269,7 @@ top-final-steps:
 # extracted parasitics, or puts more into early ones (TOP_ECO_TRIM_STAGE_PS a stage, at most
 # TOP_ECO_TRIM_MOST a tree); the clock pass splits clock leaves whose edges are slower than
 # TOP_ECO_CLOCK_SLEW at TT; the others repair hold, and setup at SS.
+TOP_ECO_REPAIR_SCRIPT = $(FLOW_SCRIPT_DIR)/top_eco_repair.tcl
 TOP_ECO_SCRIPT = $(FLOW_SCRIPT_DIR)/top_eco_route.tcl
 TOP_ECO_TRIM_SCRIPT = $(FLOW_SCRIPT_DIR)/top_eco_trim.tcl
 TOP_ECO_TRIM_STAGE_PS ?= 13
@@ -288,13 +289,17 @@ TOP_ECO_M8_PITCH ?= 5.4
 # their wires and the detailed router starts again, at most this often (shared_eco_route.tcl)
 TOP_ECO_NEIGHBOUR ?= 1.0
 TOP_ECO_ROUTE_RETRIES ?= 5
+# 1: the routing step takes every signal net's wires off and routes the whole top again on the
+# repaired placement; 0: it keeps the wires of the nets that the passes did not change
+# (top_eco_route.tcl)
+TOP_ECO_ROUTE_WHOLE ?= 1
 .PHONY: top-eco-repair top-eco-repair-passes top-eco top-eco-steps
 # The repair passes are a stage of their own, so that a routing step that stops starts again
 # from their database
 TOP_ECO_REPAIRED = $(TOP_ECO_OBJECTS)/eco_repaired.odb
 top-eco-repair: top-final
 	$(STAGE) $(TOP_STAMPS)/eco_repair $(TOP_ECO_REPAIRED) \
-	  $(TOP_STAMPS)/final $(TOP_ECO_SCRIPT) $(TOP_ECO_TRIM_SCRIPT) $(SHIFT_LIBERTY) $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_CONFIG) \
+	  $(TOP_STAMPS)/final $(TOP_ECO_REPAIR_SCRIPT) $(TOP_ECO_TRIM_SCRIPT) $(SHIFT_LIBERTY) $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_CONFIG) \
 	  $(TOP_ECO_SPEF) $(LANE_VIEWS) -- \
 	  $(MAKE) --no-print-directory -f $(PROJECT_DIR)/flow/flow.mk top-eco-repair-passes \
 	  TOP_ECO_PASSES='$(TOP_ECO_PASSES)' TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
@@ -310,8 +315,8 @@ top-eco-repair-passes:
 	for pass in $(TOP_ECO_PASSES); do \
 	  mode=$${pass%%:*}; corner=$${pass#*:}; \
 	  output=$(TOP_ECO_OBJECTS)/eco_$${mode}_$$corner.odb; \
-	  $(TOP_ECO_MAKE) CORNERS=$$corner run RUN_SCRIPT=$(TOP_ECO_SCRIPT) \
-	    RUN_LOG_NAME_STEM=top_eco_$${mode}_$$corner ECO_STEP=repair ECO_MODE=$$mode \
+	  $(TOP_ECO_MAKE) CORNERS=$$corner run RUN_SCRIPT=$(TOP_ECO_REPAIR_SCRIPT) \
+	    RUN_LOG_NAME_STEM=top_eco_$${mode}_$$corner ECO_MODE=$$mode \
 	    ECO_INPUT_ODB=$$input ECO_OUTPUT_ODB=$$output ECO_SPEF=$(TOP_ECO_SPEF) \
 	    ECO_CELLS=$(TOP_ECO_OBJECTS)/eco_cells.txt ECO_NETS=$(TOP_ECO_OBJECTS)/eco_nets.txt \
 	    ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
@@ -328,15 +333,16 @@ top-eco: top-eco-repair
 	  $(TOP_STAMPS)/eco_repair $(TOP_ECO_SCRIPT) $(ECO_ROUTE_SCRIPT) $(TOP_SDC) $(TOP_CONFIG) $(LANE_VIEWS) -- \
 	  $(MAKE) --no-print-directory -f $(PROJECT_DIR)/flow/flow.mk top-eco-steps \
 	  TOP_ECO_M8_PITCH=$(TOP_ECO_M8_PITCH) TOP_ECO_NEIGHBOUR=$(TOP_ECO_NEIGHBOUR) \
-	  TOP_ECO_ROUTE_RETRIES=$(TOP_ECO_ROUTE_RETRIES)
+	  TOP_ECO_ROUTE_RETRIES=$(TOP_ECO_ROUTE_RETRIES) TOP_ECO_ROUTE_WHOLE=$(TOP_ECO_ROUTE_WHOLE)
 
 top-eco-steps: top-eco-repair
 	mkdir -p $(TOP_ECO_RESULTS)
 	rm -f $(TOP_ECO_RESULTS)/6_1_fill.odb
-	$(TOP_ECO_MAKE) run RUN_SCRIPT=$(TOP_ECO_SCRIPT) RUN_LOG_NAME_STEM=top_eco_route ECO_STEP=route \
+	$(TOP_ECO_MAKE) run RUN_SCRIPT=$(TOP_ECO_SCRIPT) RUN_LOG_NAME_STEM=top_eco_route \
 	  ECO_INPUT_ODB=$(TOP_ECO_REPAIRED) ECO_CELLS=$(TOP_ECO_OBJECTS)/eco_cells.txt \
 	  ECO_NETS=$(TOP_ECO_OBJECTS)/eco_nets.txt ECO_M8_PITCH=$(TOP_ECO_M8_PITCH) \
-	  ECO_NEIGHBOUR=$(TOP_ECO_NEIGHBOUR) ECO_ROUTE_RETRIES=$(TOP_ECO_ROUTE_RETRIES)
+	  ECO_NEIGHBOUR=$(TOP_ECO_NEIGHBOUR) ECO_ROUTE_RETRIES=$(TOP_ECO_ROUTE_RETRIES) \
+	  ECO_ROUTE_WHOLE=$(TOP_ECO_ROUTE_WHOLE)
 	test -f $(TOP_ECO_RESULTS)/6_1_fill.odb
 	$(TOP_ECO_MAKE) LANE_GDS=$(TOP_LANE_GDS) do-6_report do-gds
 

@@ -1,5 +1,5 @@
 # Register trees trimmed on extracted arrivals, the top ECO stage's trim pass
-# Sourced by top_eco_route.tcl in a session with the slow corner alone, the functional SDC and
+# Sourced by top_eco_repair.tcl in a session with the slow corner alone, the functional SDC and
 # the routed top's SPEF. The clock step aims each register tree at the lane registers' mean for
 # its domain (the lane pins' arrival plus TOP_LANE_TREE_PS), but it measures in the tree stage's
 # session, which holds both corners: there a divided clock's arrival at SS reads about 38 ps
