@@ -9,8 +9,7 @@
 # Then that cell's nets and those of every cell within eco_reach um of it in its row lose their
 # wires (their global routes stay, so only the detailed router sees them again), and the router
 # starts again, at most eco_retries times. Violations that the router leaves between kept wires
-# are treated the same way, with the nets that they name, unless a try ends with the same
-# violations on the same nets as the one before.
+# are treated the same way, with the nets that they name.
 
 # Standard cells in 5 um bins of each row
 proc eco_row_bins { block } {
@@ -112,13 +111,6 @@ proc eco_detailed_route { block eco_reach eco_retries drc_report maze_log route_
       if { $attempt >= $eco_retries || [llength $nets] == 0 } {
         utl::error FLW 982 "ECO route: $count violations left after detailed routing ($drc_report)."
       }
-      # A try that ends where the one before it did will not end elsewhere: top-final-5 came
-      # back to the same 1,305 violations on the same nets in four tries
-      set names [lsort [lmap net $nets { $net getName }]]
-      if { [info exists last] && $last eq [list $count $names] } {
-        utl::error FLW 978 "ECO route: $count violations on the same [llength $nets] nets as the try before ($drc_report)."
-      }
-      set last [list $count $names]
       puts "ECO route: $count violations left; wires of [eco_destroy_wires $nets] nets in them taken off, routing again"
       continue
     }
