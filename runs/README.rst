@@ -523,3 +523,14 @@ reduced by ``convert FILE -resize 900x -colors 64``.
      - 0
      -
      - top-final-5.rst
+   * - top-eco-3
+     - e2a7873
+     - top (ECO stage of top-final-5)
+     - GDS: repair passes as top-eco-2, then the whole top routed again on their placement: zero violations in ten passes, 2 h 37 min at 14 threads
+     -
+     -
+     -
+     - 0
+     - 0
+     -
+     - top-final-5.rst

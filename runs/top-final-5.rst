@@ -147,3 +147,35 @@ lane 0's gated root nets with their non-default rule meet the rails; the ECO's n
 hold buffers in the shift pass) land in the same rows. Either the training lane's gates move out
 of that corner (the plan's floorplan work on the strip), or those root nets lose the rule there.
 Neither has been tried.
+
+top-eco-3: the ECO stage routes the whole top again
+---------------------------------------------------
+
+Since a route that keeps the other nets' wires came back to the same 1,305 violations four
+times, the routing step now takes the wires off every signal net and routes the whole top again
+from a fresh global route, on the placement that the repair passes left (commit e2a7873,
+``TOP_ECO_ROUTE_WHOLE=1``; the repair passes moved to ``flow/scripts/top_eco_repair.tcl``, so
+they ran once more, as the stage hashes its script, and repeated their figures: 1,392 cells
+added or resized, the shift pass at FF 958). ``make -f flow/flow.mk top-eco NUM_CORES=14``, with
+a CI run and short report sessions beside it.
+
+The global route of the ECO'd top has no overflow; against the base layout's global route (before
+its hold stage) every layer's use rises by 0.6 to 2.6 points, most on M5 and M6, from the hold
+stage's and the ECO's buffers::
+
+    layer   ECO'd top        base, before the hold stage
+    M2      31.94%           31.03%
+    M3      36.94%           36.29%
+    M4      30.84%           29.34%
+    M5      21.94%           19.33%
+    M6      24.04%           22.54%
+    M7       3.04%            1.68%
+    total   22.10%, 818,656 um, 66,317 nets    20.63%, 759,421 um, 56,842 nets
+
+Detailed routing reached zero violations in ten passes (26,157, 6,837, 5,855, 793, 151, 49, 31,
+16, 16 and 0), 2 h 37 min at 14 threads (the base route: thirteen passes, 2 h 11 min), peak
+32.1 GB; every signal net with two or more pins has wires, and the antenna check finds no
+violation. The retry routine was not needed. A rule that stops it after a try that ends where the
+one before it did is not in it yet: the routine is shared with the lane's ECO stage, which
+hashes it, so changing it rebuilds the lane and with it the whole top; it waits for the lane's
+next rebuild.
