@@ -307,18 +307,23 @@ top-eco-repair: top-final
 	  TOP_ECO_CLOCK_OUTLIER=$(TOP_ECO_CLOCK_OUTLIER) \
 	  TOP_ECO_TRIM_STAGE_PS=$(TOP_ECO_TRIM_STAGE_PS) TOP_ECO_TRIM_MOST=$(TOP_ECO_TRIM_MOST)
 
+# The passes of one round: the first reads ECO_ROUND_INPUT and its SPEF, each writes its
+# database into ECO_ROUND_OBJECTS, and the last one's becomes the round's repaired database
+ECO_ROUND_INPUT ?= $(TOP_RESULTS)/6_final.odb
+ECO_ROUND_OBJECTS ?= $(TOP_ECO_OBJECTS)
+ECO_ROUND_MAKE ?= $(TOP_ECO_MAKE)
 top-eco-repair-passes:
-	mkdir -p $(TOP_ECO_OBJECTS)
-	rm -f $(TOP_ECO_OBJECTS)/eco_cells.txt $(TOP_ECO_OBJECTS)/eco_nets.txt $(TOP_ECO_REPAIRED)
-	touch $(TOP_ECO_OBJECTS)/eco_cells.txt $(TOP_ECO_OBJECTS)/eco_nets.txt
-	input=$(TOP_RESULTS)/6_final.odb; \
+	mkdir -p $(ECO_ROUND_OBJECTS)
+	rm -f $(ECO_ROUND_OBJECTS)/eco_cells.txt $(ECO_ROUND_OBJECTS)/eco_nets.txt $(ECO_ROUND_OBJECTS)/eco_repaired.odb
+	touch $(ECO_ROUND_OBJECTS)/eco_cells.txt $(ECO_ROUND_OBJECTS)/eco_nets.txt
+	input=$(ECO_ROUND_INPUT); \
 	for pass in $(TOP_ECO_PASSES); do \
 	  mode=$${pass%%:*}; corner=$${pass#*:}; \
-	  output=$(TOP_ECO_OBJECTS)/eco_$${mode}_$$corner.odb; \
-	  $(TOP_ECO_MAKE) CORNERS=$$corner run RUN_SCRIPT=$(TOP_ECO_REPAIR_SCRIPT) \
+	  output=$(ECO_ROUND_OBJECTS)/eco_$${mode}_$$corner.odb; \
+	  $(ECO_ROUND_MAKE) CORNERS=$$corner run RUN_SCRIPT=$(TOP_ECO_REPAIR_SCRIPT) \
 	    RUN_LOG_NAME_STEM=top_eco_$${mode}_$$corner ECO_MODE=$$mode \
 	    ECO_INPUT_ODB=$$input ECO_OUTPUT_ODB=$$output ECO_SPEF=$(TOP_ECO_SPEF) \
-	    ECO_CELLS=$(TOP_ECO_OBJECTS)/eco_cells.txt ECO_NETS=$(TOP_ECO_OBJECTS)/eco_nets.txt \
+	    ECO_CELLS=$(ECO_ROUND_OBJECTS)/eco_cells.txt ECO_NETS=$(ECO_ROUND_OBJECTS)/eco_nets.txt \
 	    ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	    ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) \
 	    ECO_CLOCK_OUTLIER=$(TOP_ECO_CLOCK_OUTLIER) ECO_TRIM_STAGE_PS=$(TOP_ECO_TRIM_STAGE_PS) \
@@ -326,7 +331,7 @@ top-eco-repair-passes:
 	    TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES)' || exit 1; \
 	  input=$$output; \
 	done; \
-	cp $$input $(TOP_ECO_REPAIRED)
+	cp $$input $(ECO_ROUND_OBJECTS)/eco_repaired.odb
 
 top-eco: top-eco-repair
 	$(STAGE) $(TOP_STAMPS)/eco $(TOP_ECO_RESULTS)/6_final.gds \
@@ -345,6 +350,47 @@ top-eco-steps: top-eco-repair
 	  ECO_ROUTE_WHOLE=$(TOP_ECO_ROUTE_WHOLE)
 	test -f $(TOP_ECO_RESULTS)/6_1_fill.odb
 	$(TOP_ECO_MAKE) LANE_GDS=$(TOP_LANE_GDS) do-6_report do-gds
+
+# Second ECO round (the eco2 variant) on the ECO'd top: hold and setup passes on its own routed
+# and extracted parasitics, then a route that keeps the wires of every net that they leave alone,
+# and the M8 grid as it is. The first round's whole route moves the parasitics that its passes
+# repaired on (top-eco-3: hold at FF -27.2 ps on 191 endpoints after repair to +5 ps), so the
+# last misses are repaired on the layout that they are in. It takes the first round's database as
+# it stands and does not make it, so that a change to the ECO scripts does not rebuild that round;
+# make signoff runs both in turn.
+TOP_ECO2_RESULTS = $(TOP_WORK)/results/asap7/lobsterpot_phy/eco2
+TOP_ECO2_OBJECTS = $(TOP_WORK)/objects/asap7/lobsterpot_phy/eco2
+TOP_ECO2_MAKE = $(TOP_MAKE) FLOW_VARIANT=eco2 TOP_SHIFT_SDC=$(TOP_SHIFT_SDC)
+TOP_ECO2_PASSES ?= shift:fast func:fast shift:slow func:slow
+.PHONY: top-eco2-repair top-eco2 top-eco2-steps
+top-eco2-repair:
+	test -f $(TOP_ECO_RESULTS)/6_final.gds -a -f $(TOP_ECO_RESULTS)/6_final.spef || \
+	  { echo "top-eco2: the first ECO round's layout is missing; make -f flow/flow.mk top-eco first"; exit 1; }
+	$(STAGE) $(TOP_STAMPS)/eco2_repair $(TOP_ECO2_OBJECTS)/eco_repaired.odb \
+	  $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.spef $(TOP_ECO_REPAIR_SCRIPT) \
+	  $(SHIFT_LIBERTY) $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_CONFIG) $(LANE_VIEWS) -- \
+	  $(MAKE) --no-print-directory -f $(PROJECT_DIR)/flow/flow.mk top-eco-repair-passes \
+	  TOP_ECO_PASSES='$(TOP_ECO2_PASSES)' TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	  TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) TOP_ECO_SPEF=$(TOP_ECO_RESULTS)/6_final.spef \
+	  ECO_ROUND_INPUT=$(TOP_ECO_RESULTS)/6_final.odb ECO_ROUND_OBJECTS=$(TOP_ECO2_OBJECTS) \
+	  ECO_ROUND_MAKE='$$(TOP_ECO2_MAKE)'
+
+top-eco2: top-eco2-repair
+	$(STAGE) $(TOP_STAMPS)/eco2 $(TOP_ECO2_RESULTS)/6_final.gds \
+	  $(TOP_STAMPS)/eco2_repair $(TOP_ECO_SCRIPT) $(ECO_ROUTE_SCRIPT) $(TOP_SDC) $(TOP_CONFIG) $(LANE_VIEWS) -- \
+	  $(MAKE) --no-print-directory -f $(PROJECT_DIR)/flow/flow.mk top-eco2-steps \
+	  TOP_ECO_NEIGHBOUR=$(TOP_ECO_NEIGHBOUR) TOP_ECO_ROUTE_RETRIES=$(TOP_ECO_ROUTE_RETRIES)
+
+top-eco2-steps:
+	mkdir -p $(TOP_ECO2_RESULTS)
+	rm -f $(TOP_ECO2_RESULTS)/6_1_fill.odb
+	$(TOP_ECO2_MAKE) run RUN_SCRIPT=$(TOP_ECO_SCRIPT) RUN_LOG_NAME_STEM=top_eco_route \
+	  ECO_INPUT_ODB=$(TOP_ECO2_OBJECTS)/eco_repaired.odb ECO_CELLS=$(TOP_ECO2_OBJECTS)/eco_cells.txt \
+	  ECO_NETS=$(TOP_ECO2_OBJECTS)/eco_nets.txt ECO_M8_PITCH=kept \
+	  ECO_NEIGHBOUR=$(TOP_ECO_NEIGHBOUR) ECO_ROUTE_RETRIES=$(TOP_ECO_ROUTE_RETRIES) \
+	  ECO_ROUTE_WHOLE=0
+	test -f $(TOP_ECO2_RESULTS)/6_1_fill.odb
+	$(TOP_ECO2_MAKE) LANE_GDS=$(TOP_LANE_GDS) do-6_report do-gds
 
 top-check: top-place
 	$(TOP_MAKE) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.tcl \

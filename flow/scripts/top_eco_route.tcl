@@ -171,77 +171,83 @@ check_placement -verbose
 # (runs/top-final-3.rst). Each M8 pair of the floorplan is repeated at ECO_M8_PITCH, with copies
 # of the V7 and V8 arrays that join it to the M7 and M9 straps, so that only M8 and its vias
 # change. No signal is routed on M8.
-set pdn_pitch 21.6
-set m8_pitch $::env(ECO_M8_PITCH)
-set copies [expr { round($pdn_pitch / $m8_pitch) - 1 }]
-set dbu [$block getDbUnitsPerMicron]
-set tech [ord::get_db_tech]
-set m8 [$tech findLayer M8]
-foreach net_name {VDD VSS} {
-  set net [$block findNet $net_name]
-  set straps {}
-  set spans {M7 {} M9 {}}
-  set vias {}
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if { [$box isVia] } {
-        set via [$box getBlockVia]
-        if { $via eq "NULL" } {
+# A second ECO round on a database that has the denser grid already (ECO_M8_PITCH kept) adds
+# nothing: its copies would fall on the straps and vias of the first.
+if { $::env(ECO_M8_PITCH) eq "kept" } {
+  puts "Top ECO: the M8 grid of the input database is kept"
+} else {
+  set pdn_pitch 21.6
+  set m8_pitch $::env(ECO_M8_PITCH)
+  set copies [expr { round($pdn_pitch / $m8_pitch) - 1 }]
+  set dbu [$block getDbUnitsPerMicron]
+  set tech [ord::get_db_tech]
+  set m8 [$tech findLayer M8]
+  foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set straps {}
+    set spans {M7 {} M9 {}}
+    set vias {}
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if { [$box isVia] } {
+          set via [$box getBlockVia]
+          if { $via eq "NULL" } {
+            continue
+          }
+          set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+          if { $layers in {{M7 M8} {M8 M9}} } {
+            lappend vias [list $swire $via [$box getViaXY] [lindex $layers [expr { [lindex $layers 0] eq "M8" ? 1 : 0 }]]]
+          }
           continue
         }
-        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
-        if { $layers in {{M7 M8} {M8 M9}} } {
-          lappend vias [list $swire $via [$box getViaXY] [lindex $layers [expr { [lindex $layers 0] eq "M8" ? 1 : 0 }]]]
+        set layer [[$box getTechLayer] getName]
+        if { $layer eq "M8" && [$box getWireShapeType] eq "STRIPE" } {
+          lappend straps [list $swire [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        } elseif { $layer in {M7 M9} } {
+          dict lappend spans $layer [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
-        continue
-      }
-      set layer [[$box getTechLayer] getName]
-      if { $layer eq "M8" && [$box getWireShapeType] eq "STRIPE" } {
-        lappend straps [list $swire [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      } elseif { $layer in {M7 M9} } {
-        dict lappend spans $layer [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
     }
-  }
-  set top [tcl::mathfunc::max {*}[lmap strap $straps { lindex $strap 4 }]]
-  set added_straps 0
-  set added_vias 0
-  foreach strap $straps {
-    lassign $strap swire x0 y0 x1 y1
-    for { set k 1 } { $k <= $copies } { incr k } {
-      set shift [expr { round($k * $m8_pitch * $dbu) }]
-      if { $y1 + $shift > $top } {
-        continue
-      }
-      odb::dbSBox_create $swire $m8 $x0 [expr { $y0 + $shift }] $x1 [expr { $y1 + $shift }] STRIPE
-      incr added_straps
-      foreach entry $vias {
-        lassign $entry via_swire via xy other
-        lassign $xy vx vy
-        if { $vy < $y0 || $vy > $y1 || $vx < $x0 || $vx > $x1 } {
+    set top [tcl::mathfunc::max {*}[lmap strap $straps { lindex $strap 4 }]]
+    set added_straps 0
+    set added_vias 0
+    foreach strap $straps {
+      lassign $strap swire x0 y0 x1 y1
+      for { set k 1 } { $k <= $copies } { incr k } {
+        set shift [expr { round($k * $m8_pitch * $dbu) }]
+        if { $y1 + $shift > $top } {
           continue
         }
-        set ny [expr { $vy + $shift }]
-        # The strap on the other layer must run through the copy
-        set found 0
-        foreach span [dict get $spans $other] {
-          lassign $span sx0 sy0 sx1 sy1
-          if { $vx >= $sx0 && $vx <= $sx1 && $ny >= $sy0 && $ny <= $sy1 } {
-            set found 1
-            break
+        odb::dbSBox_create $swire $m8 $x0 [expr { $y0 + $shift }] $x1 [expr { $y1 + $shift }] STRIPE
+        incr added_straps
+        foreach entry $vias {
+          lassign $entry via_swire via xy other
+          lassign $xy vx vy
+          if { $vy < $y0 || $vy > $y1 || $vx < $x0 || $vx > $x1 } {
+            continue
+          }
+          set ny [expr { $vy + $shift }]
+          # The strap on the other layer must run through the copy
+          set found 0
+          foreach span [dict get $spans $other] {
+            lassign $span sx0 sy0 sx1 sy1
+            if { $vx >= $sx0 && $vx <= $sx1 && $ny >= $sy0 && $ny <= $sy1 } {
+              set found 1
+              break
+            }
+          }
+          if { $found } {
+            odb::dbSBox_create $via_swire $via $vx $ny STRIPE
+            incr added_vias
           }
         }
-        if { $found } {
-          odb::dbSBox_create $via_swire $via $vx $ny STRIPE
-          incr added_vias
-        }
       }
     }
+    if { $added_straps == 0 || $added_vias == 0 } {
+      utl::error FLW 994 "Top ECO: no M8 strap or via added on $net_name."
+    }
+    puts "Top ECO: $net_name gets $added_straps M8 straps and $added_vias V7 and V8 arrays"
   }
-  if { $added_straps == 0 || $added_vias == 0 } {
-    utl::error FLW 994 "Top ECO: no M8 strap or via added on $net_name."
-  }
-  puts "Top ECO: $net_name gets $added_straps M8 straps and $added_vias V7 and V8 arrays"
 }
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
