@@ -356,8 +356,8 @@ top-eco-steps: top-eco-repair
 # and the M8 grid as it is. The first round's whole route moves the parasitics that its passes
 # repaired on (top-eco-3: hold at FF -27.2 ps on 191 endpoints after repair to +5 ps), so the
 # last misses are repaired on the layout that they are in. It takes the first round's database as
-# it stands and does not make it, so that a change to the ECO scripts does not rebuild that round;
-# make signoff runs both in turn.
+# it stands and does not make it, so that a change to the ECO scripts does not rebuild that round.
+# make signoff (scripts/signoff_all.sh) does not run this round yet: it signs off the first.
 TOP_ECO2_RESULTS = $(TOP_WORK)/results/asap7/lobsterpot_phy/eco2
 TOP_ECO2_OBJECTS = $(TOP_WORK)/objects/asap7/lobsterpot_phy/eco2
 TOP_ECO2_MAKE = $(TOP_MAKE) FLOW_VARIANT=eco2 TOP_SHIFT_SDC=$(TOP_SHIFT_SDC)

@@ -11,7 +11,7 @@ run's placed database by ``scripts/layout_boxes.tcl`` (openroad) and
 ``scripts/layout_picture.py`` (klayout): standard cells in blue, macros in orange. The routed
 picture ``byte_lane_routed.png`` (lane-eco-2) is the routing view that the flow's final report
 writes (``reports/asap7/byte_lane/eco/final_routing.webp.png``), reduced by
-``convert FILE -resize 400x -colors 64``; ``lobsterpot_phy_routed.png`` (top-final-4, before its ECO) is the top's,
+``convert FILE -resize 400x -colors 64``; ``lobsterpot_phy_routed.png`` (top-eco-3, the ECO'd top) is the top's,
 reduced by ``convert FILE -resize 900x -colors 64``.
 
 .. list-table::
@@ -533,4 +533,15 @@ reduced by ``convert FILE -resize 900x -colors 64``.
      - 0
      - 0
      -
+     - top-final-5.rst
+   * - signoff-top-4
+     - a979388
+     - top (top-eco-3)
+     - sign-off, whole run: SIGNOFF FAIL, 26 groups pass; slack fails (the ECO's HB1xp67 wire repeaters on the divider clear net; hold moved by the whole route), clocks and electrical open; IR 1.14%
+     - -802.6 (func SS)
+     - -2,138
+     - -27.2 (func FF)
+     - 0
+     - 0
+     - 9,245
      - top-final-5.rst

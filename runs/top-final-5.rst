@@ -179,3 +179,75 @@ violation. The retry routine was not needed. A rule that stops it after a try th
 one before it did is not in it yet: the routine is shared with the lane's ECO stage, which
 hashes it, so changing it rebuilds the lane and with it the whole top; it waits for the lane's
 next rebuild.
+
+signoff-top-4: the whole sign-off run on the ECO'd top
+-------------------------------------------------------
+
+``signoff run -j 9 --record signoff/lobsterpot_phy.toml`` on the GDS of top-eco-3 (the lane of
+lane-rebuild-2), beside the project's own reports, 51 min::
+
+    SIGNOFF FAIL lobsterpot_phy (not signed off): 26 passed; failed: slack; open: clocks, electrical;
+    not applicable: frozen, antenna, rebuilt, faults, record
+
+Every group passes but three: placement, size, design, structure, grid, crossings, equiv,
+parasitics, bench, corners, coverage, macros, LVS, power (67.6 mW), IR, routing, rtl, gatesim,
+DRC, mutants, exceptions, constrained, sdc, levels and goals. Against signoff-top-3a (the routed
+top before its ECO):
+
+- IR: VDD 1.14% (8.0 mV at lane 3) and VSS 1.03% (7.2 mV at lane 1), against 1.79% and 1.56%;
+  the ECO's M8 straps at 5.4 um are measured now. Limit 2%.
+- Shift output hold on the 33 ``apb_prdata`` ports passes (-40.6 ps at FF before); the two
+  pending rows are gone.
+- Hold: func -27.2 ps at FF on 191 endpoints (-55.4 ps on 739 before), shift -27.2 ps on 196
+  (-73.7 ps on 1,023), -9.0 ps on 8 at SS and -13.5 ps on 18 at TT. The repair passes repaired
+  to +5 ps on the base route's parasitics, with the nets of the trim and clock passes on
+  estimates; the whole route moved them by up to 32 ps.
+- Setup: -802.6 ps at SS on 7 endpoints and -196.6 ps at TT on 2, all into the divider sets'
+  ``clear_pipe[0]`` (-57.0 ps on 2 before). The ECO's setup pass ran ``repair_design`` with the
+  kit's hold buffers allowed, since the passes allow them for hold, and it put 48 HB1xp67 in as
+  wire repeaters (``wire19976`` to ``wire19978`` on the clear net, 0.86 to 0.98 ns edges);
+  electrical fails on the same cells (slew on 164 pins at SS, worst 1.017 ns on
+  ``clear_pipe[0]/D``; capacitance on 13 pins, worst ``wire19976/Y`` 51.5 fF against 23.04).
+- Clock-pin slew at TT: 178.7 ps on 63 of 9,071 pins, against 175.7 ps on 477. The clock pass
+  split the 54 leaves over 55 ps; the worst pin is still the shared clk_h reset synchroniser,
+  at the far end of a 12-sink leaf net whose BUFx16f driver (``wire10292``) has 10.8 ps at its
+  output and 171 ps at the pin on the base layout (a session probe at TT with the base SPEF,
+  which also counts the 477 pins).
+
+The project's own reports on the same layout (``make -f flow/flow.mk top-clocks``,
+``top-trunk``, ``flat-timing``, ``make check-slvt``)::
+
+    FAIL  slow  clk_h skew 104.2 ps, limit 80 ps
+    FAIL  slow  clk_q skew 136.1 ps, limit 80 ps
+    PASS  slow  clk_h insertion 504.6 to 608.8 ps over 5192 registers, limit 714 ps
+    PASS  slow  clk_q insertion 544.6 to 680.7 ps over 3517 registers, limit 714 ps
+    FAIL  slow  clk_h to clk_q arrival difference 172.8 ps over 13843 register pairs, limit 100 ps
+    FAIL  fast  clk_q skew 130.2 ps, limit 80 ps
+    FAIL  slow  tap spread 71.2 ps, limit 20 ps
+    FAIL  slow  twelve lane clock pins from 391.2 to 413.2 ps, spread 22.0 ps, limit 20 ps
+    PASS  slow  clk_dfi_a leaves at 551.0 ps, its 1230 DFI registers' mean 571.7 ps, offset -20.7 ps, limit 30 ps
+    FAIL  func slow  setup WNS -802.5 ps, TNS -2242.2 ps, 8 of 71981 endpoints failing
+    FAIL  func fast  hold worst -27.2 ps, 487 of 71981 endpoints failing
+    PASS  func slow  clk_phy skew 97.6 ps over 3413 registers, limit 100 ps
+    FAIL  func slow  clk_q skew 136.1 ps over 15617 registers, limit 100 ps
+    PASS  func slow  clk_q to clk_h, top into lanes arrival difference 61.2 ps over 24 register pairs, limit 100 ps
+    PASS  SLVT share of the block 0.72% of 181,328 cells, limit 35%
+
+Flat timing now runs on the ECO'd top (the 1,074 drivers without parasitics of top-eco-2 are
+routed) and agrees with sign-off on the worst setup and hold. Divided-clock insertion passes
+for the first time (739 ps before). The trim pass put the lane taps' trees on their targets, but
+the shared clk_q tree (869 registers, mean 628.5 ps against 575.7) has no head stage to take
+out, so clk_q skew rose from 110.9 to 136.1 ps: the spread is the tree stage's, not the ECO's.
+
+What this run decided: the whole-top route closes the routing of the ECO, and the remaining
+misses are of two kinds. Hold, setup and electrical come from the ECO's own passes and go to a
+second round on this layout's parasitics with the other wires kept (commit 92d9102, top-eco2;
+in their sessions its setup pass takes the clear net from -802.5 to +10.4 ps and its shift pass
+at FF hold from -27.2 to +5.0 ps with 368 cells; its setup pass still allows the hold buffers
+in ``repair_design``, so whether it puts new HB1xp67 repeaters in is to be read from its
+netlist). Clock skew, crossings, the taps and
+clock-pin slew come from the tree stage and need the top rebuilt from it.
+
+The loop that takes the wires off every signal net in the top's routing step repeats one in the
+lane's ECO script (8 lines, by shape); it moves into the shared ECO routing routine with the
+lane's next rebuild, for the same reason as the stop rule.

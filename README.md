@@ -10,7 +10,7 @@ and FF, in functional and scan-shift mode.
 
 ![Routed top](runs/lobsterpot_phy_routed.png)
 
-The routed top (435.7 x 148.0 um die, run `top-final-4` before its ECO, the flow's final routing view): the four
+The routed top (435.7 x 148.0 um die, the ECO'd top of run `top-eco-3`, the flow's final routing view): the four
 hardened lanes (large blocks) along the south edge, each capture-log SRAM east of its lane, the
 pattern SRAM in the west region, and the top's own logic in the north strip and the west region.
 The placed view is `runs/lobsterpot_phy_place.png`.
@@ -43,20 +43,20 @@ figures are from `signoff run` on the routed layout, with extracted parasitics.
 | the three clock pins of a lane | within 15 ps | 2.6 to 12.5 ps at SS, 0.6 to 8.9 ps at FF, routed and extracted | `top-route-2`, `scripts/trunk_report.tcl` |
 | the twelve lane clock pins | within 20 ps | 23.2 ps at SS, 17.5 ps at FF, routed and extracted | `top-route-2`, `scripts/trunk_report.tcl` |
 | top skew in one domain | 100 ps through the hierarchy | 221.6 ps (clk_h), 211.6 ps (clk_q), 530.4 ps (clk_phy) at SS, flat, routed | `flat-timing-1`, `scripts/flat_timing.tcl` |
-| divided clock insertion, top registers | 714 ps | 560 to 739 ps (clk_h), 470 to 682 ps (clk_q) at SS, routed and extracted | `top-route-2`, `scripts/clock_report.tcl` |
+| divided clock insertion, top registers | 714 ps | 504.6 to 608.8 ps (clk_h), 544.6 to 680.7 ps (clk_q) at SS, ECO'd top, routed and extracted | `top-eco-3`, `scripts/clock_report.tcl` |
 | clock insertion to the lane registers, flat | 595 ps (clk_phy), 714 ps (clk_h, clk_q) | 558 ps, 568 ps, 597 ps at SS | `flat-timing-1` |
 | ratio crossings, top registers | 100 ps | 205 ps at SS, routed and flat; top into lanes 59 ps | `flat-timing-1` |
-| top clocks of the second pass, routed and extracted | skew 80 ps, crossings 100 ps | before the ECO: skew 58.9, 121.8 and 110.9 ps at SS (clk_phy, clk_h, clk_q), clk_q 133.6 ps at FF; crossings among the top's registers 147.2 and 169.0 ps at SS | `top-final-4`, `scripts/clock_report.tcl` |
-| top trunk of the second pass, routed and extracted | taps within 20 ps, a lane's pins 15 ps, the twelve 20 ps, forwarded clocks 30 ps | before the ECO: taps 65.8 ps at SS (the shared tap 58 to 66 ps early), lane pins 9.8 to 13.8 ps, the twelve 19.5 ps at SS and 14.7 ps at FF, forwarded clocks 20.0 to 26.6 ps before their DFI registers' mean | `top-final-4`, `scripts/trunk_report.tcl` |
+| top clocks of the second pass, routed and extracted | skew 80 ps, crossings 100 ps | ECO'd top: skew 63.8, 104.2 and 136.1 ps at SS (clk_phy, clk_h, clk_q), clk_q 130.2 ps at FF; crossings among the top's registers 172.8 and 169.5 ps at SS (before the ECO: clk_h 121.8, clk_q 110.9, crossings 147.2 and 169.0 ps) | `top-eco-3`, `scripts/clock_report.tcl` |
+| top trunk of the second pass, routed and extracted | taps within 20 ps, a lane's pins 15 ps, the twelve 20 ps, forwarded clocks 30 ps | ECO'd top: taps 71.2 ps at SS and 51.8 ps at FF, lane pins 9.4 to 13.6 ps, the twelve 22.0 ps at SS and 15.5 ps at FF, forwarded clocks 12.6 to 22.4 ps before their DFI registers' mean | `top-eco-3`, `scripts/trunk_report.tcl` |
 | top clocks after the second pass's clock step, placement estimate | skew 80 ps, crossings 100 ps, lane pins 15 and 20 ps | on the signed-off lane's views: skew 4.7, 90.4 and 75.8 ps at SS (clk_phy, clk_h, clk_q), clk_q 82.4 ps at FF; crossings among the top's registers 105.1 and 123.4 ps; lane pins within 12.2 ps, twelve within 12.7 ps, forwarded clocks 21 to 30 ps before their DFI registers' mean | `top-final-1` |
-| top setup slack, every mode and corner | 0 | routed second pass before its ECO: -57.0 ps at SS on the unbuffered divider clear net (2 endpoints), the rest passes | `signoff-top-3a` |
-| top hold slack | 0 | routed second pass before its ECO: func -55.4 ps (739 endpoints at FF), shift -73.7 ps (1,023 at FF), shift output hold -40.6 ps (33 `apb_prdata` at FF) | `signoff-top-3a` |
-| top static IR drop, 30 M9 feed points | 2% | VDD 1.79%, VSS 1.56% (routed second pass before the ECO's M8 straps) | `signoff-top-3a` |
-| top LVS, routing | clean | LVS passes, no open, short or rule violation | `signoff-top-3a` |
-| top routing | clean | no overflow; detailed routing clean after thirteen passes, 2 h 59 min at 12 threads | `top-final-4` |
+| top setup slack, every mode and corner | 0 | ECO'd top: -802.6 ps at SS (7 endpoints) and -196.6 ps at TT (2) into the divider sets' `clear_pipe[0]`, behind hold buffers that the ECO's setup pass used as wire repeaters; the rest passes | `signoff-top-4` |
+| top hold slack | 0 | ECO'd top: func -27.2 ps (191 endpoints at FF), shift -27.2 ps (196 at FF), -9.0 ps at SS; shift output hold passes (before the ECO: func -55.4 ps on 739, shift -73.7 ps on 1,023) | `signoff-top-4` |
+| top static IR drop, 30 M9 feed points | 2% | VDD 1.14%, VSS 1.03% (ECO'd top with its M8 straps at 5.4 um) | `signoff-top-4` |
+| top LVS, routing, DRC | clean | LVS passes, no open, short or rule violation, DRC passes | `signoff-top-4` |
+| top routing | clean | no overflow; the ECO'd top routed whole again, clean after ten passes, 2 h 37 min at 14 threads | `top-eco-3` |
 | scan chains, both levels | every chain shifts | lane 8 chains, top 8 chains with 8 lockups, 40 of 40 pass on the placed netlists | `scripts/scan_shift_sim.sh`, `top-final-3` |
 | top cells of its own at synthesis | about 16,000 (size check: 48,000 without buffers and ties) | 48,872, of which 44,609 without buffers and ties | `top-place-3` |
-| SLVT share of cells | at most 35% | 0.72% of 181,328 cells (four lanes and the ECO'd top) | `make check-slvt` on `lane-rebuild-1` and `top-eco-2` |
+| SLVT share of cells | at most 35% | 0.72% of 181,328 cells (four lanes and the ECO'd top) | `make check-slvt` on `lane-rebuild-2` and `top-eco-3` |
 | FIFO Gray pointer, every even depth 6 to 16 | one bit per step | passes; fails on a plain Gray pointer | `scripts/fifo_pointer_test.sh` |
 | clk_h and clk_q of all lanes on one clk_phy edge | every edge | 200 clk_h and 100 clk_q edges aligned | `scripts/clock_alignment_sim.sh` |
 | no unknown control output after reset | none | none | `scripts/four_state_sim.sh` |
@@ -64,23 +64,20 @@ figures are from `signoff run` on the routed layout, with extracted parasitics.
 The lane is signed off: its second pass (`lane-route-2`, `lane-eco-3`) gives SIGNOFF PASS in
 `signoff-lane-3`, and the same lane rebuilt from the repository on two new machines
 (`lane-rebuild-1`, `lane-rebuild-2`) gives SIGNOFF PASS again in `signoff-lane-4` and
-`signoff-lane-5`. The top is not: its second
-pass, built again on the mended clock step, is routed (`top-final-4`, commit 1e1bf19's flow),
-and a sign-off run of every group but drc and the function checks on it before its ECO stage
-(`signoff-top-3a`) passes structure, equiv, rtl, crossings, LVS, routing, IR and the rest but
-fails electrical and setup on the unbuffered divider clear net, and hold. The top's ECO stage
-(`top-eco-2`), which repairs those on the extracted parasitics and now also trims the register
-trees, has run its repair passes and, run again by hand, its routing (zero violations); its sign-off
-has not run. On the machine that replaced it the top is being built again from commit 8086227
-(`top-final-5`, which repeats `top-final-4` through detailed routing, in 2 h 11 min at 14
-threads); its ECO stage's repair passes repeat `top-eco-2`'s. Its routing step, which keeps
-the other nets' wires, reached zero violations, but the new check found 1,074 nets that the
-repair passes had made without a global route (FLW-0983; the same nets had stopped the clock
-report and flat timing on `top-eco-2`). The step now makes those nets again for the global
-router (commit 773758d); run so, it came back to 1,305 violations in four tries in one corner
-of the north strip (training lane 0's gated root clock nets against the rails) and was stopped
-by hand, so the ECO'd top has no GDS or sign-off yet. See
-signoff/pending and `runs/top-final-5.rst`. The lane's release run passes (`signoff-lane-6`).
+`signoff-lane-5`; its release run passes too (`signoff-lane-6`). The top is not signed off. Its
+second pass, built again from commit 8086227 (`top-final-5`), went through its ECO stage
+(`top-eco-3`, commit e2a7873's flow): the repair passes, then the whole top routed again on
+their placement, clean in ten passes, after a route that kept the other nets' wires came back to
+the same 1,305 violations four times. The whole sign-off run on it (`signoff-top-4`) gives
+SIGNOFF FAIL with 26 groups passing (DRC, LVS, routing, IR at 1.14%, equiv, rtl, gatesim,
+crossings and the rest): slack fails on the divider clear net (-802.6 ps at SS, behind hold
+buffers that the ECO's setup pass used as wire repeaters, which electrical also counts) and on
+hold (-27.2 ps at FF on 191 endpoints, moved by the whole route), and clock-pin slew at TT stays
+open (178.7 ps on 63 pins). A second ECO round on that layout's own parasitics, with the other
+wires kept (`make -f flow/flow.mk top-eco2`, commit 92d9102), is the next step for those; it
+has not been signed off. Skew and crossings among the top's registers (clk_q 136.1 ps, crossings
+172.8 ps at SS) and the taps (71.2 ps) come from the tree stage. See signoff/pending and
+`runs/top-final-5.rst`.
 The design is not signed off.
 
 ## Status
@@ -109,6 +106,10 @@ figures after the tree of the second pass from `top-tree-trial-2`,
 views, commit 7b893a6's flow, repeated by `top-final-2` on commit 9575223's flow), all after the
 clock tree with placement-estimated parasitics. The
 top's bench, coverage and mutant figures come from a run of those checks on commit 7f3584c.
+The top's current figures come from `top-eco-3` (the ECO stage of `top-final-5`, commit e2a7873's
+flow) and its whole sign-off run `signoff-top-4`, recorded in `runs/top-final-5.rst` (the commit
+that adds its `signoff-top-4` section); the rows that name `top-final-4` or `signoff-top-3a` are
+from before the ECO.
 
 Closed:
 - Specification (doc/plan.rst), interface (doc/interface.rst) and the review table
@@ -140,59 +141,44 @@ Open (signoff/pending):
 - The lane's own clock report misses one of its own budgets: clk_h to clk_q 64.1 ps at SS
   against the 60 ps that the plan gives the lane trees of the 100 ps crossing budget
   (`lane-eco-3`); sign-off passes.
-- The top's second pass, built again on the mended clock step (`top-final-4`), is routed: the
-  hold stage took 8,702 cells (6,600 in `top-final-3`; the shift-mode ports' budgets now count
-  from an earlier register), and detailed routing reached zero violations in thirteen passes
-  (2 h 59 min at 12 threads). Its sign-off before the ECO stage (`signoff-top-3a`) passes
-  structure, equiv, rtl and crossings: the clock step's two defects of `top-final-3` (a copy of
-  a clock branch buffer with its input open, the forwarded clock ports' nets) are gone, and all
-  9,083 registers pair with the RTL. It fails electrical (the unbuffered divider clear net,
-  1.32 ns slew on 197 pins; a clear-pipeline flop and a hold buffer over their capacitance
-  limits), setup (-57.0 ps at SS on that net), hold and shift output hold.
-- The ECO stage on `top-final-4` (`top-eco-2`): its new trim pass took 114 head stages and 181
-  leaf stages out of late register trees and 3 stages out of each forwarded clock's chain, on
-  the extracted arrivals at SS; its shift pass at FF then took 958 cells (2,007 in `top-eco-1`
-  without the trim). Its routing step stopped at once on a cell list that named stages the trim
-  pass had taken out; the pass now leaves them out, and the routing step is running again by
-  hand on the passes' database: zero violations in its twelfth pass (2 h 41 min; 27,454 and
-  4,326 after the first two, close to a route of the whole top, since the neighbours' freed nets
-  reach most of the north strip). No sign-off of the ECO'd top has run; the clock report and flat
-  timing stop on it at 1,074 drivers without parasitics in its SPEF (not yet traced), and its
-  trunk report reads taps 66.6 ps apart, the twelve lane pins 20.4 ps (limit 20) and the
-  forwarded clocks 14.0 to 16.9 ps before their DFI registers' mean. The routing step no longer
-  frees the changed cells' row neighbours beforehand (that made it a route of the whole top):
-  it opens the nets of changed cells and every net whose pins a pass changed, frees the
-  neighbours of a pin that the router reports without an access point, opens the nets named in
-  violations left after a try, and stops if violations or unrouted nets remain. On the lane the
-  same routine with kept wires left 257 violations until their nets were opened
-  (`lane-rebuild-2`), so the lane's ECO still routes every net. On the top (`top-final-5`) it
-  first routed clean with 1,074 of the repair passes' nets left open (stopped by FLW-0983), and,
-  with those nets given a global route, left 1,305 violations in training lane 0's corner of the
-  north strip in each of four tries (the retries free the 752 nets named in them, but the rails
-  in most of them cannot move); it was stopped by hand.
-- Top hold before the ECO stage: functional -55.4 ps at FF on 739 endpoints, shift -73.7 ps on
-  1,023, shift output hold -40.6 ps on 33 `apb_prdata` ports (`signoff-top-3a`). The hold stage
-  repairs on the placement estimate, and the routed trees differ from it. The ECO stage repairs
-  hold on extracted parasitics at FF and SS; TT is not repaired on its own.
-- The top's clocks, routed and extracted, before the ECO (`top-final-4`): clk_h skew 121.8 ps
-  and clk_q 110.9 ps at SS (limit 80), crossings among the top's registers 147.2 and 169.0 ps
-  (limit 100), the shared tap 58 to 66 ps before the lane taps (spread 65.8 ps, limit 20). Two
-  causes were found: the tree stage balances in a session with both corners loaded, where a
-  divided clock's arrival at SS reads 38 ps early (clk_h mean 501.4 against 540.0 ps with the
-  slow corner alone), so every divided tree was built about 38 ps late; and routing moves the
-  lane taps' trees 20 to 31 ps later and the shared tap's trees up to 42 ps earlier than the
-  estimate. The ECO stage's trim pass corrects the trees' means on the extracted figures (on
-  `top-final-3`'s database: clk_h skew 128.6 to 113.9 ps, the lane taps' trees onto their
-  targets); the spread inside the trees stays, and the taps are left. A tree stage with the
-  slow corner alone stopped in the trunk script, which reads the fast corner as well.
-- Clock-pin slew at TT: 175.7 ps on 477 of 9,071 clock pins of `top-final-4` before its ECO
-  (`signoff-top-3a`; 235.3 ps on 376 pins of `top-final-3`; limit 60; 148 ps on 166 pins after the tree of `top-early-1`), at leaves of
-  the tree builder; the ECO stage's clock pass splits the drivers of leaves over 55 ps at TT.
-- IR: the routed second pass drops 1.79% on VDD and 1.56% on VSS before the ECO
-  (`signoff-top-3a`, as in `signoff-top-2a`; limit 2%).
-  A solver session set up as sign-off's showed the drop building along the M8 straps, and the
-  ECO stage repeats the M8 grid at 5.4 um (VDD 2.24% to 1.20% in that session); its effect in
-  sign-off is not yet measured.
+- The top's second pass (`top-final-5`, commit 8086227) with its ECO stage (`top-eco-3`,
+  commit e2a7873's flow) is routed and signed off as a whole run (`signoff-top-4`): SIGNOFF FAIL,
+  26 groups passing. The ECO stage's trim pass took 114 head stages and 181 leaf stages out of
+  late register trees on the extracted arrivals at SS, its clock pass split 54 slow clock
+  leaves, and its hold and setup passes took 1,392 cells in all; the routing step then routed
+  the whole top again on that placement (ten passes, 2 h 37 min at 14 threads), since routing
+  with the other nets' wires kept came back to the same 1,305 violations in four tries, in the
+  training lanes' clock-gate clusters of the north strip. A rule that stops the retry routine
+  when a try ends where the one before it did waits for the lane's next rebuild, as that
+  routine is one of the lane's stage inputs.
+- Top setup and electrical: -802.6 ps at SS on 7 endpoints and -196.6 ps at TT on 2, all into
+  the divider sets' `clear_pipe[0]`; slew on 164 pins at SS (worst 1.017 ns) and capacitance on
+  13 (worst 51.5 fF against 23.04). The ECO's setup pass ran `repair_design` with the kit's hold
+  buffers allowed, and it put 48 HB1xp67 in as wire repeaters, three on the clear net.
+- Top hold: func -27.2 ps at FF on 191 endpoints, shift -27.2 ps on 196, -9.0 ps at SS and
+  -13.5 ps at TT on a few (`signoff-top-4`; before the ECO -55.4 ps on 739 and -73.7 ps on
+  1,023). The repair passes repaired to +5 ps on the base route's parasitics, and the whole route
+  moved them; shift output hold now passes. The second ECO round (`make -f flow/flow.mk
+  top-eco2`, commit 92d9102) repairs hold and setup on the ECO'd layout's own parasitics and
+  keeps every other wire; its repair passes took 455 cells (the clear net from -802.5 to +10.4
+  ps and hold at FF from -27.2 to +5.0 ps in their sessions); its routing and sign-off have not
+  finished.
+- The top's clocks, routed and extracted, on the ECO'd top (`top-eco-3`): clk_h skew 104.2 ps
+  and clk_q 136.1 ps at SS (limit 80), crossings among the top's registers 172.8 and 169.5 ps
+  (limit 100), taps 71.2 ps apart and the twelve lane pins 22.0 ps at SS (limits 20); divided
+  insertion passes (at most 680.7 ps, limit 714) and the forwarded clocks sit 12.6 to 22.4 ps
+  before their DFI registers' mean (limit 30). The trim pass put the lane taps' trees on their
+  targets, but the shared clk_q tree (869 registers, mean 628.5 ps against 575.7) has no head
+  stage to take out. Causes found earlier: the tree stage balances in a session with both
+  corners loaded, where a divided clock's arrival at SS reads 38 ps early, and routing moves the
+  trees 20 to 42 ps from the placement estimate; the fix is in the tree stage, with a rebuild of
+  the top.
+- Clock-pin slew at TT: 178.7 ps on 63 of 9,071 clock pins (`signoff-top-4`; 175.7 ps on 477
+  before the ECO's clock pass; limit 60). The worst pin, the shared clk_h reset synchroniser,
+  hangs at the far end of a 12-sink leaf net whose BUFx16f driver has a 10.8 ps edge at its
+  output; the wire makes the edge. Not traced further.
+- IR passes on the ECO'd top with its M8 straps at 5.4 um: VDD 1.14%, VSS 1.03% (`signoff-top-4`;
+  1.79% and 1.56% before; limit 2%).
 - The north strip keeps its layout (placement target 0.62, `top-density-trial-1`). One site of
   padding on every cell (`top-padding-trial-1`) lowered the strip's busy share by 4 to 10
   points and halved the global route's time, but the registers that left the strip doubled the
