@@ -545,3 +545,14 @@ reduced by ``convert FILE -resize 900x -colors 64``.
      - 0
      - 9,245
      - top-final-5.rst
+   * - top-eco2-1
+     - 92d9102
+     - top (second ECO round on top-eco-3)
+     - repair passes: 455 cells (hold -27.2 to +5.0 ps at FF, clear net -802.5 to +10.4 ps at SS in their sessions); routing with kept wires: 3,430 and 712 violations, then DRT-1231 on three pins and a second try; no result yet
+     -
+     -
+     -
+     -
+     -
+     -
+     - top-final-5.rst

@@ -251,3 +251,21 @@ clock-pin slew come from the tree stage and need the top rebuilt from it.
 The loop that takes the wires off every signal net in the top's routing step repeats one in the
 lane's ECO script (8 lines, by shape); it moves into the shared ECO routing routine with the
 lane's next rebuild, for the same reason as the stop rule.
+
+top-eco2-1: the second ECO round, started
+-----------------------------------------
+
+``make -f flow/flow.mk top-eco2 NUM_CORES=12`` (commit 92d9102), beside the sign-off run and a
+CI run. The repair passes on the ECO'd layout's own SPEF took 455 cells: the shift pass at FF
+368 (hold -27.2 to +5.0 ps; 1,740.6 ps of total negative hold slack before), the functional pass
+at SS 86 (setup -802.5 to +10.4 ps, 67 slew violations repaired with 50 buffers and 33 resized
+cells), the other two 1 and 0. The flow's sessions now read the same worst hold and setup as
+sign-off (-27.2 and -802.5 ps). The routing step rerouted 886 nets, 51 of them made again for
+the global router, with every other wire kept: 3,430 and then 712 violations in its first two
+passes (about 24 min each at 12 threads), then DRT-1231 on three pins in the third
+(``u_training/u_lane0/front_inverted[188]$_DFFE_PP_/D``,
+``u_apb_regfile/hs_address[9]$_DFFE_PP_/D``, ``u_training/u_lane3/front_inverted[203]$_DFFE_PP_/SI``).
+The routine freed the neighbours of the first pin only and started again; each try costs some
+50 min, so a routine that frees around every pin that the error names saves a try a pin. That
+change is again in the shared routine that the lane's stage hashes. The run was still routing
+when this record was written; it has no result yet.
