@@ -548,7 +548,7 @@ reduced by ``convert FILE -resize 900x -colors 64``.
    * - top-eco2-1
      - 92d9102
      - top (second ECO round on top-eco-3)
-     - repair passes: 455 cells (hold -27.2 to +5.0 ps at FF, clear net -802.5 to +10.4 ps at SS in their sessions); routing with kept wires: 3,430 and 712 violations, then DRT-1231 on three pins and a second try; no result yet
+     - repair passes: 455 cells (hold -27.2 to +5.0 ps at FF, clear net -802.5 to +10.4 ps at SS in their sessions); routing with kept wires: 3,430 and 712 violations, then DRT-1231 on three pins; the routine frees one pin a try (second try 4,143 and 1,390, then DRT-1231 on the other two); stopped by hand in the third try, no GDS
      -
      -
      -

@@ -267,5 +267,10 @@ passes (about 24 min each at 12 threads), then DRT-1231 on three pins in the thi
 ``u_apb_regfile/hs_address[9]$_DFFE_PP_/D``, ``u_training/u_lane3/front_inverted[203]$_DFFE_PP_/SI``).
 The routine freed the neighbours of the first pin only and started again; each try costs some
 50 min, so a routine that frees around every pin that the error names saves a try a pin. That
-change is again in the shared routine that the lane's stage hashes. The run was still routing
-when this record was written; it has no result yet.
+change is again in the shared routine that the lane's stage hashes. The second try (wires of 15
+nets around the first pin taken off) left 4,143 and 1,390 violations and stopped in its third pass
+on DRT-1231 on the other two pins, as the first had; the routine freed the next one and started a
+third try. The run was stopped there by hand, at the end of the working session, after about
+2 h 55 min of routing; the round has no GDS or sign-off. Next: free around every pin that
+DRT-1231 names in one try (the shared routine, with the lane's next rebuild), or route the round
+whole as the first round does.

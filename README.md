@@ -161,8 +161,9 @@ Open (signoff/pending):
   moved them; shift output hold now passes. The second ECO round (`make -f flow/flow.mk
   top-eco2`, commit 92d9102) repairs hold and setup on the ECO'd layout's own parasitics and
   keeps every other wire; its repair passes took 455 cells (the clear net from -802.5 to +10.4
-  ps and hold at FF from -27.2 to +5.0 ps in their sessions); its routing and sign-off have not
-  finished.
+  ps and hold at FF from -27.2 to +5.0 ps in their sessions); its routing with kept
+  wires stopped on DRT-1231 on three pins, one freed a try at about 50 min each, and was stopped
+  by hand in its third try (`top-eco2-1`); it has no GDS or sign-off.
 - The top's clocks, routed and extracted, on the ECO'd top (`top-eco-3`): clk_h skew 104.2 ps
   and clk_q 136.1 ps at SS (limit 80), crossings among the top's registers 172.8 and 169.5 ps
   (limit 100), taps 71.2 ps apart and the twelve lane pins 22.0 ps at SS (limits 20); divided
