@@ -96,16 +96,9 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # a flop's pin that no edit touched (runs/lane-eco-1.rst), and after freeing that flop's
 # neighbours it left 257 spacing violations between kept clock wires and VDD that no later
 # pass cleared (runs/lane-rebuild-2.rst).
-set cleared 0
-foreach net [$block getNets] {
-  if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-    incr cleared
-  }
-}
-puts "ECO: wires of $cleared more signal nets cleared"
-
 source $::env(PROJECT_DIR)/flow/scripts/shared_eco_route.tcl
+puts "ECO: wires of [eco_destroy_all_wires $block] more signal nets cleared"
+
 set_propagated_clock [all_clocks]
 eco_detailed_route $block $::env(ECO_NEIGHBOUR) $::env(ECO_ROUTE_RETRIES) \
   $::env(REPORTS_DIR)/eco_route_drc.rpt $::env(RESULTS_DIR)/maze.log {-verbose 1}

@@ -6,10 +6,15 @@
 # beside a new or moved one can lose the access point that its kept wires end on, and the router
 # then stops with DRT-1231 on a cell that the ECO did not touch (the lane's ECO in its third
 # pass, runs/lane-eco-1.rst; the top's on u_training/u_lane3/_10468_, runs/top-final-3.rst).
-# Then that cell's nets and those of every cell within eco_reach um of it in its row lose their
-# wires (their global routes stay, so only the detailed router sees them again), and the router
-# starts again, at most eco_retries times. Violations that the router leaves between kept wires
-# are treated the same way, with the nets that they name.
+# Then the nets of every cell that the router names so, and those of every cell within eco_reach
+# um of it in its row, lose their wires (their global routes stay, so only the detailed router
+# sees them again), and the router starts again, at most eco_retries times. The router can name
+# several pins before it stops (three in the top's second ECO round, runs/top-final-5.rst), and
+# all of them are freed in one try. Violations that the router leaves between kept wires are
+# treated the same way, with the nets that they name. A try that ends where the one before it
+# did (the same violation count on the same nets, or the same pins without access) stops the
+# stage, since taking the same wires off again does not help where one side of a violation is a
+# power rail (1,305 violations in four tries, runs/top-final-5.rst).
 
 # Standard cells in 5 um bins of each row
 proc eco_row_bins { block } {
@@ -74,6 +79,18 @@ proc eco_destroy_wires { nets } {
   return $count
 }
 
+# Every signal net's wires, for a level that is routed again whole from its global routes
+proc eco_destroy_all_wires { block } {
+  set count 0
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  return $count
+}
+
 # Violations left in the router's report, and the signal nets that they name
 proc eco_report_nets { block report } {
   set file [open $report]
@@ -96,6 +113,7 @@ proc eco_report_nets { block report } {
 proc eco_detailed_route { block eco_reach eco_retries drc_report maze_log route_args } {
   set reach [expr { round($eco_reach * [$block getDbUnitsPerMicron]) }]
   set row_bins [eco_row_bins $block]
+  set last_end {}
   for { set attempt 0 } { 1 } { incr attempt } {
     utl::teeStringBegin
     set failed [catch { detailed_route -output_drc $drc_report -output_maze $maze_log {*}$route_args } \
@@ -111,19 +129,34 @@ proc eco_detailed_route { block eco_reach eco_retries drc_report maze_log route_
       if { $attempt >= $eco_retries || [llength $nets] == 0 } {
         utl::error FLW 982 "ECO route: $count violations left after detailed routing ($drc_report)."
       }
+      set end [list violations $count [lmap net $nets { $net getName }]]
+      if { $end eq $last_end } {
+        utl::error FLW 978 "ECO route: $count violations on the same nets as the try before ($drc_report)."
+      }
+      set last_end $end
       puts "ECO route: $count violations left; wires of [eco_destroy_wires $nets] nets in them taken off, routing again"
       continue
     }
-    if { $attempt >= $eco_retries
-         || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin] } {
+    set pins [lsort -unique [lmap {match pin} \
+      [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] { set pin }]]
+    if { $attempt >= $eco_retries || [llength $pins] == 0 } {
       error $message [dict get $options -errorinfo]
     }
-    set inst [$block findInst [join [lrange [split $pin /] 0 end-1] /]]
-    if { $inst eq "NULL" } {
-      error $message [dict get $options -errorinfo]
+    set end [list access $pins]
+    if { $end eq $last_end } {
+      utl::error FLW 978 "ECO route: DRT-1231 on the same pins as the try before: $pins"
     }
-    set count [eco_destroy_wires [eco_neighbour_nets $inst $reach $row_bins]]
-    puts "ECO route: DRT-1231 on $pin; wires of $count nets around [$inst getName] taken off, routing again"
+    set last_end $end
+    set nets {}
+    foreach pin $pins {
+      set inst [$block findInst [join [lrange [split $pin /] 0 end-1] /]]
+      if { $inst eq "NULL" } {
+        error $message [dict get $options -errorinfo]
+      }
+      lappend nets {*}[eco_neighbour_nets $inst $reach $row_bins]
+    }
+    set count [eco_destroy_wires $nets]
+    puts "ECO route: DRT-1231 on [llength $pins] pins ($pins); wires of $count nets around them taken off, routing again"
   }
 }
 

@@ -270,8 +270,13 @@ report_worst_slack -max -digits 1
 report_tns -max -digits 1
 if { $eco_corner eq "slow" && $mode eq "func" } {
   # The divider clear net runs unbuffered from the clk_phy port to every divider set
+  # The hold buffers are barred again for the design and setup repair: allowed, repair_design
+  # took HB1xp67 as wire repeaters (48 in top-eco-3, three on the divider clear net with edges
+  # of 0.86 to 0.98 ns, -802.6 ps of setup at SS in signoff-top-4, runs/top-final-5.rst).
+  set_dont_use [get_lib_cells HB*]
   repair_design -verbose
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+  unset_dont_use [get_lib_cells HB*]
 }
 if { $mode ni {clock trim} } {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 \

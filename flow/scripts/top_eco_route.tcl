@@ -58,15 +58,9 @@ check_placement -verbose
 # of the whole top from the same placement density converges (thirteen passes in top-final-5).
 source $::env(FASTROUTE_TCL)
 source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
+source $::env(PROJECT_DIR)/flow/scripts/shared_eco_route.tcl
 if { $::env(ECO_ROUTE_WHOLE) } {
-  set count 0
-  foreach net [$block getNets] {
-    if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-      incr count
-    }
-  }
-  puts "Top ECO: wires of $count signal nets taken off, the whole top is routed again"
+  puts "Top ECO: wires of [eco_destroy_all_wires $block] signal nets taken off, the whole top is routed again"
   pin_access
   global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt \
     {*}$::env(GLOBAL_ROUTE_ARGS)
@@ -154,7 +148,6 @@ if { $::env(ECO_ROUTE_WHOLE) } {
 # cell before the first pass, against DRT-1231: 8,285 more nets, a first pass of 27,454
 # violations and 2 h 41 min of routing, near a route of the whole top. Neighbours now lose their
 # wires only around a pin that the router reports without an access point.
-source $::env(PROJECT_DIR)/flow/scripts/shared_eco_route.tcl
 eco_detailed_route $block $::env(ECO_NEIGHBOUR) $::env(ECO_ROUTE_RETRIES) \
   $::env(REPORTS_DIR)/eco_route_drc.rpt $::env(RESULTS_DIR)/maze.log $route_args
 # Kept before the check, so that a net left open can be looked at without routing again
