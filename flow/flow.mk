@@ -277,7 +277,12 @@ TOP_ECO_TRIM_MOST ?= 6
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/lobsterpot_phy/eco
 TOP_ECO_OBJECTS = $(TOP_WORK)/objects/asap7/lobsterpot_phy/eco
 TOP_ECO_MAKE = $(TOP_MAKE) FLOW_VARIANT=eco TOP_SHIFT_SDC=$(TOP_SHIFT_SDC)
-TOP_ECO_PASSES ?= trim:slow clock:typical shift:fast func:fast shift:slow func:slow
+# The trim and clock passes (trim:slow clock:typical) change the register trees' root and leaf
+# nets, and with them the wires between the training lanes' clock-gate clusters and the rails,
+# which a route with the other wires kept did not clear (1,305 violations in four tries,
+# runs/top-final-5.rst); they wait for the tree stage's own fix (plan, "Top register trees"), and
+# the stage repairs hold and setup alone, on the routed top's extracted parasitics.
+TOP_ECO_PASSES ?= shift:fast func:fast shift:slow func:slow
 TOP_ECO_SPEF ?= $(TOP_RESULTS)/6_final.spef
 TOP_ECO_HOLD_MARGIN ?= 5
 TOP_ECO_SETUP_MARGIN ?= 5
@@ -291,8 +296,10 @@ TOP_ECO_NEIGHBOUR ?= 1.0
 TOP_ECO_ROUTE_RETRIES ?= 5
 # 1: the routing step takes every signal net's wires off and routes the whole top again on the
 # repaired placement; 0: it keeps the wires of the nets that the passes did not change
-# (top_eco_route.tcl)
-TOP_ECO_ROUTE_WHOLE ?= 1
+# (top_eco_route.tcl). A whole route moves the parasitics that the passes repaired on (top-eco-3:
+# hold at FF -27.2 ps on 191 endpoints after repair to +5 ps) and takes 2 h 37 min at 14 threads;
+# with the hold and setup passes alone the wires of every other net are kept.
+TOP_ECO_ROUTE_WHOLE ?= 0
 .PHONY: top-eco-repair top-eco-repair-passes top-eco top-eco-steps
 # The repair passes are a stage of their own, so that a routing step that stops starts again
 # from their database
@@ -353,9 +360,9 @@ top-eco-steps: top-eco-repair
 
 # Second ECO round (the eco2 variant) on the ECO'd top: hold and setup passes on its own routed
 # and extracted parasitics, then a route that keeps the wires of every net that they leave alone,
-# and the M8 grid as it is. The first round's whole route moves the parasitics that its passes
-# repaired on (top-eco-3: hold at FF -27.2 ps on 191 endpoints after repair to +5 ps), so the
-# last misses are repaired on the layout that they are in. It takes the first round's database as
+# and the M8 grid as it is, for misses that the first round's route leaves (a whole route moved
+# the parasitics that its passes repaired on: top-eco-3, hold at FF -27.2 ps on 191 endpoints
+# after repair to +5 ps), so that they are repaired on the layout that they are in. It takes the first round's database as
 # it stands and does not make it, so that a change to the ECO scripts does not rebuild that round.
 # make signoff (scripts/signoff_all.sh) does not run this round yet: it signs off the first.
 TOP_ECO2_RESULTS = $(TOP_WORK)/results/asap7/lobsterpot_phy/eco2
