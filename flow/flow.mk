@@ -203,10 +203,15 @@ top-place: top-floorplan
 	  $(TOP_STAMPS)/floorplan $(TOP_CONFIG) $(LANE_VIEWS) $(TOP_SCRIPTS) -- \
 	  $(TOP_MAKE) do-place
 
+# The tree stage runs with the slow corner alone. With both corners in one session a divided
+# clock's arrival at SS reads 37 to 39 ps early (runs/top-final-4.rst), so the clock step, which
+# aims each register tree at its lanes' registers at SS, put every divided tree about 38 ps late;
+# sign-off times one corner a session. The trunk's taps are read at SS alone too; the shared
+# branch repeats a lane path's cells and wire, so that it tracks the lanes at FF as well.
 top-cts: top-place
 	$(STAGE) $(TOP_STAMPS)/cts $(TOP_RESULTS)/4_cts.odb \
 	  $(TOP_STAMPS)/place $(TOP_SDC) $(TOP_CONFIG) $(TOP_SCRIPTS) -- \
-	  $(TOP_MAKE) do-cts
+	  $(TOP_MAKE) CORNERS=slow do-cts
 
 # The global route that repairs setup is kept as 5_1_grt_setup.odb; the hold stage reads it and
 # writes 5_1_grt.odb for detailed routing.

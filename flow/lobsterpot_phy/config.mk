@@ -110,6 +110,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # trees"): the lanes' own register means, 120, 127 and 175 ps after the pins in the flat timing
 # of the routed lanes
 export TOP_LANE_TREE_PS = clk_phy 120 clk_h 127 clk_q 175
+# The tree builder's buffers are SLVT: every top tree must reach its lanes' registers at SS from
+# its divider gate, and the clock step can delay an early tree but not speed up a late one. With
+# the tree builder's own choice (BUFx24 LVT), the shared and synthesis-gate trees came 20 to 100
+# ps after their targets (tree-stage trials on the slow corner alone, runs/top-final-6.rst).
+export CTS_BUF_LIST = BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL \
+  BUFx4f_ASAP7_75t_SL
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_clock_trunk.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_post_cts.tcl
 # In the libraries' unit, which is ps on this platform

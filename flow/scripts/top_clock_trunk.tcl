@@ -498,13 +498,14 @@ proc legalise { } {
 legalise
 
 # Tap latency
-# Late arrival of the rising clk_phy edge at the divider set's clock gates, per corner. clk_phy
-# is a master clock, so one session with both corners reads each corner's own latency.
+# Late arrival of the rising clk_phy edge at the divider set's clock gates, per corner of the
+# session. clk_phy is a master clock, so a session with both corners reads each corner's own
+# latency; the tree stage runs with the slow corner alone (flow.mk, top-cts).
 proc tap_latencies { } {
   global trunk_gates
   sta::worst_slack_cmd max
   set result {}
-  foreach corner {slow fast} {
+  foreach corner $::env(CORNERS) {
     foreach group {0 1 2 3 shared} {
       set times {}
       foreach pin $trunk_gates($group) {
@@ -536,7 +537,7 @@ foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ 
 
 proc report_taps { latencies heading } {
   puts "Clock trunk: $heading"
-  foreach corner {slow fast} {
+  foreach corner $::env(CORNERS) {
     set values [dict values [dict get $latencies $corner]]
     set line [format "  %-5s" $corner]
     foreach group {0 1 2 3 shared} {
@@ -551,12 +552,13 @@ proc report_taps { latencies heading } {
 
 proc shared_error { latencies } {
   set total 0.0
-  foreach corner {slow fast} {
+  set corners $::env(CORNERS)
+  foreach corner $corners {
     set lanes 0.0
     foreach group {0 1 2 3} {
       set lanes [expr { $lanes + [dict get $latencies $corner $group] / 4.0 }]
     }
-    set total [expr { $total + ($lanes - [dict get $latencies $corner shared]) / 2.0 }]
+    set total [expr { $total + ($lanes - [dict get $latencies $corner shared]) / double([llength $corners]) }]
   }
   return $total
 }
@@ -568,7 +570,7 @@ report_taps $latencies "taps as built"
 
 # Shared branch trim
 # The branch is lengthened or shortened until its tap sits on the lanes' mean, halfway between
-# the two corners' differences. The first step assumes 0.35 ps/um, later ones use the slope seen.
+# the corners' differences where the session holds two. The first step assumes 0.35 ps/um, later ones use the slope seen.
 set slope 0.35
 set error [shared_error $latencies]
 for { set round 1 } { $round <= 6 && abs($error) > 1.0 } { incr round } {
@@ -606,7 +608,42 @@ set ::trunk_buffers [dict keys $buffers]
 # The tree builder gave the shared clk_q gate's 869 registers one tree 110 ps deep from its first
 # leaf to its last, with its mean 50 ps after the lanes' clk_q registers, and no chain makes a
 # tree earlier. A divider gate with more than 400 registers drives them through parts of at most
-# 250, split by position, each on a buffer beside the gate and given a tree of its own.
+# 250, split by position, each on a buffer beside the gate and given a tree of its own. The
+# registers are halved, across x or y, until each part is small enough: parts cut in vertical
+# slices alone each spanned the die's height (the shared clk_q gate's
+# easternmost slice had its tree's root at the south edge and its leaves in the north strip, 200
+# ps from part buffer to register at SS; tree-stage trial on the slow corner alone,
+# runs/top-final-6.rst).
+proc half_perimeter { registers } {
+  set xs [lmap entry $registers { lindex $entry 0 }]
+  set ys [lmap entry $registers { lindex $entry 1 }]
+  return [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                 + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+}
+proc bisect_parts { registers limit } {
+  set count [llength $registers]
+  if { $count <= $limit } {
+    return [list $registers]
+  }
+  # The cut, across x or across y, between a fifth and four fifths of the registers, whose
+  # larger half has the smaller box: cut across the longer side at the median, the shared clk_q
+  # gate's eastern part kept 129 registers at the south edge and 94 in the north strip
+  set best {}
+  foreach axis {0 1} {
+    set sorted [lsort -real -index $axis $registers]
+    for { set step 4 } { $step <= 16 } { incr step } {
+      set cut [expr { $count * $step / 20 }]
+      set low [lrange $sorted 0 [expr { $cut - 1 }]]
+      set high [lrange $sorted $cut end]
+      set cost [expr { max([half_perimeter $low], [half_perimeter $high]) }]
+      if { $best eq "" || $cost < [lindex $best 0] } {
+        set best [list $cost $low $high]
+      }
+    }
+  }
+  lassign $best cost low high
+  return [concat [bisect_parts $low $limit] [bisect_parts $high $limit]]
+}
 set ::trunk_parts {}
 set part_master [$db findMaster BUFx12f_ASAP7_75t_SL]
 dict for {group instances} $members {
@@ -629,9 +666,8 @@ dict for {group instances} $members {
     if { [llength $registers] <= 400 } {
       continue
     }
-    set count [expr { int(ceil([llength $registers] / 250.0)) }]
-    set registers [lsort -real -index 0 $registers]
-    set size [expr { int(ceil([llength $registers] / double($count))) }]
+    set parts [bisect_parts $registers 250]
+    set count [llength $parts]
     set base [$net getName]
     lassign [$gate getLocation] gate_x gate_y
     for { set part 0 } { $part < $count } { incr part } {
@@ -642,7 +678,7 @@ dict for {group instances} $members {
       $part_net setSigType CLOCK
       [$part_buffer findITerm A] connect $net
       [$part_buffer findITerm Y] connect $part_net
-      foreach entry [lrange $registers [expr { $part * $size }] [expr { ($part + 1) * $size - 1 }]] {
+      foreach entry [lindex $parts $part] {
         set iterm [lindex $entry 2]
         $iterm disconnect
         $iterm connect $part_net
@@ -681,9 +717,15 @@ while { [llength $roots] > 0 } {
       }
     }
   }
-  # A gate branch gets a tree with any number of sinks, since its gates can stand far apart (the
-  # capture-log reader's gate 210 um from the shared gate)
-  if { [llength $sinks] <= 4 && [lsearch -exact $::trunk_gate_branches $net] < 0 } {
+  # A gate branch gets no tree: its buffer drives the gates, and repeaters the far ones, after the
+  # tree (top_post_cts.tcl). With a tree of two levels on each branch, the training lanes'
+  # synthesis gates' registers came 20 to 44 ps after their target at SS, and the capture-log
+  # reader's, 210 um from the shared gate, 56 ps after it (tree-stage trials on the slow corner
+  # alone, runs/top-final-6.rst).
+  if { [lsearch -exact $::trunk_gate_branches $net] >= 0 } {
+    continue
+  }
+  if { [llength $sinks] <= 4 } {
     continue
   }
   lappend tree_nets [$net getName]

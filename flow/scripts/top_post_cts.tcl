@@ -108,17 +108,136 @@ foreach inst [$block getInsts] {
     dict lappend copies $original $inst
   }
 }
+# A copy that the tree builder put beside a far gate is moved beside the original: left there,
+# its input hung a 200-um wire on the divider gate itself (the shared clk_h gate's net 292 um
+# long), whose slow edge made the capture-log reader's registers 100 ps late at SS and every
+# register of that gate later (tree-stage trial on the slow corner alone, runs/top-final-6.rst).
+# Beside the gate, the copy drives the long wire itself, through repeaters: on the platform's M5
+# estimate (19.3 ohm and 0.172 fF a um) a 268-um clock wire alone takes about 120 ps. A chain
+# gets a repeater for every 90 um, and one at least: at 60 um a stage the capture-log reader's
+# gate, 296 um away, came 10 ps later than at 74 (trials gates2 and gates4, runs/top-final-6.rst).
+# repeat_toward moves the given loads of the driver's net onto a chain of repeaters that runs
+# from the driver to their centre, x leg first.
+proc repeat_toward { driver loads } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set output NULL
+  foreach iterm [$driver getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
+      set output $iterm
+    }
+  }
+  if { $output == "NULL" || [llength $loads] == 0 } {
+    return 0
+  }
+  set net [$output getNet]
+  set sx 0.0
+  set sy 0.0
+  foreach iterm $loads {
+    set box [[$iterm getInst] getBBox]
+    set sx [expr { $sx + ([$box xMin] + [$box xMax]) / 2.0 }]
+    set sy [expr { $sy + ([$box yMin] + [$box yMax]) / 2.0 }]
+  }
+  set tx [expr { $sx / [llength $loads] }]
+  set ty [expr { $sy / [llength $loads] }]
+  lassign [$driver getLocation] x0 y0
+  set dx [expr { $tx - $x0 }]
+  set dy [expr { $ty - $y0 }]
+  set length [expr { abs($dx) + abs($dy) }]
+  if { $length < 60.0 * $dbu } {
+    return 0
+  }
+  set count [expr { max(1, int(floor($length / (90.0 * $dbu)))) }]
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  set input $net
+  set master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+  regsub -all {\\?/} [[[lindex $loads 0] getInst] getName] _ base
+  for { set k 1 } { $k <= $count } { incr k } {
+    set along [expr { $length * $k / double($count + 1) }]
+    if { $along <= abs($dx) } {
+      set x [expr { $x0 + ($dx < 0 ? -$along : $along) }]
+      set y $y0
+    } else {
+      set x $tx
+      set y [expr { $y0 + ($dy < 0 ? -1 : 1) * ($along - abs($dx)) }]
+    }
+    set repeater [odb::dbInst_create $block $master ${base}_clk_repeat$k]
+    $repeater setLocation [expr { round($x) }] [expr { round($y) }]
+    $repeater setPlacementStatus PLACED
+    [$repeater findITerm A] connect $input
+    set input [odb::dbNet_create $block ${base}_clk_repeat$k]
+    $input setSigType CLOCK
+    [$repeater findITerm Y] connect $input
+  }
+  foreach iterm $loads {
+    $iterm connect $input
+  }
+  return $count
+}
+
+proc output_loads { inst } {
+  set loads {}
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
+      foreach load [[$iterm getNet] getITerms] {
+        if { [$load isInputSignal] } {
+          lappend loads $load
+        }
+      }
+    }
+  }
+  return $loads
+}
+
 foreach entry $::trunk_gate_buffers {
   lassign $entry buffer_name net_name
   set net [$block findNet $net_name]
-  [[$block findInst $buffer_name] findITerm A] connect $net
+  set original [$block findInst $buffer_name]
+  [$original findITerm A] connect $net
   if { [dict exists $copies $buffer_name] } {
+    lassign [$original getLocation] x0 y0
+    set step 0
     foreach copy [dict get $copies $buffer_name] {
       [$copy findITerm A] connect $net
-      puts "Clock trunk: [$copy getName] joined to $net_name"
+      lassign [$copy getLocation] x y
+      set distance [expr { (abs($x - $x0) + abs($y - $y0)) / double([$block getDbUnitsPerMicron]) }]
+      set repeaters 0
+      if { $distance > 20.0 } {
+        incr step
+        $copy setLocation [expr { $x0 + round(1.5 * $step * [$block getDbUnitsPerMicron]) }] $y0
+        $copy setPlacementStatus PLACED
+        set repeaters [repeat_toward $copy [output_loads $copy]]
+      }
+      puts [format "Clock trunk: %s joined to %s, %.1f um from the original%s" [$copy getName] \
+        $net_name $distance [expr { $distance > 20.0 ? ", moved beside it with $repeaters repeaters" : "" }]]
     }
   }
 }
+
+# Gate branches: the far gates on repeaters
+# Each branch buffer drives its synthesis gates without a tree; gates more than 60 um from it
+# are grouped in 40-um squares, and each group gets a chain of repeaters.
+set dbu [$block getDbUnitsPerMicron]
+set branch_repeaters 0
+foreach entry $::trunk_gate_buffers {
+  set buffer [$block findInst [lindex $entry 0]]
+  lassign [$buffer getLocation] bx by
+  set groups {}
+  foreach load [output_loads $buffer] {
+    set box [[$load getInst] getBBox]
+    set cx [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    set cy [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    if { abs($cx - $bx) + abs($cy - $by) > 60 * $dbu } {
+      dict lappend groups [list [expr { $cx / (40 * $dbu) }] [expr { $cy / (40 * $dbu) }]] $load
+    }
+  }
+  dict for {key loads} $groups {
+    incr branch_repeaters [repeat_toward $buffer $loads]
+  }
+}
+puts "Clock trunk: $branch_repeaters repeaters toward far synthesis gates"
 
 # A fixed load on every divider gate
 # In the first top the three gates of a lane's set drove their lane pin together with register
@@ -228,9 +347,19 @@ puts "Clock trunk: [llength $set_gates] divider gates, $lane_buffers lane buffer
 # Every register tree on its lanes' mean
 source $::env(PROJECT_DIR)/flow/scripts/top_clock_balance.tcl
 
-source $::env(PROJECT_DIR)/flow/scripts/post_cts.tcl
+# The steps of post_cts.tcl, whose slack report reads the fast corner too: the tree stage runs
+# with the slow corner alone (flow.mk, top-cts), and the lane's stages hash that file.
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC_FILE)
+estimate_parasitics -placement
+repair_timing_helper {*}[env_var_or_empty POST_CTS_REPAIR_ARGS]
+detailed_placement
+check_placement -verbose
+global_connect
+puts "Clock trunk: worst setup slack at SS after the tree's repair"
+report_worst_slack -max -digits 1
 
-# The dummy loads are kept from later repair once post_cts.tcl has connected their supplies:
+# The dummy loads are kept from later repair once global_connect has connected their supplies:
 # global_connect skips a cell marked do-not-touch.
 foreach inst $dummy_buffers {
   $inst setDoNotTouch 1
