@@ -701,11 +701,21 @@ its target (``flow/scripts/top_clock_balance.tcl``). It first trims the twelve l
 latest of them, then puts a chain of buffers at the head of each tree as far as its latest leaf
 allows, and then a chain at each leaf that is still early. A lone register that comes well
 after its tree, such as a lockup latch that opens on the falling edge, gets a buffer of its own
-from the top of its tree first. The structure below the gates serves that aim:
+from the top of its tree first. A chain can only make a tree later, so every tree must be able
+to reach its target from its gate. The tree stage therefore runs with the slow corner alone,
+where the targets are set (with both corners loaded a divided clock's arrival at SS reads about
+38 ps early), and the tree builder's buffers are SLVT. The structure below the gates serves that
+aim:
 
 * The synthesis clock gates below a divider gate are fed from an early branch of their own, a
-  buffer beside the divider gate with a tree of its own, and are sized to ICGx4 in SLVT. On the
-  divider gate's register tree they came about 180 ps after the registers beside them.
+  buffer beside the divider gate, and are sized to ICGx4 in SLVT. On the divider gate's register
+  tree they came about 180 ps after the registers beside them. The branch has no tree of its
+  own: its buffer drives the gates, and each group of gates more than 60 um away gets a chain of
+  repeaters, one for every 90 um. A copy of a branch buffer that the tree builder makes stands
+  beside the gate, never at the far end of a wire hung on the divider gate.
+* A divider gate with more than 400 registers drives them through parts of at most 250, each
+  on a buffer beside the gate with a tree of its own. The registers are cut across x or y where
+  the larger half's box is smallest, so that no part spans the die's height.
 * Each divider set's counter, enables and clear pipeline, and the ``clk_rst_n`` synchroniser with
   the shared set, hang on a branch off the tap with the same delay chain in all five sets, so
   they land with the lanes' clk_phy registers rather than on the tap 200 ps earlier. Their

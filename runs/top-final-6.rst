@@ -1,0 +1,76 @@
+top-final-6: the top's tree stage on one corner, with trees that can reach their targets
+========================================================================================
+
+The machine was replaced and build/ started empty; the lane was rebuilt first
+(runs/lane-rebuild-3.rst). Before the top was built, its tree stage was changed on the evidence
+of trials, and the top was then built once on the lane's final views.
+
+Tree-stage trials
+-----------------
+
+A trial placement of the top: ``make -f flow/flow.mk top-cts TOP_LANE_STAGE=early
+LANE_ABSTRACT_SOURCE=4_cts NUM_CORES=6`` with its own ``TOP_WORK`` in a scratch folder, on the
+rebuilt lane's clock-tree views (commit 43e0dcb's flow with the tree stage on the slow corner
+alone). Each trial then ran ORFS's tree stage again on that placement, in a scratch folder of its
+own at 3 or 4 threads, with the scripts of the working tree at the time. The figures come from
+``scripts/clock_report.tcl`` on each trial's ``4_cts.odb`` (one corner a session, placement
+estimate, clock wires as M5); register trees and chains were listed by a session script (not
+committed) that walks each register's clock drivers up to its divider gate.
+
+The tree stage with both corners loaded reads a divided clock's arrival at SS 37 to 39 ps early
+(runs/top-final-4.rst), so the clock step put every tree with a delay chain about 38 ps late. A
+trial with ``CORNERS = slow`` for the stage had stopped in the trunk script, which read the fast
+corner's tap latency; the trunk script now reads the corners of its session, and the stage runs
+with the slow corner alone (``flow/flow.mk``, ``top-cts``). The post-tree steps of
+``post_cts.tcl`` are written out in ``top_post_cts.tcl``, since that file's slack report reads
+the fast corner and the lane's stages hash it. With the bias gone, the trees with chains sit on
+their targets and the trees that were late without a chain stand out: that is the first row.
+
+=======  ==================================================  =====  =====  ======  ======  ======  ======
+trial    structure                                           clk_h  clk_q  h to q  q to h  clk_h   clk_q
+                                                             skew   skew                   latest  latest
+=======  ==================================================  =====  =====  ======  ======  ======  ======
+base     as before, on the slow corner alone                 110.9  122.4  152.4   173.7   584.4   651.8
+slvt     SLVT tree buffers; the tree builder's copy of the    84.3  101.3  141.4   153.5   553.3   631.9
+         shared clk_h branch buffer moved beside its gate
+gates    and gate branches without a tree, far gates on       74.7  120.9  152.8   167.3   533.6   636.1
+         repeaters; parts halved across the longer side
+gates2   and parts cut where the larger half's box is         75.0  103.7   98.1   124.6   533.5   608.1
+         smallest
+gates5   as committed (8e03869)                               74.9   99.6   95.9   124.4   533.5   608.1
+=======  ==================================================  =====  =====  ======  ======  ======  ======
+
+All in ps at SS (limits 80 for skew and 100 for the crossings among the top's registers); gates5
+at FF: clk_h skew 75.4, clk_q 87.6, crossings 91.2 and 101.3 ps. Insertion passes in every trial
+(at most 608.1 ps, limit 714). For comparison only, since its placement differs: the two-corner
+step of top-final-5 read 63.6, 75.8, 105.1 and 114.1 ps at this stage, and its routed and ECO'd
+top (top-eco-3) 104.2, 136.1, 172.8 and 169.5 ps.
+
+What made the late trees late, from the chains at SS:
+
+- The tree builder copied the shared clk_h gate branch's buffer beside the capture-log reader's
+  gate (``u_training/u_log_read/_2383_``, 205 um east and 80 um south of the shared gate), and
+  the step that joins branch buffers to their gates after the tree hung that copy's input on the
+  divider gate itself: the gate's net ran 292 um, and 162 ps passed between the gate's output
+  and the copy's. That gate's whole clk_h domain came late with it.
+- The tree builder's own buffers were BUFx24 LVT. SLVT buffers took the lane taps' clk_h trees
+  from about 425 to 415 ps before their chains, and the shared clk_q tree's mean from 564 to 495.
+- Each gate branch had a tree of two levels between its buffer and the synthesis gates, about
+  65 ps, and a branch buffer that drove a training lane's fifteen gates directly over 124 um
+  took 90 ps to the farthest. The branches now have no tree: the buffer drives the gates, and
+  each group of gates more than 60 um away gets a chain of BUFx16f SLVT repeaters, one for every
+  90 um and one at least (a repeater every 60 um made the capture-log reader's registers 10 ps
+  later than one every 74).
+- The shared clk_q gate's 869 registers were cut into four parts in vertical slices. The eastern
+  slice held 129 registers at the south edge and 94 in the north strip; its tree's root stood
+  at the south edge and its leaves in the north, 200 ps from the part buffer to the registers.
+  Halving across the longer side at the median left the same slice. Cut where the larger half's
+  box is smallest, between a fifth and four fifths of the registers, the gate drives six parts
+  and that tree's latest register came from 651.8 to 608.1 ps.
+
+What is still late at this stage is the capture-log reader itself: it stands 296 um from the
+shared tap, its clk_h registers arrive at 523 ps against a target of 474 (three repeaters take
+150 ps over that distance on the M5 estimate) and its clk_q registers near 600 against 521. The
+clk_q skew and the clk_q to clk_h crossing (``u_log_read/selected[0]`` to ``u_log_read/captured``)
+miss on it. Neither moving that block nearer the shared tap nor a wider rule on its clock wires
+has been tried.
