@@ -364,3 +364,63 @@ Where the design stands on the closure review and cases 5 and 6:
 * C5: the die of top-early-1 is 64,470 um2 against the goal of 64,500, with the band of
   port-buffer rows; global routing by layer is in its record. The strip's own layout has not
   changed yet.
+
+Review of the one-corner tree stage
+-----------------------------------
+
+The top's tree stage was changed after the rebuild of the lane (commit 8e03869, the plan's "Top
+register trees"). The requirements, the architecture, the changed plan section, the flow change
+and the trial record were then read afresh against each other. That read came after the change
+had been tried and committed, and before the top built on it was routed. Its findings and what
+was done with them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 47
+
+   * - id
+     - finding
+     - severity
+     - answer
+   * - T1
+     - The capture-log reader's clk_q to clk_h crossings still read 106.6 ps at SS after the
+       tree, and nothing in the structure limits how far a register may stand from its tap.
+     - high
+     - Open. The plan names the miss; its routed figure and a fix (the block nearer the shared
+       tap, or a wider rule on its clock wires) are still to come.
+   * - T2
+     - The budget rows count the taps and the lane trees only. With the lane pins at 357 to 370
+       ps and the top's clk_q registers at 533 to 609 ps, clk_q through the hierarchy could read
+       about 102 ps.
+     - medium
+     - The plan now says that the hierarchy rows hold only as far as the top's trees sit
+       within about 25 ps of their targets, and flat timing of the routed levels measures it.
+   * - T3
+     - The insertion row plans 320 ps to the lane pins; the build measured 357 to 370.
+     - low
+     - Noted below the budget table; the 595 ps limit is measured flat.
+   * - T4
+     - The tree stage never loads FF, and the plan did not say where FF is checked.
+     - medium
+     - The plan now says that the tree and trunk reports check both corners afterwards and
+       that hold is repaired at FF in both modes after global routing and on the routed top.
+   * - T5
+     - The forwarded DFI clocks are balanced at SS only and swing 29 ps between corners.
+     - low
+     - Both corners are within the 30 ps of the trunk report (+15.9 and -12.8 ps for
+       clk_dfi_a); the plan states the corner and the tolerance.
+   * - T6
+     - A moved copy of a branch buffer adds a load to its divider gate that the other gates of
+       the set lack, and the repeaters are placed along an L path with no regard to lanes or
+       SRAMs before legalisation.
+     - low
+     - With the gate branches no longer given to the tree builder, the top of top-final-6 has
+       no such copy. Its nine repeaters were read after legalisation: the capture-log reader's
+       three stand in the north strip's first rows (y 112 um), about 14 um north of the planned
+       x leg over the lanes, and the other six within 45 um of their branch buffers.
+   * - T7
+     - The ECO stage's clock pass puts a far clone's input on the original's input net, the
+       pattern that the tree stage now avoids.
+     - low
+     - The clock pass is out of the ECO stage's default passes; it is to be changed before it
+       runs again.

@@ -715,7 +715,20 @@ aim:
   beside the gate, never at the far end of a wire hung on the divider gate.
 * A divider gate with more than 400 registers drives them through parts of at most 250, each
   on a buffer beside the gate with a tree of its own. The registers are cut across x or y where
-  the larger half's box is smallest, so that no part spans the die's height.
+  the larger half's box is smallest, so that no part spans the die's height. The parts of one
+  gate are one clock, so scan chains cross them without lockups, and hold between them is
+  repaired with the rest.
+* Every divider gate drives the same three buffers beside it, to its lane pin, its register tree
+  and its gate branch, with an unloaded buffer where a gate has no lane pin or no branch. The
+  repeaters toward far synthesis gates are BUFx16f in SLVT, grouped by 40-um square, and their
+  spacing of 90 um was set on the M5 estimate of the clock wires.
+
+The tree stage balances at SS alone. The tree report (``scripts/clock_report.tcl``) and the
+trunk report check both corners afterwards, the forwarded DFI clocks within 30 ps of their DFI
+registers' mean at SS and at FF, and hold is repaired at FF in both modes after global routing
+and again on the routed top's extracted parasitics. One tree cannot reach its target from its
+gate: the capture-log reader (``u_training/u_log_read``) stands about 296 um from the shared tap,
+and its clk_q to clk_h crossings read 106.6 ps at SS after the tree of top-final-6.
 * Each divider set's counter, enables and clear pipeline, and the ``clk_rst_n`` synchroniser with
   the shared set, hang on a branch off the tap with the same delay chain in all five sets, so
   they land with the lanes' clk_phy registers rather than on the tap 200 ps earlier. Their
@@ -779,6 +792,11 @@ Clock budgets
      - 5 ns outside
      - 10000 - 5000 - 300 = 4700 ps inside
      - from the run
+
+The lane pins arrive at 357 to 370 ps at SS after the tree of top-final-6, up to 50 ps over the
+320 planned, and the lane windows move up with them. The top's own trees are aimed inside those
+windows, so the skew and crossing rows hold through the hierarchy only as far as the top's trees
+sit within about 25 ps of their targets. Flat timing of the routed levels measures both.
 
 Setup uncertainty is 3% of each period (28.1 ps on clk_phy and rdqs_div, 56.3 ps on clk_h,
 112.5 ps on clk_q, 300 ps on pclk and scan_clk). Hold uncertainty is 10 ps. The SDC adds 5% OCV

@@ -27,3 +27,16 @@ The layout repeats lane-rebuild-2 pass for pass: detailed routing clean after 6,
 off and the lane routed again) clean after 6,926, 677, 338, 6 and 0. The retry routine was not
 needed; every signal net with two or more pins has wires. The machine is faster than the last
 one: the whole lane took 61 minutes against 107.
+
+signoff-lane-7
+--------------
+
+``signoff run -j 3 --record signoff/byte_lane.toml`` on the ECO'd lane, beside the top's build,
+19 min::
+
+    SIGNOFF PASS byte_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    figures: setup_slack_ns=0.029699 hold_slack_ns=0.005394 power_mw=7.6673 die_area_um2=7073.3
+             wire_length_um=1.2546e+05 timed_endpoints=25480 synth_cells=23953
+
+The sixteen figures it wrote to runs/signoff.csv equal those of the lane's last sign-off, so the
+file did not change.

@@ -74,3 +74,43 @@ shared tap, its clk_h registers arrive at 523 ps against a target of 474 (three 
 clk_q skew and the clk_q to clk_h crossing (``u_log_read/selected[0]`` to ``u_log_read/captured``)
 miss on it. Neither moving that block nearer the shared tap nor a wider rule on its clock wires
 has been tried.
+
+The build
+---------
+
+``make -f flow/flow.mk top-hold NUM_CORES=9`` from commit 8e03869 on the views of
+lane-rebuild-3, beside the lane's sign-off run, then ``make -f flow/flow.mk top-eco
+NUM_CORES=14`` for detailed routing, the final stage and the ECO stage.
+
+==============================  ==========  =======
+stage                           time        threads
+==============================  ==========  =======
+synthesis                       1 min 30 s  9
+floorplan                       1 min 28 s  9
+placement                       5 min 42 s  9
+clock tree                      4 min 5 s   9
+global routing                  5 min 8 s   9
+hold stage                      7 min 1 s   9
+==============================  ==========  =======
+
+``make -f flow/flow.mk top-clocks`` and ``top-trunk`` on the tree stage's database (placement
+estimate, one corner a session)::
+
+    PASS  slow  clk_h skew 62.3 ps, limit 80 ps
+    PASS  slow  clk_q skew 75.8 ps, limit 80 ps
+    PASS  slow  clk_h to clk_q arrival difference 86.4 ps over 13843 register pairs, limit 100 ps
+    FAIL  slow  clk_q to clk_h arrival difference 106.6 ps over 15583 register pairs, limit 100 ps,
+          worst u_training/u_log_read/selected[0] (clk_q 598.0) to u_training/u_log_read/captured
+    PASS  fast  clk_h skew 63.4, clk_q skew 77.3, crossings 87.3 and 89.5 ps
+    PASS  slow  insertion: clk_h 474.1 to 536.4 ps, clk_q 533.1 to 608.9 ps (limit 714)
+    PASS  slow  tap spread 1.2 ps; twelve lane pins 356.5 to 369.9 ps (13.4 ps, limit 20)
+    PASS  slow  clk_dfi_a +15.9 ps, clk_dfi_b +16.0 ps from their DFI registers' mean (limit 30)
+    PASS  fast  tap spread 4.9 ps; lane pins 8.9 ps; clk_dfi_a -12.8, clk_dfi_b -13.5 ps
+
+The one miss at this stage is the capture-log reader's crossing, as in the trials.
+
+Global routing has no overflow: M2 30.64%, M3 35.87%, M4 29.23%, M5 19.59%, M6 23.15%, M7
+2.07%, 20.76% in all (top-final-5: 20.63%). The hold stage at FF found 6,186 shift-mode
+endpoints (worst -81.8 ps) and inserted 6,565 hold buffers (top-final-5: 6,082 and 8,700), and
+71 functional endpoints (worst -27.3 ps) with 35 buffers (top-final-5: 2); both passes end at
++6.0 ps, the stage's margin. Functional setup slack in the stage's session at SS is +240.5 ps.

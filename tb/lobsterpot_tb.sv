@@ -640,6 +640,18 @@ module lobsterpot_tb;
       train_read_active = 0;
     endfunction
 
+    // Index of the lane's next training half, or -1 once the run has no more
+    function automatic int next_training_half(int lane, string action);
+      int index;
+      index = train_index[lane];
+      if (index >= pattern.halves()) begin
+        fail($sformatf("bench: lane %0d %s more training halves than the run has", lane, action));
+        index = -1;
+      end
+      train_index[lane]++;
+      return index;
+    endfunction
+
     // Read and write expectations of one DFI word
     function automatic void register_writes(int lane, longint sample_edge, dfi_word_t word, int delay);
       logic [63:0] data;
@@ -648,18 +660,17 @@ module lobsterpot_tb;
       link_half_t old_half;
       longint position;
       beat_expect_t beat;
+      int index;
       for (int p = 0; p < 4; p++) begin
         if (word.wr_en[p]) begin
           data = word.wr_data[64*p +: 64];
           mask = word.wr_mask[8*p +: 8];
           if (train_write_active && train_mask[lane]) begin
-            if (train_index[lane] >= pattern.halves()) begin
-              fail($sformatf("bench: lane %0d wrote more training halves than the run has", lane));
-            end else begin
-              data = pattern.half_data(train_index[lane]);
+            index = next_training_half(lane, "wrote");
+            if (index >= 0) begin
+              data = pattern.half_data(index);
               mask = beat_parity(data);
             end
-            train_index[lane]++;
           end
           half = write_encode(data, mask, cfg_wr_code, cfg_ecc_enable, train_bypass);
           old_half = half;
@@ -741,6 +752,7 @@ module lobsterpot_tb;
       ecc_result_t result;
       read_expect_t expected;
       int lead;
+      int index;
       for (int p = 0; p < 4; p++) begin
         if (word.rd_en[p]) begin
           fifo_edge = read_fifo_edge(sample_edge, p, cfg_rd_lat[lane]);
@@ -750,12 +762,10 @@ module lobsterpot_tb;
           end
           half = word.rd_given[p] ? link_half_t'(word.rd_words[80*p +: 80]) : random_read_word();
           if (train_read_active && train_mask[lane]) begin
-            if (train_index[lane] >= pattern.halves()) begin
-              fail($sformatf("bench: lane %0d read more training halves than the run has", lane));
-            end else begin
-              half = training_read_word(lane, train_index[lane]);
+            index = next_training_half(lane, "read");
+            if (index >= 0) begin
+              half = training_read_word(lane, index);
             end
-            train_index[lane]++;
           end
           out = read_decode(half, cfg_rd_code, cfg_ecc_enable, train_bypass, result);
           if (cfg_ecc_enable && !train_bypass) begin
@@ -1418,29 +1428,40 @@ module lobsterpot_tb;
       return 0;
     endfunction
 
-    task automatic quiesce();
+    typedef enum {TRAFFIC_PENDING, INIT_PENDING, CODING_CHANGE_IN_FLIGHT, TRACKING_BUSY, NO_UPDATE_REQUEST_A} wait_reason_t;
+
+    function automatic bit still_waiting(wait_reason_t reason);
+      case (reason)
+        TRAFFIC_PENDING: return traffic_pending();
+        INIT_PENDING: return !(init_level && !reset_wait);
+        CODING_CHANGE_IN_FLIGHT: return change_in_flight();
+        TRACKING_BUSY: return osc_answers[0].size() != 0 || osc_answers[1].size() != 0 || osc_due[0] != NONE || osc_due[1] != NONE
+                              || step_queue[0].size() != 0 || step_queue[1].size() != 0 || ack_drive[0] || ack_drive[1]
+                              || dfi_phyupd_req[0] === 1'b1 || dfi_phyupd_req[1] === 1'b1;
+        NO_UPDATE_REQUEST_A: return dfi_phyupd_req[0] !== 1'b1;
+      endcase
+    endfunction
+
+    // Polled once a DFI cycle, at most limit times
+    task automatic wait_dfi_while(wait_reason_t reason, int limit, string failure);
       int guard;
       guard = 0;
-      while (traffic_pending() && guard < 20000) begin
+      while (still_waiting(reason) && guard < limit) begin
         wait_dfi(1);
         guard++;
       end
-      if (guard >= 20000) begin
-        fail("traffic did not drain");
+      if (guard >= limit) begin
+        fail(failure);
       end
+    endtask
+
+    task automatic quiesce();
+      wait_dfi_while(TRAFFIC_PENDING, 20000, "traffic did not drain");
       wait_dfi(4);
     endtask
 
     task automatic wait_init();
-      int guard;
-      guard = 0;
-      while (!(init_level && !reset_wait) && guard < 4000) begin
-        wait_dfi(1);
-        guard++;
-      end
-      if (guard >= 4000) begin
-        fail("dfi_init_complete did not rise");
-      end
+      wait_dfi_while(INIT_PENDING, 4000, "dfi_init_complete did not rise");
     endtask
 
     // APB master
@@ -1479,18 +1500,22 @@ module lobsterpot_tb;
       apb_access(0, address, 0, data, error, wait_cycles);
     endtask
 
-    task automatic cfg_write(logic [11:0] address, logic [31:0] data);
+    task automatic checked_write(logic [11:0] address, logic [31:0] data, string failure);
       bit error;
+      apb_write(address, data, error);
+      if (error) begin
+        fail(failure);
+      end
+    endtask
+
+    task automatic cfg_write(logic [11:0] address, logic [31:0] data);
       int lane;
       lane = -1;
       if (edge_known && {address[11:2], 2'b00} >= ADDR_WR_DLY && {address[11:2], 2'b00} < ADDR_WR_DLY + 16) begin
         lane = (address[11:2] - ADDR_WR_DLY[11:2]);
         open_delay_change(lane, int'(data[12:0]));
       end
-      apb_write(address, data, error);
-      if (error) begin
-        fail($sformatf("APB write to %h returned pslverr", address));
-      end
+      checked_write(address, data, $sformatf("APB write to %h returned pslverr", address));
       shadow_write(address, data);
       if (lane >= 0) begin
         close_delay_change(lane);
@@ -1499,31 +1524,15 @@ module lobsterpot_tb;
 
     // CTRL write under traffic, which may land anywhere between the start and the end of the access
     task automatic live_ctrl_write(logic [31:0] data);
-      bit error;
-      int guard;
-      guard = 0;
-      while (change_in_flight() && guard < 200) begin
-        wait_dfi(1);
-        guard++;
-      end
-      if (guard >= 200) begin
-        fail("bench: writes of the previous coding change never left the lanes");
-      end
+      wait_dfi_while(CODING_CHANGE_IN_FLIGHT, 200, "bench: writes of the previous coding change never left the lanes");
       open_change(cfg_ecc_enable, cfg_wr_code);
       shadow_write(ADDR_CTRL, data);
-      apb_write(ADDR_CTRL, data, error);
-      if (error) begin
-        fail($sformatf("CTRL write %h under traffic returned pslverr", data));
-      end
+      checked_write(ADDR_CTRL, data, $sformatf("CTRL write %h under traffic returned pslverr", data));
       close_change();
     endtask
 
     task automatic command(logic [31:0] bits);
-      bit error;
-      apb_write(ADDR_COMMAND, bits, error);
-      if (error) begin
-        fail($sformatf("COMMAND write %h returned pslverr", bits));
-      end
+      checked_write(ADDR_COMMAND, bits, $sformatf("COMMAND write %h returned pslverr", bits));
     endtask
 
     task automatic reg_expect(logic [11:0] address, logic [31:0] expected, string name);
@@ -1576,17 +1585,7 @@ module lobsterpot_tb;
 
     // Every count given to the responder taken and every step finished
     task automatic wait_tracking_idle(string what);
-      int guard;
-      guard = 0;
-      while ((osc_answers[0].size() != 0 || osc_answers[1].size() != 0 || osc_due[0] != NONE || osc_due[1] != NONE
-              || step_queue[0].size() != 0 || step_queue[1].size() != 0 || ack_drive[0] || ack_drive[1]
-              || dfi_phyupd_req[0] === 1'b1 || dfi_phyupd_req[1] === 1'b1) && guard < 2000) begin
-        wait_dfi(1);
-        guard++;
-      end
-      if (guard >= 2000) begin
-        fail($sformatf("tracking %s did not finish", what));
-      end
+      wait_dfi_while(TRACKING_BUSY, 2000, $sformatf("tracking %s did not finish", what));
 
       // A request the model does not expect rises a few clk_q cycles after its count
       wait_dfi(8);
@@ -1698,8 +1697,13 @@ module lobsterpot_tb;
       @(posedge clk_dfi[0]);
       edge_base = raw_edge();
       edge_known = 1;
-      presetn_request = 1;
-      while (presetn !== 1'b1) begin
+      move_presetn(1'b1);
+    endtask
+
+    // presetn to a new level, once the APB agent has driven it
+    task automatic move_presetn(logic level);
+      presetn_request = level;
+      while (presetn !== level) begin
         @(posedge pclk);
         #2ns;
       end
@@ -1844,6 +1848,10 @@ module lobsterpot_tb;
       end
     endfunction
 
+    function automatic longint shifted_edge(longint edge_number, longint amount);
+      return (edge_number == NONE) ? NONE : edge_number + amount;
+    endfunction
+
     // Moves the edge numbering on by amount; nothing is in flight in the lanes at this point
     function automatic void rebase(longint amount);
       longint key;
@@ -1865,9 +1873,7 @@ module lobsterpot_tb;
           deliver[lane].delete(keys[i]);
           deliver[lane][keys[i] + amount] = word;
         end
-        if (last_launch[lane] != NONE) begin
-          last_launch[lane] += amount;
-        end
+        last_launch[lane] = shifted_edge(last_launch[lane], amount);
         wr_delay[lane].shift(amount);
         tx_seen[lane].delete();
         sent_halves[lane].delete();
@@ -1876,22 +1882,12 @@ module lobsterpot_tb;
       end
       for (int channel = 0; channel < 2; channel++) begin
         resume_edge[channel] += amount;
-        if (osc_due[channel] != NONE) begin
-          osc_due[channel] += amount;
-        end
-        if (osc_last_request[channel] != NONE) begin
-          osc_last_request[channel] += amount;
-        end
+        osc_due[channel] = shifted_edge(osc_due[channel], amount);
+        osc_last_request[channel] = shifted_edge(osc_last_request[channel], amount);
       end
-      if (init_rise_edge != NONE) begin
-        init_rise_edge += amount;
-      end
-      if (init_fall_edge != NONE) begin
-        init_fall_edge += amount;
-      end
-      if (core_rise_edge != NONE) begin
-        core_rise_edge += amount;
-      end
+      init_rise_edge = shifted_edge(init_rise_edge, amount);
+      init_fall_edge = shifted_edge(init_fall_edge, amount);
+      core_rise_edge = shifted_edge(core_rise_edge, amount);
       if (window_start != NONE) begin
         window_start += amount;
         window_end += amount;
@@ -1951,6 +1947,31 @@ module lobsterpot_tb;
     task automatic check_init_fall();
       if (init_fall_edge <= reset_fall_edge || init_fall_edge > reset_fall_edge + 4) begin
         fail($sformatf("dfi_init_complete fell at edge %0d, rst_n fell after edge %0d", init_fall_edge, reset_fall_edge));
+      end
+    endtask
+
+    // Accesses while a reset holds the core: configuration writes are taken at once, core-side
+    // accesses end in pslverr at once and reads of them return 0
+    task automatic held_cfg_write(logic [11:0] address, logic [31:0] data, string what);
+      logic [31:0] read_data;
+      bit error;
+      int wait_cycles;
+      apb_access(1, address, data, read_data, error, wait_cycles);
+      if (error || wait_cycles > 2) begin
+        fail($sformatf("%s: pslverr %b after %0d wait cycles", what, error, wait_cycles));
+      end
+      shadow_write(address, data);
+    endtask
+
+    task automatic refused_access(bit write, logic [11:0] address, logic [31:0] data, string what, string tail = "");
+      logic [31:0] read_data;
+      bit error;
+      int wait_cycles;
+      apb_access(write, address, data, read_data, error, wait_cycles);
+      if (write && (!error || wait_cycles > 2)) begin
+        fail($sformatf("%s: pslverr %b after %0d wait cycles%s", what, error, wait_cycles, tail));
+      end else if (!write && (!error || read_data !== 0 || wait_cycles > 2)) begin
+        fail($sformatf("%s: pslverr %b data %h after %0d wait cycles%s", what, error, read_data, wait_cycles, tail));
       end
     endtask
 
@@ -2073,9 +2094,9 @@ module lobsterpot_tb;
       check_lane_status();
     endtask
 
-    task automatic plan_lone_half(int p);
+    task automatic plan_lone_half(int p, bit write = 1);
       for (int lane = 0; lane < 4; lane++) begin
-        plan[lane].push_back(new_word(4'(1 << p), 4'(1 << p)));
+        plan[lane].push_back(new_word(4'(1 << p), write ? 4'(1 << p) : 4'b0));
       end
     endtask
 
@@ -2392,11 +2413,7 @@ module lobsterpot_tb;
       wait_dfi(4);
       push_full(4'hF, 100, 1, 1);
       wait_dfi(5);
-      presetn_request = 0;
-      while (presetn !== 1'b0) begin
-        @(posedge pclk);
-        #2ns;
-      end
+      move_presetn(1'b0);
       for (int lane = 0; lane < 4; lane++) begin
         open_delay_change(lane, 0);
       end
@@ -2460,11 +2477,7 @@ module lobsterpot_tb;
     endtask
 
     task automatic core_write(logic [11:0] address, logic [31:0] data);
-      bit error;
-      apb_write(address, data, error);
-      if (error) begin
-        fail($sformatf("APB write to core register %h returned pslverr", address));
-      end
+      checked_write(address, data, $sformatf("APB write to core register %h returned pslverr", address));
     endtask
 
     task automatic check_mismatch();
@@ -2756,7 +2769,6 @@ module lobsterpot_tb;
       osc_interval[0] = 48;
       osc_interval[1] = 48;
       ack_delay[0] = 0;
-      ack_delay[1] = 1;
       ack_delay[1] = 40;
       fork
         begin : active_probe
@@ -2837,17 +2849,7 @@ module lobsterpot_tb;
       osc_last_request[0] = NONE;
       ack_delay[0] = 100000;
       cfg_write(ADDR_TRK_CFG, (16 << 16) | 32'h1);
-      begin
-        int guard;
-        guard = 0;
-        while (dfi_phyupd_req[0] !== 1'b1 && guard < 400) begin
-          wait_dfi(1);
-          guard++;
-        end
-        if (guard >= 400) begin
-          fail("channel a raised no update request for a count above the band");
-        end
-      end
+      wait_dfi_while(NO_UPDATE_REQUEST_A, 400, "channel a raised no update request for a count above the band");
       core_reset(16, 0);
       ack_delay[0] = 0;
       wait_init();
@@ -2997,7 +2999,6 @@ module lobsterpot_tb;
     task automatic test_reset_core();
       logic [31:0] data;
       bit error;
-      int wait_cycles;
       link_half_t halves [$];
       dfi_word_t word;
       int starts [$];
@@ -3024,15 +3025,8 @@ module lobsterpot_tb;
       check_lane_status();
 
       reset_assert(1);
-      apb_access(1, ADDR_RD_LAT + 4, 23, data, error, wait_cycles);
-      if (error || wait_cycles > 2) begin
-        fail($sformatf("configuration write during rst_n: pslverr %b after %0d wait cycles", error, wait_cycles));
-      end
-      shadow_write(ADDR_RD_LAT + 4, 23);
-      apb_access(0, ADDR_STATUS, 0, data, error, wait_cycles);
-      if (!error || data !== 0 || wait_cycles > 2) begin
-        fail($sformatf("STATUS read during rst_n: pslverr %b data %h after %0d wait cycles", error, data, wait_cycles));
-      end
+      held_cfg_write(ADDR_RD_LAT + 4, 23, "configuration write during rst_n");
+      refused_access(0, ADDR_STATUS, 0, "STATUS read during rst_n");
       apb_read(ADDR_LANE_ECC, data, error);
       if (!error || data !== 0) begin
         fail($sformatf("LANE_ECC_0 read during rst_n: pslverr %b data %h", error, data));
@@ -3077,9 +3071,7 @@ module lobsterpot_tb;
     reg_expect(ADDR_PAT_ADDR, 0, "PAT_ADDR after rst_n during a training run");
 
     // A lone read enabled before rst_n, whose data arrives 20 cycles after rst_n rises
-      for (int lane = 0; lane < 4; lane++) begin
-        plan[lane].push_back(new_word(4'b0010, 4'b0));
-      end
+      plan_lone_half(1, 0);
       while (plan[0].size() > 0) begin
         wait_edges(1);
       end
@@ -3180,24 +3172,10 @@ module lobsterpot_tb;
       repeat (4) @(posedge pclk);
 
       // Core-side accesses fail at once; configuration writes are taken and copied at the restart
-      apb_access(0, ADDR_STATUS, 0, data, error, wait_cycles);
-      if (!error || data !== 0 || wait_cycles > 2) begin
-        fail($sformatf("STATUS read while clk_rst_n holds the core: pslverr %b data %h after %0d wait cycles, expected pslverr at once", error, data, wait_cycles));
-      end
-      apb_access(1, ADDR_PAT_ADDR, 5, data, error, wait_cycles);
-      if (!error || wait_cycles > 2) begin
-        fail($sformatf("PAT_ADDR write while clk_rst_n holds the core: pslverr %b after %0d wait cycles, expected pslverr at once", error, wait_cycles));
-      end
-      apb_access(1, ADDR_RD_LAT + 12, 22, data, error, wait_cycles);
-      if (error || wait_cycles > 2) begin
-        fail($sformatf("RD_LAT_3 write while clk_rst_n holds the core: pslverr %b after %0d wait cycles", error, wait_cycles));
-      end
-      shadow_write(ADDR_RD_LAT + 12, 22);
-      apb_access(1, ADDR_WR_DLY + 8, 32 * 57 + 11, data, error, wait_cycles);
-      if (error || wait_cycles > 2) begin
-        fail($sformatf("WR_DLY_2 write while clk_rst_n holds the core: pslverr %b after %0d wait cycles", error, wait_cycles));
-      end
-      shadow_write(ADDR_WR_DLY + 8, 32 * 57 + 11);
+      refused_access(0, ADDR_STATUS, 0, "STATUS read while clk_rst_n holds the core", ", expected pslverr at once");
+      refused_access(1, ADDR_PAT_ADDR, 5, "PAT_ADDR write while clk_rst_n holds the core", ", expected pslverr at once");
+      held_cfg_write(ADDR_RD_LAT + 12, 22, "RD_LAT_3 write while clk_rst_n holds the core");
+      held_cfg_write(ADDR_WR_DLY + 8, 32 * 57 + 11, "WR_DLY_2 write while clk_rst_n holds the core");
       repeat (3) @(posedge pclk);
 
       // Release just after a pclk edge, so that the next access starts in the first pclk cycle
@@ -3276,11 +3254,7 @@ module lobsterpot_tb;
         end
 
         // presetn alone, then an access in the first pclk cycle after it
-        presetn_request = 0;
-        while (presetn !== 1'b0) begin
-          @(posedge pclk);
-          #2ns;
-        end
+        move_presetn(1'b0);
         repeat (3) @(posedge pclk);
         #2ns;
 
@@ -3360,9 +3334,7 @@ module lobsterpot_tb;
 
         // Lone halves and bursts: the strobe stops one edge after the last word
         for (int p = 0; p < 4; p++) begin
-          for (int lane = 0; lane < 4; lane++) begin
-            plan[lane].push_back(new_word(4'(1 << p), 4'b0));
-          end
+          plan_lone_half(p, 0);
           push_idle(4'hF, 3);
           starts = '{p};
           push_bursts(4'hF, starts, 1, 0);
@@ -3404,20 +3376,10 @@ module lobsterpot_tb;
       reg_expect(ADDR_TRK_CFG, 0, "TRK_CFG at reset");
       reg_expect(ADDR_TRK_BASE_B, 0, "TRK_BASE_B at reset");
       foreach (core_side[i]) begin
-        apb_access(0, core_side[i], 0, data, error, wait_cycles);
-        if (!error || data !== 0 || wait_cycles > 2) begin
-          fail($sformatf("core-side read of %h during rst_n: pslverr %b data %h after %0d wait cycles", core_side[i], error, data, wait_cycles));
-        end
+        refused_access(0, core_side[i], 0, $sformatf("core-side read of %h during rst_n", core_side[i]));
       end
-      apb_access(1, ADDR_PAT_DATA, 32'h1234, data, error, wait_cycles);
-      if (!error || wait_cycles > 2) begin
-        fail($sformatf("core-side write during rst_n: pslverr %b after %0d wait cycles", error, wait_cycles));
-      end
-      apb_access(1, ADDR_RD_LAT + 8, 32'h2A, data, error, wait_cycles);
-      if (error || wait_cycles > 2) begin
-        fail($sformatf("configuration write during rst_n: pslverr %b after %0d wait cycles", error, wait_cycles));
-      end
-      shadow_write(ADDR_RD_LAT + 8, 32'h2A);
+      refused_access(1, ADDR_PAT_DATA, 32'h1234, "core-side write during rst_n");
+      held_cfg_write(ADDR_RD_LAT + 8, 32'h2A, "configuration write during rst_n");
       cfg_write(ADDR_RD_LAT + 8, 16);
       release_core();
       wait_init();
