@@ -64,7 +64,9 @@ figures are from `signoff run` on the routed layout, with extracted parasitics.
 The lane is signed off: its second pass (`lane-route-2`, `lane-eco-3`) gives SIGNOFF PASS in
 `signoff-lane-3`, and the same lane rebuilt from the repository on two new machines
 (`lane-rebuild-1`, `lane-rebuild-2`) gives SIGNOFF PASS again in `signoff-lane-4` and
-`signoff-lane-5`; its release run passes too (`signoff-lane-6`). The top is not signed off. Its
+`signoff-lane-5`; its release run passes too (`signoff-lane-6`). Rebuilt once more on the
+machine of `lane-rebuild-3` (commit 43e0dcb's flow), it signs off again with the same figures
+(`signoff-lane-7`). The top is not signed off. Its
 second pass, built again from commit 8086227 (`top-final-5`), went through its ECO stage
 (`top-eco-3`, commit e2a7873's flow): the repair passes, then the whole top routed again on
 their placement, clean in ten passes, after a route that kept the other nets' wires came back to
@@ -78,6 +80,15 @@ wires kept (`make -f flow/flow.mk top-eco2`, commit 92d9102), is the next step f
 has not been signed off. Skew and crossings among the top's registers (clk_q 136.1 ps, crossings
 172.8 ps at SS) and the taps (71.2 ps) come from the tree stage. See signoff/pending and
 `runs/top-final-5.rst`.
+
+The top is being built again (`top-final-6`, commit 8e03869's flow) with a tree stage that
+balances on the slow corner alone, with SLVT tree buffers, gate branches without a tree and
+large trees cut in compact parts. After its tree, on the placement estimate, clk_h skew is
+62.3 ps and clk_q 75.8 ps at SS, the crossings among the top's registers 86.4 and 106.6 ps (the
+capture-log reader, 296 um from the shared tap), the taps 1.2 ps apart and the twelve lane pins
+within 13.4 ps. Its ECO stage now repairs hold and setup alone, keeps every other net's wires,
+and no longer lets the setup pass use hold buffers. Its routed figures and sign-off are not in
+yet; until they are, the top's figures above are those of `top-eco-3` and `signoff-top-4`.
 The design is not signed off.
 
 ## Status
@@ -148,13 +159,14 @@ Open (signoff/pending):
   leaves, and its hold and setup passes took 1,392 cells in all; the routing step then routed
   the whole top again on that placement (ten passes, 2 h 37 min at 14 threads), since routing
   with the other nets' wires kept came back to the same 1,305 violations in four tries, in the
-  training lanes' clock-gate clusters of the north strip. A rule that stops the retry routine
-  when a try ends where the one before it did waits for the lane's next rebuild, as that
-  routine is one of the lane's stage inputs.
+  training lanes' clock-gate clusters of the north strip. The retry routine now stops when a
+  try ends where the one before it did, and frees every pin that DRT-1231 names in one try
+  (commit 43e0dcb, in the lane's rebuild `lane-rebuild-3`).
 - Top setup and electrical: -802.6 ps at SS on 7 endpoints and -196.6 ps at TT on 2, all into
   the divider sets' `clear_pipe[0]`; slew on 164 pins at SS (worst 1.017 ns) and capacitance on
   13 (worst 51.5 fF against 23.04). The ECO's setup pass ran `repair_design` with the kit's hold
-  buffers allowed, and it put 48 HB1xp67 in as wire repeaters, three on the clear net.
+  buffers allowed, and it put 48 HB1xp67 in as wire repeaters, three on the clear net. The pass
+  bars them now (commit 43e0dcb); `top-final-6` is the first build with it.
 - Top hold: func -27.2 ps at FF on 191 endpoints, shift -27.2 ps on 196, -9.0 ps at SS and
   -13.5 ps at TT on a few (`signoff-top-4`; before the ECO -55.4 ps on 739 and -73.7 ps on
   1,023). The repair passes repaired to +5 ps on the base route's parasitics, and the whole route
@@ -194,7 +206,8 @@ Open (signoff/pending):
   the specification defines them. The bench now kills the top's write-busy reset mutant.
 - The top's own logic is three times the plan's estimate of 16,000 cells, most of it in
   training; without buffers and ties it stays under the 48,000 of the size check.
-- Repeated code that `duplicates` lists in the testbench's new runs, the analog view generator
+- Repeated code that `duplicates` lists in the testbench (its wait loops, checked writes and
+  reset-held accesses are tasks now; declarations and per-run settings remain), the analog view generator
   and the clock trunk script is not yet factored; the ECO stage's trim pass repeats two
   procedures of the clock step, which every stage of the top hashes.
 
