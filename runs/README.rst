@@ -556,3 +556,47 @@ reduced by ``convert FILE -resize 900x -colors 64``.
      -
      -
      - top-final-5.rst
+   * - lane-rebuild-3
+     - 43e0dcb
+     - byte_lane
+     - GDS with its hold ECO on a new machine, pass for pass as lane-rebuild-2 (61 min at 8 threads)
+     - +29.7 (SS)
+     - 0
+     - +5.4 (func FF)
+     - 0
+     - 0
+     -
+     - lane-rebuild-3.rst
+   * - signoff-lane-7
+     - lane-rebuild-3
+     - byte_lane
+     - whole sign-off: SIGNOFF PASS, 27 checks, figures equal to signoff-lane-5
+     - +29.7 (SS)
+     - 0
+     - +5.4 (func FF)
+     -
+     - 0
+     -
+     - lane-rebuild-3.rst
+   * - top-tree-trial-3
+     - 43e0dcb to 8e03869
+     - top (trial placement on the views of lane-rebuild-3's tree)
+     - tree stage only, on the slow corner alone, five structures: clk_h skew 110.9 to 74.9 ps, clk_q 122.4 to 99.6 ps, crossings 173.7 to 124.4 ps at SS (estimate)
+     -
+     -
+     -
+     -
+     -
+     -
+     - top-final-6.rst
+   * - top-final-6
+     - 8e03869
+     - top (views of lane-rebuild-3)
+     - global routing and hold stage (6,565 shift and 35 functional hold buffers); after the tree clk_h skew 62.3, clk_q 75.8, crossings 86.4 and 106.6 ps at SS (estimate)
+     - +240.5 (func SS, estimate)
+     -
+     - +6.0 (FF, estimate)
+     - 0
+     -
+     -
+     - top-final-6.rst
