@@ -114,3 +114,11 @@ Global routing has no overflow: M2 30.64%, M3 35.87%, M4 29.23%, M5 19.59%, M6 2
 endpoints (worst -81.8 ps) and inserted 6,565 hold buffers (top-final-5: 6,082 and 8,700), and
 71 functional endpoints (worst -27.3 ps) with 35 buffers (top-final-5: 2); both passes end at
 +6.0 ps, the stage's margin. Functional setup slack in the stage's session at SS is +240.5 ps.
+
+Why the capture-log reader stands where it does: a session on this build's ``3_place.odb`` read
+its 1,273 cells at a mean of (249, 36) um, between the lanes' capture-log SRAMs, to each of
+which it has 128 nets; the lanes' training slices and the core registers' log data come after.
+The SRAMs are clocked from their lanes' taps, and the reader from the shared tap at (21, 101).
+A copy of the shared set's clk_h and clk_q gates at the nearest lane tap, on the same enables,
+would clock the reader from 1.2 ps of the shared tap's latency instead of 296 um of wire; it
+has not been tried.
