@@ -91,6 +91,9 @@ placement                       5 min 42 s  9
 clock tree                      4 min 5 s   9
 global routing                  5 min 8 s   9
 hold stage                      7 min 1 s   9
+detailed routing and fill       1 h 53 min  14
+final report and GDS            3 min 41 s  14
+ECO repair passes               5 min 8 s   14
 ==============================  ==========  =======
 
 ``make -f flow/flow.mk top-clocks`` and ``top-trunk`` on the tree stage's database (placement
@@ -122,3 +125,79 @@ The SRAMs are clocked from their lanes' taps, and the reader from the shared tap
 A copy of the shared set's clk_h and clk_q gates at the nearest lane tap, on the same enables,
 would clock the reader from 1.2 ps of the shared tap's latency instead of 296 um of wire; it
 has not been tried.
+
+Detailed routing
+----------------
+
+Detailed routing took 64 passes: 25,375, 5,953, 4,774, 675, 153, 75, 32, 22, 22, then 3 for
+fourteen passes and 1 for the last fifteen. The one left is a metal spacing on M2 between
+``u_training/u_lane3/_05877_`` (a training lane's gate enable) and VSS at (347.66, 136.63) um;
+the flow writes the route with it and goes on. The ECO stage's routing reaches it again.
+
+The routed clocks
+-----------------
+
+``make -f flow/flow.mk top-clocks`` and ``top-trunk`` on the routed, extracted ``6_final``
+(before the ECO), against top-final-4's routed top before its ECO:
+
+=================================  ==============  ==============
+SS, routed and extracted           top-final-4     top-final-6
+=================================  ==============  ==============
+clk_h skew                         121.8           129.7
+clk_q skew                         110.9           137.7
+clk_h to clk_q crossing            147.2            88.1
+clk_q to clk_h crossing            169.0           131.3
+tap spread                          65.8            80.2
+twelve lane pins                    19.5            19.5
+=================================  ==============  ==============
+
+At FF: clk_h skew 98.0, clk_q 119.3, crossings 73.5 and 112.4, taps 61.9 ps. The forwarded clocks
+sit +16.5 and +18.5 ps from their DFI registers' mean at SS and -11.9 and -12.4 at FF, and every
+lane's three pins are within 13.2 ps (limits 30 and 15). Insertion passes (at most 652.3 ps at
+SS, limit 714).
+
+The taps decide the rest. Routed, the lane taps come at 331.9 to 343.2 ps at SS, 35 to 46 ps
+after their estimate, and the shared tap at 263.0, 34 ps before it: the shared branch matches a
+lane path's length in wire, folded in the west band, and its routed wire is faster than a lane
+path's. The trees kept their places against their taps. A listing of every register at SS on
+the extracted parasitics, by divider gate:
+
+===========================  =========  =====  =====  =====
+gate                         registers  min    mean   max
+===========================  =========  =====  =====  =====
+shared clk_h                 313        455.2  505.2  550.8
+lane clk_h, four gates       1,219-20   507.4  527.2  584.9
+                                               to 544.9
+shared clk_q                 934        514.6  551.5  632.8
+lane clk_q, four gates       645-46     562.7  587.5  652.3
+                                               to 597.1
+clk_phy (divider sets)       41         452.0  500.6  522.9
+===========================  =========  =====  =====  =====
+
+Against the targets on the extracted lane pins (about 527 ps for clk_h and 577 for clk_q) the
+lane taps' trees sit 0 to 18 ps late and the shared trees 22 to 26 ps early, apart from the
+capture-log reader's clk_q registers (up to 632.8 ps). The shared tap needs about 75 ps more to
+meet the lane taps, and the shared trees then about 50 ps less at their heads; a trunk whose
+shared branch is matched in cells rather than in wire would avoid both. Neither is done here.
+
+ECO repair passes
+-----------------
+
+On the routed top's own SPEF, one mode and one corner a session (commit 37c41f2's passes: hold
+and setup alone):
+
+=============  =================================  ========================================
+pass           before                             after
+=============  =================================  ========================================
+shift, FF      hold -82.1 ps, 1,919 endpoints      +5.0 ps; 205 hold buffers, 1,417 cells
+                                                   added or resized
+func, FF       hold -7.7 ps, 49 endpoints          +5.0 ps; 34 hold buffers
+shift, SS      hold -27.5 ps, 1 endpoint           +17.6 ps; 1 buffer
+func, SS       setup -40.4 ps, 1 endpoint          +9.6 ps; repair_design 53 buffers (no hold
+                                                   buffer), 59 cells in all
+=============  =================================  ========================================
+
+The routing step opens 2,978 nets (88 of them made again for the global router) and keeps the
+other wires. Its first try stopped on DRT-1231 on two pins in one report; the routine freed
+both at once (26 nets). The second try left 19,310 and 7,465 violations and stopped on
+DRT-1231 on one more pin (15 nets freed).
