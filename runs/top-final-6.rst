@@ -201,3 +201,30 @@ The routing step opens 2,978 nets (88 of them made again for the global router) 
 other wires. Its first try stopped on DRT-1231 on two pins in one report; the routine freed
 both at once (26 nets). The second try left 19,310 and 7,465 violations and stopped on
 DRT-1231 on one more pin (15 nets freed).
+The third try left 22,041 and 10,201 violations after its first two passes, more than the
+second, and the step was stopped by hand at 03:31 after 62 minutes. The passes inserted 1,452
+hold cells in all (the resizer's summary counts 205 insertions in the shift pass; the cells it
+strings behind one insertion are not counted there), most of them in the training lanes of the
+north strip, and 2,978 open nets among kept wires there did not route. A kept-wire route served
+the second round of top-final-5 with 455 cells; at three times that it does not. The routing
+step was started again with the whole top routed on the repaired placement
+(``make -f flow/flow.mk top-eco NUM_CORES=12 TOP_ECO_ROUTE_WHOLE=1``; the repair passes'
+stage was kept).
+
+Partial sign-off of the routed top before its ECO
+-------------------------------------------------
+
+``signoff run -j 3 signoff/lobsterpot_phy.toml -D layout=base --only
+slack,clocks,electrical,routing`` on top-final-6's ``6_final`` (beside the ECO's routing):
+
+- routing passes.
+- Setup fails at SS on one endpoint only, -40.4 ps from ``scan_in[35]`` to ``u_lane3/scan_in[3]``
+  in functional mode (flat timing had the same path at -22.3 ps in the first pass). The ECO's
+  setup pass repairs it to +9.6 ps in its session.
+- Hold fails as the flow leaves it before the ECO: -64.3 ps at FF on 759 functional endpoints
+  and -82.1 ps on 1,577 shift endpoints (signoff-top-4's base layout: -55.4 on 739 and -73.7 on
+  1,023).
+- Electrical: slew on 141 pins at SS (worst 1.064 ns on ``g_lane[3].u_set/clear_pipe[0]/D``) and
+  capacitance on two (``u_rst_clear/_3_/Y`` 94.2 fF against 92.16): the divider clear net runs
+  from ``u_rst_clear`` to all five sets unbuffered until the ECO's setup pass, whose
+  ``repair_design`` now buffers it without hold cells (53 buffers).

@@ -81,14 +81,21 @@ has not been signed off. Skew and crossings among the top's registers (clk_q 136
 172.8 ps at SS) and the taps (71.2 ps) come from the tree stage. See signoff/pending and
 `runs/top-final-5.rst`.
 
-The top is being built again (`top-final-6`, commit 8e03869's flow) with a tree stage that
+The top was built again (`top-final-6`, commit 8e03869's flow) with a tree stage that
 balances on the slow corner alone, with SLVT tree buffers, gate branches without a tree and
 large trees cut in compact parts. After its tree, on the placement estimate, clk_h skew is
 62.3 ps and clk_q 75.8 ps at SS, the crossings among the top's registers 86.4 and 106.6 ps (the
 capture-log reader, 296 um from the shared tap), the taps 1.2 ps apart and the twelve lane pins
-within 13.4 ps. Its ECO stage now repairs hold and setup alone, keeps every other net's wires,
-and no longer lets the setup pass use hold buffers. Its routed figures and sign-off are not in
-yet; until they are, the top's figures above are those of `top-eco-3` and `signoff-top-4`.
+within 13.4 ps. Routed and extracted, before its ECO, the crossings read 88.1 and 131.3 ps at SS
+(top-final-4: 147.2 and 169.0) but skew 129.7 and 137.7 ps and the taps 80.2 ps: the shared
+tap's branch, matched to the lane paths in wire, comes 34 ps before its estimate and the lane
+taps 35 to 46 ps after theirs. A partial sign-off of that layout (slack, clocks, electrical,
+routing) has routing passing, setup failing only on `scan_in[35]` (-40.4 ps) and hold and the
+divider clear net's slew as the flow leaves them before the ECO. The ECO's repair passes put
+1,452 hold cells in, too many for a route that keeps the other wires (19,310, then 22,041
+violations, stopped); the whole top is being routed again on their placement. The top's figures
+in the table above stay those of `top-eco-3` and `signoff-top-4` until this build is signed
+off; see `runs/top-final-6.rst`.
 The design is not signed off.
 
 ## Status
