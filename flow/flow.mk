@@ -302,9 +302,10 @@ TOP_ECO_ROUTE_RETRIES ?= 5
 # 1: the routing step takes every signal net's wires off and routes the whole top again on the
 # repaired placement; 0: it keeps the wires of the nets that the passes did not change
 # (top_eco_route.tcl). A whole route moves the parasitics that the passes repaired on (top-eco-3:
-# hold at FF -27.2 ps on 191 endpoints after repair to +5 ps) and takes 2 h 37 min at 14 threads;
-# with the hold and setup passes alone the wires of every other net are kept.
-TOP_ECO_ROUTE_WHOLE ?= 0
+# hold at FF -27.2 ps on 191 endpoints after repair to +5 ps), and a second round (top-eco2)
+# repairs what it leaves. Kept wires served 455 new cells (top-eco2-1) but not the 1,452 hold
+# cells of top-final-6's passes, whose route rose from 19,310 to 22,041 violations.
+TOP_ECO_ROUTE_WHOLE ?= 1
 .PHONY: top-eco-repair top-eco-repair-passes top-eco top-eco-steps
 # The repair passes are a stage of their own, so that a routing step that stops starts again
 # from their database
