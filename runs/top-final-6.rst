@@ -228,3 +228,15 @@ slack,clocks,electrical,routing`` on top-final-6's ``6_final`` (beside the ECO's
   capacitance on two (``u_rst_clear/_3_/Y`` 94.2 fF against 92.16): the divider clear net runs
   from ``u_rst_clear`` to all five sets unbuffered until the ECO's setup pass, whose
   ``repair_design`` now buffers it without hold cells (53 buffers).
+- Clocks: 38 of 40 items pass; the clock-pin slew at TT fails in both modes, 221.2 ps on 438
+  of 9,071 pins (limit 60), worst again at ``u_clock_reset/u_rst_shared_h/sync_rst_n``
+  (top-final-5 before its ECO: 175.7 ps on 477 pins). The ECO's clock pass, which split slow
+  leaves, is out of this build's passes.
+
+The run ended ``SIGNOFF FAIL lobsterpot_phy (not signed off): 1 passed; failed: slack; open:
+clocks, electrical`` with every other group left out, 52 min at 3 threads beside the routing.
+
+What is not done in this build: the whole-top route of the ECO stage was still running when
+this record was written (25,359 violations after its first pass), and the ECO'd top has no GDS,
+sign-off, flat timing or crossing report. The project's own reports named above are the only
+routed figures of top-final-6.

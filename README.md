@@ -90,8 +90,9 @@ within 13.4 ps. Routed and extracted, before its ECO, the crossings read 88.1 an
 (top-final-4: 147.2 and 169.0) but skew 129.7 and 137.7 ps and the taps 80.2 ps: the shared
 tap's branch, matched to the lane paths in wire, comes 34 ps before its estimate and the lane
 taps 35 to 46 ps after theirs. A partial sign-off of that layout (slack, clocks, electrical,
-routing) has routing passing, setup failing only on `scan_in[35]` (-40.4 ps) and hold and the
-divider clear net's slew as the flow leaves them before the ECO. The ECO's repair passes put
+routing) has routing passing, setup failing only on `scan_in[35]` (-40.4 ps), hold and the
+divider clear net's slew as the flow leaves them before the ECO, and clock-pin slew at TT of
+221.2 ps on 438 pins (38 of 40 clock items pass). The ECO's repair passes put
 1,452 hold cells in, too many for a route that keeps the other wires (19,310, then 22,041
 violations, stopped); the whole top is being routed again on their placement. The top's figures
 in the table above stay those of `top-eco-3` and `signoff-top-4` until this build is signed
