@@ -600,3 +600,36 @@ reduced by ``convert FILE -resize 900x -colors 64``.
      -
      -
      - top-final-6.rst
+   * - top-final-6 (routed)
+     - 8e03869
+     - top (views of lane-rebuild-3)
+     - GDS: detailed routing 64 passes, 1 h 53 min at 14 threads, one M2 spacing to VSS left; routed clocks: crossings 88.1 and 131.3 ps, skew 129.7 and 137.7 ps, taps 80.2 ps at SS
+     -
+     -
+     -
+     - 0
+     - 1
+     -
+     - top-final-6.rst
+   * - signoff-top-5-partial
+     - 37c41f2
+     - top (top-final-6 before its ECO)
+     - sign-off of slack, clocks, electrical and routing only: SIGNOFF FAIL; routing passes, setup fails on scan_in[35] only, hold as left before the ECO, clear-net slew, TT clock-pin slew on 438 pins
+     - -40.4 (func SS)
+     -
+     - -82.1 (shift FF)
+     - 0
+     -
+     -
+     - top-final-6.rst
+   * - top-eco-4
+     - 37c41f2
+     - top (ECO stage of top-final-6)
+     - repair passes: 1,452 hold cells, setup to +9.6 ps; kept-wire route: DRT-1231 on two pins freed in one try, then 19,310 and 22,041 violations, stopped by hand; restarted as a whole route (TOP_ECO_ROUTE_WHOLE=1), running at the end of the record
+     -
+     -
+     -
+     -
+     -
+     -
+     - top-final-6.rst
