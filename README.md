@@ -215,7 +215,9 @@ Open (signoff/pending):
 - The top's own logic is three times the plan's estimate of 16,000 cells, most of it in
   training; without buffers and ties it stays under the 48,000 of the size check.
 - Repeated code that `duplicates` lists in the testbench (its wait loops, checked writes and
-  reset-held accesses are tasks now; declarations and per-run settings remain), the analog view generator
+  reset-held accesses are tasks now; declarations and per-run settings remain), the repeater
+  chain of the tree step's gate branches against the clock step's delay chain (seven lines of the
+  same shape, both stage inputs of every top stage), the analog view generator
   and the clock trunk script is not yet factored; the ECO stage's trim pass repeats two
   procedures of the clock step, which every stage of the top hashes.
 
