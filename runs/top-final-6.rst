@@ -180,6 +180,15 @@ capture-log reader's clk_q registers (up to 632.8 ps). The shared tap needs abou
 meet the lane taps, and the shared trees then about 50 ps less at their heads; a trunk whose
 shared branch is matched in cells rather than in wire would avoid both. Neither is done here.
 
+A session script summed the routed wire of each trunk net by layer from ``6_final.def``. The
+shared branch's long legs run on M5 (108.6, 108.5 and 94.1 um) and one on M7 (109.1 um), the
+lane paths' middle and branch legs mostly on M4 to M6. Weighted by the platform's layer
+resistances, every long trunk leg has at most the resistance of its M5 estimate (the lane path's
+middle leg 2,825 against 3,956 ohm), so resistance does not explain why the lane taps come late.
+The lane legs run over the lanes and the north strip among other wires, the shared legs in the
+west band: coupling capacitance, which the placement estimate leaves out, is the likely cause.
+It was not extracted net by net to confirm it.
+
 ECO repair passes
 -----------------
 
