@@ -249,3 +249,14 @@ What is not done in this build: the whole-top route of the ECO stage was still r
 this record was written (25,359 violations after its first pass), and the ECO'd top has no GDS,
 sign-off, flat timing or crossing report. The project's own reports named above are the only
 routed figures of top-final-6.
+
+Flat timing of the routed top before its ECO (``make -f flow/flow.mk flat-timing`` with the
+base layout's netlist and SPEF in place of the ECO'd top's, 2 threads): through the hierarchy
+at SS, clk_phy skew 101.7 ps, clk_h 129.7 and clk_q 137.7 ps (limit 100); at FF 91.2, 98.0 and
+119.3 ps. Insertion to the lane registers passes (clk_phy 506.5 to 553.7, clk_q 568.9 to 602.4
+ps at SS), as do the crossings from the top into the lanes (at most 80.9 ps) and inside them;
+the one crossing miss is the capture-log reader's 131.3 ps at SS and 112.4 at FF. Functional
+setup fails at SS on one path, ``scan_in[35]`` to the first flop of a lane 3 chain, by 122.5 ps
+in flat timing (-40.4 ps in sign-off, which times the lane by its view); that port's path is
+still the one the plan lists as open. Hold fails as the flow leaves it before the ECO (-77.1 ps
+at SS on 63 functional endpoints, -83.2 ps at FF on 1,630 in shift mode).
