@@ -625,7 +625,7 @@ reduced by ``convert FILE -resize 900x -colors 64``.
    * - top-eco-4
      - 37c41f2
      - top (ECO stage of top-final-6)
-     - repair passes: 1,452 hold cells, setup to +9.6 ps; kept-wire route: DRT-1231 on two pins freed in one try, then 19,310 and 22,041 violations, stopped by hand; restarted as a whole route (TOP_ECO_ROUTE_WHOLE=1), running at the end of the record
+     - repair passes: 1,452 hold cells, setup to +9.6 ps; kept-wire route: DRT-1231 on two pins freed in one try, then 19,310 and 22,041 violations, stopped by hand; restarted as a whole route (TOP_ECO_ROUTE_WHOLE=1): at 1 violation (the base route's M2 spacing beside a training gate's first delay stage) from its seventeenth pass, still running at the end of the record, no GDS
      -
      -
      -

@@ -245,10 +245,17 @@ slack,clocks,electrical,routing`` on top-final-6's ``6_final`` (beside the ECO's
 The run ended ``SIGNOFF FAIL lobsterpot_phy (not signed off): 1 passed; failed: slack; open:
 clocks, electrical`` with every other group left out, 52 min at 3 threads beside the routing.
 
-What is not done in this build: the whole-top route of the ECO stage was still running when
-this record was written (25,359 violations after its first pass), and the ECO'd top has no GDS,
-sign-off, flat timing or crossing report. The project's own reports named above are the only
-routed figures of top-final-6.
+What is not done in this build: the whole-top route of the ECO stage (started 03:33 at 12
+threads) was still running when this record was written, at 25,359, 6,166, 5,010, 709, 240,
+104, 55, 38, 33, 33, 23, 22, 22, 2, 2, 2 and then 1 violation from its seventeenth pass on, at
+2 h 10 min. The one left is the same as in the base route: metal spacing on M2 between
+``u_training/u_lane3/_05877_`` and VSS at (347.66, 136.63) um. That net joins the GCLK pin of
+the training gate ``u_training/u_lane3/_11253_`` (ICGx4) to the first stage of its delay chain,
+which the clock step places 1.24 um from the gate's origin, one filler site beside the gate's
+right edge, so the short M2 link runs against the rail. A chain whose first stage stands a few
+sites further off is the likely fix; it is not tried. After its last pass the routine takes that
+net's wires off and routes again. The ECO'd top has no GDS, sign-off, flat timing or crossing
+report from this build; the project's own reports named above are its only routed figures.
 
 Flat timing of the routed top before its ECO (``make -f flow/flow.mk flat-timing`` with the
 base layout's netlist and SPEF in place of the ECO'd top's, 2 threads): through the hierarchy
