@@ -94,7 +94,9 @@ routing) has routing passing, setup failing only on `scan_in[35]` (-40.4 ps), ho
 divider clear net's slew as the flow leaves them before the ECO, and clock-pin slew at TT of
 221.2 ps on 438 pins (38 of 40 clock items pass). The ECO's repair passes put
 1,452 hold cells in, too many for a route that keeps the other wires (19,310, then 22,041
-violations, stopped); the whole top is being routed again on their placement. The top's figures
+violations, stopped); the whole top routed again on their placement reached one violation (an
+M2 spacing beside a training gate's first delay stage, the same as in the base route) and had no
+GDS when this was written. The top's figures
 in the table above stay those of `top-eco-3` and `signoff-top-4` until this build is signed
 off; see `runs/top-final-6.rst`.
 The design is not signed off.
