@@ -141,6 +141,9 @@ proc insert_chain { head stages { with_blocks 0 } } {
   set count [expr { [dict exists $::balance_chains $base] ? [dict get $::balance_chains $base] : 0 }]
   dict set ::balance_chains $base [expr { $count + $stages }]
   lassign [$head getLocation] x y
+  # The first stage starts 1 um clear of the head: legalised one site from a clock gate, it left
+  # an M2 spacing error at the gate's output that no routing pass removed
+  set x [expr { $x + [[$head getMaster] getWidth] }]
   # The last stage drives what the head drove, so it copies a buffer head's cell: a leaf chain
   # ending in a weaker cell than the tree's leaf buffer left 264 clock pins over the slew limit
   set last_master $::balance_driver_master
@@ -152,7 +155,7 @@ proc insert_chain { head stages { with_blocks 0 } } {
     set index [expr { $count + $stage }]
     set master [expr { $stage == $stages ? $last_master : $::balance_stage_master }]
     set cell [odb::dbInst_create $block [$db findMaster $master] ${base}_delay$index]
-    $cell setLocation [expr { $x + round((1.0 + 0.6 * $stage) * $dbu) }] $y
+    $cell setLocation [expr { $x + round((0.4 + 0.6 * $stage) * $dbu) }] $y
     $cell setPlacementStatus PLACED
     [$cell findITerm A] connect $input
     set input [odb::dbNet_create $block ${base}_delay$index]
