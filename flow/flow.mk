@@ -423,27 +423,49 @@ top-scan-case: top-place
 	grep "FAIL  chain [0-9]* holds flops of former clock domains pclk and clk_h" \
 	  $(TOP_WORK)/cases/scan_check.log
 
-# Views of the routed top for chip integration, one session a corner. The top's configuration
-# names no typical libraries, so the typical session takes the platform's.
-.PHONY: top-abstract
-top-abstract: top-final
-	$(STAGE) $(TOP_STAMPS)/abstract $(TOP_RESULTS)/lobsterpot_phy_typical.lib \
-	  $(TOP_STAMPS)/final $(TOP_SDC) $(TOP_SCRIPTS) -- \
+# Views of the top for chip integration, one session a corner, from the layout that the top's
+# sign-off configuration names ([vars] layout). The top's configuration names no typical
+# libraries, so the typical session takes the platform's.
+signoff_layout = $(shell sed -n 's/^layout *= *"\([a-z0-9]*\)".*/\1/p' $(PROJECT_DIR)/signoff/$(1).toml)
+TOP_SIGNOFF_LAYOUT := $(call signoff_layout,lobsterpot_phy)
+LANE_SIGNOFF_LAYOUT := $(call signoff_layout,byte_lane)
+TOP_SIGNOFF_RESULTS = $(TOP_WORK)/results/asap7/lobsterpot_phy/$(TOP_SIGNOFF_LAYOUT)
+LANE_SIGNOFF_RESULTS = $(LANE_WORK)/results/asap7/byte_lane/$(LANE_SIGNOFF_LAYOUT)
+TOP_LAYOUT_TARGET = $(if $(filter eco,$(TOP_SIGNOFF_LAYOUT)),top-eco,top-final)
+TOP_LAYOUT_STAMP = $(TOP_STAMPS)/$(if $(filter eco,$(TOP_SIGNOFF_LAYOUT)),eco,final)
+LANE_VIEWS_TARGET = $(if $(filter eco,$(LANE_SIGNOFF_LAYOUT)),lane-eco-abstract,lane-final-abstract)
+
+.PHONY: top-abstract top-layout-known
+top-layout-known:
+	$(if $(filter base eco,$(TOP_SIGNOFF_LAYOUT)),,$(error signoff/lobsterpot_phy.toml names no layout base or eco))
+	$(if $(filter base eco,$(LANE_SIGNOFF_LAYOUT)),,$(error signoff/byte_lane.toml names no layout base or eco))
+
+top-abstract: top-layout-known $(TOP_LAYOUT_TARGET)
+	$(STAGE) $(TOP_STAMPS)/abstract_$(TOP_SIGNOFF_LAYOUT) $(TOP_SIGNOFF_RESULTS)/lobsterpot_phy_typical.lib \
+	  $(TOP_LAYOUT_STAMP) $(TOP_SDC) $(TOP_SCRIPTS) -- \
 	  $(MAKE) --no-print-directory -f $(PROJECT_DIR)/flow/flow.mk top-abstract-views
 
 .PHONY: top-abstract-views
 top-abstract-views:
-	$(TOP_MAKE) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/write_abstract.tcl \
+	$(TOP_MAKE) FLOW_VARIANT=$(TOP_SIGNOFF_LAYOUT) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/write_abstract.tcl \
 	  RUN_LOG_NAME_STEM=abstract_slow ABSTRACT_CORNER=slow ABSTRACT_SOURCE=6_final
-	$(TOP_MAKE) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/write_abstract.tcl \
+	$(TOP_MAKE) FLOW_VARIANT=$(TOP_SIGNOFF_LAYOUT) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/write_abstract.tcl \
 	  RUN_LOG_NAME_STEM=abstract_fast ABSTRACT_CORNER=fast ABSTRACT_SOURCE=6_final
-	$(TOP_MAKE) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/write_abstract.tcl \
+	$(TOP_MAKE) FLOW_VARIANT=$(TOP_SIGNOFF_LAYOUT) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/write_abstract.tcl \
 	  RUN_LOG_NAME_STEM=abstract_typical ABSTRACT_CORNER=typical ABSTRACT_SOURCE=6_final \
 	  TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES)'
 
+# Views of the routed lane without its ECO, for a lane signed off as base
+.PHONY: lane-final-abstract
+lane-final-abstract: lane-final
+	$(STAGE) $(LANE_STAMPS)/final_abstract $(LANE_RESULTS)/byte_lane_typical.lib \
+	  $(LANE_STAMPS)/final $(LANE_SDC) $(LANE_SCRIPTS) -- \
+	  $(MAKE) --no-print-directory -f $(PROJECT_DIR)/flow/flow.mk lane-abstract-views \
+	  LANE_ABSTRACT_SOURCE=6_final
+
 # Hand-off set in build/handoff with its manifest: both levels, the analog parts' views and the
-# ratio-crossing report. The lane goes out as its hold ECO, and each level's SPEF comes from its
-# sign-off run.
+# ratio-crossing report. Each level goes out as the layout that its sign-off configuration names,
+# with the SPEF of its sign-off run.
 HANDOFF ?= $(PROJECT_DIR)/build/handoff
 SIGNOFF_OUT ?= $(PROJECT_DIR)/build/signoff
 HANDOFF_LIB_CORNERS ?= slow fast typical
@@ -457,18 +479,18 @@ handoff_level = $(1)/$(1).gds=$(2)/6_final.gds $(1)/$(1).v=$(2)/6_final.v $(1)/$
   $(foreach corner,$(HANDOFF_LIB_CORNERS),$(1)/$(1)_$(corner).lib=$(2)/$(1)_$(corner).lib) \
   $(foreach corner,$(HANDOFF_SPEF_CORNERS),$(1)/$(1)_$(corner).spef=$(SIGNOFF_OUT)/$(1)/parasitics/$(corner).spef) \
   $(foreach mode,func shift,$(1)/$(1).$(mode).sdc=$(PROJECT_DIR)/constraints/$(1).$(mode).sdc)
-HANDOFF_FILES = $(call handoff_level,byte_lane,$(LANE_ECO_RESULTS)) \
-  $(call handoff_level,lobsterpot_phy,$(TOP_RESULTS)) \
+HANDOFF_FILES = $(call handoff_level,byte_lane,$(LANE_SIGNOFF_RESULTS)) \
+  $(call handoff_level,lobsterpot_phy,$(TOP_SIGNOFF_RESULTS)) \
   $(foreach part,$(HANDOFF_ANALOG_PARTS),analog/$(part).v=$(PROJECT_DIR)/views/verilog/$(part).v \
     $(foreach corner,ss ff,analog/$(part)_$(corner).lib=$(PROJECT_DIR)/views/liberty/$(part)_$(corner).lib)) \
   $(if $(filter yes,$(HANDOFF_CROSSINGS)),reports/crossing_report.log=$(HANDOFF_CROSSING_LOG))
 HANDOFF_MANIFEST = $(PROJECT_DIR)/scripts/handoff_manifest.py --handoff $(HANDOFF) \
-  --level byte_lane $(LANE_ECO_RESULTS) $(SIGNOFF_OUT)/byte_lane \
-  --level lobsterpot_phy $(TOP_RESULTS) $(SIGNOFF_OUT)/lobsterpot_phy \
+  --level byte_lane $(LANE_SIGNOFF_RESULTS) $(SIGNOFF_OUT)/byte_lane \
+  --level lobsterpot_phy $(TOP_SIGNOFF_RESULTS) $(SIGNOFF_OUT)/lobsterpot_phy \
   $(if $(filter yes,$(HANDOFF_CROSSINGS)),--crossings $(HANDOFF_CROSSING_LOG)) $(HANDOFF_FILES)
 
 .PHONY: handoff handoff-views
-handoff: top-abstract lane-eco-abstract
+handoff: top-abstract $(LANE_VIEWS_TARGET)
 	$(if $(filter yes,$(HANDOFF_CROSSINGS)),$(MAKE) --no-print-directory -f $(PROJECT_DIR)/flow/flow.mk crossing-report)
 	$(MAKE) --no-print-directory -f $(PROJECT_DIR)/flow/flow.mk handoff-views
 
