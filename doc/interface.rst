@@ -369,7 +369,8 @@ The capture FIFO and the strobe follow these rules.
   therefore give at least one rising edge after the edge that launches the last word. It may stop
   right after that edge.
 * The word must be in the FIFO by edge R, that is, its write pointer must have been seen in
-  clk_phy through the two-flop synchroniser. The controller trains RD_LAT so that it is.
+  clk_phy through the two-flop synchroniser, so its capturing strobe edge must come before clk_phy
+  edge R - 2. The controller trains RD_LAT so that it is.
 * At most ``FIFO_DEPTH`` words may be written and not yet read.
 * If the FIFO is empty at a scheduled read, the half is returned with valid 0 and the lane's
   sticky underrun flag (``LANE_ERR_N``) is set. The read pointer does not advance, so a word
@@ -415,7 +416,8 @@ Update, oscillator and initialization
 
 * ``dfi_osc_req_x`` is a one-cycle pulse every ``INTERVAL`` clk_q cycles while ``EN_x`` = 1 and
   ``INTERVAL`` is not 0. The count may return at any later time as a one-cycle
-  ``dfi_osc_valid_x`` with ``dfi_osc_count_x``. Counts are filtered only while ``EN_x`` = 1.
+  ``dfi_osc_valid_x`` with ``dfi_osc_count_x``. Counts are filtered only while ``EN_x`` = 1,
+  and ``TRK_FILT_x`` reads 0 while ``EN_x`` = 0.
 * For a step, ``dfi_phyupd_req_x`` rises with ``dfi_phyupd_type_x`` = 0 and stays high until the
   step has been applied. The block then waits for ``dfi_phyupd_ack_x`` to fall before it raises
   another request. While the acknowledge is high the controller must send no write data on the
@@ -440,7 +442,7 @@ valid only then. ``apb_paddr[1:0]`` is ignored.
      - ``apb_pslverr``
      - read data
    * - configuration register, read
-     - at once, from the pclk register file
+     - after one wait state, from the pclk register file
      - 0
      - register value
    * - configuration register, write, core out of reset
@@ -448,7 +450,7 @@ valid only then. ``apb_paddr[1:0]`` is ignored.
      - 0
      -
    * - configuration register, write, core in reset
-     - at once, copied when the core leaves reset
+     - after one wait state, copied when the core leaves reset
      - 0
      -
    * - core-side register, core out of reset
@@ -456,11 +458,11 @@ valid only then. ``apb_paddr[1:0]`` is ignored.
      - 0
      - register value
    * - core-side register, core in reset
-     - at once
+     - after one wait state
      - 1
      - 0
    * - unmapped address
-     - at once
+     - after one wait state
      - 1
      - 0
 
@@ -620,8 +622,8 @@ Side effects of accesses:
 * While ``TRAIN_BUSY`` is 1, every lane, inside ``LANE_MASK`` or not, sends and receives raw:
   no ECC, no DBI, no data copy, parity 0 on writes, and no error counting on reads. Lanes outside
   the mask must therefore carry no traffic during a run.
-* At full rate the lanes of a write run must stay within two phases of each other, and those of
-  a read run within one DFI cycle. A lane that needs a pattern half its queue does not hold sets
+* At full rate the lanes of a write run must stay at most two phases apart, and those of a read
+  run at most four phases (one DFI cycle) apart. A lane that needs a pattern half its queue does not hold sets
   its ``TRAIN_UNDERRUN`` bit, and that half is neither inserted nor compared, but still counts
   towards the end of the run.
 * ``CLEAR_LANE_STATUS`` clears ``LANE_ECC_N`` and ``LANE_ERR_N`` of all lanes. The clear lasts
@@ -655,7 +657,7 @@ that either order may be seen and the testbench must accept both.
      - outcome
    * - APB write to ``WR_DLY_N`` while tracking steps byte N
      - The copy clears ``TRK_OFFSET_N``. A step applied in the same clk_q cycle as the copy is
-       lost. A step in an earlier cycle is cleared with the rest of the offset, and a step in a
+       lost for byte N; the channel's other byte keeps it. A step in an earlier cycle is cleared with the rest of the offset, and a step in a
        later cycle adds to the cleared offset.
    * - ``CLEAR_TRACKING`` while tracking steps
      - As above. A step in the clear's cycle is lost, and an open handshake still completes.
@@ -689,7 +691,8 @@ that either order may be seen and the testbench must accept both.
      - The tx outputs (including ``tx_oe``) are 0 from the first clk_phy edge after ``rst_n``
        falls. A burst that was partly sent is not completed.
    * - ``rst_n`` during an APB access to a core-side register
-     - The access completes with ``apb_pslverr`` = 1 and read data 0.
+     - The access completes with ``apb_pslverr`` = 1 and read data 0 if the reset asserts
+       before ``apb_pready`` rises.
    * - ``rst_n`` during an APB configuration write
      - The write completes without error. The value stays in the register file and is copied
        when the core leaves reset.
@@ -705,7 +708,7 @@ that either order may be seen and the testbench must accept both.
    * - ``presetn`` during DFI traffic
      - Traffic goes on. The default configuration is copied in when ``presetn`` rises, so
        ``WR_DLY``, ``RD_LAT`` and ``CTRL`` return to their reset values under traffic, with the
-       hazards listed under side effects. ``TRK_OFFSET_N`` is kept.
+       hazards listed under side effects. ``TRK_OFFSET_N`` is kept unless the default copy changes ``TRK_BASE_x``.
    * - ``presetn`` during a training run
      - The run goes on with the configuration sampled at its start.
    * - ``clk_rst_n`` with ``rst_n``
@@ -730,7 +733,7 @@ that either order may be seen and the testbench must accept both.
        into force once its write path is empty, and every later word leaves with it. No word
        is split between two delays and no two words collide.
    * - Configuration write during ``rst_n``
-     - Completes at once without error. The last value written is copied when the core leaves
+     - Completes after one wait state without error. The last value written is copied when the core leaves
        reset and is in effect before ``dfi_init_complete`` rises.
    * - Two configuration writes in a row
      - Cannot overlap, because the first does not complete before its copy is acknowledged.

@@ -558,9 +558,9 @@ C1.
 One pattern source feeds all lanes through a queue of twelve halves per lane, kept in four
 banks of a front and two back registers, whose fronts always hold the lane's next four halves, so each phase of a DFI word takes
 its half through a 4:1 select. Read words are compared and logged one pair of phases per clk_h
-cycle. At full rate the lanes of a write run must stay within two phases of each other, and
-those of a read run within one DFI cycle. A lane that needs a half its queue does not
-hold skips that compare and sets its ``TRAIN_UNDERRUN`` bit.
+cycle. At full rate the lanes of a run must stay as close together as the interface
+specification allows (section "Registers", side effects of accesses). A lane that needs a half
+its queue does not hold skips that compare and sets its ``TRAIN_UNDERRUN`` bit.
 
 Tracking
 ~~~~~~~~
@@ -569,8 +569,10 @@ Per channel, with ``EN_x`` = 1 and ``INTERVAL`` not 0, the engine pulses ``dfi_o
 INTERVAL clk_q cycles. The command path outside reads the DRAM oscillator and returns the count
 on ``dfi_osc_valid_x`` and ``dfi_osc_count_x``. The filter keeps F = F + ((count - F) >>>
 FILTER_SHIFT) in 18-bit signed arithmetic, and the first count after enable or reset loads F.
-When F > BASE + THRESHOLD the channel's two bytes step their delay by -1 step, and when
-F < BASE - THRESHOLD by +1. After each step the internal BASE moves COUNTS_PER_STEP towards F. For example,
+F is compared with the band once after each count, when no handshake is open. When
+F > BASE + THRESHOLD the channel's two bytes step their delay by -1 step, and when
+F < BASE - THRESHOLD by +1. After each step the internal BASE moves COUNTS_PER_STEP in the
+direction that made the step: up after a step of -1, down after a step of +1. For example,
 with BASE 1000, THRESHOLD 20 and COUNTS_PER_STEP 8, F = 1025 gives one step of -1 and moves BASE
 to 1008, after which F is inside the band again. BASE is loaded from ``TRK_BASE_x`` after reset
 and whenever a configuration copy changes ``TRK_BASE_x``, and that load clears both offsets of
