@@ -98,7 +98,7 @@ for run in "${runs[@]}"; do
   last=$(grep -v '^- ' "$log" | tail -1 || true)
   if [ $status -ne 0 ] || grep -q 'BENCH FAIL' "$log" || [ "$last" != "BENCH PASS" ]; then
     echo "FAIL  $run (${seconds} s, exit $status)"
-    grep -E 'ERROR|BENCH FAIL' "$log" | head -5
+    { grep -E 'ERROR|BENCH FAIL' "$log" || true; } | head -5
     failed=1
   else
     echo "PASS  $run (${seconds} s)"
