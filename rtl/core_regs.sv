@@ -106,6 +106,8 @@ module core_regs (
   localparam logic [9:0] LOG_DATA = 10'h0C9;
 
   logic [3:0][12:0] wr_dly;
+  logic [15:0] trk_base_a;
+  logic [15:0] trk_base_b;
   logic [15:0] init_wait;
   logic handshake_rst_n;
   logic req_seen;
@@ -229,8 +231,8 @@ module core_regs (
       cfg_trk_enable <= 2'd0;
       cfg_trk_filter_shift <= 4'd0;
       cfg_trk_interval <= 16'd0;
-      cfg_trk_base_a <= 16'd0;
-      cfg_trk_base_b <= 16'd0;
+      trk_base_a <= 16'd0;
+      trk_base_b <= 16'd0;
       cfg_trk_threshold <= 16'd0;
       cfg_trk_counts_per_step <= 16'd0;
     end else if (copy_request) begin
@@ -248,25 +250,29 @@ module core_regs (
       cfg_trk_enable <= apb_trk_enable;
       cfg_trk_filter_shift <= apb_trk_filter_shift;
       cfg_trk_interval <= apb_trk_interval;
-      cfg_trk_base_a <= apb_trk_base_a;
-      cfg_trk_base_b <= apb_trk_base_b;
+      trk_base_a <= apb_trk_base_a;
+      trk_base_b <= apb_trk_base_b;
       cfg_trk_threshold <= apb_trk_threshold;
       cfg_trk_counts_per_step <= apb_trk_counts_per_step;
     end
   end
 
+  // Copy into tracking
+  // We hand tracking the copy strobe and the incoming baselines in the copy cycle itself, so
+  // the offset clear and the BASE reload land on the same edge as the new WR_DLY.
+  assign trk_load = copy_request;
+  assign trk_offset_clear = copy_request ? hs_wr_dly_written : 4'd0;
+  assign cfg_trk_base_a = copy_request ? apb_trk_base_a : trk_base_a;
+  assign cfg_trk_base_b = copy_request ? apb_trk_base_b : trk_base_b;
+
   // Pulses to tracking, training and the lanes
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      trk_load <= 1'b0;
-      trk_offset_clear <= 4'd0;
       trk_clear <= 1'b0;
       cmd_train_start <= 1'b0;
       cmd_clear_mismatch <= 1'b0;
       cfg_sts_clear <= 1'b0;
     end else begin
-      trk_load <= copy_request;
-      trk_offset_clear <= copy_request ? hs_wr_dly_written : 4'd0;
       trk_clear <= write_request && hs_address == COMMAND && hs_wdata[3];
       cmd_train_start <= write_request && hs_address == COMMAND && hs_wdata[0];
       cmd_clear_mismatch <= write_request && hs_address == COMMAND && hs_wdata[2];
