@@ -36,6 +36,8 @@ module tracking_engine (
     REQUEST,
     DRAIN,
     STEP,
+    CORE_DELAY,
+    LANE_DELAY,
     RELEASE
   } update_state_t;
 
@@ -164,7 +166,18 @@ module tracking_engine (
             end
           end
 
+          // The stepped delay passes the core_regs and dfi_pipe registers before the lanes can
+          // take it. We drop the request on the edge the lanes see it, so the acknowledge falls
+          // no earlier than the edge at which the empty write paths load the new delay.
           STEP: begin
+            state <= CORE_DELAY;
+          end
+
+          CORE_DELAY: begin
+            state <= LANE_DELAY;
+          end
+
+          LANE_DELAY: begin
             dfi_phyupd_req[channel] <= 1'b0;
             state <= RELEASE;
           end
