@@ -127,20 +127,24 @@ module tracking_engine (
     end
 
     // Update handshake
+    // Clearing EN_x only stops new requests. A request already raised runs to the end of its
+    // handshake, because DFI does not let the PHY withdraw it.
     always_ff @(posedge clk) begin
-      if (!rst_n || !cfg_enable[channel]) begin
+      if (!rst_n) begin
         state <= IDLE;
         sample_pending <= 1'b0;
         direction_down <= 1'b0;
         dfi_phyupd_req[channel] <= 1'b0;
       end else begin
-        if (dfi_osc_valid[channel]) begin
+        if (!cfg_enable[channel]) begin
+          sample_pending <= 1'b0;
+        end else if (dfi_osc_valid[channel]) begin
           sample_pending <= 1'b1;
         end
 
         case (state)
           IDLE: begin
-            if (sample_pending && have_sample && !dfi_osc_valid[channel]) begin
+            if (cfg_enable[channel] && sample_pending && have_sample && !dfi_osc_valid[channel]) begin
               sample_pending <= 1'b0;
               if ($signed(filter) > $signed(upper_bound)) begin
                 direction_down <= 1'b1;
