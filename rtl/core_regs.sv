@@ -112,6 +112,7 @@ module core_regs (
   logic handshake_rst_n;
   logic req_seen;
   logic log_wait;
+  logic log_answer;
   logic request;
   logic copy_request;
   logic write_request;
@@ -147,18 +148,22 @@ module core_regs (
   assign pattern_write = write_request && hs_address == PAT_DATA_LAST;
   assign pattern_blocked = pattern_write && train_busy;
 
-  // A capture-log read holds the acknowledge until training returns the word.
+  // A capture-log read holds the acknowledge until training returns the word. A read abandoned
+  // by presetn may still complete in the cycle in which training is handed the next one, so we
+  // ignore log_read_done in that cycle.
+  assign log_answer = log_wait && log_read_done && !log_read;
+
   always_ff @(posedge clk) begin
     if (!handshake_rst_n) begin
       hs_ack <= 1'b0;
       log_wait <= 1'b0;
     end else begin
-      if ((request && !log_start) || (log_wait && log_read_done)) begin
+      if ((request && !log_start) || log_answer) begin
         hs_ack <= req_seen;
       end
       if (log_start) begin
         log_wait <= 1'b1;
-      end else if (log_read_done) begin
+      end else if (log_answer) begin
         log_wait <= 1'b0;
       end
     end
@@ -314,7 +319,7 @@ module core_regs (
       if (log_start) begin
         log_sel <= hs_wdata[9:0];
       end
-      if (log_wait && log_read_done) begin
+      if (log_answer) begin
         log_data <= log_read_data;
       end
     end

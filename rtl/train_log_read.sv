@@ -20,28 +20,35 @@ module train_log_read (
 );
 
   logic pending;
+  logic restart;
   logic [1:0] selected;
   logic captured;
   logic capture;
 
   // Request and completion
+  // A new read replaces one still pending, since presetn can abandon the APB side of a read
+  // while training keeps it. We drop the request for one clk_q cycle first so the lane clears
+  // its hold and lets any read it already issued pass, and nothing is captured meanwhile.
   always_ff @(posedge clk_q) begin
     if (!rst_q_n) begin
       pending <= 1'b0;
+      restart <= 1'b0;
       selected <= '0;
       request <= '0;
       request_address <= '0;
       log_read_done <= 1'b0;
     end else begin
       log_read_done <= 1'b0;
-      if (!pending) begin
-        if (log_read) begin
-          pending <= 1'b1;
-          selected <= log_lane;
-          request <= 4'b0001 << log_lane;
-          request_address <= log_addr;
-        end
-      end else if (captured) begin
+      restart <= 1'b0;
+      if (log_read) begin
+        pending <= 1'b1;
+        restart <= pending;
+        selected <= log_lane;
+        request <= pending ? 4'b0000 : 4'b0001 << log_lane;
+        request_address <= log_addr;
+      end else if (restart) begin
+        request <= 4'b0001 << selected;
+      end else if (pending && captured) begin
         pending <= 1'b0;
         request <= '0;
         log_read_done <= 1'b1;
@@ -51,10 +58,10 @@ module train_log_read (
 
   // Word capture. The data register has no reset so that it can take a clock gate. The core
   // registers copy it only on log_read_done.
-  assign capture = pending && issued[selected] && !captured;
+  assign capture = pending && !restart && issued[selected] && !captured;
 
   always_ff @(posedge clk_h) begin
-    if (!rst_h_n || !pending) begin
+    if (!rst_h_n || !pending || restart) begin
       captured <= 1'b0;
     end else if (capture) begin
       captured <= 1'b1;
