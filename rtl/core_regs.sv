@@ -176,6 +176,10 @@ module core_regs (
     end
   end
 
+  // Answer held for the pclk side
+  assert property (@(posedge clk) disable iff (!rst_n)
+    $past(request) || (hs_rdata == $past(hs_rdata) && hs_error == $past(hs_error)));
+
   // Read data
   assign status = {18'd0, trk_phyupd_active, lane_wr_busy, train_underrun, 1'b0, train_done, train_busy,
                    dfi_init_complete};
