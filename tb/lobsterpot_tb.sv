@@ -337,6 +337,8 @@ module lobsterpot_tb;
   int ack_count [2];
   int ack_delay [2];
   longint resume_edge [2];
+  int resume_gap [2];
+  string update_note [2];
   int step_queue [2][$];
   bit req_previous [2];
   int handshakes [2];
@@ -375,6 +377,7 @@ module lobsterpot_tb;
   logic [31:0] request_data;
   logic [31:0] result_data;
   bit result_error;
+  bit result_abandoned;
   int result_waits;
   int apb_phase;
 
@@ -1151,7 +1154,7 @@ module lobsterpot_tb;
         trim_history(lane, c);
       end
       if (carried != 0 && tx_dly[lane] !== steps) begin
-        fail($sformatf("lane %0d tx_dly %0d at edge %0d, the word carries delay-line code %0d", lane, tx_dly[lane], c, steps));
+        fail($sformatf("lane %0d tx_dly %0d at edge %0d, the word carries delay-line code %0d%s", lane, tx_dly[lane], c, steps, tx_note[lane]));
       end
       if (carried != 0) begin
         write_beats_checked += $countones(carried);
@@ -1250,7 +1253,7 @@ module lobsterpot_tb;
         end
       end
       if (req !== 1'b1 && req_previous[channel] && !ack_drive[channel]) begin
-        fail($sformatf("channel %0d update request dropped before it was acknowledged", channel));
+        fail($sformatf("channel %0d update request dropped before it was acknowledged%s", channel, update_note[channel]));
       end
 
       // A step waits until neither byte of the channel holds a half in its write path, so by
@@ -1272,8 +1275,14 @@ module lobsterpot_tb;
         end
       end else if (req !== 1'b1 && ack_drive[channel]) begin
         apply_step(channel);
+        for (int lane = 2 * channel; lane < 2 * channel + 2; lane++) begin
+          if (!delay_window[lane]) begin
+            delay_seen[lane] = effective_delay(lane);
+            wr_delay[lane].settle(delay_seen[lane]);
+          end
+        end
         ack_drive[channel] = 0;
-        resume_edge[channel] = x + 12;
+        resume_edge[channel] = x + resume_gap[channel];
       end
       next_ack[channel] = ack_drive[channel];
 
@@ -2433,6 +2442,79 @@ module lobsterpot_tb;
       push_traffic(4'hF, 8, 40, 60);
       quiesce();
       data_style = 1;
+
+      delay_write_over_offset();
+    endtask
+
+    // WR_DLY_3 written while byte 3 carries a tracking offset of +4 and its path is empty
+    task automatic delay_write_over_offset();
+      logic [4:0] old_code;
+      logic [4:0] new_code;
+      logic [4:0] previous;
+      bit written;
+      int after;
+
+      // Channel b steps four times from 0xFA0
+      cfg_write(ADDR_TRK_BASE_A, 30000);
+      cfg_write(ADDR_TRK_BASE_B, 30000);
+      cfg_write(ADDR_TRK_LIMIT, 1 << 16);
+      for (int lane = 0; lane < 4; lane++) begin
+        cfg_write(ADDR_WR_DLY + 4 * lane, 32'hFA0);
+      end
+      for (int channel = 0; channel < 2; channel++) begin
+        osc_interval[channel] = 3;
+        osc_last_request[channel] = NONE;
+        ack_delay[channel] = 0;
+      end
+
+      // Counts are given only once the shadow has EN set, since the first request can come
+      // before the TRK_CFG write completes
+      cfg_write(ADDR_TRK_CFG, (3 << 16) | 32'h3);
+      osc_answers[1] = '{20000, 20000, 20000, 20000};
+      wait_tracking_idle("steps of channel b up to +4");
+      expect_offsets('{0, 0, 4, 4}, "before WR_DLY_3 is written");
+      old_code = 5'(effective_delay(3));
+      if (tx_dly[3] !== old_code) begin
+        fail($sformatf("lane 3 tx_dly %0d with WR_DLY_3 0xFA0 and TRK_OFFSET_3 +4, expected %0d", tx_dly[3], old_code));
+      end
+
+      // The copy clears the offset as it lands, so no clk_q cycle may show the new WR_DLY with
+      // the old offset on top
+      new_code = 5'(clamp_delay(32'h9D9));
+      previous = old_code;
+      written = 0;
+      after = 0;
+      fork
+        begin
+          cfg_write(ADDR_WR_DLY + 12, 32'h9D9);
+          written = 1;
+        end
+        while (after < 8) begin
+          @(posedge clk_phy);
+          #(0.25 * period_ns * 1ns);
+          if (edge_now() % 4 != 0) begin
+            continue;
+          end
+          if (tx_dly[3] !== old_code && tx_dly[3] !== new_code) begin
+            fail($sformatf("lane 3 tx_dly %0d at clk_q edge %0d while WR_DLY_3 0x9D9 lands over TRK_OFFSET_3 +4: expected %0d (0xFA0 + 4) until the copy, then %0d (0x9D9 with the offset cleared)", tx_dly[3], edge_now(), old_code, new_code));
+          end else if (tx_dly[3] === old_code && previous === new_code) begin
+            fail($sformatf("lane 3 tx_dly went back to %0d at clk_q edge %0d after it had shown the code of WR_DLY_3 0x9D9", old_code, edge_now()));
+          end
+          previous = tx_dly[3];
+          if (written) begin
+            after++;
+          end
+        end
+      join
+      if (previous !== new_code) begin
+        fail($sformatf("lane 3 tx_dly %0d eight DFI cycles after WR_DLY_3 0x9D9 was written with the path empty, expected %0d", previous, new_code));
+      end
+      check_offsets();
+
+      // Both bytes of channel b write with their delays
+      stop_tracking();
+      push_full(4'hF, 6, 1, 1);
+      quiesce();
     endtask
 
     // A burst in every other DFI cycle at a random slot, reads in between
@@ -2488,11 +2570,11 @@ module lobsterpot_tb;
       end
     endtask
 
-    task automatic check_log(int lane, int address);
+    task automatic check_log(int lane, int address, string when = "");
       bit error;
       core_write(ADDR_LOG_SEL, {22'b0, 2'(lane), 8'(address)});
       for (int w = 0; w < 4; w++) begin
-        reg_expect(ADDR_LOG_DATA + 4 * w, log_model[lane][address][32*w +: 32], $sformatf("LOG_DATA_%0d of lane %0d word %0d", w, lane, address));
+        reg_expect(ADDR_LOG_DATA + 4 * w, log_model[lane][address][32*w +: 32], $sformatf("LOG_DATA_%0d of lane %0d word %0d%s", w, lane, address, when));
       end
     endtask
 
@@ -2994,6 +3076,97 @@ module lobsterpot_tb;
       stop_tracking();
       push_full(4'hF, 6, 1, 1);
       quiesce();
+
+      writes_resume_after_update();
+      enable_cleared_under_request();
+    endtask
+
+    // Full-rate writes whenever the acknowledge is low, a count one clk_q cycle after each
+    // request, and a controller that drops the acknowledge and writes again at the first clk_q
+    // edge after it sees the request fall
+    task automatic writes_resume_after_update();
+      int first_handshake [2];
+      int expected [4];
+      int guard;
+      cfg_write(ADDR_TRK_BASE_A, 1000);
+      cfg_write(ADDR_TRK_BASE_B, 1000);
+      cfg_write(ADDR_TRK_LIMIT, (1 << 16) | 2);
+      cfg_write(ADDR_WR_DLY, 32'h106);
+      wait_dfi(4);
+      expected = trk_offset;
+      osc_delay = 0;
+      for (int channel = 0; channel < 2; channel++) begin
+        osc_interval[channel] = 8;
+        osc_last_request[channel] = NONE;
+        ack_delay[channel] = 0;
+        resume_gap[channel] = 4;
+        first_handshake[channel] = handshakes[channel];
+      end
+      for (int lane = 0; lane < 4; lane++) begin
+        tx_note[lane] = " (writes resumed at the first clk_q edge with the acknowledge low)";
+      end
+      push_full(4'hF, 40, 1, 1);
+      cfg_write(ADDR_TRK_CFG, (8 << 16) | 32'h3);
+      for (int channel = 0; channel < 2; channel++) begin
+        osc_answers[channel] = '{1200, 1200, 1200};
+      end
+      guard = 0;
+      while (still_waiting(TRACKING_BUSY) && guard < 400) begin
+        if (plan[0].size() < 8 || plan[2].size() < 8) begin
+          push_full(4'hF, 8, 1, 1);
+        end
+        wait_dfi(1);
+        guard++;
+      end
+      if (guard >= 400) begin
+        fail("tracking steps under full-rate writes did not finish");
+      end
+      stop_tracking();
+      quiesce();
+      for (int lane = 0; lane < 4; lane++) begin
+        tx_note[lane] = "";
+        expected[lane] -= 3;
+      end
+      expect_offsets(expected, "after three steps under full-rate writes");
+      for (int channel = 0; channel < 2; channel++) begin
+        if (handshakes[channel] - first_handshake[channel] != 3) begin
+          fail($sformatf("channel %0d took %0d steps under full-rate writes, expected 3", channel, handshakes[channel] - first_handshake[channel]));
+        end
+        resume_gap[channel] = 12;
+      end
+      osc_delay = 3;
+    endtask
+
+    // TRK_CFG cleared while a step waits 400 clk_q cycles for its acknowledge
+    task automatic enable_cleared_under_request();
+      int first_handshake;
+      int expected [4];
+      cfg_write(ADDR_TRK_BASE_A, 30000);
+      cfg_write(ADDR_TRK_BASE_B, 30000);
+      cfg_write(ADDR_TRK_LIMIT, 1 << 16);
+      expected = trk_offset;
+      for (int channel = 0; channel < 2; channel++) begin
+        osc_interval[channel] = 2;
+        osc_last_request[channel] = NONE;
+      end
+      ack_delay[0] = 400;
+      first_handshake = handshakes[0];
+      cfg_write(ADDR_TRK_CFG, (2 << 16) | 32'h3);
+      osc_answers[0] = '{1000};
+      wait_dfi_while(NO_UPDATE_REQUEST_A, 200, "channel a raised no update request for a count far below TRK_BASE_A");
+      update_note[0] = " (TRK_CFG cleared EN_A while the request waited; it must stay high until the step has been applied)";
+      cfg_write(ADDR_TRK_CFG, 32'h0);
+      wait_tracking_idle("the step whose request outlived EN_A");
+      update_note[0] = "";
+      ack_delay[0] = 0;
+      expected[0]++;
+      expected[1]++;
+      expect_offsets(expected, "after the step whose request outlived EN_A");
+      if (handshakes[0] - first_handshake != 1) begin
+        fail($sformatf("channel a took %0d steps around clearing EN_A, expected 1", handshakes[0] - first_handshake));
+      end
+      push_full(4'hF, 6, 1, 1);
+      quiesce();
     endtask
 
     task automatic test_reset_core();
@@ -3300,6 +3473,38 @@ module lobsterpot_tb;
         quiesce();
       end
       check_lane_status();
+
+      log_read_across_presetn();
+    endtask
+
+    // presetn while a LOG_SEL write waits behind a full-rate read run over the whole log. The
+    // bench drops that transfer with the bus, and the LOG_SEL written after the reset must
+    // return its own word and not the abandoned one.
+    task automatic log_read_across_presetn();
+      fork
+        training_run(0, 1, 4'hF, 255, $urandom, 1);
+        begin
+          bit error;
+          wait (train_read_active);
+          wait_dfi(12);
+          fork
+            begin
+              apb_write(ADDR_LOG_SEL, {22'b0, 2'd2, 8'd3}, error);
+              if (!result_abandoned) begin
+                note("LOG_SEL of lane 2 word 3 completed before presetn fell");
+              end
+            end
+            begin
+              wait_edges(50);
+              move_presetn(1'b0);
+              wait_edges(30);
+              move_presetn(1'b1);
+              shadow_defaults();
+            end
+          join
+          check_log(0, 2, " after presetn abandoned a LOG_SEL of lane 2 word 3");
+        end
+      join
     endtask
 
     task automatic test_strobe();
@@ -3546,6 +3751,8 @@ module lobsterpot_tb;
         osc_interval[channel] = 0;
         ack_delay[channel] = 0;
         resume_edge[channel] = 0;
+        resume_gap[channel] = 12;
+        update_note[channel] = "";
         handshakes[channel] = 0;
       end
       osc_delay = 3;
@@ -3761,6 +3968,18 @@ module lobsterpot_tb;
   always @(posedge pclk) begin : apb_agent
     #1ns;
     presetn = presetn_request;
+
+    // presetn drops a transfer under way with the bus
+    if (presetn !== 1'b1 && (apb_phase == 1 || apb_phase == 2)) begin
+      apb_psel = 0;
+      apb_penable = 0;
+      apb_pwrite = 0;
+      result_data = '0;
+      result_error = 1;
+      result_abandoned = 1;
+      apb_served++;
+      apb_phase = 0;
+    end
     if (apb_phase == 3) begin
       apb_psel = 0;
       apb_penable = 0;
@@ -3789,6 +4008,7 @@ module lobsterpot_tb;
       if (apb_pready === 1'b1 || result_waits > 400) begin
         result_data = apb_prdata;
         result_error = (apb_pslverr === 1'b1);
+        result_abandoned = 0;
         apb_phase = 3;
       end
     end

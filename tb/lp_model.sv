@@ -287,6 +287,16 @@ package lp_model;
       return in_force;
     endfunction
 
+    // A tracking step lands only with both bytes' write paths empty, so the next word takes
+    // its delay for certain
+    function void settle(int value);
+      in_force = value;
+      pending = 0;
+      unsure = 0;
+      change_edge = EDGE_NONE;
+      landed_edge = EDGE_NONE;
+    endfunction
+
     // A half of this lane is in the output registers until tx_edge
     function void occupy(longint tx_edge);
       if (tx_edge > last_edge) begin
