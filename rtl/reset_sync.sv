@@ -22,8 +22,8 @@ module reset_sync (
 
   // Both stages are 0 at the first clock edge after the reset input falls, and stay 0 while it
   // stays low, so that every release passes through both stages
-  assert property (@(posedge clk) $fell(async_rst_n) |-> !stage1 && !stage2);
-  assert property (@(posedge clk) !async_rst_n && !$fell(async_rst_n) && $past(!stage1 && !stage2)
-                   |-> !stage1 && !stage2);
+  assert property (@(posedge clk) !$fell(async_rst_n) || (!stage1 && !stage2));
+  assert property (@(posedge clk) async_rst_n || $fell(async_rst_n) || !$past(!stage1 && !stage2)
+                   || (!stage1 && !stage2));
 
 endmodule
