@@ -419,7 +419,8 @@ Update, oscillator and initialization
   ``dfi_osc_valid_x`` with ``dfi_osc_count_x``. Counts are filtered only while ``EN_x`` = 1,
   and ``TRK_FILT_x`` reads 0 while ``EN_x`` = 0.
 * For a step, ``dfi_phyupd_req_x`` rises with ``dfi_phyupd_type_x`` = 0 and stays high until the
-  step has been applied. The block then waits for ``dfi_phyupd_ack_x`` to fall before it raises
+  step has been applied and its delay has reached the lanes. Clearing ``EN_x`` does not withdraw
+  a request that has been raised. The block then waits for ``dfi_phyupd_ack_x`` to fall before it raises
   another request. While the acknowledge is high the controller must send no write data on the
   channel's lanes, as DFI requires. Reads are not affected by a step.
 * ``dfi_init_complete`` is 0 from reset until start-up ends (see the plan). While it is 0 the DFI
@@ -670,8 +671,8 @@ that either order may be seen and the testbench must accept both.
        ``PAT_ADDR`` and ``PAT_DATA_0`` to ``PAT_DATA_2`` are accepted.
    * - ``dfi_phyupd`` handshake against DFI traffic
      - Write halves already in flight leave with their old delay, and the step waits until both
-       bytes' ``sts_wr_busy`` is 0. Write data sent after the acknowledge falls leaves with the
-       new delay. Reads continue unaffected. If the controller keeps sending writes while the
+       bytes' ``sts_wr_busy`` is 0. Write data sampled from the first clk_q edge at which the
+       acknowledge is low leaves with the new delay. Reads continue unaffected. If the controller keeps sending writes while the
        acknowledge is high, the step waits for as long as the bytes stay busy.
    * - Oscillator counts against requests
      - Each count is filtered when it arrives, whatever request it answers. Which count a

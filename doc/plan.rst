@@ -580,7 +580,10 @@ the channel. Other configuration writes leave BASE alone, so they never repeat a
 
 A step raises ``dfi_phyupd_req_x`` (type 0), waits for the acknowledge, then waits until
 ``sts_wr_busy`` of both bytes is 0, adds the step to both ``TRK_OFFSET`` registers in one clk_q
-cycle, drops the request and waits for the acknowledge to fall. A step that comes due during an
+cycle, and holds the request for two more clk_q cycles while the new delay passes the core and
+DFI registers to the lanes. It then drops the request and waits for the acknowledge to fall, so
+a controller that answers at once sends its next write data into an empty path that already has
+the new delay. Clearing ``EN_x`` stops new requests, but an open handshake runs to its end. A step that comes due during an
 open handshake waits for it, and one handshake carries at most one step.
 
 Clocking
