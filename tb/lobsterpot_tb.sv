@@ -3079,6 +3079,50 @@ module lobsterpot_tb;
 
       writes_resume_after_update();
       enable_cleared_under_request();
+      clear_on_baseline();
+    endtask
+
+    // Channel b alone, counts on or near a baseline of 1000 with a band of 4
+    task automatic clear_on_baseline();
+      int first_handshake;
+      int expected [4];
+      cfg_write(ADDR_TRK_BASE_A, 1000);
+      cfg_write(ADDR_TRK_BASE_B, 1000);
+      cfg_write(ADDR_TRK_LIMIT, (8 << 16) | 4);
+      expected = '{0, 0, 0, 0};
+      expect_offsets(expected, "after baselines of 1000");
+      for (int channel = 0; channel < 2; channel++) begin
+        osc_interval[channel] = 16;
+        osc_last_request[channel] = NONE;
+        ack_delay[channel] = 0;
+      end
+      first_handshake = handshakes[1];
+      cfg_write(ADDR_TRK_CFG, (16 << 16) | 32'h2);
+
+      // One step moves BASE to 1008
+      osc_answers[1] = '{1010, 1007};
+      wait_tracking_idle("counts around TRK_BASE_B");
+      expected[2] = -1;
+      expected[3] = -1;
+      expect_offsets(expected, "after one step of channel b");
+
+      // Same TRK_BASE_B again: a reload to 1000 would step on 1007
+      cfg_write(ADDR_TRK_BASE_B, 1000);
+      expect_offsets(expected, "after TRK_BASE_B was written with its own value");
+      osc_answers[1] = '{1007};
+      wait_tracking_idle("a count after TRK_BASE_B was rewritten");
+
+      // After the clear, counts on the programmed baseline must not step
+      clear_tracking();
+      expected = '{0, 0, 0, 0};
+      expect_offsets(expected, "right after CLEAR_TRACKING on channel b");
+      osc_answers[1] = '{1000, 1002, 998, 1000};
+      wait_tracking_idle("counts on TRK_BASE_B after CLEAR_TRACKING");
+      expect_offsets(expected, "after counts on TRK_BASE_B following CLEAR_TRACKING");
+      if (handshakes[1] - first_handshake != 1) begin
+        fail($sformatf("channel b took %0d steps for counts around TRK_BASE_B and CLEAR_TRACKING, expected 1", handshakes[1] - first_handshake));
+      end
+      stop_tracking();
     endtask
 
     // Full-rate writes whenever the acknowledge is low, a count one clk_q cycle after each
