@@ -609,7 +609,10 @@ set ::trunk_buffers [dict keys $buffers]
 # leaf to its last, with its mean 50 ps after the lanes' clk_q registers, and no chain makes a
 # tree earlier. A divider gate with more than 400 registers drives them through parts of at most
 # 250, split by position, each on a buffer beside the gate and given a tree of its own. The
-# registers are halved, across x or y, until each part is small enough: parts cut in vertical
+# registers are halved, across x or y, until each part has at most 250 registers within a box of
+# 120 um half-perimeter (or 16 registers at most). A part of 217 registers that ran from the
+# capture-log reader at the south edge to the north strip (248 um) put the reader's clk_q
+# registers 200 ps after the shared tree's first ones. Parts cut in vertical
 # slices alone each spanned the die's height (the shared clk_q gate's
 # easternmost slice had its tree's root at the south edge and its leaves in the north strip, 200
 # ps from part buffer to register at SS; tree-stage trial on the slow corner alone,
@@ -620,9 +623,9 @@ proc half_perimeter { registers } {
   return [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
                  + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
 }
-proc bisect_parts { registers limit } {
+proc bisect_parts { registers limit span } {
   set count [llength $registers]
-  if { $count <= $limit } {
+  if { $count <= $limit && ($count <= 16 || [half_perimeter $registers] <= $span) } {
     return [list $registers]
   }
   # The cut, across x or across y, between a fifth and four fifths of the registers, whose
@@ -642,7 +645,7 @@ proc bisect_parts { registers limit } {
     }
   }
   lassign $best cost low high
-  return [concat [bisect_parts $low $limit] [bisect_parts $high $limit]]
+  return [concat [bisect_parts $low $limit $span] [bisect_parts $high $limit $span]]
 }
 set ::trunk_parts {}
 set part_master [$db findMaster BUFx12f_ASAP7_75t_SL]
@@ -666,7 +669,7 @@ dict for {group instances} $members {
     if { [llength $registers] <= 400 } {
       continue
     }
-    set parts [bisect_parts $registers 250]
+    set parts [bisect_parts $registers 250 120]
     set count [llength $parts]
     set base [$net getName]
     lassign [$gate getLocation] gate_x gate_y
