@@ -633,3 +633,47 @@ reduced by ``convert FILE -resize 900x -colors 64``.
      -
      -
      - top-final-6.rst
+   * - bench-2
+     - 35bcce1, then f6a6e12 to b0ac9d9
+     - lobsterpot_phy
+     - RTL simulation: four new checks fail on the old RTL (8 of 12 runs pass) and pass on the repaired RTL (12 of 12)
+     -
+     -
+     -
+     -
+     -
+     -
+     - bench-2.rst
+   * - lane-rebuild-4
+     - 35bcce1
+     - byte_lane
+     - GDS with its hold ECO on a new machine, pass for pass as lane-rebuild-3 (66 min at 8 threads)
+     - +29.7 (SS)
+     - 0
+     - +5.4 (func FF)
+     - 0
+     - 0
+     -
+     - lane-rebuild-4.rst
+   * - signoff-lane-8
+     - lane-rebuild-4
+     - byte_lane
+     - whole sign-off: SIGNOFF PASS, 27 checks, figures equal to signoff-lane-7
+     - +29.7 (SS)
+     - 0
+     - +5.4 (func FF)
+     -
+     - 0
+     -
+     - lane-rebuild-4.rst
+   * - mutants-3
+     - cafa002 (lane), 3ecc737 (top)
+     - both
+     - mutation check: lane 27 of 30 and 19 of 20 control, top 30 of 30 and 17 of 20 control; six survivors listed
+     -
+     -
+     -
+     -
+     -
+     -
+     - mutants-3.rst

@@ -33,14 +33,15 @@ position 59252).
 Survivors
 ---------
 
-None of these changes what the ports show, as the specification defines them.
+Lane 1 and top 101 are defects that zero-delay simulation at the ports cannot show; the others
+change nothing that the ports show as the specification defines them.
 
 - Lane 1, ``reset_sync.sv`` line 11 (the clk_q synchroniser's first stage never reset): the
-  lane's clk_q and clk_phy domains leave each reset one clk_q edge early. In that cycle every
-  lane input still holds the top's reset values, so the lane idles and its slot counter and
-  phase toggle start a cycle sooner. The interface defines port timing only from the first
-  clk_q edge after ``dfi_init_complete`` rises (design plan, "Resets and start-up", steps 4 to
-  7; interface, "Update, oscillator and initialization").
+  first stage stays 1 through the reset, so when the reset is released with the clocks running
+  the second stage takes the asynchronous release at the first clk_q edge. The lane's clk_q
+  reset, and the clk_phy reset behind it, then leave through a single flop with no synchroniser,
+  which in silicon can go metastable, and one clk_q edge early. In that cycle every lane input
+  still holds the top's reset values, so in simulation the lane only idles a cycle sooner.
 - Lane 8, ``phase_track.sv`` line 22 (the toggle stuck at 1): every core reset clears the
   toggle, so its first rise sets both phases as before, and clk_h and clk_q stay locked to
   clk_phy until the next core reset (design plan, "Clocking"). Only test mode would tell them
@@ -59,10 +60,13 @@ None of these changes what the ports show, as the specification defines them.
   read again at the same address until the request drops. A read changes no SRAM word and only
   the first is captured, so ``LOG_DATA`` is unchanged (interface, "Side effects of accesses",
   ``LOG_SEL``, and "Requests that meet").
-- Top 101, ``core_regs.sv`` line 166 (the read-data enable inverted): a core-side read returns
-  the register as it stood just before pclk takes the answer, within the same access, instead
-  of at the request edge. The interface's APB section leaves that sampling edge open, and no read
-  has a side effect (as mutants-1 found).
+- Top 101, ``core_regs.sv`` line 166 (the read-data enable inverted): ``hs_rdata`` loads in
+  every clk_q cycle except the request cycle, so it changes while the pclk side waits to take it.
+  In silicon a read of a value that changes under traffic (``LANE_ECC_N``, ``MISMATCH_N_P``) can
+  then return bits of two values, and the reason that signoff/lobsterpot_phy.toml gives for
+  accepting the ``hs_rdata`` crossing (held by the core side while it acknowledges) would be
+  false. In zero-delay simulation the read returns a whole value from a later clk_q edge of the
+  same access, which the interface's APB section allows.
 
 A check of ``tx_dly`` after ``clk_rst_n`` alone was tried against lane mutant 1 and did not kill
 it; it was not kept. Gate-level simulation and a whole sign-off run were not part of this round.
