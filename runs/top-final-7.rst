@@ -1,0 +1,56 @@
+top-final-7: the top on the repaired RTL
+========================================
+
+The top was built again on the repaired RTL (commit cafa002: the write-delay copy, the update
+request's end, EN_x under an open request and the capture-log reader after presetn) and the
+views of lane-rebuild-4, with ``make -f flow/flow.mk top-eco NUM_CORES=14``. Two flow changes
+came with it: the delay chains of the clock step start 1 um clear of their head (commit 7cb3ab1,
+against the M2 spacing error that top-final-6's routes kept beside a training gate), and large
+register trees are cut into parts of at most 120 um half-perimeter (commit 38c8814, below).
+
+==============================  ==========  =======
+stage                           time        threads
+==============================  ==========  =======
+synthesis                       1 min 16 s  14
+floorplan                       1 min 19 s  14
+placement                       6 min 34 s  14
+clock tree                      3 min 18 s  14
+global routing                  3 min 13 s  14
+hold stage                      5 min 10 s  14
+==============================  ==========  =======
+
+Tree stage
+----------
+
+The first attempt used the parts of commit 8e03869, cut by count alone. The shared clk_q gate's
+fifth part then held 217 registers from the capture-log reader at the south edge to the north
+strip, 248 um across, and its tree put ``u_log_read/log_read_done`` at 743 ps against the tree's
+mean of 557 ps. ``make -f flow/flow.mk top-clocks`` on that tree stage (placement estimate)::
+
+    FAIL  slow  clk_q insertion 531.7 to 743.4 ps over 3513 registers, limit 714 ps
+    FAIL  slow  clk_q skew 211.7 ps, limit 80 ps
+    FAIL  slow  clk_h to clk_q arrival difference 188.8 ps, worst u_training/u_log_read/captured
+          (clk_h 498.7) to u_training/u_log_read/log_read_done (clk_q 687.5)
+
+That run was stopped in global routing. With parts of at most 250 registers inside a box of
+120 um half-perimeter, the gate drives ten parts, and the same report reads::
+
+    PASS  slow  clk_h skew 67.1 ps, limit 80 ps
+    PASS  slow  clk_q insertion 520.3 to 655.7 ps over 3513 registers, limit 714 ps
+    FAIL  slow  clk_q skew 135.5 ps, limit 80 ps
+    FAIL  slow  clk_h to clk_q arrival difference 124.3 ps, worst u_training/u_log_read/log_read_data[111]
+          (clk_h 531.3) to u_core_regs/log_data[111] (clk_q 655.6)
+    PASS  slow  clk_q to clk_h arrival difference 78.8 ps
+    PASS  fast  clk_h skew 77.2 ps; FAIL fast clk_q skew 129.7 ps, clk_h to clk_q 121.1 ps
+
+The late registers are now ``core_regs``' 128 ``log_data`` flops, which the placer puts beside the
+capture-log reader, about 215 um from the shared tap. top-final-6's tree stage read clk_q skew
+75.8 ps and the crossings 86.4 and 106.6 ps on its own placement. The trunk passes at this stage
+(``make -f flow/flow.mk top-trunk``): taps 2.5 ps apart at SS, the twelve lane pins within 13.0 ps,
+the forwarded clocks 12.2 and 14.2 ps after their DFI registers' mean.
+
+Global routing has no overflow (M2 31.20%, M3 36.50%, M4 29.88%, M5 20.04%, M6 22.90%, M7 1.39%,
+20.87% in all). The hold stage added 7,726 shift-mode hold buffers (6,460 endpoints, -119.7 ps
+at FF before) and 2 functional ones; functional setup at SS reads +242.2 ps on the estimate.
+
+Detailed routing started at 19:26 at 14 threads; this record is extended as the stages end.

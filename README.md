@@ -26,9 +26,9 @@ figures are from `signoff run` on the routed layout, with extracted parasitics.
 | read throughput, workload | at least 34.0 GB/s | 34.13 GB/s | bench `workload` |
 | write throughput, workload | at least 34.0 GB/s | 34.13 GB/s | bench `workload` |
 | read latency, FIFO read to `dfi_rddata`, worst start phase | 20 clk_phy edges (5 DFI cycles) | 13 edges | bench `phases` |
-| bench | 12 runs at most, under 40 s, BENCH PASS | 12 of 12 pass | `signoff-lane-3` |
-| line and branch coverage | 90% | passes at both levels | `signoff-lane-3`, CI |
-| mutants | 85% of 30, 70% of 20 control | lane 27 of 30 (control 19 of 20), top 30 of 30 (control 18 of 20); four lane survivors and two top survivors explained | `mutants-2` |
+| bench | 12 runs at most, under 40 s, BENCH PASS | 12 of 12 pass | `signoff-lane-8`, `mutants-3` |
+| line and branch coverage | 90% | passes at both levels | `mutants-3`, CI |
+| mutants | 85% of 30, 70% of 20 control | lane 27 of 30 (control 19 of 20), top 30 of 30 (control 17 of 20); four lane and three top survivors, listed as misses | `mutants-3` |
 | lane setup slack, every mode and corner | 0 | +29.7 ps (func SS) | `signoff-lane-3` |
 | lane hold slack, every mode and corner | 0 | +5.4 ps (func FF), +6.1 ps (shift FF) | `signoff-lane-3` |
 | lane skew in one domain | 80 ps | 20.2 to 35.2 ps at SS, 15.4 to 36.2 ps at FF | `lane-eco-3`, `scripts/clock_report.tcl` |
@@ -211,9 +211,12 @@ Open (signoff/pending):
   Of those 6,600 hold cells, 2,778 serve scan-in pins and about 3,800 D pins and port buffers in shift mode, where
   OpenSTA keeps the scan flops' D hold checks that the library states only for SE low; sign-off
   runs OpenSTA too, so they are repaired. Chains ordered leaf by leaf have not been tried.
-- Mutants (`mutants-2`): two survive in the top's draw (a training lane's request hold, the
-  core registers' read-data enable) and four in the lane's; none changes what the ports show as
-  the specification defines them. The bench now kills the top's write-busy reset mutant.
+- Mutants (`mutants-3`): three survive in the top's draw and four in the lane's, listed as
+  misses. Two of them are defects that zero-delay simulation at the ports cannot show: the
+  lane's clk_q reset released through one flop (lane 1) and the core-side read data changing
+  while the pclk side takes it (top 101). Assertions in `reset_sync.sv` and `core_regs.sv`
+  catch both in the bench, but the tool simulates mutants without assertions. The others change
+  only timing that the interface leaves open or nothing at the ports.
 - The top's own logic is three times the plan's estimate of 16,000 cells, most of it in
   training; without buffers and ties it stays under the 48,000 of the size check.
 - Repeated code that `duplicates` lists in the testbench (its wait loops, checked writes and
