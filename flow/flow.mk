@@ -563,9 +563,9 @@ lane-clocks-case:
 # Flat setup, hold and clock figures of the top and its four lanes from the routed levels
 FLAT_LANE_NETLIST ?= $(TOP_LANE_RESULTS)/6_final.v
 FLAT_LANE_SPEF ?= $(TOP_LANE_RESULTS)/6_final.spef
-# The delivered top is the routed top after its ECO stage
-FLAT_TOP_NETLIST ?= $(TOP_ECO_RESULTS)/6_final.v
-FLAT_TOP_SPEF ?= $(TOP_ECO_RESULTS)/6_final.spef
+# The top as its sign-off configuration names it, the layout that is handed off
+FLAT_TOP_NETLIST ?= $(TOP_SIGNOFF_RESULTS)/6_final.v
+FLAT_TOP_SPEF ?= $(TOP_SIGNOFF_RESULTS)/6_final.spef
 .PHONY: flat-timing
 flat-timing:
 	$(TOP_MAKE) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/flat_timing.tcl RUN_LOG_NAME_STEM=flat_timing \
