@@ -61,156 +61,46 @@ figures are from `signoff run` on the routed layout, with extracted parasitics.
 | clk_h and clk_q of all lanes on one clk_phy edge | every edge | 200 clk_h and 100 clk_q edges aligned | `scripts/clock_alignment_sim.sh` |
 | no unknown control output after reset | none | none | `scripts/four_state_sim.sh` |
 
-The lane is signed off: its second pass (`lane-route-2`, `lane-eco-3`) gives SIGNOFF PASS in
-`signoff-lane-3`, and the same lane rebuilt from the repository on two new machines
-(`lane-rebuild-1`, `lane-rebuild-2`) gives SIGNOFF PASS again in `signoff-lane-4` and
-`signoff-lane-5`; its release run passes too (`signoff-lane-6`). Rebuilt once more on the
-machine of `lane-rebuild-3` (commit 43e0dcb's flow), it signs off again with the same figures
-(`signoff-lane-7`). The top is not signed off. Its
-second pass, built again from commit 8086227 (`top-final-5`), went through its ECO stage
-(`top-eco-3`, commit e2a7873's flow): the repair passes, then the whole top routed again on
-their placement, clean in ten passes, after a route that kept the other nets' wires came back to
-the same 1,305 violations four times. The whole sign-off run on it (`signoff-top-4`) gives
-SIGNOFF FAIL with 26 groups passing (DRC, LVS, routing, IR at 1.14%, equiv, rtl, gatesim,
-crossings and the rest): slack fails on the divider clear net (-802.6 ps at SS, behind hold
-buffers that the ECO's setup pass used as wire repeaters, which electrical also counts) and on
-hold (-27.2 ps at FF on 191 endpoints, moved by the whole route), and clock-pin slew at TT stays
-open (178.7 ps on 63 pins). A second ECO round on that layout's own parasitics, with the other
-wires kept (`make -f flow/flow.mk top-eco2`, commit 92d9102), is the next step for those; it
-has not been signed off. Skew and crossings among the top's registers (clk_q 136.1 ps, crossings
-172.8 ps at SS) and the taps (71.2 ps) come from the tree stage. See signoff/pending and
-`runs/top-final-5.rst`.
-
-The top was built again (`top-final-6`, commit 8e03869's flow) with a tree stage that
-balances on the slow corner alone, with SLVT tree buffers, gate branches without a tree and
-large trees cut in compact parts. After its tree, on the placement estimate, clk_h skew is
-62.3 ps and clk_q 75.8 ps at SS, the crossings among the top's registers 86.4 and 106.6 ps (the
-capture-log reader, 296 um from the shared tap), the taps 1.2 ps apart and the twelve lane pins
-within 13.4 ps. Routed and extracted, before its ECO, the crossings read 88.1 and 131.3 ps at SS
-(top-final-4: 147.2 and 169.0) but skew 129.7 and 137.7 ps and the taps 80.2 ps: the shared
-tap's branch, matched to the lane paths in wire, comes 34 ps before its estimate and the lane
-taps 35 to 46 ps after theirs. A partial sign-off of that layout (slack, clocks, electrical,
-routing) has routing passing, setup failing only on `scan_in[35]` (-40.4 ps), hold and the
-divider clear net's slew as the flow leaves them before the ECO, and clock-pin slew at TT of
-221.2 ps on 438 pins (38 of 40 clock items pass). The ECO's repair passes put
-1,452 hold cells in, too many for a route that keeps the other wires (19,310, then 22,041
-violations, stopped); the whole top routed again on their placement reached one violation (an
-M2 spacing beside a training gate's first delay stage, the same as in the base route) and had no
-GDS when this was written. The top's figures
-in the table above stay those of `top-eco-3` and `signoff-top-4` until this build is signed
-off; see `runs/top-final-6.rst`.
-The design is not signed off.
+The lane is signed off; the top is not.
 
 ## Status
 
-RTL: the first pass was built on the RTL frozen at 3da8289. Since then the RTL changed twice,
-each for a named reason: b81d385 for review cases 5 and 6 (a write-delay change takes effect
-only with the write path empty; `clk_rst_n` alone holds the core until the divided clocks run
-again, the capture FIFOs left running), whose bench runs `wrdelay` and `reset_clk` failed on
-3da8289, and 8102482 for the sign-off rtl check (the LFSR keeps one state instead of four whose
-bits synthesis merged). The layouts of the second pass use this RTL.
-
-Where the figures come from: the lane's from its second pass, `lane-route-2` and `lane-eco-3`
-(the flow of commit 0105445), and its sign-off run `signoff-lane-3` (SIGNOFF PASS), recorded in
-the commit that adds `runs/lane-eco-3.rst`, and repeated by `lane-rebuild-1` and
-`signoff-lane-4` on the flow of commit a9b6d68 (the commit that adds `runs/lane-rebuild-1.rst`
-records them), and again by `lane-rebuild-2` and `signoff-lane-5` on commit 8086227 (recorded
-in commit 6c8c027), whose release run `signoff-lane-6` (configuration of commit f250002) passes
-too; the top's routed second pass from `top-final-4` (commit 1e1bf19's flow, on the
-tree of `top-cts-fix-1`, commit c3db24f's clock step) and its partial sign-off
-`signoff-top-3a`, recorded in `runs/top-final-4.rst` (the commit that adds that record's
-sign-off section); earlier routed figures from `top-final-3` and `signoff-top-2a`
-(`runs/top-final-3.rst`); the top's first-pass figures from `top-route-2` and `signoff-top-1`
-(commits 610b39d and 42cab95) with `flat-timing-1` and `shift-timing-1`; the top's clock
-figures after the tree of the second pass from `top-tree-trial-2`,
-`top-early-1` (on the lane's clock-tree views) and `top-final-1` (on the signed-off lane's
-views, commit 7b893a6's flow, repeated by `top-final-2` on commit 9575223's flow), all after the
-clock tree with placement-estimated parasitics. The
-top's bench, coverage and mutant figures come from a run of those checks on commit 7f3584c.
-The top's current figures come from `top-eco-3` (the ECO stage of `top-final-5`, commit e2a7873's
-flow) and its whole sign-off run `signoff-top-4`, recorded in `runs/top-final-5.rst` (the commit
-that adds its `signoff-top-4` section); the rows that name `top-final-4` or `signoff-top-3a` are
-from before the ECO.
+Where the figures come from. The lane's come from `lane-rebuild-4` (the lane's RTL of commit
+cafa002, which adds only assertions, on the flow of commit 43e0dcb) and its whole sign-off
+`signoff-lane-8`, SIGNOFF PASS, recorded in commit e88183c; they equal those of `lane-eco-3` and
+`signoff-lane-3` figure for figure. The bench, coverage and mutant figures come from `mutants-3`
+(commit e88183c). Every top row above that names `top-eco-3`, `signoff-top-4`, `top-route-2`,
+`top-final-1`, `flat-timing-1` or `top-early-1` comes from a build of the RTL before the repairs
+of `bench-2` (commits f6a6e12 to b0ac9d9). The top is being built again on the repaired RTL as
+`top-final-7` (flow of commit 7b395d6), recorded in `runs/top-final-7.rst` as its stages end.
 
 Closed:
 - Specification (doc/plan.rst), interface (doc/interface.rst) and the review table
-  (doc/design_review.rst), with the closure review's cases C1 to C5 and the second review's
-  cases 5 and 6.
-- Full RTL of both levels, the reference model and the self-checking top-level testbench, which
-  now covers a write-delay change under traffic, `clk_rst_n` alone in mid-traffic and an idle
-  lane outside the training mask (12 runs).
-- Constraints for both levels in `func` and `shift` mode. The lanes' scan ports are timed on
-  their chain's clock in functional mode.
-- Scan chains stitched by location at both levels; all 40 chains shifted through the first
-  pass's final netlists.
-- Shift-mode sessions of the flow and flat timing time the registers behind test-enabled clock
-  gates (`shift-timing-1`).
-- The top's clock structure (design plan, "Top register trees"): every tree aimed inside its
-  lanes' register window, the divider sets' registers on a matched branch, synthesis gates on an
-  early branch, SRAM pins on their own buffers, the APB mux's test input from the trunk, the
-  forwarded DFI clocks on their DFI registers (`top-tree-trial-2`, `top-early-1`).
-- Every top port has a buffer, and the lanes stand on a band of port-buffer rows
-  (`top-early-1`, 64,470 um2 against the goal of 64,500).
-- The top's flow takes the lane's final views by make dependency.
-- Black-box views of the analog parts (views/, `make check-analog-views`) and the SLVT share
-  (`make check-slvt`: 0.42% of the first pass's cells, limit 35%).
+  (doc/design_review.rst).
+- RTL of both levels, the reference model and the self-checking top-level testbench (12 runs).
+  Four defects of the top's RTL are repaired, each with a bench check that failed before the
+  repair (`bench-2`): the write delay after a WR_DLY_N write over a tracking offset, the write
+  delay right after an update handshake, the update request under a cleared EN_x, and a
+  capture-log read after presetn.
+- Constraints for both levels in `func` and `shift` mode. Scan chains stitched by location at
+  both levels and shifted through every chain.
+- The lane to GDS with its hold ECO, signed off (`signoff-lane-8`).
+- The hand-off (`make -f flow/flow.mk handoff`), the top's views, flat timing and the crossing
+  report take each level's layout from its sign-off configuration (`layout` under `[vars]`).
 
-Closed in the second pass, besides: the lane, to GDS with its hold ECO and a whole sign-off run
-that passes (`signoff-lane-3`).
-
-Open (signoff/pending):
+Open (signoff/pending holds the last sign-off's rows):
+- The top's sign-off on the repaired RTL (`top-final-7`).
+- The top's clocks. After the tree stage of `top-final-7`, on the placement estimate, clk_q skew
+  is 135.5 ps at SS (limit 80) and the clk_h to clk_q crossing 124.3 ps (limit 100): `core_regs`'
+  128 `log_data` registers sit beside the capture-log reader, about 215 um from the shared tap.
+  The routed top of the old RTL read clk_q skew 136.1 ps and crossings of 172.8 ps at SS
+  (`top-eco-3`). A copy of the shared set's gates at the nearest lane tap for the reader is
+  proposed and untried.
 - The lane's own clock report misses one of its own budgets: clk_h to clk_q 64.1 ps at SS
   against the 60 ps that the plan gives the lane trees of the 100 ps crossing budget
   (`lane-eco-3`); sign-off passes.
-- The top's second pass (`top-final-5`, commit 8086227) with its ECO stage (`top-eco-3`,
-  commit e2a7873's flow) is routed and signed off as a whole run (`signoff-top-4`): SIGNOFF FAIL,
-  26 groups passing. The ECO stage's trim pass took 114 head stages and 181 leaf stages out of
-  late register trees on the extracted arrivals at SS, its clock pass split 54 slow clock
-  leaves, and its hold and setup passes took 1,392 cells in all; the routing step then routed
-  the whole top again on that placement (ten passes, 2 h 37 min at 14 threads), since routing
-  with the other nets' wires kept came back to the same 1,305 violations in four tries, in the
-  training lanes' clock-gate clusters of the north strip. The retry routine now stops when a
-  try ends where the one before it did, and frees every pin that DRT-1231 names in one try
-  (commit 43e0dcb, in the lane's rebuild `lane-rebuild-3`).
-- Top setup and electrical: -802.6 ps at SS on 7 endpoints and -196.6 ps at TT on 2, all into
-  the divider sets' `clear_pipe[0]`; slew on 164 pins at SS (worst 1.017 ns) and capacitance on
-  13 (worst 51.5 fF against 23.04). The ECO's setup pass ran `repair_design` with the kit's hold
-  buffers allowed, and it put 48 HB1xp67 in as wire repeaters, three on the clear net. The pass
-  bars them now (commit 43e0dcb); `top-final-6` is the first build with it.
-- Top hold: func -27.2 ps at FF on 191 endpoints, shift -27.2 ps on 196, -9.0 ps at SS and
-  -13.5 ps at TT on a few (`signoff-top-4`; before the ECO -55.4 ps on 739 and -73.7 ps on
-  1,023). The repair passes repaired to +5 ps on the base route's parasitics, and the whole route
-  moved them; shift output hold now passes. The second ECO round (`make -f flow/flow.mk
-  top-eco2`, commit 92d9102) repairs hold and setup on the ECO'd layout's own parasitics and
-  keeps every other wire; its repair passes took 455 cells (the clear net from -802.5 to +10.4
-  ps and hold at FF from -27.2 to +5.0 ps in their sessions); its routing with kept
-  wires stopped on DRT-1231 on three pins, one freed a try at about 50 min each, and was stopped
-  by hand in its third try (`top-eco2-1`); it has no GDS or sign-off.
-- The top's clocks, routed and extracted, on the ECO'd top (`top-eco-3`): clk_h skew 104.2 ps
-  and clk_q 136.1 ps at SS (limit 80), crossings among the top's registers 172.8 and 169.5 ps
-  (limit 100), taps 71.2 ps apart and the twelve lane pins 22.0 ps at SS (limits 20); divided
-  insertion passes (at most 680.7 ps, limit 714) and the forwarded clocks sit 12.6 to 22.4 ps
-  before their DFI registers' mean (limit 30). The trim pass put the lane taps' trees on their
-  targets, but the shared clk_q tree (869 registers, mean 628.5 ps against 575.7) has no head
-  stage to take out. Causes found earlier: the tree stage balances in a session with both
-  corners loaded, where a divided clock's arrival at SS reads 38 ps early, and routing moves the
-  trees 20 to 42 ps from the placement estimate; the fix is in the tree stage, with a rebuild of
-  the top.
-- Clock-pin slew at TT: 178.7 ps on 63 of 9,071 clock pins (`signoff-top-4`; 175.7 ps on 477
-  before the ECO's clock pass; limit 60). The worst pin, the shared clk_h reset synchroniser,
-  hangs at the far end of a 12-sink leaf net whose BUFx16f driver has a 10.8 ps edge at its
-  output; the wire makes the edge. Not traced further.
-- IR passes on the ECO'd top with its M8 straps at 5.4 um: VDD 1.14%, VSS 1.03% (`signoff-top-4`;
-  1.79% and 1.56% before; limit 2%).
-- The north strip keeps its layout (placement target 0.62, `top-density-trial-1`). One site of
-  padding on every cell (`top-padding-trial-1`) lowered the strip's busy share by 4 to 10
-  points and halved the global route's time, but the registers that left the strip doubled the
-  clock skew (clk_q 189.6 ps at SS), so it is not taken. The training lanes are 59% of the
-  strip's cell area. After the
-  hold stage at 6 ps in `top-final-3` its five worst 20-um squares held 47 to 75% of their area.
-  Of those 6,600 hold cells, 2,778 serve scan-in pins and about 3,800 D pins and port buffers in shift mode, where
-  OpenSTA keeps the scan flops' D hold checks that the library states only for SE low; sign-off
-  runs OpenSTA too, so they are repaired. Chains ordered leaf by leaf have not been tried.
+- Clock-pin slew at TT on the old RTL's top: 178.7 ps on 63 of 9,071 clock pins
+  (`signoff-top-4`, limit 60), at the far ends of long leaf nets.
 - Mutants (`mutants-3`): three survive in the top's draw and four in the lane's, listed as
   misses. Two of them are defects that zero-delay simulation at the ports cannot show: the
   lane's clk_q reset released through one flop (lane 1) and the core-side read data changing
@@ -219,12 +109,12 @@ Open (signoff/pending):
   only timing that the interface leaves open or nothing at the ports.
 - The top's own logic is three times the plan's estimate of 16,000 cells, most of it in
   training; without buffers and ties it stays under the 48,000 of the size check.
-- Repeated code that `duplicates` lists in the testbench (its wait loops, checked writes and
-  reset-held accesses are tasks now; declarations and per-run settings remain), the repeater
-  chain of the tree step's gate branches against the clock step's delay chain (seven lines of the
-  same shape, both stage inputs of every top stage), the analog view generator
-  and the clock trunk script is not yet factored; the ECO stage's trim pass repeats two
-  procedures of the clock step, which every stage of the top hashes.
+- Repeated code that `duplicates` lists: declarations and per-run settings in the testbench,
+  the repeater chain of the tree step's gate branches against the clock step's delay chain
+  (seven lines of the same shape, both stage inputs of every top stage), the analog view
+  generator, the clock trunk script, and two procedures of the clock step that the ECO stage's
+  trim pass repeats.
+- The release run (`make signoff`) has not been run on this commit.
 
 ## Using the repository
 
