@@ -53,4 +53,46 @@ Global routing has no overflow (M2 31.20%, M3 36.50%, M4 29.88%, M5 20.04%, M6 2
 20.87% in all). The hold stage added 7,726 shift-mode hold buffers (6,460 endpoints, -119.7 ps
 at FF before) and 2 functional ones; functional setup at SS reads +242.2 ps on the estimate.
 
-Detailed routing started at 19:26 at 14 threads; this record is extended as the stages end.
+Routing
+-------
+
+Detailed routing was clean after ten passes (26,127, 6,840, 5,886, 713, 216, 58, 19, 14, 14
+and 0 violations) in 1 h 14 min at 14 threads; top-final-6 needed 64 passes and 1 h 53 min and
+kept one M2 spacing error beside a training gate's first delay stage. The final report and GDS
+took 2 min 45 s.
+
+``make -f flow/flow.mk top-clocks`` and ``top-trunk`` on the routed top with its SPEF, before the
+ECO, one corner a session::
+
+    PASS  slow  clk_phy skew 56.4 ps; clk_h insertion 462.4 to 573.3 ps, clk_q 522.2 to 644.4 ps
+    FAIL  slow  clk_h skew 110.9 ps, limit 80 ps
+    FAIL  slow  clk_q skew 122.2 ps, limit 80 ps
+    FAIL  slow  clk_h to clk_q arrival difference 127.0 ps, worst u_training/u_log_read/log_read_data[107]
+          (clk_h 516.1) to u_core_regs/log_data[107]
+    FAIL  slow  clk_q to clk_h arrival difference 125.3 ps, worst u_training/u_sequencer/run_source
+          (clk_q 587.7) to u_training/u_sequencer/loaded[2]
+    FAIL  fast  clk_h skew 84.7, clk_q skew 143.0, crossings 124.2 and 104.9 ps
+    FAIL  slow  tap spread 64.1 ps, limit 20 ps (fast 47.9 ps)
+    PASS  slow  each lane's three pins within 6.2 to 11.9 ps; the twelve within 15.1 ps
+    PASS  slow  clk_dfi_a +18.2 ps, clk_dfi_b +9.2 ps from their DFI registers' mean
+
+==================================  ============  ============
+routed and extracted, SS            top-final-6   top-final-7
+==================================  ============  ============
+clk_h skew                          129.7         110.9
+clk_q skew                          137.7         122.2
+clk_h to clk_q crossing             88.1          127.0
+clk_q to clk_h crossing             131.3         125.3
+tap spread                          80.2          64.1
+==================================  ============  ============
+
+As in top-final-6, routing moves the lane taps later than the shared tap, so the tree stage's
+matched taps (2.5 ps) spread to 64.1 ps.
+
+ECO stage
+---------
+
+The repair passes on the routed top's SPEF took 827 cells: shift hold at FF from -78.8 ps to
++5.0 (761 cells), functional hold at FF from -7.4 to +5.0 (8), and functional setup at SS from
+-11.0 to +7.4 ps (55 buffers in 39 nets, none of the kit's hold cells). The stage then took the
+wires of all 64,407 signal nets off and routes the whole top again.
