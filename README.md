@@ -127,10 +127,11 @@ read_slang, Verilator 5, Icarus Verilog 13 and KLayout.
 | `make ci` | the test command: everything CI runs (source checks, own scripts, the lane through placement, early sign-off) |
 | `make bench` | the twelve bench runs with Verilator |
 | `make check-fifo`, `make check-xsim`, `make check-clocks` | the FIFO pointer test, the four-state simulation, the clock-alignment simulation |
-| `make -f flow/flow.mk lane-final lane-abstract lane-eco lane-eco-abstract LANE_ABSTRACT_SOURCE=6_final` | the lane to GDS, its hold ECO (the eco variant) and its views |
+| `make -f flow/flow.mk lane-eco-abstract` | the lane to GDS, its hold ECO (the eco variant, the layout that sign-off reads) and its views |
+| `make -f flow/flow.mk top-eco` | the top to GDS and through its ECO stage (repair passes on the routed top's SPEF, then the whole top routed again), the layout that sign-off reads |
 | `make -f flow/flow.mk top-final` | the top to GDS on the ECO'd lane's views, which it builds first if they are stale, with its hold stage at FF after global routing; `TOP_LANE_STAGE=early LANE_ABSTRACT_SOURCE=4_cts` takes the lane's clock-tree views instead, for trials |
 | `make signoff` | both levels to GDS, `signoff run` at each level and the project's own checks (hours) |
-| `make -f flow/flow.mk handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff |
+| `make -f flow/flow.mk handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff, from the layouts that the sign-off configurations name and their sign-off runs in build/signoff |
 | `make check-scan`, `make check-scan-cases` | the scan shift through every chain of both placed levels, and the small cases with their defective copies |
 | `make check-analog-views`, `make check-slvt`, `make check-slvt-cases` | the analog parts' views against a stand-in of the block, the SLVT share of the final netlists, and their defective cases |
 | `make -f flow/flow.mk lane-clocks top-clocks flat-timing` | clock figures per level and flat timing across the hierarchy |
