@@ -431,13 +431,13 @@ TOP_SIGNOFF_LAYOUT := $(call signoff_layout,lobsterpot_phy)
 LANE_SIGNOFF_LAYOUT := $(call signoff_layout,byte_lane)
 TOP_SIGNOFF_RESULTS = $(TOP_WORK)/results/asap7/lobsterpot_phy/$(TOP_SIGNOFF_LAYOUT)
 LANE_SIGNOFF_RESULTS = $(LANE_WORK)/results/asap7/byte_lane/$(LANE_SIGNOFF_LAYOUT)
-TOP_LAYOUT_TARGET = $(if $(filter eco,$(TOP_SIGNOFF_LAYOUT)),top-eco,top-final)
-TOP_LAYOUT_STAMP = $(TOP_STAMPS)/$(if $(filter eco,$(TOP_SIGNOFF_LAYOUT)),eco,final)
+TOP_LAYOUT_TARGET = $(patsubst top-base,top-final,top-$(TOP_SIGNOFF_LAYOUT))
+TOP_LAYOUT_STAMP = $(TOP_STAMPS)/$(patsubst base,final,$(TOP_SIGNOFF_LAYOUT))
 LANE_VIEWS_TARGET = $(if $(filter eco,$(LANE_SIGNOFF_LAYOUT)),lane-eco-abstract,lane-final-abstract)
 
 .PHONY: top-abstract top-layout-known
 top-layout-known:
-	$(if $(filter base eco,$(TOP_SIGNOFF_LAYOUT)),,$(error signoff/lobsterpot_phy.toml names no layout base or eco))
+	$(if $(filter base eco eco2,$(TOP_SIGNOFF_LAYOUT)),,$(error signoff/lobsterpot_phy.toml names no layout base, eco or eco2))
 	$(if $(filter base eco,$(LANE_SIGNOFF_LAYOUT)),,$(error signoff/byte_lane.toml names no layout base or eco))
 
 top-abstract: top-layout-known $(TOP_LAYOUT_TARGET)
