@@ -95,4 +95,32 @@ ECO stage
 The repair passes on the routed top's SPEF took 827 cells: shift hold at FF from -78.8 ps to
 +5.0 (761 cells), functional hold at FF from -7.4 to +5.0 (8), and functional setup at SS from
 -11.0 to +7.4 ps (55 buffers in 39 nets, none of the kit's hold cells). The stage then took the
-wires of all 64,407 signal nets off and routes the whole top again.
+wires of all 64,407 signal nets off and routed the whole top again: clean after ten passes
+(26,560, 6,729, 5,669, 537, 90, 24, 9, 6, 6 and 0), 1 h 12 min at 14 threads with the GDS.
+
+The same reports on the ECO'd top (layout eco) with its SPEF::
+
+    FAIL  slow  clk_h skew 127.1 ps, clk_q skew 139.0 ps (limit 80); clk_phy skew 78.3 ps
+    PASS  slow  clk_h to clk_q arrival difference 98.4 ps
+    FAIL  slow  clk_q to clk_h arrival difference 134.4 ps, worst u_training/u_sequencer/run_source
+          (clk_q 591.4) to u_training/u_sequencer/loaded[2]
+    FAIL  slow  tap spread 89.0 ps (fast 70.6 ps), limit 20 ps
+    PASS  slow  the twelve lane pins within 18.1 ps; clk_dfi_a +22.5 ps, clk_dfi_b +8.9 ps
+
+The whole route moved the taps again, from 64.1 to 89.0 ps apart at SS.
+
+Flat timing of the ECO'd top with the four lanes (``make -f flow/flow.mk flat-timing``, 14 min at
+one thread)::
+
+    FAIL  func slow   setup WNS -35.7 ps, 3 of 72077 endpoints (scan_in[35] into lane 3's chain)
+    FAIL  func slow   hold worst -18.9 ps, 2 endpoints
+    FAIL  func fast   hold worst -36.7 ps, 195 endpoints
+    FAIL  func slow   clk_phy skew 112.6, clk_h 127.1, clk_q 139.0 ps through the hierarchy (limit 100)
+    PASS  func slow   insertion to the lane registers: clk_phy 506.7 to 552.8, clk_h 510.2 to
+          555.8, clk_q 570.3 to 603.7 ps
+    PASS  func slow   top-into-lane crossings 91.3 and 87.1 ps (limit 100)
+    PASS  shift slow  setup +123.8 ps; FAIL shift fast hold -36.7 ps, 200 endpoints
+
+The worst hold path in every corner is the divider sets' scan link from
+``u_clock_reset/u_shared_set/enable_q`` to ``g_lane[0].u_set/enable_h`` (SI), a clk_phy path
+between the shared tap and lane 0's tap, which the whole route pulled 89 ps apart.
