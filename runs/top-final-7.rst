@@ -124,3 +124,32 @@ one thread)::
 The worst hold path in every corner is the divider sets' scan link from
 ``u_clock_reset/u_shared_set/enable_q`` to ``g_lane[0].u_set/enable_h`` (SI), a clk_phy path
 between the shared tap and lane 0's tap, which the whole route pulled 89 ps apart.
+
+signoff-top-6
+-------------
+
+``signoff run -j 12 --record signoff/lobsterpot_phy.toml`` on the ECO'd top (layout eco), 29 min,
+beside the flat timing run and the second ECO round::
+
+    SIGNOFF FAIL lobsterpot_phy (not signed off): 26 passed; failed: slack, clocks, electrical;
+      not applicable: frozen, antenna, rebuilt, faults, record
+
+Routing, DRC, LVS, IR, equivalence, the bench on both netlists (gatesim), coverage, mutants,
+crossings, the SDC checks and the rest pass. The failures:
+
+- slack: functional setup at SS -18.8 ps on one endpoint (``u_lane3/sts_underrun`` into
+  ``u_core_regs/hs_rdata[0]``); hold -36.7 ps at FF on 149 functional and 151 shift endpoints,
+  -18.9 ps at SS on 2, all led by the divider sets' scan link from ``u_shared_set/enable_q`` to
+  ``g_lane[0].u_set/enable_h``; shift output hold at FF -9.2 ps on three ``apb_prdata`` bits.
+- clocks: port skew of clk_phy 58.3 ps at SS against 46.9 (``u_shared_set/clear_pipe[2]``, on
+  the shared tap, at 440.3 ps against a mean of 498.6), and clock-pin slew at TT of 168.0 ps on
+  377 of 9,067 pins (worst ``u_core_regs/log_data[105]``).
+- electrical: slew at SS on 37 pins, worst 0.531 ns at ``u_core_regs/_7881_/A1`` (limit 0.32),
+  2 pins at TT.
+- Eighteen rows of signoff/pending, written for signoff-top-4, no longer fail and are reported
+  as rows to remove.
+
+The setup, hold and slew misses are what the second ECO round repairs on this layout's own
+parasitics with the other wires kept (``make -f flow/flow.mk top-eco2``). Port skew and clock-pin
+slew come from the tree stage and the whole route, which pulled the shared tap 89 ps away from
+the lane taps.
