@@ -153,3 +153,23 @@ The setup, hold and slew misses are what the second ECO round repairs on this la
 parasitics with the other wires kept (``make -f flow/flow.mk top-eco2``). Port skew and clock-pin
 slew come from the tree stage and the whole route, which pulled the shared tap 89 ps away from
 the lane taps.
+
+Hand-off
+--------
+
+``make -f flow/flow.mk handoff NUM_CORES=2`` at commit 966d88b, with the top's sign-off
+configuration naming layout eco. The top's views were written from the ECO'd layout, one corner
+a session, and the ratio-crossing report then failed on the top's own clk_q to clk_h crossing
+(134.4 ps at SS, limit 100, ``u_training/u_sequencer/run_source`` to ``loaded[2]``), so the
+hand-off stopped before copying anything, as it must.
+
+Run again with ``HANDOFF_CROSSINGS=no``, it wrote build/handoff and its manifest (31 files, commit
+966d88b, working tree clean). The manifest check found that both sign-off runs read the
+handed-off layouts::
+
+    byte_lane       layout  .../byte_lane/eco/6_final.odb        SIGNOFF PASS
+    lobsterpot_phy  layout  .../lobsterpot_phy/eco/6_final.odb   SIGNOFF FAIL, failed: slack, clocks, electrical
+    ratio-crossing report: not handed off
+
+This set is not fit for integration: the top is not signed off and the crossing report was left
+out.
