@@ -11,7 +11,7 @@ run's placed database by ``scripts/layout_boxes.tcl`` (openroad) and
 ``scripts/layout_picture.py`` (klayout): standard cells in blue, macros in orange. The routed
 picture ``byte_lane_routed.png`` (lane-eco-2) is the routing view that the flow's final report
 writes (``reports/asap7/byte_lane/eco/final_routing.webp.png``), reduced by
-``convert FILE -resize 400x -colors 64``; ``lobsterpot_phy_routed.png`` (top-eco-3, the ECO'd top) is the top's,
+``convert FILE -resize 400x -colors 64``; ``lobsterpot_phy_routed.png`` (top-final-7, the ECO'd top) is the top's,
 reduced by ``convert FILE -resize 900x -colors 64``.
 
 .. list-table::
@@ -677,3 +677,25 @@ reduced by ``convert FILE -resize 900x -colors 64``.
      -
      -
      - mutants-3.rst
+   * - top-final-7
+     - cafa002 (RTL), 7b395d6 (flow)
+     - top (views of lane-rebuild-4)
+     - GDS and its ECO stage: tree stage with parts of at most 120 um (clk_q skew 135.5 ps, estimate), base route clean in ten passes (1 h 14 min at 14 threads), 827 repair cells, whole route clean in ten passes (1 h 12 min); routed and ECO'd: taps 89.0 ps, clk_q skew 139.0 ps, crossing 134.4 ps at SS
+     - +7.4 (func SS, ECO session)
+     -
+     - +5.0 (FF, ECO session)
+     - 0
+     - 0
+     - 9,304.5
+     - top-final-7.rst
+   * - signoff-top-6
+     - 966d88b
+     - top (ECO'd top-final-7)
+     - whole sign-off: SIGNOFF FAIL, 26 groups pass (routing, DRC, LVS, IR 1.19%, gatesim, mutants); slack, clocks (port skew clk_phy 58.3 ps, TT clock-pin slew) and electrical (37 slew pins at SS) fail
+     - -18.8 (func SS)
+     - -18.8
+     - -36.7 (FF)
+     -
+     - 0
+     - 9,304.5
+     - top-final-7.rst

@@ -10,7 +10,7 @@ and FF, in functional and scan-shift mode.
 
 ![Routed top](runs/lobsterpot_phy_routed.png)
 
-The routed top (435.7 x 148.0 um die, the ECO'd top of run `top-eco-3`, the flow's final routing view): the four
+The routed top (435.7 x 148.0 um die, the ECO'd top of run `top-final-7`, the flow's final routing view): the four
 hardened lanes (large blocks) along the south edge, each capture-log SRAM east of its lane, the
 pattern SRAM in the west region, and the top's own logic in the north strip and the west region.
 The placed view is `runs/lobsterpot_phy_place.png`.
@@ -39,23 +39,22 @@ figures are from `signoff run` on the routed layout, with extracted parasitics.
 | lane DRC, LVS, routing | clean | 0 router violations, 0 judged DRC markers, LVS passes | `signoff-lane-3` |
 | lane power, workload | none set | 7.68 mW | `signoff-lane-3` |
 | lane outline, utilization | 7,100 um2 | 68.58 x 103.14 um (7,073 um2), 58% at placement, 70% after scan, tree and 4,953 hold cells | `lane-route-2` |
-| clk_phy trunk, five taps | within 20 ps | 67.2 ps at SS, 50.1 ps at FF, routed and extracted (shared tap 60 ps early; lane taps within 11.5 ps); 3.0 ps after the tree, estimated | `top-route-2`, `top-cts-1`, `scripts/trunk_report.tcl` |
-| the three clock pins of a lane | within 15 ps | 2.6 to 12.5 ps at SS, 0.6 to 8.9 ps at FF, routed and extracted | `top-route-2`, `scripts/trunk_report.tcl` |
-| the twelve lane clock pins | within 20 ps | 23.2 ps at SS, 17.5 ps at FF, routed and extracted | `top-route-2`, `scripts/trunk_report.tcl` |
-| top skew in one domain | 100 ps through the hierarchy | 221.6 ps (clk_h), 211.6 ps (clk_q), 530.4 ps (clk_phy) at SS, flat, routed | `flat-timing-1`, `scripts/flat_timing.tcl` |
-| divided clock insertion, top registers | 714 ps | 504.6 to 608.8 ps (clk_h), 544.6 to 680.7 ps (clk_q) at SS, ECO'd top, routed and extracted | `top-eco-3`, `scripts/clock_report.tcl` |
-| clock insertion to the lane registers, flat | 595 ps (clk_phy), 714 ps (clk_h, clk_q) | 558 ps, 568 ps, 597 ps at SS | `flat-timing-1` |
-| ratio crossings, top registers | 100 ps | 205 ps at SS, routed and flat; top into lanes 59 ps | `flat-timing-1` |
-| top clocks of the second pass, routed and extracted | skew 80 ps, crossings 100 ps | ECO'd top: skew 63.8, 104.2 and 136.1 ps at SS (clk_phy, clk_h, clk_q), clk_q 130.2 ps at FF; crossings among the top's registers 172.8 and 169.5 ps at SS (before the ECO: clk_h 121.8, clk_q 110.9, crossings 147.2 and 169.0 ps) | `top-eco-3`, `scripts/clock_report.tcl` |
-| top trunk of the second pass, routed and extracted | taps within 20 ps, a lane's pins 15 ps, the twelve 20 ps, forwarded clocks 30 ps | ECO'd top: taps 71.2 ps at SS and 51.8 ps at FF, lane pins 9.4 to 13.6 ps, the twelve 22.0 ps at SS and 15.5 ps at FF, forwarded clocks 12.6 to 22.4 ps before their DFI registers' mean | `top-eco-3`, `scripts/trunk_report.tcl` |
-| top clocks after the second pass's clock step, placement estimate | skew 80 ps, crossings 100 ps, lane pins 15 and 20 ps | on the signed-off lane's views: skew 4.7, 90.4 and 75.8 ps at SS (clk_phy, clk_h, clk_q), clk_q 82.4 ps at FF; crossings among the top's registers 105.1 and 123.4 ps; lane pins within 12.2 ps, twelve within 12.7 ps, forwarded clocks 21 to 30 ps before their DFI registers' mean | `top-final-1` |
-| top setup slack, every mode and corner | 0 | ECO'd top: -802.6 ps at SS (7 endpoints) and -196.6 ps at TT (2) into the divider sets' `clear_pipe[0]`, behind hold buffers that the ECO's setup pass used as wire repeaters; the rest passes | `signoff-top-4` |
-| top hold slack | 0 | ECO'd top: func -27.2 ps (191 endpoints at FF), shift -27.2 ps (196 at FF), -9.0 ps at SS; shift output hold passes (before the ECO: func -55.4 ps on 739, shift -73.7 ps on 1,023) | `signoff-top-4` |
-| top static IR drop, 30 M9 feed points | 2% | VDD 1.14%, VSS 1.03% (ECO'd top with its M8 straps at 5.4 um) | `signoff-top-4` |
-| top LVS, routing, DRC | clean | LVS passes, no open, short or rule violation, DRC passes | `signoff-top-4` |
-| top routing | clean | no overflow; the ECO'd top routed whole again, clean after ten passes, 2 h 37 min at 14 threads | `top-eco-3` |
+| clk_phy trunk, five taps | within 20 ps | 89.0 ps at SS, 70.6 ps at FF on the ECO'd top, routed and extracted (64.1 ps before the ECO; 2.5 ps after the tree, estimated); routing brings the lane taps late against the shared tap | `top-final-7`, `scripts/trunk_report.tcl` |
+| the three clock pins of a lane | within 15 ps | 6.1 to 12.6 ps at SS, 3.6 to 8.4 ps at FF, ECO'd top, routed and extracted | `top-final-7`, `scripts/trunk_report.tcl` |
+| the twelve lane clock pins | within 20 ps | 18.1 ps at SS, 12.3 ps at FF, ECO'd top, routed and extracted | `top-final-7`, `scripts/trunk_report.tcl` |
+| top skew in one domain | 100 ps through the hierarchy | 112.6 ps (clk_phy), 127.1 ps (clk_h), 139.0 ps (clk_q) at SS, flat, ECO'd top | `top-final-7`, `scripts/flat_timing.tcl` |
+| divided clock insertion, top registers | 714 ps | 457.1 to 584.2 ps (clk_h), 511.6 to 650.6 ps (clk_q) at SS, ECO'd top, routed and extracted | `top-final-7`, `scripts/clock_report.tcl` |
+| clock insertion to the lane registers, flat | 595 ps (clk_phy), 714 ps (clk_h, clk_q) | 552.8 ps, 555.8 ps, 603.7 ps at SS | `top-final-7`, `scripts/flat_timing.tcl` |
+| ratio crossings, top registers | 100 ps | clk_h to clk_q 98.4 ps, clk_q to clk_h 134.4 ps at SS, flat, ECO'd top; top into lanes 91.3 and 87.1 ps | `top-final-7`, `scripts/flat_timing.tcl` |
+| top clocks, routed and extracted | skew 80 ps, crossings 100 ps | ECO'd top: skew 78.3, 127.1 and 139.0 ps at SS (clk_phy, clk_h, clk_q), clk_q 124.4 ps at FF; crossings among the top's registers 98.4 and 134.4 ps at SS (before the ECO: clk_h 110.9, clk_q 122.2, crossings 127.0 and 125.3 ps) | `top-final-7`, `scripts/clock_report.tcl` |
+| top clocks after the tree stage, placement estimate | skew 80 ps, crossings 100 ps, lane pins 15 and 20 ps | clk_h skew 67.1 ps, clk_q 135.5 ps at SS; crossings 124.3 and 78.8 ps; taps 2.5 ps, twelve lane pins within 13.0 ps, forwarded clocks +12.2 and +14.2 ps | `top-final-7` |
+| top setup slack, every mode and corner | 0 | ECO'd top: -18.8 ps at SS on one endpoint (`u_lane3/sts_underrun` into `u_core_regs/hs_rdata[0]`); TT +148.8, FF +223.3 ps; shift passes | `signoff-top-6` |
+| top hold slack | 0 | ECO'd top: -36.7 ps at FF on 149 functional and 151 shift endpoints, -18.9 ps at SS, led by the divider sets' scan link between the shared and lane 0 taps; shift output hold -9.2 ps on three `apb_prdata` bits | `signoff-top-6` |
+| top static IR drop, 30 M9 feed points | 2% | 1.19% (8.4 mV) | `signoff-top-6` |
+| top LVS, routing, DRC | clean | LVS passes, no open, short or rule violation, DRC passes | `signoff-top-6` |
+| top routing | clean | no overflow; base route clean after ten passes (1 h 14 min at 14 threads), the ECO stage's whole route after ten (1 h 12 min) | `top-final-7` |
 | scan chains, both levels | every chain shifts | lane 8 chains, top 8 chains with 8 lockups, 40 of 40 pass on the placed netlists | `scripts/scan_shift_sim.sh`, `top-final-3` |
-| top cells of its own at synthesis | about 16,000 (size check: 48,000 without buffers and ties) | 48,872, of which 44,609 without buffers and ties | `top-place-3` |
+| top cells of its own at synthesis | about 16,000 (size check: 48,000 without buffers and ties) | 49,040, of which 44,736 without buffers and ties | `signoff-top-6` |
 | SLVT share of cells | at most 35% | 0.72% of 181,328 cells (four lanes and the ECO'd top) | `make check-slvt` on `lane-rebuild-2` and `top-eco-3` |
 | FIFO Gray pointer, every even depth 6 to 16 | one bit per step | passes; fails on a plain Gray pointer | `scripts/fifo_pointer_test.sh` |
 | clk_h and clk_q of all lanes on one clk_phy edge | every edge | 200 clk_h and 100 clk_q edges aligned | `scripts/clock_alignment_sim.sh` |
@@ -69,10 +68,11 @@ Where the figures come from. The lane's come from `lane-rebuild-4` (the lane's R
 cafa002, which adds only assertions, on the flow of commit 43e0dcb) and its whole sign-off
 `signoff-lane-8`, SIGNOFF PASS, recorded in commit e88183c; they equal those of `lane-eco-3` and
 `signoff-lane-3` figure for figure. The bench, coverage and mutant figures come from `mutants-3`
-(commit e88183c). Every top row above that names `top-eco-3`, `signoff-top-4`, `top-route-2`,
-`top-final-1`, `flat-timing-1` or `top-early-1` comes from a build of the RTL before the repairs
-of `bench-2` (commits f6a6e12 to b0ac9d9). The top is being built again on the repaired RTL as
-`top-final-7` (flow of commit 7b395d6), recorded in `runs/top-final-7.rst` as its stages end.
+(commit e88183c). The top's figures come from `top-final-7`, the top built on the repaired RTL
+(commit cafa002) with the flow of commit 7b395d6, and its whole sign-off `signoff-top-6` on the
+ECO'd layout, SIGNOFF FAIL with 26 groups passing, recorded in `runs/top-final-7.rst`. Rows that
+still name `top-eco-3`, `top-final-3`, `top-early-1` or `top-place-3` come from builds of the RTL
+before the repairs of `bench-2` (commits f6a6e12 to b0ac9d9).
 
 Closed:
 - Specification (doc/plan.rst), interface (doc/interface.rst) and the review table
@@ -89,18 +89,23 @@ Closed:
   report take each level's layout from its sign-off configuration (`layout` under `[vars]`).
 
 Open (signoff/pending holds the last sign-off's rows):
-- The top's sign-off on the repaired RTL (`top-final-7`).
-- The top's clocks. After the tree stage of `top-final-7`, on the placement estimate, clk_q skew
-  is 135.5 ps at SS (limit 80) and the clk_h to clk_q crossing 124.3 ps (limit 100): `core_regs`'
-  128 `log_data` registers sit beside the capture-log reader, about 215 um from the shared tap.
-  The routed top of the old RTL read clk_q skew 136.1 ps and crossings of 172.8 ps at SS
-  (`top-eco-3`). A copy of the shared set's gates at the nearest lane tap for the reader is
-  proposed and untried.
+- The top's sign-off (`signoff-top-6`, SIGNOFF FAIL; routing, DRC, LVS, IR at 1.19%,
+  equivalence, gate simulation and mutants pass). Setup -18.8 ps at SS on one endpoint, hold
+  -36.7 ps at FF on about 150 endpoints and 37 slew pins at SS come from the ECO stage's whole
+  route, which moved nets after the repair passes; the second ECO round (`make -f flow/flow.mk
+  top-eco2`) repairs on that layout's own parasitics with the other wires kept. Port skew of
+  clk_phy (58.3 ps against 46.9) and clock-pin slew at TT (168.0 ps on 377 pins) come from the
+  clock structure below. Shift output hold misses by 9.2 ps on three `apb_prdata` bits.
+- The top's clocks, routed and extracted (`top-final-7`): taps 89.0 ps apart at SS (2.5 ps at
+  the tree stage on the estimate), clk_h skew 127.1 ps and clk_q 139.0 ps at SS (limit 80), the
+  clk_q to clk_h crossing among the top's registers 134.4 ps (limit 100), so `make -f
+  flow/flow.mk handoff` stops at its crossing report. The latest clk_q registers are
+  `core_regs`' 128 `log_data` flops beside the capture-log reader, about 215 um from the shared
+  tap. A copy of the shared set's gates at the nearest lane tap for the reader, and a shared
+  branch matched in cells rather than wire, are proposed and untried.
 - The lane's own clock report misses one of its own budgets: clk_h to clk_q 64.1 ps at SS
   against the 60 ps that the plan gives the lane trees of the 100 ps crossing budget
   (`lane-eco-3`); sign-off passes.
-- Clock-pin slew at TT on the old RTL's top: 178.7 ps on 63 of 9,071 clock pins
-  (`signoff-top-4`, limit 60), at the far ends of long leaf nets.
 - Mutants (`mutants-3`): three survive in the top's draw and four in the lane's, listed as
   misses. Two of them are defects that zero-delay simulation at the ports cannot show: the
   lane's clk_q reset released through one flop (lane 1) and the core-side read data changing
