@@ -689,7 +689,7 @@ reduced by ``convert FILE -resize 900x -colors 64``.
      - 9,304.5
      - top-final-7.rst
    * - signoff-top-6
-     - 966d88b
+     - 55bbe0c
      - top (ECO'd top-final-7)
      - whole sign-off: SIGNOFF FAIL, 26 groups pass (routing, DRC, LVS, IR 1.19%, gatesim, mutants); slack, clocks (port skew clk_phy 58.3 ps, TT clock-pin slew) and electrical (37 slew pins at SS) fail
      - -18.8 (func SS)

@@ -128,7 +128,8 @@ between the shared tap and lane 0's tap, which the whole route pulled 89 ps apar
 signoff-top-6
 -------------
 
-``signoff run -j 12 --record signoff/lobsterpot_phy.toml`` on the ECO'd top (layout eco), 29 min,
+``signoff run -j 12 --record signoff/lobsterpot_phy.toml`` at commit 55bbe0c on the ECO'd top
+(layout eco), 29 min,
 beside the flat timing run and the second ECO round::
 
     SIGNOFF FAIL lobsterpot_phy (not signed off): 26 passed; failed: slack, clocks, electrical;
