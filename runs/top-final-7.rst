@@ -181,5 +181,8 @@ Second ECO round
 ``make -f flow/flow.mk top-eco2 NUM_CORES=8`` on the ECO'd layout's own SPEF, beside
 signoff-top-6. Its repair passes: shift hold at FF from -36.7 to +5.0 ps (284 cells), functional hold at FF
 from +3.2 to +5.0 ps (1 cell), functional setup at SS with 30 cells, 315 in all. The route that keeps every
-other wire started at 2,242 violations and was at 666 after its second pass when this section
-was written; it has no GDS and no sign-off yet.
+other wire started at 2,242 violations and reached 666 after its second pass, then stopped with
+DRT-1231 on two pins (``g_slice[2].u_dfi_pipe/port_rddata[123]`` SI and
+``u_training/u_lane0/back[1][61]`` SE). The retry routine took the wires of the 34 nets around
+them off and routed again. That try was still running when this section was written; the round
+has no GDS and no sign-off.
