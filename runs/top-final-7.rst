@@ -184,5 +184,7 @@ from +3.2 to +5.0 ps (1 cell), functional setup at SS with 30 cells, 315 in all.
 other wire started at 2,242 violations and reached 666 after its second pass, then stopped with
 DRT-1231 on two pins (``g_slice[2].u_dfi_pipe/port_rddata[123]`` SI and
 ``u_training/u_lane0/back[1][61]`` SE). The retry routine took the wires of the 34 nets around
-them off and routed again. That try was still running when this section was written; the round
-has no GDS and no sign-off.
+them off and routed again; that try started at 2,941 violations and reached 1,296 after its
+second pass. It was stopped by hand, about 2 h after the route began, because neither it nor a
+sign-off could end within the time left. The round has no GDS and no sign-off; ``make -f
+flow/flow.mk top-eco2`` starts it again from its repair stamp.
