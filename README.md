@@ -93,7 +93,9 @@ Open (signoff/pending holds the last sign-off's rows):
   equivalence, gate simulation and mutants pass). Setup -18.8 ps at SS on one endpoint, hold
   -36.7 ps at FF on about 150 endpoints and 37 slew pins at SS come from the ECO stage's whole
   route, which moved nets after the repair passes; the second ECO round (`make -f flow/flow.mk
-  top-eco2`) repairs on that layout's own parasitics with the other wires kept. Port skew of
+  top-eco2`) repairs them on that layout's own parasitics with the other wires kept (315
+  cells), but its route stopped on DRT-1231 on two pins, routed again and was stopped by hand at
+  1,296 violations in its second try, so it has no GDS or sign-off (`top-final-7`). Port skew of
   clk_phy (58.3 ps against 46.9) and clock-pin slew at TT (168.0 ps on 377 pins) come from the
   clock structure below. Shift output hold misses by 9.2 ps on three `apb_prdata` bits.
 - The top's clocks, routed and extracted (`top-final-7`): taps 89.0 ps apart at SS (2.5 ps at
