@@ -282,12 +282,12 @@ TOP_ECO_TRIM_MOST ?= 6
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/lobsterpot_phy/eco
 TOP_ECO_OBJECTS = $(TOP_WORK)/objects/asap7/lobsterpot_phy/eco
 TOP_ECO_MAKE = $(TOP_MAKE) FLOW_VARIANT=eco TOP_SHIFT_SDC=$(TOP_SHIFT_SDC)
-# The trim and clock passes (trim:slow clock:typical) change the register trees' root and leaf
-# nets, and with them the wires between the training lanes' clock-gate clusters and the rails,
-# which a route with the other wires kept did not clear (1,305 violations in four tries,
-# runs/top-final-5.rst); they wait for the tree stage's own fix (plan, "Top register trees"), and
-# the stage repairs hold and setup alone, on the routed top's extracted parasitics.
-TOP_ECO_PASSES ?= shift:fast func:fast shift:slow func:slow
+# The trim pass puts the register trees and the divider sets' registers on their targets on the
+# routed top's extracted arrivals before the repair passes time the paths between them. The clock
+# pass (clock:typical) is not run: with every other wire kept, the nets that it and the trim pass
+# changed between the training lanes' clock-gate clusters and the rails did not clear (1,305
+# violations in four tries, runs/top-final-5.rst).
+TOP_ECO_PASSES ?= trim:slow shift:fast func:fast shift:slow func:slow
 TOP_ECO_SPEF ?= $(TOP_RESULTS)/6_final.spef
 TOP_ECO_HOLD_MARGIN ?= 5
 TOP_ECO_SETUP_MARGIN ?= 5
@@ -306,6 +306,9 @@ TOP_ECO_ROUTE_RETRIES ?= 5
 # repairs what it leaves. Kept wires served 455 new cells (top-eco2-1) but not the 1,452 hold
 # cells of top-final-6's passes, whose route rose from 19,310 to 22,041 violations.
 TOP_ECO_ROUTE_WHOLE ?= 1
+# 1: with a whole route, the clock nets that the passes left alone keep their wires, so that the
+# clock arrivals that the passes measured stay (top_eco_route.tcl)
+TOP_ECO_ROUTE_KEEP_CLOCKS ?= 1
 .PHONY: top-eco-repair top-eco-repair-passes top-eco top-eco-steps
 # The repair passes are a stage of their own, so that a routing step that stops starts again
 # from their database
@@ -351,7 +354,8 @@ top-eco: top-eco-repair
 	  $(TOP_STAMPS)/eco_repair $(TOP_ECO_SCRIPT) $(ECO_ROUTE_SCRIPT) $(TOP_SDC) $(TOP_CONFIG) $(LANE_VIEWS) -- \
 	  $(MAKE) --no-print-directory -f $(PROJECT_DIR)/flow/flow.mk top-eco-steps \
 	  TOP_ECO_M8_PITCH=$(TOP_ECO_M8_PITCH) TOP_ECO_NEIGHBOUR=$(TOP_ECO_NEIGHBOUR) \
-	  TOP_ECO_ROUTE_RETRIES=$(TOP_ECO_ROUTE_RETRIES) TOP_ECO_ROUTE_WHOLE=$(TOP_ECO_ROUTE_WHOLE)
+	  TOP_ECO_ROUTE_RETRIES=$(TOP_ECO_ROUTE_RETRIES) TOP_ECO_ROUTE_WHOLE=$(TOP_ECO_ROUTE_WHOLE) \
+	  TOP_ECO_ROUTE_KEEP_CLOCKS=$(TOP_ECO_ROUTE_KEEP_CLOCKS)
 
 top-eco-steps: top-eco-repair
 	mkdir -p $(TOP_ECO_RESULTS)
@@ -360,7 +364,7 @@ top-eco-steps: top-eco-repair
 	  ECO_INPUT_ODB=$(TOP_ECO_REPAIRED) ECO_CELLS=$(TOP_ECO_OBJECTS)/eco_cells.txt \
 	  ECO_NETS=$(TOP_ECO_OBJECTS)/eco_nets.txt ECO_M8_PITCH=$(TOP_ECO_M8_PITCH) \
 	  ECO_NEIGHBOUR=$(TOP_ECO_NEIGHBOUR) ECO_ROUTE_RETRIES=$(TOP_ECO_ROUTE_RETRIES) \
-	  ECO_ROUTE_WHOLE=$(TOP_ECO_ROUTE_WHOLE)
+	  ECO_ROUTE_WHOLE=$(TOP_ECO_ROUTE_WHOLE) ECO_ROUTE_KEEP_CLOCKS=$(TOP_ECO_ROUTE_KEEP_CLOCKS)
 	test -f $(TOP_ECO_RESULTS)/6_1_fill.odb
 	$(TOP_ECO_MAKE) LANE_GDS=$(TOP_LANE_GDS) do-6_report do-gds
 

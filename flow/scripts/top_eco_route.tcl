@@ -59,7 +59,13 @@ check_placement -verbose
 source $::env(FASTROUTE_TCL)
 source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
 source $::env(PROJECT_DIR)/flow/scripts/shared_eco_route.tcl
-if { $::env(ECO_ROUTE_WHOLE) } {
+# ECO_ROUTE_KEEP_CLOCKS 1, with ECO_ROUTE_WHOLE 1, routes every signal net again but keeps the
+# wires of the clock nets that the passes left alone, so that the clock arrivals that the passes
+# measured on the routed top's SPEF are the ones that the new layout has. The route of the whole
+# top moved them: in top-final-7 the tap spread went from 64.1 to 89.0 ps at SS and clk_h skew
+# from 110.9 to 127.1 ps, and the hold that the passes had repaired to +5 ps at FF read -36.7.
+set keep_clocks [expr { [info exists ::env(ECO_ROUTE_KEEP_CLOCKS)] && $::env(ECO_ROUTE_KEEP_CLOCKS) }]
+if { $::env(ECO_ROUTE_WHOLE) && !$keep_clocks } {
   puts "Top ECO: wires of [eco_destroy_all_wires $block] signal nets taken off, the whole top is routed again"
   pin_access
   global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt \
@@ -101,6 +107,33 @@ if { $::env(ECO_ROUTE_WHOLE) } {
   }
   close $file
   puts "Top ECO: $gone nets that the passes listed are gone"
+  if { $::env(ECO_ROUTE_WHOLE) } {
+    # Every other net with a cell pin but the clock nets; a net without one keeps its wires, since
+    # only a cell pin's reconnection shows the incremental global route that it changed
+    set listed {}
+    foreach net $rerouted {
+      dict set listed [$net getName] 1
+    }
+    set clock_kept 0
+    foreach net [$block getNets] {
+      if { [$net isSpecial] || [$net getSigType] in {POWER GROUND}
+           || [dict exists $listed [$net getName]] } {
+        continue
+      }
+      if { [$net getSigType] eq "CLOCK" } {
+        incr clock_kept
+        continue
+      }
+      set iterm [lindex [$net getITerms] 0]
+      if { $iterm eq "" } {
+        continue
+      }
+      $iterm disconnect
+      $iterm connect $net
+      lappend rerouted $net
+    }
+    puts "Top ECO: every signal net is routed again; $clock_kept clock nets keep their wires"
+  }
   set rerouted [lsort -unique $rerouted]
   foreach net $rerouted {
     if { [$net getWire] ne "NULL" } {

@@ -168,11 +168,13 @@ proc trim_remove { driver chain count } {
 
 # Taps
 # The tap latency is the mean clk_phy arrival at the clock pins of a divider set's gates, as the
-# trunk report takes it. The clock step trims the taps on the placement estimate; once routed,
-# the shared tap came 45 to 50 ps before the lane taps (top-final-3). Its divided trees sit on
-# their targets all the same, since the clock step's session read every divided tree 38 ps
-# early, and most of the shared clk_q tree has no stage at its head to take out, so stages
-# ahead of the shared tap would leave those trees late. The taps are reported, and left.
+# trunk report takes it. The clock step matches the taps on the placement estimate; once routed,
+# the lanes' path along the north strip is slower than that estimate and the shared branch in the
+# west region faster. On top-final-7's routed top, at SS, the shared tap came at 264.8 ps against
+# the lane taps' 322.3 to 328.9, and the shared clk_q gate's 865 registers at 565.5 ps against
+# their target of 570.2, with no delay stage at their tree's head. Stages ahead of the shared
+# tap would leave that tree some 60 ps late, so the taps are reported, and left; what hangs on a
+# tap with no tree of its own, the divider set's registers, is trimmed below with the trees.
 proc trim_tap { pattern } {
   set times {}
   set gate_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*" *] \
@@ -257,8 +259,13 @@ dict for {head times} $tree_times {
   set wanted [expr { min(int(floor(abs($error) / $stage_ps + 0.5)), $most) }]
   set name [$head getName]
   dict set head_taken $head 0
-  # The divider sets keep one chain length, since their registers time the gates' enables
-  if { $wanted == 0 || [string match *_regs_buf $name] } {
+  # A divider set's registers (its *_regs_buf branch, the clk_rst_n synchroniser with the
+  # shared set's) are trimmed onto the lanes' clk_phy registers like a tree. With one chain
+  # length in every set they followed their taps, and the shared set's came 55.6 ps early on
+  # top-final-7 (451.1 against 506.7 ps): its scan link into lane 0's set missed hold, and its
+  # clear pipeline set the clk_phy port skew. Their enables reach the set's gates a full
+  # clk_phy period later, so a later launch only takes from that setup margin.
+  if { $wanted == 0 } {
     set action kept
   } elseif { $error > 0 } {
     set chain [trim_chain $head]
