@@ -143,6 +143,43 @@ proc trim_insert_after { inst count } {
   lappend ::trim_cells [$inst getName]
 }
 
+# A chain of stages put ahead of a buffer's or a gate's clock input, so that the head itself still
+# drives its tree. Stages put after the head left the last one, the weak stage cell, driving the
+# tree's root wire: on top-final-8, shared_clk_h_tree_buf_trim2 (BUFx4f) drove 29 fF, and the
+# pattern SRAM's clock on that tree came so late at FF that 44 of its data inputs missed hold by
+# up to 11.1 ps at sign-off, where the pass's estimate of the new net had shown none. A head
+# with another input (the APB clock mux) keeps the chain after it.
+proc trim_insert_before { inst count } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[$inst getMaster] getName]
+  if { [string match ICG* $master] } {
+    set input [$inst findITerm CLK]
+  } elseif { [string match BUF* $master] } {
+    set input [$inst findITerm A]
+  } else {
+    trim_insert_after $inst $count
+    return
+  }
+  regsub -all {\\?/} [$inst getName] _ base
+  set net [$input getNet]
+  lassign [$inst getLocation] x y
+  for { set k 1 } { $k <= $count } { incr k } {
+    set stage [odb::dbInst_create $block [[ord::get_db] findMaster $::env(ECO_TRIM_STAGE_CELL)] \
+      ${base}_trim$k]
+    $stage setLocation [expr { $x - round((1.0 + 0.6 * $k) * $dbu) }] $y
+    $stage setPlacementStatus PLACED
+    [$stage findITerm A] connect $net
+    set net [odb::dbNet_create $block ${base}_trim$k]
+    $net setSigType CLOCK
+    [$stage findITerm Y] connect $net
+    lappend ::trim_cells [$stage getName]
+  }
+  $input disconnect
+  $input connect $net
+  lappend ::trim_cells [$inst getName]
+}
+
 # The first stages of a chain taken out; the last one, which drives the tree, stays
 proc trim_remove { driver chain count } {
   set take [expr { min($count, max(0, [llength $chain] - 1)) }]
@@ -274,7 +311,7 @@ dict for {head times} $tree_times {
     incr removed $take
     set action "$take of [llength $chain] head stages out"
   } else {
-    trim_insert_after $head $wanted
+    trim_insert_before $head $wanted
     incr added $wanted
     set action "$wanted head stages in"
   }
@@ -331,7 +368,10 @@ foreach {port lanes} {clk_dfi_a {0 1} clk_dfi_b {2 3}} {
   }
   set port_pin [lindex [sta::find_port_pins_matching $port 0 0] 0]
   set error [expr { [trim_arrival $port_pin] - [trim_mean $times] }]
-  set wanted [expr { min(int(floor($error / $stage_ps + 0.5)), $most) }]
+  # Whole stages only, rounded down: on top-final-8, clk_dfi_a 33.3 ps late lost three (39 ps at
+  # SS), and with its chain routed again it left 17.2 ps early at SS and 31.8 ps at FF, against
+  # a limit of 30
+  set wanted [expr { min(int(floor($error / $stage_ps)), $most) }]
   set take 0
   if { $wanted >= 1 } {
     # The chain's head is the forwarded clock's output buffer, the last stage drives the port
