@@ -283,11 +283,12 @@ TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/lobsterpot_phy/eco
 TOP_ECO_OBJECTS = $(TOP_WORK)/objects/asap7/lobsterpot_phy/eco
 TOP_ECO_MAKE = $(TOP_MAKE) FLOW_VARIANT=eco TOP_SHIFT_SDC=$(TOP_SHIFT_SDC)
 # The trim pass puts the register trees and the divider sets' registers on their targets on the
-# routed top's extracted arrivals before the repair passes time the paths between them. The clock
-# pass (clock:typical) is not run: with every other wire kept, the nets that it and the trim pass
-# changed between the training lanes' clock-gate clusters and the rails did not clear (1,305
-# violations in four tries, runs/top-final-5.rst).
-TOP_ECO_PASSES ?= trim:slow shift:fast func:fast shift:slow func:slow
+# routed top's extracted arrivals, and the clock pass splits the leaves whose far clock pins see
+# slow edges at TT, before the repair passes time the paths between them. Both change clock nets,
+# which a route that kept every other wire did not clear (1,305 violations in four tries,
+# runs/top-final-5.rst); the whole route, which keeps only the clock wires that they left alone,
+# routed them clean (top-final-8).
+TOP_ECO_PASSES ?= trim:slow clock:typical shift:fast func:fast shift:slow func:slow
 TOP_ECO_SPEF ?= $(TOP_RESULTS)/6_final.spef
 TOP_ECO_HOLD_MARGIN ?= 5
 TOP_ECO_SETUP_MARGIN ?= 5
