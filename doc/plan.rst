@@ -735,9 +735,11 @@ and again on the routed top's extracted parasitics. One tree cannot reach its ta
 gate: the capture-log reader (``u_training/u_log_read``) stands about 296 um from the shared tap,
 and its clk_q to clk_h crossings read 106.6 ps at SS after the tree of top-final-6.
 * Each divider set's counter, enables and clear pipeline, and the ``clk_rst_n`` synchroniser with
-  the shared set, hang on a branch off the tap with the same delay chain in all five sets, so
-  they land with the lanes' clk_phy registers rather than on the tap 200 ps earlier. Their
-  enables then change while the gate's clock is high, and the gate's latch holds them.
+  the shared set, hang on a branch off the tap with a delay chain, so that they land with the
+  lanes' clk_phy registers rather than on the tap 200 ps earlier. The clock step gives every set
+  the same chain; the ECO stage then trims each chain on the routed top's extracted arrivals,
+  like a register tree, since routing moves the taps apart (below). Their enables then change
+  while the gate's clock is high, and the gate's latch holds them.
 * Each SRAM clock pin has a buffer of its own fed from the net above its register leaf, so its
   pin load no longer slows that leaf's registers.
 * In test mode the APB mux takes scan_clk from the trunk's first buffer through a delay chain,
@@ -745,6 +747,27 @@ and its clk_q to clk_h crossings read 106.6 ps at SS after the tree of top-final
   before them. The mux's function is unchanged, since the root mux also passes scan_clk then.
 * Each forwarded DFI clock leaves through a delay chain that brings its port arrival to its
   channel's DFI registers' mean clk_q arrival, which the DFI port budgets count from.
+
+Routed taps and the ECO stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock step matches the five taps on the placement estimate, with every clock wire on M5.
+Routed and extracted, the lanes' path along the crowded north strip is slower than that estimate
+(its first horizontal run leaves the straight line over the west region's SRAM and mixes M4, M6
+and M7), and the shared branch, straight M5 runs in the sparse west band, is faster: on
+top-final-7 the shared tap came 58 to 64 ps before the lane taps at SS. The shared trees were
+built below that tap on the same estimate and sit on their targets all the same, and the shared
+clk_q tree has no delay stage at its head, so moving the shared tap onto the lanes' would leave
+that tree about 60 ps late. The tap spread therefore stays a listed miss. What hangs on a tap
+with no tree of its own, each divider set's register branch, is trimmed instead.
+
+On the routed top, the ECO stage (``make -f flow/flow.mk top-eco``) first trims every register
+tree and every divider set's register branch onto its target on the extracted arrivals at SS
+(``flow/scripts/top_eco_trim.tcl``), splits the clock leaves whose far pins see edges slower than
+55 ps at TT, then repairs hold at FF and SS and setup at SS, each pass in a session of one mode
+and one corner. It then routes every signal net again but keeps the wires
+of the clock nets that the passes left alone, so that the arrivals that the passes measured are
+the ones the layout keeps.
 
 Clock budgets
 ~~~~~~~~~~~~~
