@@ -699,3 +699,25 @@ reduced by ``convert FILE -resize 900x -colors 64``.
      - 0
      - 9,304.5
      - top-final-7.rst
+   * - top-final-8
+     - b56a17c (ECO stage on top-final-7's base route)
+     - top (views of lane-rebuild-4)
+     - ECO stage again: trim pass with the divider sets' register branches, 1,013 repair cells, route of every signal net with 2,365 clock nets' wires kept, clean in ten passes (1 h 56 min at 14 threads); taps 61.2 ps, clk_h skew 73.9, clk_q 124.2 ps at SS, routed and extracted
+     - +5.0 (func SS, ECO session)
+     -
+     - +5.0 (FF, ECO session)
+     - 0
+     - 0
+     - 9,293.5
+     - top-final-8.rst
+   * - signoff-top-7
+     - b56a17c
+     - top (top-final-8)
+     - whole sign-off: SIGNOFF FAIL, 26 groups pass; hold at FF (44 pattern-SRAM inputs), TT clock-pin slew (230.4 ps on 423 pins) and 27 slew pins at SS fail; clk_phy port skew, shift output hold and hold at SS and TT pass
+     - +5.4 (func SS)
+     - 0
+     - -11.1 (FF)
+     -
+     - 0
+     - 9,293.5
+     - top-final-8.rst
