@@ -4,7 +4,7 @@ Lobsterpot-PHY design plan
 Lobsterpot-PHY is the controller-side data slice of an LPDDR5X PHY on ASAP7. It serves two
 x16 channels at 8533 MT/s as four byte lanes and moves one 16-beat burst per lane per clk_h
 cycle in each direction. The analog serializers, receivers and delay lines sit south of the
-block and are not part of it. The block signs off at 1.0667 GHz at SS (0.63 V, 100 C) and FF.
+block and are not part of it. The block is to sign off at 1.0667 GHz at SS (0.63 V, 100 C) and FF.
 
 .. list-table::
    :header-rows: 1

@@ -5,8 +5,8 @@ channels at 8533 MT/s as four byte lanes and carries one 16-beat burst per lane 
 cycle in each direction (34.13 GB/s). Each lane (`byte_lane`) is hardened once and placed four
 times along the south edge of the top (`lobsterpot_phy`), which holds the clock and reset unit,
 the DFI pipeline, the APB register file, training with its pattern SRAM and four capture-log
-SRAMs, and the write-delay tracking engine. The design signs off at 1.0667 GHz (clk_phy) at SS
-and FF, in functional and scan-shift mode.
+SRAMs, and the write-delay tracking engine. Both levels are built for 1.0667 GHz (clk_phy) at SS
+and FF, in functional and scan-shift mode; the Status section says which of them signs off.
 
 ![Routed top](runs/lobsterpot_phy_routed.png)
 
@@ -60,7 +60,6 @@ figures are from `signoff run` on the routed layout, with extracted parasitics.
 | clk_h and clk_q of all lanes on one clk_phy edge | every edge | 200 clk_h and 100 clk_q edges aligned | `scripts/clock_alignment_sim.sh` |
 | no unknown control output after reset | none | none | `scripts/four_state_sim.sh` |
 
-The lane is signed off; the top is not.
 
 ## Status
 
