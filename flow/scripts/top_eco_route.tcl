@@ -49,6 +49,42 @@ foreach inst $locked {
 }
 check_placement -verbose
 
+# Buffers left without a load
+# The clock pass can take every sink off a leaf (its far half onto a copy of the driver, the rest
+# onto other leaves): on top-final-9's passes clkbuf_1_0__f_shared_clk_q_part7,
+# clkbuf_1_1__f_shared_clk_q_part7 and scan_lockup_2_2_clk_buf drove nothing, their nets kept
+# the old global route, and the detailed router stopped (DRT-0222, pin not visited by any
+# guide). Such a buffer goes with its net, repeatedly, and the net above it is routed again.
+set emptied {}
+for { set round 0 } { $round < 8 } { incr round } {
+  set gone 0
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [llength [$net getBTerms]] > 0 } {
+      continue
+    }
+    set iterms [$net getITerms]
+    if { [llength $iterms] != 1 || ![[lindex $iterms 0] isOutputSignal] } {
+      continue
+    }
+    set inst [[lindex $iterms 0] getInst]
+    if { ![string match BUF* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set above [[$inst findITerm A] getNet]
+    puts "Top ECO: [$inst getName] drives nothing and is removed with [$net getName]"
+    dict unset changed $inst
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    if { $above ne "NULL" } {
+      lappend emptied [$above getName]
+    }
+    incr gone
+  }
+  if { $gone == 0 } {
+    break
+  }
+}
+
 # Nets to route
 # ECO_ROUTE_WHOLE 1 takes the wires off every signal net and routes the whole top again from a
 # fresh global route, on the placement of the repair passes. In top-final-5 the routing that kept
@@ -75,6 +111,15 @@ if { $::env(ECO_ROUTE_WHOLE) && !$keep_clocks } {
   # Nets of the new, resized and moved cells
   global_route -start_incremental
   set rerouted {}
+  foreach name [lsort -unique $emptied] {
+    set net [$block findNet $name]
+    if { $net ne "NULL" && [llength [$net getITerms]] > 0 } {
+      set iterm [lindex [$net getITerms] 0]
+      $iterm disconnect
+      $iterm connect $net
+      lappend rerouted $net
+    }
+  }
   foreach inst [dict keys $changed] {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
