@@ -95,3 +95,28 @@ through the hierarchy 112.6 -> 47.4 ps; clk_h skew 127.1 -> 73.9, clk_q 139.0 ->
 spread 89.0 -> 61.2 ps. Worse: clock-pin slew at TT (168.0 ps on 377 pins -> 230.4 on 423),
 clk_dfi_a at FF (-31.8 ps, limit 30, passed before), flat setup on a scan_in port (-35.7 on
 scan_in[35] -> -77.3 on scan_in[27]).
+
+Hand-off
+--------
+
+The hand-off's steps were run one by one on this layout, since the ECO stage's stamp had been
+taken by the next ECO attempt: ``make -f flow/flow.mk top-abstract-views NUM_CORES=4`` (the top's
+views from the eco layout, one corner a session), then ``crossing-report``, which failed::
+
+    FAIL  slow  clk_h to clk_q in the top, arrival difference 129.9 ps (limit 100),
+          u_training/u_log_read/log_read_data[115] to u_core_regs/log_data[115]
+    FAIL  fast  the same crossing at 127.0 ps; hold slack -0.3 to -4.3 ps inside the four lanes
+          (clk_h to clk_phy and clk_h to clk_q, e.g. u_lane1/u_rd_path/u_gearbox_q/dfi_rddata[116])
+          and -3.9 ps in the top (clk_q to clk_h, u_training/u_sequencer/u_lfsr/newest[11]),
+          timed flat with the lanes
+
+so ``make -f flow/flow.mk handoff`` stops there. ``make -f flow/flow.mk handoff-views
+HANDOFF_CROSSINGS=no`` then wrote build/handoff and its manifest (31 files); its check found both
+sign-off runs on the handed-off layouts::
+
+    byte_lane       layout  .../byte_lane/eco/6_final.odb        SIGNOFF PASS
+    lobsterpot_phy  layout  .../lobsterpot_phy/eco/6_final.odb   SIGNOFF FAIL, failed: slack, clocks, electrical
+    ratio-crossing report: not handed off
+
+This set is not fit for integration: the top is not signed off and the crossing report is left
+out.

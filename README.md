@@ -10,7 +10,7 @@ and FF, in functional and scan-shift mode; the Status section says which of them
 
 ![Routed top](runs/lobsterpot_phy_routed.png)
 
-The routed top (435.7 x 148.0 um die, the ECO'd top of run `top-final-7`, the flow's final routing view): the four
+The routed top (435.7 x 148.0 um die, the ECO'd top of run `top-final-8`, the flow's final routing view): the four
 hardened lanes (large blocks) along the south edge, each capture-log SRAM east of its lane, the
 pattern SRAM in the west region, and the top's own logic in the north strip and the west region.
 The placed view is `runs/lobsterpot_phy_place.png`.
@@ -39,20 +39,20 @@ figures are from `signoff run` on the routed layout, with extracted parasitics.
 | lane DRC, LVS, routing | clean | 0 router violations, 0 judged DRC markers, LVS passes | `signoff-lane-3` |
 | lane power, workload | none set | 7.68 mW | `signoff-lane-3` |
 | lane outline, utilization | 7,100 um2 | 68.58 x 103.14 um (7,073 um2), 58% at placement, 70% after scan, tree and 4,953 hold cells | `lane-route-2` |
-| clk_phy trunk, five taps | within 20 ps | 89.0 ps at SS, 70.6 ps at FF on the ECO'd top, routed and extracted (64.1 ps before the ECO; 2.5 ps after the tree, estimated); routing brings the lane taps late against the shared tap | `top-final-7`, `scripts/trunk_report.tcl` |
-| the three clock pins of a lane | within 15 ps | 6.1 to 12.6 ps at SS, 3.6 to 8.4 ps at FF, ECO'd top, routed and extracted | `top-final-7`, `scripts/trunk_report.tcl` |
-| the twelve lane clock pins | within 20 ps | 18.1 ps at SS, 12.3 ps at FF, ECO'd top, routed and extracted | `top-final-7`, `scripts/trunk_report.tcl` |
-| top skew in one domain | 100 ps through the hierarchy | 112.6 ps (clk_phy), 127.1 ps (clk_h), 139.0 ps (clk_q) at SS, flat, ECO'd top | `top-final-7`, `scripts/flat_timing.tcl` |
-| divided clock insertion, top registers | 714 ps | 457.1 to 584.2 ps (clk_h), 511.6 to 650.6 ps (clk_q) at SS, ECO'd top, routed and extracted | `top-final-7`, `scripts/clock_report.tcl` |
-| clock insertion to the lane registers, flat | 595 ps (clk_phy), 714 ps (clk_h, clk_q) | 552.8 ps, 555.8 ps, 603.7 ps at SS | `top-final-7`, `scripts/flat_timing.tcl` |
-| ratio crossings, top registers | 100 ps | clk_h to clk_q 98.4 ps, clk_q to clk_h 134.4 ps at SS, flat, ECO'd top; top into lanes 91.3 and 87.1 ps | `top-final-7`, `scripts/flat_timing.tcl` |
-| top clocks, routed and extracted | skew 80 ps, crossings 100 ps | ECO'd top: skew 78.3, 127.1 and 139.0 ps at SS (clk_phy, clk_h, clk_q), clk_q 124.4 ps at FF; crossings among the top's registers 98.4 and 134.4 ps at SS (before the ECO: clk_h 110.9, clk_q 122.2, crossings 127.0 and 125.3 ps) | `top-final-7`, `scripts/clock_report.tcl` |
+| clk_phy trunk, five taps | within 20 ps | 61.2 ps at SS, 45.7 ps at FF, routed and extracted (2.5 ps at the tree stage, estimated); the routed lanes' path is slower than the estimate and the shared branch faster, and the shared trees need the early tap (listed miss) | `top-final-8`, `scripts/trunk_report.tcl` |
+| the three clock pins of a lane | within 15 ps | 6.9 to 12.2 ps at SS, 4.0 to 8.4 ps at FF, routed and extracted | `top-final-8`, `scripts/trunk_report.tcl` |
+| the twelve lane clock pins | within 20 ps | 19.0 ps at SS, 15.2 ps at FF, routed and extracted | `top-final-8`, `scripts/trunk_report.tcl` |
+| top skew in one domain | 100 ps through the hierarchy | 47.4 ps (clk_phy), 73.9 ps (clk_h) pass; 124.2 ps (clk_q) at SS, flat | `top-final-8`, `scripts/flat_timing.tcl` |
+| divided clock insertion, top registers | 714 ps | 486.9 to 560.8 ps (clk_h), 523.5 to 647.8 ps (clk_q) at SS, routed and extracted | `top-final-8`, `scripts/clock_report.tcl` |
+| clock insertion to the lane registers, flat | 595 ps (clk_phy), 714 ps (clk_h, clk_q) | 539.0 ps, 540.0 ps, 587.9 ps at SS | `top-final-8`, `scripts/flat_timing.tcl` |
+| ratio crossings, top registers | 100 ps | clk_h to clk_q 129.9 ps (capture-log reader into `core_regs`' `log_data`), clk_q to clk_h 77.4 ps at SS, flat; top into lanes 63.8 and 66.7 ps | `top-final-8`, `scripts/flat_timing.tcl` |
+| top clocks, routed and extracted | skew 80 ps, crossings 100 ps | skew 21.4, 73.9 and 124.2 ps at SS (clk_phy, clk_h, clk_q), clk_q 123.3 ps at FF; crossings among the top's registers 129.9 and 75.9 ps at SS; forwarded clocks -17.2 and -10.5 ps at SS, clk_dfi_a -31.8 ps at FF (limit 30) | `top-final-8`, `scripts/clock_report.tcl` |
 | top clocks after the tree stage, placement estimate | skew 80 ps, crossings 100 ps, lane pins 15 and 20 ps | clk_h skew 67.1 ps, clk_q 135.5 ps at SS; crossings 124.3 and 78.8 ps; taps 2.5 ps, twelve lane pins within 13.0 ps, forwarded clocks +12.2 and +14.2 ps | `top-final-7` |
-| top setup slack, every mode and corner | 0 | ECO'd top: -18.8 ps at SS on one endpoint (`u_lane3/sts_underrun` into `u_core_regs/hs_rdata[0]`); TT +148.8, FF +223.3 ps; shift passes | `signoff-top-6` |
-| top hold slack | 0 | ECO'd top: -36.7 ps at FF on 149 functional and 151 shift endpoints, -18.9 ps at SS, led by the divider sets' scan link between the shared and lane 0 taps; shift output hold -9.2 ps on three `apb_prdata` bits | `signoff-top-6` |
-| top static IR drop, 30 M9 feed points | 2% | 1.19% (8.4 mV) | `signoff-top-6` |
-| top LVS, routing, DRC | clean | LVS passes, no open, short or rule violation, DRC passes | `signoff-top-6` |
-| top routing | clean | no overflow; base route clean after ten passes (1 h 14 min at 14 threads), the ECO stage's whole route after ten (1 h 12 min) | `top-final-7` |
+| top setup slack, every mode and corner | 0 | +5.4 ps at SS, +181.0 at TT, +261.5 at FF; shift passes | `signoff-top-7` |
+| top hold slack | 0 | -11.1 ps at FF on 44 data inputs of the pattern SRAM, in both modes; SS (+23.0 ps), TT and shift output hold pass | `signoff-top-7` |
+| top static IR drop, 30 M9 feed points | 2% | 1.19% (8.3 mV) | `signoff-top-7` |
+| top LVS, routing, DRC | clean | LVS passes, no open, short or rule violation, DRC passes | `signoff-top-7` |
+| top routing | clean | no overflow; base route clean after ten passes (1 h 14 min at 14 threads, `top-final-7`); the ECO stage's route of every signal net, with 2,365 clock nets' wires kept, clean after ten (1 h 56 min with the GDS) | `top-final-8` |
 | scan chains, both levels | every chain shifts | lane 8 chains, top 8 chains with 8 lockups, 40 of 40 pass on the placed netlists | `scripts/scan_shift_sim.sh`, `top-final-3` |
 | top cells of its own at synthesis | about 16,000 (size check: 48,000 without buffers and ties) | 49,040, of which 44,736 without buffers and ties | `signoff-top-6` |
 | SLVT share of cells | at most 35% | 0.72% of 181,328 cells (four lanes and the ECO'd top) | `make check-slvt` on `lane-rebuild-2` and `top-eco-3` |
@@ -67,11 +67,14 @@ Where the figures come from. The lane's come from `lane-rebuild-4` (the lane's R
 cafa002, which adds only assertions, on the flow of commit 43e0dcb) and its whole sign-off
 `signoff-lane-8`, SIGNOFF PASS, recorded in commit e88183c; they equal those of `lane-eco-3` and
 `signoff-lane-3` figure for figure. The bench, coverage and mutant figures come from `mutants-3`
-(commit e88183c). The top's figures come from `top-final-7`, the top built on the repaired RTL
-(commit cafa002) with the flow of commit 7b395d6, and its whole sign-off `signoff-top-6` on the
-ECO'd layout, SIGNOFF FAIL with 26 groups passing, recorded in `runs/top-final-7.rst`. Rows that
-still name `top-eco-3`, `top-final-3`, `top-early-1` or `top-place-3` come from builds of the RTL
-before the repairs of `bench-2` (commits f6a6e12 to b0ac9d9).
+(commit e88183c). The top's figures come from `top-final-8`: the ECO stage of commit b56a17c run
+again on the routed top of `top-final-7` (RTL of commit cafa002, flow of commit 7b395d6), with its
+whole sign-off `signoff-top-7`, recorded in `runs/top-final-8.rst`. Rows that still name
+`top-eco-3`, `top-final-3`, `top-early-1` or `top-place-3` come from builds of the RTL before the
+repairs of `bench-2` (commits f6a6e12 to b0ac9d9).
+
+The lane is signed off (`signoff-lane-8`, SIGNOFF PASS). The top is not (`signoff-top-7`,
+SIGNOFF FAIL: 26 groups pass; slack, clocks and electrical fail).
 
 Closed:
 - Specification (doc/plan.rst), interface (doc/interface.rst) and the review table
@@ -88,22 +91,34 @@ Closed:
   report take each level's layout from its sign-off configuration (`layout` under `[vars]`).
 
 Open (signoff/pending holds the last sign-off's rows):
-- The top's sign-off (`signoff-top-6`, SIGNOFF FAIL; routing, DRC, LVS, IR at 1.19%,
-  equivalence, gate simulation and mutants pass). Setup -18.8 ps at SS on one endpoint, hold
-  -36.7 ps at FF on about 150 endpoints and 37 slew pins at SS come from the ECO stage's whole
-  route, which moved nets after the repair passes; the second ECO round (`make -f flow/flow.mk
-  top-eco2`) repairs them on that layout's own parasitics with the other wires kept (315
-  cells), but its route stopped on DRT-1231 on two pins, routed again and was stopped by hand at
-  1,296 violations in its second try, so it has no GDS or sign-off (`top-final-7`). Port skew of
-  clk_phy (58.3 ps against 46.9) and clock-pin slew at TT (168.0 ps on 377 pins) come from the
-  clock structure below. Shift output hold misses by 9.2 ps on three `apb_prdata` bits.
-- The top's clocks, routed and extracted (`top-final-7`): taps 89.0 ps apart at SS (2.5 ps at
-  the tree stage on the estimate), clk_h skew 127.1 ps and clk_q 139.0 ps at SS (limit 80), the
-  clk_q to clk_h crossing among the top's registers 134.4 ps (limit 100), so `make -f
-  flow/flow.mk handoff` stops at its crossing report. The latest clk_q registers are
+- The top's sign-off (`signoff-top-7`): routing, DRC, LVS, IR at 1.19%, equivalence, gate
+  simulation, mutants, crossings and setup in every mode and corner pass, and so do hold at SS
+  and TT, shift output hold and clk_phy port skew. Hold at FF misses by 11.1 ps on 44 data
+  inputs of the pattern SRAM: the ECO stage's trim pass left a weak delay stage driving the
+  shared clk_h tree's root wire. Clock-pin slew at TT reads 230.4 ps on 423 pins (limit 60), the
+  far ends of long leaves of the shared clk_q parts, and 27 pins miss the slew limit at SS.
+  Since commit be83d75 the trim pass puts its stages ahead of a tree's head, and since commit
+  b97b9e0 the ECO stage splits slow clock leaves again; neither is on a signed-off layout yet.
+- The top's clocks, routed and extracted (`top-final-8`): the five taps stay 61.2 ps apart at
+  SS (limit 20). Routed, the lanes' path along the north strip is slower than the tree stage's
+  placement estimate and the shared branch faster; the shared trees sit on their targets below
+  the early tap, and the shared clk_q tree has no stage at its head to take out, so the ECO stage
+  puts the divider sets' registers on the lanes' clk_phy registers instead of moving the tap
+  (the plan, "Routed taps and the ECO stage"). clk_q skew reads 124.2 ps at SS (limit 80 in
+  the top, 100 through the hierarchy) and the clk_h to clk_q crossing 129.9 ps (limit 100):
   `core_regs`' 128 `log_data` flops beside the capture-log reader, about 215 um from the shared
-  tap. A copy of the shared set's gates at the nearest lane tap for the reader, and a shared
-  branch matched in cells rather than wire, are proposed and untried.
+  tap, are the latest clk_q registers. clk_dfi_a leaves 31.8 ps before its DFI registers at FF
+  (limit 30; the trim pass took three stages out for 33.3 ps, and now rounds down).
+  The hand-off (`top-final-8`) therefore stops at its crossing report, which also reads hold at
+  FF up to 4.3 ps short inside the lanes and 3.9 ps in the top when the top is timed flat with
+  them; with HANDOFF_CROSSINGS=no it writes the set, whose manifest names the top's SIGNOFF FAIL.
+- Flat timing (`top-final-8`): setup at SS misses by 77.3 ps on `scan_in[27]` into lane 2's
+  chain in functional mode (the lane's own hold buffer on its scan input takes 396.9 ps; the
+  top's repair, which times the lane by its views, sees the path met; -35.7 ps on `scan_in[35]`
+  in `top-final-7`).
+- The second ECO round (`make -f flow/flow.mk top-eco2`, kept wires) is not needed by
+  `top-final-8`; its targets stay in flow/flow.mk, outside `make signoff` and CI, and run at this
+  commit on an ECO'd layout. Its last try (on `top-final-7`, commit 55bbe0c) did not finish.
 - The lane's own clock report misses one of its own budgets: clk_h to clk_q 64.1 ps at SS
   against the 60 ps that the plan gives the lane trees of the 100 ps crossing budget
   (`lane-eco-3`); sign-off passes.
