@@ -114,27 +114,33 @@ foreach {domain offset} $::env(TOP_LANE_TREE_PS) {
     [trim_mean $pins] [dict get $targets $domain]]
 }
 
+# A chain of count stages fed from net, placed in a row from (x, y) towards side (1 east, -1
+# west); returns the net that the last stage drives
+proc trim_stages { net base count x side y } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  for { set k 1 } { $k <= $count } { incr k } {
+    set stage [odb::dbInst_create $block [[ord::get_db] findMaster $::env(ECO_TRIM_STAGE_CELL)] \
+      ${base}_trim$k]
+    $stage setLocation [expr { $x + $side * round((1.0 + 0.6 * $k) * $dbu) }] $y
+    $stage setPlacementStatus PLACED
+    [$stage findITerm A] connect $net
+    set net [odb::dbNet_create $block ${base}_trim$k]
+    $net setSigType CLOCK
+    [$stage findITerm Y] connect $net
+    lappend ::trim_cells [$stage getName]
+  }
+  return $net
+}
+
 # Stage insertion and removal
 # A chain of stages put between a driver's output and everything it drove
 proc trim_insert_after { inst count } {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
   regsub -all {\\?/} [$inst getName] _ base
   set net [[trim_output $inst] getNet]
   set loads [lmap iterm [$net getITerms] { expr { [$iterm isInputSignal] ? $iterm : [continue] } }]
   lassign [$inst getLocation] x y
-  set input $net
-  for { set k 1 } { $k <= $count } { incr k } {
-    set stage [odb::dbInst_create $block [[ord::get_db] findMaster $::env(ECO_TRIM_STAGE_CELL)] \
-      ${base}_trim$k]
-    $stage setLocation [expr { $x + round((1.0 + 0.6 * $k) * $dbu) }] $y
-    $stage setPlacementStatus PLACED
-    [$stage findITerm A] connect $input
-    set input [odb::dbNet_create $block ${base}_trim$k]
-    $input setSigType CLOCK
-    [$stage findITerm Y] connect $input
-    lappend ::trim_cells [$stage getName]
-  }
+  set input [trim_stages $net $base $count $x 1 $y]
   foreach load $loads {
     $load disconnect
     $load connect $input
@@ -150,8 +156,6 @@ proc trim_insert_after { inst count } {
 # up to 11.1 ps at sign-off, where the pass's estimate of the new net had shown none. A head
 # with another input (the APB clock mux) keeps the chain after it.
 proc trim_insert_before { inst count } {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
   set master [[$inst getMaster] getName]
   if { [string match ICG* $master] } {
     set input [$inst findITerm CLK]
@@ -162,19 +166,8 @@ proc trim_insert_before { inst count } {
     return
   }
   regsub -all {\\?/} [$inst getName] _ base
-  set net [$input getNet]
   lassign [$inst getLocation] x y
-  for { set k 1 } { $k <= $count } { incr k } {
-    set stage [odb::dbInst_create $block [[ord::get_db] findMaster $::env(ECO_TRIM_STAGE_CELL)] \
-      ${base}_trim$k]
-    $stage setLocation [expr { $x - round((1.0 + 0.6 * $k) * $dbu) }] $y
-    $stage setPlacementStatus PLACED
-    [$stage findITerm A] connect $net
-    set net [odb::dbNet_create $block ${base}_trim$k]
-    $net setSigType CLOCK
-    [$stage findITerm Y] connect $net
-    lappend ::trim_cells [$stage getName]
-  }
+  set net [trim_stages [$input getNet] $base $count $x -1 $y]
   $input disconnect
   $input connect $net
   lappend ::trim_cells [$inst getName]
