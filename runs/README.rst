@@ -721,3 +721,25 @@ reduced by ``convert FILE -resize 900x -colors 64``.
      - 0
      - 9,293.5
      - top-final-8.rst
+   * - top-final-9
+     - b97b9e0, route step 56bbd2f (ECO stage on top-final-7's base route)
+     - top (views of lane-rebuild-4)
+     - ECO stage with the clock pass: 1,199 repair cells, first route stopped on DRT-0222 (three unloaded buffers), second clean in twelve passes (2 h 1 min at 12 threads); taps 56.1 ps, clk_h skew 146.3 (one lockup latch), clk_q 94.6 ps at SS; not adopted
+     - +5.0 (func SS, ECO session)
+     -
+     - +5.0 (FF, ECO session)
+     - 0
+     - 0
+     -
+     - top-final-9.rst
+   * - signoff-top-8
+     - c1ba52c
+     - top (top-final-9)
+     - whole sign-off: SIGNOFF FAIL; slack (setup SS -0.5 ps on 1 endpoint, hold TT -2.4, FF -13.4 ps) and electrical (slew at FF and SS) fail; clock-pin slew at TT 132.0 ps on 39 pins
+     - -0.5 (func SS)
+     - -0.5
+     - -13.4 (FF)
+     -
+     - 0
+     -
+     - top-final-9.rst

@@ -116,9 +116,18 @@ Open (signoff/pending holds the last sign-off's rows):
   chain in functional mode (the lane's own hold buffer on its scan input takes 396.9 ps; the
   top's repair, which times the lane by its views, sees the path met; -35.7 ps on `scan_in[35]`
   in `top-final-7`).
+- The ECO stage at this commit does not rebuild `top-final-8` (commit b56a17c does): it adds the
+  clock pass, trim stages ahead of a tree's head and whole stages rounded down on the forwarded
+  clocks, and gives `top-final-9` (`runs/top-final-9.rst`, `signoff-top-8`). That layout passes
+  the forwarded-clock offsets and both crossings among the top's registers and cuts clock-pin
+  slew at TT to 132.0 ps on 39 pins, but misses setup at SS by 0.5 ps, hold at TT by 2.4 ps and
+  at FF by 13.4 ps, slew at FF on 7 pins, and the top's clk_h skew (146.3 ps, one lockup latch
+  that the clock pass hung on a copy of a repair buffer), so the sign-off configuration keeps
+  naming `top-final-8`.
 - The second ECO round (`make -f flow/flow.mk top-eco2`, kept wires) is not needed by
-  `top-final-8`; its targets stay in flow/flow.mk, outside `make signoff` and CI, and run at this
-  commit on an ECO'd layout. Its last try (on `top-final-7`, commit 55bbe0c) did not finish.
+  `top-final-8`; its targets stay in flow/flow.mk, outside `make signoff` and CI, and run at
+  commit c1ba52c on an ECO'd layout. Its last try (on `top-final-7`, commit 55bbe0c) did not
+  finish.
 - The lane's own clock report misses one of its own budgets: clk_h to clk_q 64.1 ps at SS
   against the 60 ps that the plan gives the lane trees of the 100 ps crossing budget
   (`lane-eco-3`); sign-off passes.
