@@ -743,3 +743,14 @@ reduced by ``convert FILE -resize 900x -colors 64``.
      - 0
      -
      - top-final-9.rst
+   * - signoff-top-9
+     - 898f0ad
+     - top (top-final-8, put back)
+     - whole sign-off repeated on top-final-8: SIGNOFF OPEN, the figures of signoff-top-7, every miss under a pending row
+     - +5.4 (func SS)
+     - 0
+     - -11.1 (FF)
+     -
+     - 0
+     - 9,293.5
+     - top-final-9.rst

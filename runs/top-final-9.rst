@@ -58,5 +58,6 @@ Against top-final-8 this layout passes the forwarded-clock offsets and both cros
 top's registers, and its clock-pin slew at TT and clk_q skew are lower; but it fails setup at
 SS, hold at TT, slew at FF and the top's clk_h skew, which top-final-8 passes. top-final-8 stays
 the layout that the sign-off configuration names; its layout was put back into build/ and
-signed off again (signoff-top-7, repeated). Flat timing and the hand-off were not run on
+signed off again at commit 898f0ad (signoff-top-9: SIGNOFF OPEN, the figures of signoff-top-7,
+every miss under a row of signoff/pending). Flat timing and the hand-off were not run on
 top-final-9.
