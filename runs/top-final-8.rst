@@ -120,3 +120,8 @@ sign-off runs on the handed-off layouts::
 
 This set is not fit for integration: the top is not signed off and the crossing report is left
 out.
+
+After top-final-9 (not adopted) this layout was put back into build/ and signed off again as
+signoff-top-9 (SIGNOFF OPEN, the same figures, every miss under a row of signoff/pending), and
+``make -f flow/flow.mk handoff-views HANDOFF_CROSSINGS=no`` wrote the set again at commit d10f86a
+(working tree clean); its manifest names the top's sign-off as SIGNOFF OPEN.
