@@ -291,7 +291,9 @@ TOP_ECO_MAKE = $(TOP_MAKE) FLOW_VARIANT=eco TOP_SHIFT_SDC=$(TOP_SHIFT_SDC)
 TOP_ECO_PASSES ?= trim:slow clock:typical shift:fast func:fast shift:slow func:slow
 TOP_ECO_SPEF ?= $(TOP_RESULTS)/6_final.spef
 TOP_ECO_HOLD_MARGIN ?= 5
-TOP_ECO_SETUP_MARGIN ?= 5
+# The route took 19 ps from the setup pass's slack on the reset path into lane 0's divider set
+# (+18.4 after repair, -0.5 ps at sign-off, top-final-9)
+TOP_ECO_SETUP_MARGIN ?= 10
 TOP_ECO_CLOCK_SLEW ?= 55
 TOP_ECO_CLOCK_OUTLIER ?= 12
 # M8 pitch after the ECO, a quarter of the floorplan's

@@ -57,10 +57,29 @@ set block [ord::get_db_block]
 remove_fillers
 
 # Parasitics
-# The routed top's SPEF, read for the one corner. Nets that an earlier pass split have no
-# parasitics and take wire load estimates; their stale wires still count, which is close,
-# since repair buffers sit beside their loads.
+# Every net takes a placement estimate first, and the routed top's SPEF, read for the one
+# corner, replaces it on each net that the SPEF holds. A net that an earlier pass added or gave
+# other pins (ECO_NETS) takes the estimate again: its SPEF no longer fits its pins, and a new
+# net has none and would count no wire at all (a cloned clock leaf's registers looked 50 ps
+# early at TT, so the hold passes missed the skew that its routed wire brought: -13.4 ps at FF
+# in top-final-9). The repairs of this pass estimate the nets that they change.
+estimate_parasitics -placement
 read_spef -corner $eco_corner $::env(ECO_SPEF)
+set estimated 0
+set file [open $::env(ECO_NETS)]
+foreach name [lsort -unique [split [string trim [read $file]] \n]] {
+  if { $name eq "" || [$block findNet $name] eq "NULL" } {
+    continue
+  }
+  set sta_net [sta::find_net $name]
+  if { $sta_net eq "NULL" } {
+    utl::error FLW 985 "Top ECO: net $name is in the database but not found by the timer."
+  }
+  est::estimate_parasitic_net $sta_net
+  incr estimated
+}
+close $file
+puts "Top ECO: $estimated nets of earlier passes take placement estimates in place of the SPEF"
 
 set before {}
 foreach inst [$block getInsts] {
@@ -129,11 +148,15 @@ if { $mode eq "trim" } {
   source $::env(PROJECT_DIR)/flow/scripts/top_eco_trim.tcl
 }
 
-# Clock leaves with slow edges
+# Clock leaves with slow edges, and lone registers
 # A leaf whose sinks lie far apart gives its farthest clock pins edges slower than the
 # specification's 60 ps at TT. Its driver is cloned: the copy takes the same input and
 # drives the half of the sinks across the longer side of their box, from their centre, so
-# that their latency stays close to the other half's.
+# that their latency stays close to the other half's. The slow leaves are found and the lone
+# registers moved first, while every leaf still has its routed parasitics; the clones come
+# last, so that no register is moved onto a new leaf whose arrival counts no wire (in
+# top-final-9 a lockup latch moved so onto a copy of a repair buffer set the top's clk_h skew
+# at 146.3 ps).
 if { $mode eq "clock" } {
   set slow_nets {}
   foreach pin [sta::all_registers -clock_pins] {
@@ -141,54 +164,6 @@ if { $mode eq "clock" } {
       dict set slow_nets [[sta::sta_to_db_pin $pin] getNet] 1
     }
   }
-  set clones 0
-  foreach net [dict keys $slow_nets] {
-    set name [$net getName]
-    set driver [$net getFirstOutput]
-    if { $driver eq "NULL" } {
-      utl::error FLW 999 "Top ECO: no driver found for clock net $name."
-    }
-    set source [$driver getInst]
-    if { ![string match BUF* [[$source getMaster] getName]] } {
-      puts "Top ECO: clock net $name is driven by [$source getName], no buffer, and is left as it is"
-      continue
-    }
-    set input_net [[$source findITerm A] getNet]
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if { [$iterm isInputSignal] } {
-        lassign [$iterm getAvgXY] found x y
-        lappend loads [list $x $y $iterm]
-      }
-    }
-    set xs [lmap load $loads { lindex $load 0 }]
-    set ys [lmap load $loads { lindex $load 1 }]
-    set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
-    set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
-    set loads [lsort -integer -index [expr { $width >= $height ? 0 : 1 }] $loads]
-    set far [lrange $loads [expr { [llength $loads] / 2 }] end]
-    set clone [odb::dbInst_create $block [$source getMaster] [$source getName]_clone]
-    set clone_net [odb::dbNet_create $block ${name}_clone]
-    $clone_net setSigType CLOCK
-    if { [$net getNonDefaultRule] ne "NULL" } {
-      $clone_net setNonDefaultRule [$net getNonDefaultRule]
-    }
-    [$clone findITerm A] connect $input_net
-    [$clone findITerm Y] connect $clone_net
-    set sum_x 0
-    set sum_y 0
-    foreach load $far {
-      [lindex $load 2] disconnect
-      [lindex $load 2] connect $clone_net
-      incr sum_x [lindex $load 0]
-      incr sum_y [lindex $load 1]
-    }
-    $clone setLocation [expr { $sum_x / [llength $far] }] [expr { $sum_y / [llength $far] }]
-    $clone setPlacementStatus PLACED
-    incr clones
-  }
-  puts "Top ECO: [dict size $slow_nets] clock nets over $::env(ECO_CLOCK_SLEW) ps at $eco_corner, $clones drivers cloned"
-
   # Lone registers far from their tree
   # A register whose clock arrives more than ECO_CLOCK_OUTLIER ps outside the band of 5% to
   # 95% of its clock's registers sets that clock's skew alone. It moves to the nearest leaf of
@@ -261,6 +236,59 @@ if { $mode eq "clock" } {
     }
   }
   puts "Top ECO: $moved registers moved to another leaf of their clock gate"
+
+  set clones 0
+  foreach net [dict keys $slow_nets] {
+    set name [$net getName]
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      utl::error FLW 999 "Top ECO: no driver found for clock net $name."
+    }
+    set source [$driver getInst]
+    if { ![string match BUF* [[$source getMaster] getName]] } {
+      puts "Top ECO: clock net $name is driven by [$source getName], no buffer, and is left as it is"
+      continue
+    }
+    set input_net [[$source findITerm A] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $x $y $iterm]
+      }
+    }
+    # A leaf left with one sink, after the moves, has no half to give a copy
+    if { [llength $loads] < 2 } {
+      puts "Top ECO: clock net $name has [llength $loads] sinks and is left as it is"
+      continue
+    }
+    set xs [lmap load $loads { lindex $load 0 }]
+    set ys [lmap load $loads { lindex $load 1 }]
+    set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+    set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+    set loads [lsort -integer -index [expr { $width >= $height ? 0 : 1 }] $loads]
+    set far [lrange $loads [expr { [llength $loads] / 2 }] end]
+    set clone [odb::dbInst_create $block [$source getMaster] [$source getName]_clone]
+    set clone_net [odb::dbNet_create $block ${name}_clone]
+    $clone_net setSigType CLOCK
+    if { [$net getNonDefaultRule] ne "NULL" } {
+      $clone_net setNonDefaultRule [$net getNonDefaultRule]
+    }
+    [$clone findITerm A] connect $input_net
+    [$clone findITerm Y] connect $clone_net
+    set sum_x 0
+    set sum_y 0
+    foreach load $far {
+      [lindex $load 2] disconnect
+      [lindex $load 2] connect $clone_net
+      incr sum_x [lindex $load 0]
+      incr sum_y [lindex $load 1]
+    }
+    $clone setLocation [expr { $sum_x / [llength $far] }] [expr { $sum_y / [llength $far] }]
+    $clone setPlacementStatus PLACED
+    incr clones
+  }
+  puts "Top ECO: [dict size $slow_nets] clock nets over $::env(ECO_CLOCK_SLEW) ps at $eco_corner, $clones drivers cloned"
 }
 
 puts "Top ECO: $mode mode at $eco_corner, before repair"
