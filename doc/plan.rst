@@ -763,9 +763,12 @@ with no tree of its own, each divider set's register branch, is trimmed instead.
 
 On the routed top, the ECO stage (``make -f flow/flow.mk top-eco``) first trims every register
 tree and every divider set's register branch onto its target on the extracted arrivals at SS
-(``flow/scripts/top_eco_trim.tcl``), splits the clock leaves whose far pins see edges slower than
-55 ps at TT, then repairs hold at FF and SS and setup at SS, each pass in a session of one mode
-and one corner. It then routes every signal net again but keeps the wires
+(``flow/scripts/top_eco_trim.tcl``), moves each register that lies well outside its clock's
+band onto a nearby leaf of the same gate that sits on the clock's median, splits the clock
+leaves whose far pins see edges slower than 55 ps at TT, then repairs hold at FF and SS and
+setup at SS, each pass in a session of one mode and one corner. Each pass times the nets that
+an earlier pass added or changed on placement estimates and every other net on the routed
+top's SPEF. It then routes every signal net again but keeps the wires
 of the clock nets that the passes left alone, so that the arrivals that the passes measured are
 the ones the layout keeps.
 
