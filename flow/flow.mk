@@ -295,6 +295,8 @@ TOP_ECO_HOLD_MARGIN ?= 5
 # (+18.4 after repair, -0.5 ps at sign-off, top-final-9)
 TOP_ECO_SETUP_MARGIN ?= 10
 TOP_ECO_CLOCK_SLEW ?= 55
+# The kit's slew limit (ps) above which the split pass cuts a many-load net
+TOP_ECO_SLEW_LIMIT ?= 320
 TOP_ECO_CLOCK_OUTLIER ?= 12
 # M8 pitch after the ECO, a quarter of the floorplan's
 TOP_ECO_M8_PITCH ?= 5.4
@@ -340,7 +342,7 @@ top-eco-repair-passes:
 	  mode=$${pass%%:*}; corner=$${pass#*:}; \
 	  output=$(ECO_ROUND_OBJECTS)/eco_$${mode}_$$corner.odb; \
 	  $(ECO_ROUND_MAKE) CORNERS=$$corner run RUN_SCRIPT=$(TOP_ECO_REPAIR_SCRIPT) \
-	    RUN_LOG_NAME_STEM=top_eco_$${mode}_$$corner ECO_MODE=$$mode \
+	    RUN_LOG_NAME_STEM=top_eco_$${mode}_$$corner ECO_MODE=$$mode ECO_SLEW_LIMIT=$(TOP_ECO_SLEW_LIMIT) \
 	    ECO_INPUT_ODB=$$input ECO_OUTPUT_ODB=$$output ECO_SPEF=$(TOP_ECO_SPEF) \
 	    ECO_CELLS=$(ECO_ROUND_OBJECTS)/eco_cells.txt ECO_NETS=$(ECO_ROUND_OBJECTS)/eco_nets.txt \
 	    ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
@@ -381,7 +383,9 @@ top-eco-steps: top-eco-repair
 TOP_ECO2_RESULTS = $(TOP_WORK)/results/asap7/lobsterpot_phy/eco2
 TOP_ECO2_OBJECTS = $(TOP_WORK)/objects/asap7/lobsterpot_phy/eco2
 TOP_ECO2_MAKE = $(TOP_MAKE) FLOW_VARIANT=eco2 TOP_SHIFT_SDC=$(TOP_SHIFT_SDC)
-TOP_ECO2_PASSES ?= shift:fast func:fast shift:slow func:slow
+# The second round first splits the nets whose loads break the slew limit on its SPEF, at FF and
+# SS: top-final-10's route left 43 pins of one DFI slice over the limit at FF alone
+TOP_ECO2_PASSES ?= split:fast split:slow shift:fast func:fast shift:slow func:slow
 .PHONY: top-eco2-repair top-eco2 top-eco2-steps
 top-eco2-repair:
 	test -f $(TOP_ECO_RESULTS)/6_final.gds -a -f $(TOP_ECO_RESULTS)/6_final.spef || \

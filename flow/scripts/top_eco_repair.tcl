@@ -7,8 +7,9 @@
 # ECO_CELLS and those of its new nets and nets with other pins to ECO_NETS. ECO_MODE trim, at the
 # slow corner, takes delay stages out of register trees that come late against their targets
 # (top_eco_trim.tcl); ECO_MODE clock, at the typical corner, clones the drivers of clock leaves
-# whose edges are too slow; shift and func repair hold, and setup at SS. The routing step that
-# follows is top_eco_route.tcl.
+# whose edges are too slow; ECO_MODE split cuts many-load nets whose far loads see slow edges;
+# shift and func repair hold, and setup at SS. The routing step that follows is
+# top_eco_route.tcl.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 
@@ -29,6 +30,64 @@ proc clock_gate_above { net } {
     }
   }
   return ""
+}
+# A net's driving buffer is copied: the copy takes the same input and drives the half of the
+# net's loads across the longer side of their box, from their centre. Returns the new net, or
+# "" if the net has no buffer driving it or fewer than two loads.
+proc split_net { block net } {
+  set name [$net getName]
+  set driver [$net getFirstOutput]
+  if { $driver eq "NULL" } {
+    utl::error FLW 999 "Top ECO: no driver found for net $name."
+  }
+  set source [$driver getInst]
+  if { ![string match BUF* [[$source getMaster] getName]] } {
+    puts "Top ECO: net $name is driven by [$source getName], no buffer, and is left as it is"
+    return ""
+  }
+  set input_net [[$source findITerm A] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $x $y $iterm]
+    }
+  }
+  # A clock leaf left with one sink, after the moves, has no half to give a copy
+  if { [llength $loads] < 2 } {
+    puts "Top ECO: net $name has [llength $loads] loads and is left as it is"
+    return ""
+  }
+  set xs [lmap load $loads { lindex $load 0 }]
+  set ys [lmap load $loads { lindex $load 1 }]
+  set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  set loads [lsort -integer -index [expr { $width >= $height ? 0 : 1 }] $loads]
+  set far [lrange $loads [expr { [llength $loads] / 2 }] end]
+  set suffix _clone
+  for { set n 2 } { [$block findInst [$source getName]$suffix] ne "NULL"
+                    || [$block findNet $name$suffix] ne "NULL" } { incr n } {
+    set suffix _clone$n
+  }
+  set clone [odb::dbInst_create $block [$source getMaster] [$source getName]$suffix]
+  set clone_net [odb::dbNet_create $block $name$suffix]
+  $clone_net setSigType [$net getSigType]
+  if { [$net getNonDefaultRule] ne "NULL" } {
+    $clone_net setNonDefaultRule [$net getNonDefaultRule]
+  }
+  [$clone findITerm A] connect $input_net
+  [$clone findITerm Y] connect $clone_net
+  set sum_x 0
+  set sum_y 0
+  foreach load $far {
+    [lindex $load 2] disconnect
+    [lindex $load 2] connect $clone_net
+    incr sum_x [lindex $load 0]
+    incr sum_y [lindex $load 1]
+  }
+  $clone setLocation [expr { $sum_x / [llength $far] }] [expr { $sum_y / [llength $far] }]
+  $clone setPlacementStatus PLACED
+  return $clone_net
 }
 set cells_file $::env(ECO_CELLS)
 
@@ -239,54 +298,9 @@ if { $mode eq "clock" } {
 
   set clones 0
   foreach net [dict keys $slow_nets] {
-    set name [$net getName]
-    set driver [$net getFirstOutput]
-    if { $driver eq "NULL" } {
-      utl::error FLW 999 "Top ECO: no driver found for clock net $name."
+    if { [split_net $block $net] ne "" } {
+      incr clones
     }
-    set source [$driver getInst]
-    if { ![string match BUF* [[$source getMaster] getName]] } {
-      puts "Top ECO: clock net $name is driven by [$source getName], no buffer, and is left as it is"
-      continue
-    }
-    set input_net [[$source findITerm A] getNet]
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if { [$iterm isInputSignal] } {
-        lassign [$iterm getAvgXY] found x y
-        lappend loads [list $x $y $iterm]
-      }
-    }
-    # A leaf left with one sink, after the moves, has no half to give a copy
-    if { [llength $loads] < 2 } {
-      puts "Top ECO: clock net $name has [llength $loads] sinks and is left as it is"
-      continue
-    }
-    set xs [lmap load $loads { lindex $load 0 }]
-    set ys [lmap load $loads { lindex $load 1 }]
-    set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
-    set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
-    set loads [lsort -integer -index [expr { $width >= $height ? 0 : 1 }] $loads]
-    set far [lrange $loads [expr { [llength $loads] / 2 }] end]
-    set clone [odb::dbInst_create $block [$source getMaster] [$source getName]_clone]
-    set clone_net [odb::dbNet_create $block ${name}_clone]
-    $clone_net setSigType CLOCK
-    if { [$net getNonDefaultRule] ne "NULL" } {
-      $clone_net setNonDefaultRule [$net getNonDefaultRule]
-    }
-    [$clone findITerm A] connect $input_net
-    [$clone findITerm Y] connect $clone_net
-    set sum_x 0
-    set sum_y 0
-    foreach load $far {
-      [lindex $load 2] disconnect
-      [lindex $load 2] connect $clone_net
-      incr sum_x [lindex $load 0]
-      incr sum_y [lindex $load 1]
-    }
-    $clone setLocation [expr { $sum_x / [llength $far] }] [expr { $sum_y / [llength $far] }]
-    $clone setPlacementStatus PLACED
-    incr clones
   }
   puts "Top ECO: [dict size $slow_nets] clock nets over $::env(ECO_CLOCK_SLEW) ps at $eco_corner, $clones drivers cloned"
 }
@@ -296,6 +310,38 @@ report_worst_slack -min -digits 1
 report_tns -min -digits 1
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
+# Nets whose far loads break the slew limit through their routed wire
+# ECO_MODE split, at any corner, splits each net of 16 loads or more whose loads see edges slower
+# than ECO_SLEW_LIMIT on the SPEF, behind a buffer (split_net), and repairs nothing: the passes
+# after it time the new nets on estimates. repair_design, with no fanout limit, leaves such a
+# net and only puts a placement estimate in place of its SPEF, which hides the miss and moves
+# the hold slack of the paths through it (top-final-10: 134 AO21 inputs of one DFI slice behind
+# a BUFx24, 10.7 ps at the driver and 0.342 ns at 43 of the inputs at FF; repair_design at FF
+# took the SPEF off one net, and a -6.0 ps hold miss read +5.1 ps with no cell changed).
+if { $mode eq "split" } {
+  set split 0
+  foreach net [$block getNets] {
+    if { [$net getSigType] ne "SIGNAL" || [$net getITermCount] < 16 } {
+      continue
+    }
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        set pin [get_pins -quiet $pin_name]
+        if { $pin eq "" } {
+          utl::error FLW 984 "Top ECO: pin $pin_name is in the database but not found by the timer."
+        }
+        set worst [expr { max($worst, [get_property $pin slew_max]) }]
+      }
+    }
+    if { $worst > $::env(ECO_SLEW_LIMIT) && [split_net $block $net] ne "" } {
+      puts [format "Top ECO: %s at %.1f ps split at %s" [$net getName] $worst $eco_corner]
+      incr split
+    }
+  }
+  puts "Top ECO: $split nets over $::env(ECO_SLEW_LIMIT) ps split at $eco_corner"
+}
 if { $eco_corner eq "slow" && $mode eq "func" } {
   # The divider clear net runs unbuffered from the clk_phy port to every divider set
   # The hold buffers are barred again for the design and setup repair: allowed, repair_design
@@ -306,7 +352,7 @@ if { $eco_corner eq "slow" && $mode eq "func" } {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
   unset_dont_use [get_lib_cells HB*]
 }
-if { $mode ni {clock trim} } {
+if { $mode ni {clock trim split} } {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 \
     -max_buffer_percent 10 -verbose
 }
