@@ -770,7 +770,10 @@ setup at SS, each pass in a session of one mode and one corner. Each pass times 
 an earlier pass added or changed on placement estimates and every other net on the routed
 top's SPEF. It then routes every signal net again but keeps the wires
 of the clock nets that the passes left alone, so that the arrivals that the passes measured are
-the ones the layout keeps.
+the ones the layout keeps. A second round (``make -f flow/flow.mk top-eco2``) works on the ECO'd
+layout's own SPEF and keeps every wire that it does not change: it first splits each net of 16
+loads or more whose far loads see edges slower than the kit's 320 ps behind a buffer, at FF and
+SS, then repairs hold at FF and SS and setup at SS.
 
 Clock budgets
 ~~~~~~~~~~~~~

@@ -11,7 +11,7 @@ run's placed database by ``scripts/layout_boxes.tcl`` (openroad) and
 ``scripts/layout_picture.py`` (klayout): standard cells in blue, macros in orange. The routed
 picture ``byte_lane_routed.png`` (lane-eco-2) is the routing view that the flow's final report
 writes (``reports/asap7/byte_lane/eco/final_routing.webp.png``), reduced by
-``convert FILE -resize 400x -colors 64``; ``lobsterpot_phy_routed.png`` (top-final-7, the ECO'd top) is the top's,
+``convert FILE -resize 400x -colors 64``; ``lobsterpot_phy_routed.png`` (top-final-10, the ECO'd top) is the top's,
 reduced by ``convert FILE -resize 900x -colors 64``.
 
 .. list-table::
@@ -754,3 +754,36 @@ reduced by ``convert FILE -resize 900x -colors 64``.
      - 0
      - 9,293.5
      - top-final-9.rst
+   * - top-final-10
+     - 766ac5e (ECO stage on top-final-7's base route)
+     - top (views of lane-rebuild-4)
+     - ECO stage with touched nets on placement estimates and lone registers moved before leaves are cloned: 1,187 repair cells, route of every signal net with 2,273 clock nets' wires kept, clean in twelve passes (1 h 28 min at 14 threads with the GDS); taps 61.3 ps, clk_h skew 82.8, clk_q 92.5 ps, crossings 87.8 and 75.6 ps at SS, forwarded clocks pass, routed and extracted
+     - +11.5 (func SS, ECO session)
+     -
+     - +5.0 (FF, ECO session)
+     - 0
+     - 0
+     - 9,327.9
+     - top-final-10.rst
+   * - signoff-top-10
+     - 5029758
+     - top (top-final-10)
+     - whole sign-off: SIGNOFF FAIL, 26 groups pass; hold at SS (-8.1 ps, 1 endpoint), TT (-2.7) and FF (-12.2, 15), slew at SS (13 pins), TT (1) and FF (43 pins of one net) fail; clock-pin slew at TT 128.8 ps on 49 pins; setup, shift output hold and clk_phy port skew pass
+     - +29.9 (func SS)
+     - 0
+     - -12.2 (FF)
+     -
+     - 0
+     - 9,327.9
+     - top-final-10.rst
+   * - signoff-top-11
+     - 905e032
+     - top (top-final-10)
+     - whole sign-off repeated with signoff/pending rewritten for top-final-10 (committed after the run): SIGNOFF OPEN, the figures of signoff-top-10, every miss under a pending row; IR 1.19%
+     - +29.9 (func SS)
+     - 0
+     - -12.2 (FF)
+     -
+     - 0
+     - 9,327.9
+     - top-final-10.rst

@@ -18,16 +18,16 @@ byte_lane,wire_length_um,125460
 lobsterpot_phy,bench_read_gbytes_per_s,34.13
 lobsterpot_phy,bench_read_latency_edges,13
 lobsterpot_phy,bench_write_gbytes_per_s,34.13
-lobsterpot_phy,cell_area_um2,9293.47
+lobsterpot_phy,cell_area_um2,9327.85
 lobsterpot_phy,core_area_um2,60722.1
 lobsterpot_phy,die_area_um2,64462
 lobsterpot_phy,excepted_endpoints,1318
 lobsterpot_phy,exceptions,17
-lobsterpot_phy,hold_slack_ns,-0.011072
+lobsterpot_phy,hold_slack_ns,-0.012163
 lobsterpot_phy,max_delays_ns,4.6875
 lobsterpot_phy,period_ns,0.9375
-lobsterpot_phy,power_mw,70.265
-lobsterpot_phy,setup_slack_ns,0.005371
+lobsterpot_phy,power_mw,70.5846
+lobsterpot_phy,setup_slack_ns,0.023262
 lobsterpot_phy,synth_cells,49040
 lobsterpot_phy,timed_endpoints,43910
-lobsterpot_phy,wire_length_um,704118
+lobsterpot_phy,wire_length_um,706620

@@ -10,7 +10,7 @@ and FF, in functional and scan-shift mode; the Status section says which of them
 
 ![Routed top](runs/lobsterpot_phy_routed.png)
 
-The routed top (435.7 x 148.0 um die, the ECO'd top of run `top-final-8`, the flow's final routing view): the four
+The routed top (435.7 x 148.0 um die, the ECO'd top of run `top-final-10`, the flow's final routing view): the four
 hardened lanes (large blocks) along the south edge, each capture-log SRAM east of its lane, the
 pattern SRAM in the west region, and the top's own logic in the north strip and the west region.
 The placed view is `runs/lobsterpot_phy_place.png`.
@@ -39,20 +39,20 @@ figures are from `signoff run` on the routed layout, with extracted parasitics.
 | lane DRC, LVS, routing | clean | 0 router violations, 0 judged DRC markers, LVS passes | `signoff-lane-3` |
 | lane power, workload | none set | 7.68 mW | `signoff-lane-3` |
 | lane outline, utilization | 7,100 um2 | 68.58 x 103.14 um (7,073 um2), 58% at placement, 70% after scan, tree and 4,953 hold cells | `lane-route-2` |
-| clk_phy trunk, five taps | within 20 ps | 61.2 ps at SS, 45.7 ps at FF, routed and extracted (2.5 ps at the tree stage, estimated); the routed lanes' path is slower than the estimate and the shared branch faster, and the shared trees need the early tap (listed miss) | `top-final-8`, `scripts/trunk_report.tcl` |
-| the three clock pins of a lane | within 15 ps | 6.9 to 12.2 ps at SS, 4.0 to 8.4 ps at FF, routed and extracted | `top-final-8`, `scripts/trunk_report.tcl` |
-| the twelve lane clock pins | within 20 ps | 19.0 ps at SS, 15.2 ps at FF, routed and extracted | `top-final-8`, `scripts/trunk_report.tcl` |
-| top skew in one domain | 100 ps through the hierarchy | 47.4 ps (clk_phy), 73.9 ps (clk_h) pass; 124.2 ps (clk_q) at SS, flat | `top-final-8`, `scripts/flat_timing.tcl` |
-| divided clock insertion, top registers | 714 ps | 486.9 to 560.8 ps (clk_h), 523.5 to 647.8 ps (clk_q) at SS, routed and extracted | `top-final-8`, `scripts/clock_report.tcl` |
-| clock insertion to the lane registers, flat | 595 ps (clk_phy), 714 ps (clk_h, clk_q) | 539.0 ps, 540.0 ps, 587.9 ps at SS | `top-final-8`, `scripts/flat_timing.tcl` |
-| ratio crossings, top registers | 100 ps | clk_h to clk_q 129.9 ps (capture-log reader into `core_regs`' `log_data`), clk_q to clk_h 77.4 ps at SS, flat; top into lanes 63.8 and 66.7 ps | `top-final-8`, `scripts/flat_timing.tcl` |
-| top clocks, routed and extracted | skew 80 ps, crossings 100 ps | skew 21.4, 73.9 and 124.2 ps at SS (clk_phy, clk_h, clk_q), clk_q 123.3 ps at FF; crossings among the top's registers 129.9 and 75.9 ps at SS; forwarded clocks -17.2 and -10.5 ps at SS, clk_dfi_a -31.8 ps at FF (limit 30) | `top-final-8`, `scripts/clock_report.tcl` |
+| clk_phy trunk, five taps | within 20 ps | 61.3 ps at SS, 45.9 ps at FF, routed and extracted (2.5 ps at the tree stage, estimated); the routed lanes' path is slower than the estimate and the shared branch faster, and the shared trees need the early tap (listed miss) | `top-final-10`, `scripts/trunk_report.tcl` |
+| the three clock pins of a lane | within 15 ps | 6.7 to 12.5 ps at SS, 3.8 to 8.5 ps at FF, routed and extracted | `top-final-10`, `scripts/trunk_report.tcl` |
+| the twelve lane clock pins | within 20 ps | 17.8 ps at SS, 14.4 ps at FF, routed and extracted | `top-final-10`, `scripts/trunk_report.tcl` |
+| top skew in one domain | 100 ps through the hierarchy | 45.8 ps (clk_phy), 82.8 ps (clk_h), 92.5 ps (clk_q) at SS, flat, pass | `top-final-10`, `scripts/flat_timing.tcl` |
+| divided clock insertion, top registers | 714 ps | 488.5 to 571.3 ps (clk_h), 529.1 to 621.6 ps (clk_q) at SS, routed and extracted | `top-final-10`, `scripts/clock_report.tcl` |
+| clock insertion to the lane registers, flat | 595 ps (clk_phy), 714 ps (clk_h, clk_q) | 540.0 ps, 541.4 ps, 589.6 ps at SS | `top-final-10`, `scripts/flat_timing.tcl` |
+| ratio crossings, top registers | 100 ps | clk_h to clk_q 87.8 ps, clk_q to clk_h 78.1 ps at SS, flat; top into lanes 69.2 and 72.8 ps | `top-final-10`, `scripts/flat_timing.tcl` |
+| top clocks, routed and extracted | skew 80 ps, crossings 100 ps | skew 17.5, 82.8 and 92.5 ps at SS (clk_phy, clk_h, clk_q; clk_h and clk_q miss), 11.0, 77.8 and 64.7 ps at FF; crossings among the top's registers 87.8 and 75.6 ps at SS; forwarded clocks -0.7 and -10.8 ps at SS, -20.7 and -28.0 ps at FF | `top-final-10`, `scripts/clock_report.tcl`, `scripts/trunk_report.tcl` |
 | top clocks after the tree stage, placement estimate | skew 80 ps, crossings 100 ps, lane pins 15 and 20 ps | clk_h skew 67.1 ps, clk_q 135.5 ps at SS; crossings 124.3 and 78.8 ps; taps 2.5 ps, twelve lane pins within 13.0 ps, forwarded clocks +12.2 and +14.2 ps | `top-final-7` |
-| top setup slack, every mode and corner | 0 | +5.4 ps at SS, +181.0 at TT, +261.5 at FF; shift passes | `signoff-top-7` |
-| top hold slack | 0 | -11.1 ps at FF on 44 data inputs of the pattern SRAM, in both modes; SS (+23.0 ps), TT and shift output hold pass | `signoff-top-7` |
-| top static IR drop, 30 M9 feed points | 2% | 1.19% (8.3 mV) | `signoff-top-7` |
-| top LVS, routing, DRC | clean | LVS passes, no open, short or rule violation, DRC passes | `signoff-top-7` |
-| top routing | clean | no overflow; base route clean after ten passes (1 h 14 min at 14 threads, `top-final-7`); the ECO stage's route of every signal net, with 2,365 clock nets' wires kept, clean after ten (1 h 56 min with the GDS) | `top-final-8` |
+| top setup slack, every mode and corner | 0 | +29.9 ps at SS (output setup +23.3), +181.4 at TT, +260.6 at FF; shift passes | `signoff-top-10` |
+| top hold slack | 0 | -8.1 ps at SS (1 endpoint), -2.7 ps at TT (3), -12.2 ps at FF (15), in both modes; shift output hold passes | `signoff-top-10` |
+| top static IR drop, 30 M9 feed points | 2% | 1.19% (8.3 mV) | `signoff-top-10` |
+| top LVS, routing, DRC | clean | LVS passes, no open, short or rule violation, DRC passes | `signoff-top-10` |
+| top routing | clean | no overflow; base route clean after ten passes (1 h 14 min at 14 threads, `top-final-7`); the ECO stage's route of every signal net, with 2,273 clock nets' wires kept, clean after twelve (1 h 28 min with the GDS) | `top-final-10` |
 | scan chains, both levels | every chain shifts | lane 8 chains, top 8 chains with 8 lockups, 40 of 40 pass on the placed netlists | `scripts/scan_shift_sim.sh`, `top-final-3` |
 | top cells of its own at synthesis | about 16,000 (size check: 48,000 without buffers and ties) | 49,040, of which 44,736 without buffers and ties | `signoff-top-6` |
 | SLVT share of cells | at most 35% | 0.72% of 181,328 cells (four lanes and the ECO'd top) | `make check-slvt` on `lane-rebuild-2` and `top-eco-3` |
@@ -67,14 +67,14 @@ Where the figures come from. The lane's come from `lane-rebuild-4` (the lane's R
 cafa002, which adds only assertions, on the flow of commit 43e0dcb) and its whole sign-off
 `signoff-lane-8`, SIGNOFF PASS, recorded in commit e88183c; they equal those of `lane-eco-3` and
 `signoff-lane-3` figure for figure. The bench, coverage and mutant figures come from `mutants-3`
-(commit e88183c). The top's figures come from `top-final-8`: the ECO stage of commit b56a17c run
-again on the routed top of `top-final-7` (RTL of commit cafa002, flow of commit 7b395d6), with its
-whole sign-off `signoff-top-7`, recorded in `runs/top-final-8.rst`. Rows that still name
+(commit e88183c). The top's figures come from `top-final-10`: the ECO stage of commit 766ac5e
+run on the routed top of `top-final-7` (RTL of commit cafa002, flow of commit 7b395d6), with its
+whole sign-off `signoff-top-10`, recorded in `runs/top-final-10.rst`. Rows that still name
 `top-eco-3`, `top-final-3`, `top-early-1` or `top-place-3` come from builds of the RTL before the
 repairs of `bench-2` (commits f6a6e12 to b0ac9d9).
 
-The lane is signed off (`signoff-lane-8`, SIGNOFF PASS). The top is not: `signoff-top-7`, SIGNOFF
-FAIL (26 groups pass; slack, clocks and electrical fail), repeated as `signoff-top-9` with the
+The lane is signed off (`signoff-lane-8`, SIGNOFF PASS). The top is not: `signoff-top-10`, SIGNOFF
+FAIL (26 groups pass; slack, clocks and electrical miss), repeated as `signoff-top-11` with the
 same figures and signoff/pending rewritten for it, SIGNOFF OPEN (every miss under a pending row).
 
 Closed:
@@ -92,43 +92,37 @@ Closed:
   report take each level's layout from its sign-off configuration (`layout` under `[vars]`).
 
 Open (signoff/pending holds the last sign-off's rows):
-- The top's sign-off (`signoff-top-7`): routing, DRC, LVS, IR at 1.19%, equivalence, gate
-  simulation, mutants, crossings and setup in every mode and corner pass, and so do hold at SS
-  and TT, shift output hold and clk_phy port skew. Hold at FF misses by 11.1 ps on 44 data
-  inputs of the pattern SRAM: the ECO stage's trim pass left a weak delay stage driving the
-  shared clk_h tree's root wire. Clock-pin slew at TT reads 230.4 ps on 423 pins (limit 60), the
-  far ends of long leaves of the shared clk_q parts, and 27 pins miss the slew limit at SS.
-  Since commit be83d75 the trim pass puts its stages ahead of a tree's head, and since commit
-  b97b9e0 the ECO stage splits slow clock leaves again; neither is on a signed-off layout yet.
-- The top's clocks, routed and extracted (`top-final-8`): the five taps stay 61.2 ps apart at
+- The top's sign-off (`signoff-top-10`): routing, DRC, LVS, IR, equivalence, gate simulation,
+  mutants, crossings, setup in every mode and corner, shift output hold and clk_phy port skew
+  pass. Hold misses by 8.1 ps at SS (one scan link in `core_regs`), 2.7 ps at TT and 12.2 ps at
+  FF (15 endpoints, led by the LFSR's shift path, whose clock leaf the ECO stage's clock pass
+  split): the repair passes met them on the base route's parasitics, and the whole route that
+  follows gave the paths and the new leaves other wires. Clock-pin slew at TT reads 128.8 ps on
+  49 pins (limit 60): the LFSR's leaf driver stands 135 um from its registers. Slew misses the
+  limit on 13 pins at SS and one at TT (far loads of long nets of the capture-log reader) and on
+  43 pins of one DFI slice's net at FF (0.342 ns against 0.32, through the net's routed wire).
+- The top's clocks, routed and extracted (`top-final-10`): the five taps stay 61.3 ps apart at
   SS (limit 20). Routed, the lanes' path along the north strip is slower than the tree stage's
   placement estimate and the shared branch faster; the shared trees sit on their targets below
   the early tap, and the shared clk_q tree has no stage at its head to take out, so the ECO stage
   puts the divider sets' registers on the lanes' clk_phy registers instead of moving the tap
-  (the plan, "Routed taps and the ECO stage"). clk_q skew reads 124.2 ps at SS (limit 80 in
-  the top, 100 through the hierarchy) and the clk_h to clk_q crossing 129.9 ps (limit 100):
-  `core_regs`' 128 `log_data` flops beside the capture-log reader, about 215 um from the shared
-  tap, are the latest clk_q registers. clk_dfi_a leaves 31.8 ps before its DFI registers at FF
-  (limit 30; the trim pass took three stages out for 33.3 ps, and now rounds down).
-  The hand-off (`top-final-8`) therefore stops at its crossing report, which also reads hold at
-  FF up to 4.3 ps short inside the lanes and 3.9 ps in the top when the top is timed flat with
-  them; with HANDOFF_CROSSINGS=no it writes the set, whose manifest names the top's SIGNOFF FAIL.
-- Flat timing (`top-final-8`): setup at SS misses by 77.3 ps on `scan_in[27]` into lane 2's
+  (the plan, "Routed taps and the ECO stage"). In the top, clk_h skew reads 82.8 ps and clk_q
+  92.5 ps at SS (limit 80; both pass the 100 ps through the hierarchy): thirteen of the LFSR's
+  registers are the latest clk_h registers. Both forwarded clocks and both crossings among the
+  top's registers pass.
+- The ratio-crossing report (`top-final-10`) fails on hold at FF when the top is timed flat with
+  the lanes: -0.2 to -4.7 ps inside the lanes (clk_h into clk_phy and clk_q registers) and
+  -6.0 ps in the top (`u_core_regs/log_data[104]`); every arrival difference passes. The
+  hand-off (`make -f flow/flow.mk handoff`) therefore stops there.
+- Flat timing (`top-final-10`): setup at SS misses by 79.3 ps on `scan_in[27]` into lane 2's
   chain in functional mode (the lane's own hold buffer on its scan input takes 396.9 ps; the
-  top's repair, which times the lane by its views, sees the path met; -35.7 ps on `scan_in[35]`
-  in `top-final-7`).
-- The ECO stage at this commit does not rebuild `top-final-8` (commit b56a17c does): it adds the
-  clock pass, trim stages ahead of a tree's head and whole stages rounded down on the forwarded
-  clocks, and gives `top-final-9` (`runs/top-final-9.rst`, `signoff-top-8`). That layout passes
-  the forwarded-clock offsets and both crossings among the top's registers and cuts clock-pin
-  slew at TT to 132.0 ps on 39 pins, but misses setup at SS by 0.5 ps, hold at TT by 2.4 ps and
-  at FF by 13.4 ps, slew at FF on 7 pins, and the top's clk_h skew (146.3 ps, one lockup latch
-  that the clock pass hung on a copy of a repair buffer), so the sign-off configuration keeps
-  naming `top-final-8`.
-- The second ECO round (`make -f flow/flow.mk top-eco2`, kept wires) is not needed by
-  `top-final-8`; its targets stay in flow/flow.mk, outside `make signoff` and CI, and run at
-  commit c1ba52c on an ECO'd layout. Its last try (on `top-final-7`, commit 55bbe0c) did not
-  finish.
+  top's repair, which times the lane by its views, sees the path met).
+- `top-final-10` is built at commit 766ac5e. Later commits move the clock pass's leaf copy into
+  a procedure and add a split pass that the first round does not run; a rebuild at this commit
+  has not been run to show that it gives the same layout.
+- The second ECO round (`make -f flow/flow.mk top-eco2`, kept wires, outside `make signoff` and
+  CI) splits nets like the DFI slice's and repairs hold on the ECO'd layout's own SPEF; it runs
+  at this commit and is on no signed-off layout.
 - The lane's own clock report misses one of its own budgets: clk_h to clk_q 64.1 ps at SS
   against the 60 ps that the plan gives the lane trees of the 100 ps crossing budget
   (`lane-eco-3`); sign-off passes.
