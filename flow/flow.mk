@@ -290,6 +290,7 @@ TOP_ECO_MAKE = $(TOP_MAKE) FLOW_VARIANT=eco TOP_SHIFT_SDC=$(TOP_SHIFT_SDC)
 # routed them clean (top-final-8).
 TOP_ECO_PASSES ?= trim:slow clock:typical shift:fast func:fast shift:slow func:slow
 TOP_ECO_SPEF ?= $(TOP_RESULTS)/6_final.spef
+SPEF_DROP_NETS = $(PROJECT_DIR)/flow/scripts/spef_drop_nets.py
 TOP_ECO_HOLD_MARGIN ?= 5
 # The route took 19 ps from the setup pass's slack on the reset path into lane 0's divider set
 # (+18.4 after repair, -0.5 ps at sign-off, top-final-9)
@@ -320,7 +321,7 @@ TOP_ECO_ROUTE_KEEP_CLOCKS ?= 1
 TOP_ECO_REPAIRED = $(TOP_ECO_OBJECTS)/eco_repaired.odb
 top-eco-repair: top-final
 	$(STAGE) $(TOP_STAMPS)/eco_repair $(TOP_ECO_REPAIRED) \
-	  $(TOP_STAMPS)/final $(TOP_ECO_REPAIR_SCRIPT) $(TOP_ECO_TRIM_SCRIPT) $(SHIFT_LIBERTY) $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_CONFIG) \
+	  $(TOP_STAMPS)/final $(TOP_ECO_REPAIR_SCRIPT) $(TOP_ECO_TRIM_SCRIPT) $(SPEF_DROP_NETS) $(SHIFT_LIBERTY) $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_CONFIG) \
 	  $(TOP_ECO_SPEF) $(LANE_VIEWS) -- \
 	  $(MAKE) --no-print-directory -f $(PROJECT_DIR)/flow/flow.mk top-eco-repair-passes \
 	  TOP_ECO_PASSES='$(TOP_ECO_PASSES)' TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
@@ -335,7 +336,8 @@ ECO_ROUND_OBJECTS ?= $(TOP_ECO_OBJECTS)
 ECO_ROUND_MAKE ?= $(TOP_ECO_MAKE)
 top-eco-repair-passes:
 	mkdir -p $(ECO_ROUND_OBJECTS)
-	rm -f $(ECO_ROUND_OBJECTS)/eco_cells.txt $(ECO_ROUND_OBJECTS)/eco_nets.txt $(ECO_ROUND_OBJECTS)/eco_repaired.odb
+	rm -f $(ECO_ROUND_OBJECTS)/eco_cells.txt $(ECO_ROUND_OBJECTS)/eco_nets.txt $(ECO_ROUND_OBJECTS)/eco_repaired.odb \
+	  $(ECO_ROUND_OBJECTS)/eco_estimate.spef
 	touch $(ECO_ROUND_OBJECTS)/eco_cells.txt $(ECO_ROUND_OBJECTS)/eco_nets.txt
 	input=$(ECO_ROUND_INPUT); \
 	for pass in $(TOP_ECO_PASSES); do \
@@ -345,7 +347,7 @@ top-eco-repair-passes:
 	    RUN_LOG_NAME_STEM=top_eco_$${mode}_$$corner ECO_MODE=$$mode ECO_SLEW_LIMIT=$(TOP_ECO_SLEW_LIMIT) \
 	    ECO_INPUT_ODB=$$input ECO_OUTPUT_ODB=$$output ECO_SPEF=$(TOP_ECO_SPEF) \
 	    ECO_CELLS=$(ECO_ROUND_OBJECTS)/eco_cells.txt ECO_NETS=$(ECO_ROUND_OBJECTS)/eco_nets.txt \
-	    ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	    ECO_ESTIMATE_SPEF=$(ECO_ROUND_OBJECTS)/eco_estimate.spef ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	    ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) \
 	    ECO_CLOCK_OUTLIER=$(TOP_ECO_CLOCK_OUTLIER) ECO_TRIM_STAGE_PS=$(TOP_ECO_TRIM_STAGE_PS) \
 	    ECO_TRIM_MOST=$(TOP_ECO_TRIM_MOST) ECO_TRIM_STAGE_CELL=BUFx4f_ASAP7_75t_SL \
@@ -391,7 +393,7 @@ top-eco2-repair:
 	test -f $(TOP_ECO_RESULTS)/6_final.gds -a -f $(TOP_ECO_RESULTS)/6_final.spef || \
 	  { echo "top-eco2: the first ECO round's layout is missing; make -f flow/flow.mk top-eco first"; exit 1; }
 	$(STAGE) $(TOP_STAMPS)/eco2_repair $(TOP_ECO2_OBJECTS)/eco_repaired.odb \
-	  $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.spef $(TOP_ECO_REPAIR_SCRIPT) \
+	  $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.spef $(TOP_ECO_REPAIR_SCRIPT) $(SPEF_DROP_NETS) \
 	  $(SHIFT_LIBERTY) $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_CONFIG) $(LANE_VIEWS) -- \
 	  $(MAKE) --no-print-directory -f $(PROJECT_DIR)/flow/flow.mk top-eco-repair-passes \
 	  TOP_ECO_PASSES='$(TOP_ECO2_PASSES)' TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \

@@ -105,3 +105,35 @@ by 8.1 and 2.7 ps and slew at FF on one net, which top-final-8 passed, and its h
 ps on 15 endpoints, was -11.1 on 44) and the top's clk_h skew (82.8 ps, was 73.9) are worse.
 Against the previous top that the requirements' rule compares with (top-eco-3, signoff-top-4),
 each of its hold, skew and tap figures is at least as good. The sign-off configuration names it.
+
+Hand-off
+--------
+
+``make -f flow/flow.mk top-abstract-views`` (the top's views, one corner a session) and
+``make -f flow/flow.mk handoff-views HANDOFF_CROSSINGS=no`` at commit 5ac2028, since the
+crossing report fails: build/handoff holds 31 files, and its manifest names the lane's SIGNOFF
+PASS, the top's SIGNOFF OPEN (signoff-top-11) and "ratio-crossing report: not handed off". The
+set is not fit for integration while the top is not signed off.
+
+Second round (not finished)
+---------------------------
+
+``make -f flow/flow.mk top-eco2 NUM_CORES=14`` on top-final-10's layout and its own SPEF, twice:
+at commit 5029758 with repair_design at FF added to the functional pass (a trial of the
+working tree, not committed), then at commit 905e032 with the split pass. The second try split
+``g_slice[2].u_dfi_pipe/net18623`` (341.8 ps at FF on the SPEF) and took 77 cells (shift hold at
+FF 69, from -12.2 to +5.0 ps; setup and slew at SS 7). Both routes, which keep every wire the
+passes leave alone, reached 394 and 409 violations after their second pass and then stopped on
+DRT-1231 at ``u_training/u_lane2/log_issued`` (SE), a pin beside no new cell; the retry that
+takes the wires of the 14 nets around it off started again at 1,155 and 1,197 violations, and
+both runs were stopped by hand. Neither has a GDS or a sign-off.
+
+Both tries also showed a fault of the ECO stage at commit 766ac5e, and so of top-final-10's own
+passes: their functional pass at FF read ``u_core_regs/log_data[104]`` at -6.0 ps hold on the
+SPEF, inserted nothing, and reported +5.1 ps after repair. A probe session that read the SPEF
+alone, with no placement estimate, repaired the same path with one buffer to +38.7 ps. With
+``estimate_parasitics -placement`` run before the SPEF, repair_timing does not time the SPEF
+that the report before it shows; how many of top-final-10's repairs this changed was not
+measured. Commit 57905a8 gives earlier passes' nets their estimates from a SPEF file that
+the pass before writes, and reads the routed SPEF, less those nets, over it, so that no session
+takes placement as its source of parasitics (``flow/scripts/spef_drop_nets.py``).

@@ -116,29 +116,31 @@ set block [ord::get_db_block]
 remove_fillers
 
 # Parasitics
-# Every net takes a placement estimate first, and the routed top's SPEF, read for the one
-# corner, replaces it on each net that the SPEF holds. A net that an earlier pass added or gave
-# other pins (ECO_NETS) takes the estimate again: its SPEF no longer fits its pins, and a new
-# net has none and would count no wire at all (a cloned clock leaf's registers looked 50 ps
-# early at TT, so the hold passes missed the skew that its routed wire brought: -13.4 ps at FF
-# in top-final-9). The repairs of this pass estimate the nets that they change.
-estimate_parasitics -placement
-read_spef -corner $eco_corner $::env(ECO_SPEF)
-set estimated 0
+# The routed top's SPEF, read for the one corner. A net that an earlier pass added or gave other
+# pins (ECO_NETS) keeps instead the placement estimate that the pass before wrote for every net
+# (ECO_ESTIMATE_SPEF): its routed parasitics no longer fit its pins, and a new net has none and
+# would count no wire at all (a cloned clock leaf's registers looked 50 ps early at TT, so the
+# hold passes missed the skew that its routed wire brought: -13.4 ps at FF in top-final-9). The
+# estimates come from a SPEF file and not from estimate_parasitics in this session: with
+# placement as the source of parasitics, repair_timing no longer timed the SPEF (a -6.0 ps hold
+# miss at FF read +5.1 ps with no cell changed, where the SPEF alone took one buffer and +38.7 ps,
+# top-final-10's second round). Nets that this pass changes count no wire until the next pass.
 set file [open $::env(ECO_NETS)]
-foreach name [lsort -unique [split [string trim [read $file]] \n]] {
-  if { $name eq "" || [$block findNet $name] eq "NULL" } {
-    continue
-  }
-  set sta_net [sta::find_net $name]
-  if { $sta_net eq "NULL" } {
-    utl::error FLW 985 "Top ECO: net $name is in the database but not found by the timer."
-  }
-  est::estimate_parasitic_net $sta_net
-  incr estimated
-}
+set earlier_nets [lsort -unique [split [string trim [read $file]] \n]]
 close $file
-puts "Top ECO: $estimated nets of earlier passes take placement estimates in place of the SPEF"
+if { [llength $earlier_nets] == 0 } {
+  read_spef -corner $eco_corner $::env(ECO_SPEF)
+} else {
+  if { ![file exists $::env(ECO_ESTIMATE_SPEF)] } {
+    utl::error FLW 985 "Top ECO: earlier passes changed nets but left no estimate in $::env(ECO_ESTIMATE_SPEF)."
+  }
+  set kept_spef [file rootname $::env(ECO_OUTPUT_ODB)]_routed.spef
+  puts [exec python3 $::env(PROJECT_DIR)/flow/scripts/spef_drop_nets.py $::env(ECO_SPEF) \
+    $::env(ECO_NETS) $kept_spef]
+  read_spef -corner $eco_corner $::env(ECO_ESTIMATE_SPEF)
+  read_spef -corner $eco_corner $kept_spef
+  puts "Top ECO: [llength $earlier_nets] nets of earlier passes keep placement estimates"
+}
 
 set before {}
 foreach inst [$block getInsts] {
@@ -397,3 +399,5 @@ if { [llength $nets] > 0 } {
 close $file
 puts "Top ECO: $mode mode at $eco_corner, [llength $nets] nets new or with other pins"
 write_db $::env(ECO_OUTPUT_ODB)
+# Placement estimates of every net, for the passes after this one (see Parasitics)
+estimate_parasitics -placement -spef_file $::env(ECO_ESTIMATE_SPEF)

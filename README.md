@@ -117,12 +117,15 @@ Open (signoff/pending holds the last sign-off's rows):
 - Flat timing (`top-final-10`): setup at SS misses by 79.3 ps on `scan_in[27]` into lane 2's
   chain in functional mode (the lane's own hold buffer on its scan input takes 396.9 ps; the
   top's repair, which times the lane by its views, sees the path met).
-- `top-final-10` is built at commit 766ac5e. Later commits move the clock pass's leaf copy into
-  a procedure and add a split pass that the first round does not run; a rebuild at this commit
-  has not been run to show that it gives the same layout.
+- `top-final-10` is built at commit 766ac5e, whose repair passes ran with placement estimates
+  as the source of parasitics; a probe showed that repair_timing then leaves a hold miss that it
+  repairs on the SPEF alone (`u_core_regs/log_data[104]`, -6.0 ps at FF, `runs/top-final-10.rst`).
+  The ECO stage at this commit reads earlier passes' estimates from a SPEF file instead and adds
+  a split pass that the first round does not run; it has not been run through to a layout yet.
 - The second ECO round (`make -f flow/flow.mk top-eco2`, kept wires, outside `make signoff` and
-  CI) splits nets like the DFI slice's and repairs hold on the ECO'd layout's own SPEF; it runs
-  at this commit and is on no signed-off layout.
+  CI) splits nets like the DFI slice's and repairs hold on the ECO'd layout's own SPEF; both
+  tries on `top-final-10` stopped in routing on DRT-1231 at one pin beside no new cell, so it is
+  on no layout.
 - The lane's own clock report misses one of its own budgets: clk_h to clk_q 64.1 ps at SS
   against the 60 ps that the plan gives the lane trees of the 100 ps crossing budget
   (`lane-eco-3`); sign-off passes.
