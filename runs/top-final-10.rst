@@ -134,6 +134,6 @@ SPEF, inserted nothing, and reported +5.1 ps after repair. A probe session that 
 alone, with no placement estimate, repaired the same path with one buffer to +38.7 ps. With
 ``estimate_parasitics -placement`` run before the SPEF, repair_timing does not time the SPEF
 that the report before it shows; how many of top-final-10's repairs this changed was not
-measured. Commit 57905a8 gives earlier passes' nets their estimates from a SPEF file that
+measured. Commit e0b7820 gives earlier passes' nets their estimates from a SPEF file that
 the pass before writes, and reads the routed SPEF, less those nets, over it, so that no session
 takes placement as its source of parasitics (``flow/scripts/spef_drop_nets.py``).
