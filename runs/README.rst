@@ -787,3 +787,14 @@ reduced by ``convert FILE -resize 900x -colors 64``.
      - 0
      - 9,327.9
      - top-final-10.rst
+   * - top-final-11
+     - ea66022 (ECO stage on top-final-7's base route)
+     - top (views of lane-rebuild-4)
+     - ECO stage with earlier passes' estimates from a SPEF file: 1,319 repair cells (functional hold at FF from -14.6 ps on 127 endpoints, 81 buffers); route of every signal net with 2,273 clock nets' wires kept at 16 violations after nine passes, still running when recorded; no sign-off
+     - +14.4 (func SS, ECO session)
+     -
+     - +5.0 (FF, ECO session)
+     - 0
+     -
+     -
+     - top-final-11.rst
