@@ -790,11 +790,22 @@ reduced by ``convert FILE -resize 900x -colors 64``.
    * - top-final-11
      - ea66022 (ECO stage on top-final-7's base route)
      - top (views of lane-rebuild-4)
-     - ECO stage with earlier passes' estimates from a SPEF file: 1,319 repair cells (functional hold at FF from -14.6 ps on 127 endpoints, 81 buffers); route of every signal net with 2,273 clock nets' wires kept at 16 violations after nine passes, still running when recorded; no sign-off
+     - ECO stage with earlier passes' estimates from a SPEF file: 1,319 repair cells (functional hold at FF from -14.6 ps on 127 endpoints, 81 buffers); route of every signal net with 2,273 clock nets' wires kept, clean in ten passes (1 h 55 min with the GDS); taps 63.6 ps, clk_q skew 101.9 ps at SS; not adopted
      - +14.4 (func SS, ECO session)
      -
      - +5.0 (FF, ECO session)
      - 0
+     - 0
      -
+     - top-final-11.rst
+   * - signoff-top-12
+     - 3a531c8
+     - top (top-final-11)
+     - whole sign-off: SIGNOFF OPEN under top-final-10's rows; hold -10.2 ps at SS, -4.8 at TT, -13.1 at FF (71 endpoints), slew on 76, 53 and 101 pins at SS, TT and FF, clock-pin slew at TT 131.1 ps on 44 pins; figures not kept in runs/signoff.csv
+     - +20.4 (func SS)
+     - 0
+     - -13.1 (FF)
      -
+     - 0
+     - 9,336.0
      - top-final-11.rst

@@ -122,9 +122,11 @@ Open (signoff/pending holds the last sign-off's rows):
   repairs on the SPEF alone (`u_core_regs/log_data[104]`, -6.0 ps at FF, `runs/top-final-10.rst`).
   The ECO stage at this commit reads earlier passes' estimates from a SPEF file instead and adds
   a split pass that the first round does not run. Run on `top-final-7`'s routed top as
-  `top-final-11` (`runs/top-final-11.rst`), its passes repaired misses that `top-final-10`'s
-  did not see (81 functional hold buffers at FF against 1, shift hold at SS from -10.5 ps); its
-  route had not ended, and it has no sign-off.
+  `top-final-11` (`runs/top-final-11.rst`, `signoff-top-12`), its passes repaired misses that
+  `top-final-10`'s did not see (81 functional hold buffers at FF against 1), but after its whole
+  route it misses hold and slew on more endpoints at every corner and clk_q skew through the
+  hierarchy (101.9 ps), so the sign-off configuration keeps `top-final-10`, whose layout files
+  were put back into build/.
 - The second ECO round (`make -f flow/flow.mk top-eco2`, kept wires, outside `make signoff` and
   CI) splits nets like the DFI slice's and repairs hold on the ECO'd layout's own SPEF; both
   tries on `top-final-10` stopped in routing on DRT-1231 at one pin beside no new cell, so it is
