@@ -95,7 +95,8 @@ names the test or run that covers each case. It does not record a result.
      - medium
      - Training bypasses the coding. The top compares raw DQ and DMI, the log keeps the 128
        received DQ bits, and per-pin mismatch counts are registers.
-     - Bench run ``training`` (one DQ pin flipped in one beat, a DMI flip, log read back).
+     - Bench run ``training`` (one DQ pin flipped in one beat, a DMI flip, a different set of
+       beats of every pin flipped in one half, log read back).
    * - R10
      - The 3% IR-drop limit was not shared between the levels, so a lane at 2.5% inside a top
        at 2.0% would pass both runs at 4.5% in all.
@@ -257,11 +258,11 @@ after it were worked through without a fault.
 Where the design stands on these rows:
 
 * V1 is fixed. The bench run ``training`` reads back with lanes 2 and 3 one DFI cycle behind
-  lanes 0 and 1, from the SRAM and from the LFSR, and writes with lanes two phases apart. On
-  queues of eight halves the leading lanes set ``TRAIN_UNDERRUN`` and skipped three compares, as
-  the row predicted. Each lane's queue now holds twelve halves (a front and two back registers in
-  each of its four banks), and the run passes. The skew rule is stated in the plan and the
-  interface.
+  lanes 0 and 1, from the SRAM and from the LFSR, and writes with lanes one and two phases
+  apart. On queues of eight halves the leading lanes set ``TRAIN_UNDERRUN`` and skipped three
+  compares, as the row predicted. Each lane's queue now holds twelve halves (a front and two
+  back registers in each of its four banks), and the run passes. The skew rule is stated in the
+  plan and the interface.
 * V2 is fixed. A channel's BASE is reloaded only when a copy changes its ``TRK_BASE_x``, and
   both offsets of that channel clear with it. The bench run ``tracking`` steps each channel once,
   writes other configuration registers and checks that no step repeats, then writes a new

@@ -707,6 +707,15 @@ module lobsterpot_tb;
       end
     endfunction
 
+    // One pin of a training half flipped in the given beats
+    function automatic void flip_beats(int lane, int half, int pin, logic [7:0] beats);
+      for (int beat = 0; beat < 8; beat++) begin
+        if (beats[beat]) begin
+          train_flips.push_back('{lane: lane, half: half, beat: beat, pin: pin});
+        end
+      end
+    endfunction
+
     function automatic link_half_t training_read_word(int lane, int index);
       link_half_t half;
       train_flip_t flip;
@@ -2695,7 +2704,14 @@ module lobsterpot_tb;
       train_flips.delete();
       check_read_run(4'b0110, 4);
 
-      // Read run from the LFSR with seed 0, a capture-log read while it runs
+      // Read run from the LFSR with seed 0, a capture-log read while it runs. Every pin of every
+      // lane has a different set of beats flipped in one half, so each count must add up the
+      // beats of a whole half.
+      for (int lane = 0; lane < 4; lane++) begin
+        for (int pin = 0; pin < 9; pin++) begin
+          flip_beats(lane, (pin + 3 * lane) % 12, pin, 8'(8'h2B * (9 * lane + pin + 1)));
+        end
+      end
       fork
         training_run(0, 1, 4'b1111, 5, 0, 1);
         begin
@@ -2714,6 +2730,7 @@ module lobsterpot_tb;
           end
         end
       join
+      train_flips.delete();
       check_read_run(4'hF, 6);
       command(CMD_CLEAR_MISMATCH);
       for (int lane = 0; lane < 4; lane++) begin
@@ -2746,6 +2763,11 @@ module lobsterpot_tb;
 
       // Write run at full rate with lanes 2 and 3 two phases behind
       train_lag = '{0, 0, 2, 2};
+      training_run(0, 0, 4'b1111, 9, $urandom, 1);
+
+      // Write run at full rate with lanes 1 and 3 one phase behind and lane 2 two, so that the
+      // first words of lanes 1 and 3 start in phase 1
+      train_lag = '{0, 1, 2, 1};
       training_run(0, 0, 4'b1111, 9, $urandom, 1);
       train_lag = '{0, 0, 0, 0};
 
