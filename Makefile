@@ -2,8 +2,8 @@
 SHELL := /bin/bash
 LEVELS := byte_lane lobsterpot_phy
 
-.PHONY: test bench check-fifo check-xsim check-clocks check-scan check-scan-cases check-analog-views \
-  check-slvt check-slvt-cases signoff-function signoff
+.PHONY: test bench check-bench-mutants check-fifo check-xsim check-clocks check-scan check-scan-cases \
+  check-analog-views check-slvt check-slvt-cases signoff-function signoff
 
 # Everything CI runs
 test:
@@ -12,6 +12,10 @@ test:
 # Testbench, direct Verilator runs
 bench:
 	scripts/run_bench.sh
+
+# One-line faults of the RTL, each of which the bench must fail
+check-bench-mutants:
+	tests/cases/bench_mutants.sh
 
 # Own checks
 check-fifo:

@@ -25,9 +25,10 @@ declare -A commands=(
   [function_top]="signoff run signoff/lobsterpot_phy.toml --only lock,design,bench,coverage,mutants -j 3 --out build/ci/function_top"
   [function_lane]="signoff run signoff/byte_lane.toml --only lock,design,bench,coverage,mutants -j 3 --out build/ci/function_lane"
   [flow]="make -f flow/flow.mk lane-place lane-check lane-check-case lane-scan-case top-synth NUM_CORES=4 TOP_LANE_STAGE=early && signoff run signoff/byte_lane.toml --early $lane_odb --out build/ci/early_lane && signoff run signoff/lobsterpot_phy.toml --early \$(make -s -f flow/flow.mk top-synth-netlist TOP_LANE_STAGE=early) --out build/ci/early_top && scripts/scan_shift_sim.sh --build build/ci/scan_lane byte_lane $lane_chains $lane_odb"
+  [bench_mutants]="tests/cases/bench_mutants.sh --build build/ci/bench_mutants"
   [scan_cases]="scripts/scan_shift_sim.sh --build build/ci/scan_small_lane byte_lane tests/cases/scan_lane_small_chains.txt tests/cases/scan_lane_small.v && scripts/scan_shift_sim.sh --build build/ci/scan_small_top --lane-chains tests/cases/scan_lane_small_chains.txt lobsterpot_phy tests/cases/scan_top_small_chains.txt tests/cases/scan_top_small.v tests/cases/scan_lane_small.v && tests/cases/scan_shift_bad.sh --build build/ci/scan_bad"
 )
-order=(fifo_pointer fifo_pointer_bad clock_alignment four_state function_top function_lane flow scan_cases)
+order=(fifo_pointer fifo_pointer_bad clock_alignment four_state function_top function_lane flow scan_cases bench_mutants)
 later=(clock_alignment_bad four_state_bad)
 
 declare -A pids=()

@@ -3,7 +3,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-build=$root/build/bench
+build=${BENCH_BUILD:-$root/build/bench}
 period_ns=0.9375
 all_runs=(workload phases ecc coding wrdelay training tracking reset_core reset_clk reset_apb strobe registers)
 
