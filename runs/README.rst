@@ -677,6 +677,17 @@ reduced by ``convert FILE -resize 900x -colors 64``.
      -
      -
      - mutants-3.rst
+   * - mutants-4
+     - f02401b (bench), 6d67710 (bench mutant cases)
+     - both
+     - mutation check: figures of mutants-3; the bench's training run now fails on two one-line faults of the training slice that passed every run before (popcount carry, phase 1 write select)
+     -
+     -
+     -
+     -
+     -
+     -
+     - mutants-4.rst
    * - top-final-7
      - cafa002 (RTL), 7b395d6 (flow)
      - top (views of lane-rebuild-4)

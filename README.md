@@ -26,9 +26,9 @@ figures are from `signoff run` on the routed layout, with extracted parasitics.
 | read throughput, workload | at least 34.0 GB/s | 34.13 GB/s | bench `workload` |
 | write throughput, workload | at least 34.0 GB/s | 34.13 GB/s | bench `workload` |
 | read latency, FIFO read to `dfi_rddata`, worst start phase | 20 clk_phy edges (5 DFI cycles) | 13 edges | bench `phases` |
-| bench | 12 runs at most, under 40 s, BENCH PASS | 12 of 12 pass | `signoff-lane-8`, `mutants-3` |
-| line and branch coverage | 90% | passes at both levels | `mutants-3`, CI |
-| mutants | 85% of 30, 70% of 20 control | lane 27 of 30 (control 19 of 20), top 30 of 30 (control 17 of 20); four lane and three top survivors, listed as misses | `mutants-3` |
+| bench | 12 runs at most, under 40 s, BENCH PASS | 12 of 12 pass | `signoff-lane-8`, `mutants-4` |
+| line and branch coverage | 90% | passes at both levels | `mutants-4`, CI |
+| mutants | 85% of 30, 70% of 20 control | lane 27 of 30 (control 19 of 20), top 30 of 30 (control 17 of 20); four lane and three top survivors, listed as misses | `mutants-4` |
 | lane setup slack, every mode and corner | 0 | +29.7 ps (func SS) | `signoff-lane-3` |
 | lane hold slack, every mode and corner | 0 | +5.4 ps (func FF), +6.1 ps (shift FF) | `signoff-lane-3` |
 | lane skew in one domain | 80 ps | 20.2 to 35.2 ps at SS, 15.4 to 36.2 ps at FF | `lane-eco-3`, `scripts/clock_report.tcl` |
@@ -66,8 +66,8 @@ figures are from `signoff run` on the routed layout, with extracted parasitics.
 Where the figures come from. The lane's come from `lane-rebuild-4` (the lane's RTL of commit
 cafa002, which adds only assertions, on the flow of commit 43e0dcb) and its whole sign-off
 `signoff-lane-8`, SIGNOFF PASS, recorded in commit e88183c; they equal those of `lane-eco-3` and
-`signoff-lane-3` figure for figure. The bench, coverage and mutant figures come from `mutants-3`
-(commit e88183c). The top's figures come from `top-final-10`: the ECO stage of commit 766ac5e
+`signoff-lane-3` figure for figure. The bench, coverage and mutant figures come from `mutants-4`
+(bench of commit f02401b). The top's figures come from `top-final-10`: the ECO stage of commit 766ac5e
 run on the routed top of `top-final-7` (RTL of commit cafa002, flow of commit 7b395d6), with its
 whole sign-off `signoff-top-10`, recorded in `runs/top-final-10.rst`. Rows that still name
 `top-eco-3`, `top-final-3`, `top-early-1` or `top-place-3` come from builds of the RTL before the
@@ -84,7 +84,9 @@ Closed:
   Four defects of the top's RTL are repaired, each with a bench check that failed before the
   repair (`bench-2`): the write delay after a WR_DLY_N write over a tracking offset, the write
   delay right after an update handshake, the update request under a cleared EN_x, and a
-  capture-log read after presetn.
+  capture-log read after presetn. Two one-line faults of the training slice that every bench
+  run passed before (a carry of the mismatch popcount and phase 1's write select) now fail the
+  run `training`, and `make check-bench-mutants` (in CI) checks that it does (`mutants-4`).
 - Constraints for both levels in `func` and `shift` mode. Scan chains stitched by location at
   both levels and shifted through every chain.
 - The lane to GDS with its hold ECO, signed off (`signoff-lane-8`).
@@ -134,7 +136,7 @@ Open (signoff/pending holds the last sign-off's rows):
 - The lane's own clock report misses one of its own budgets: clk_h to clk_q 64.1 ps at SS
   against the 60 ps that the plan gives the lane trees of the 100 ps crossing budget
   (`lane-eco-3`); sign-off passes.
-- Mutants (`mutants-3`): three survive in the top's draw and four in the lane's, listed as
+- Mutants (`mutants-4`): three survive in the top's draw and four in the lane's, listed as
   misses. Two of them are defects that zero-delay simulation at the ports cannot show: the
   lane's clk_q reset released through one flop (lane 1) and the core-side read data changing
   while the pclk side takes it (top 101). Assertions in `reset_sync.sv` and `core_regs.sv`
@@ -159,6 +161,7 @@ read_slang, Verilator 5, Icarus Verilog 13 and KLayout.
 |---|---|
 | `make ci` | the test command: everything CI runs (source checks, own scripts, the lane through placement, early sign-off) |
 | `make bench` | the twelve bench runs with Verilator |
+| `make check-bench-mutants` | two one-line faults of the RTL, each on a copy, which the bench must fail |
 | `make check-fifo`, `make check-xsim`, `make check-clocks` | the FIFO pointer test, the four-state simulation, the clock-alignment simulation |
 | `make -f flow/flow.mk lane-eco-abstract` | the lane to GDS, its hold ECO (the eco variant, the layout that sign-off reads) and its views |
 | `make -f flow/flow.mk top-eco` | the top to GDS and through its ECO stage (repair passes on the routed top's SPEF, then the whole top routed again), the layout that sign-off reads |
