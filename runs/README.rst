@@ -680,7 +680,7 @@ reduced by ``convert FILE -resize 900x -colors 64``.
    * - mutants-4
      - f02401b (bench), 6d67710 (bench mutant cases)
      - both
-     - mutation check: figures of mutants-3; the bench's training run now fails on two one-line faults of the training slice that passed every run before (popcount carry, phase 1 write select)
+     - mutation check: figures of mutants-3; the bench's training run fails on two one-line faults of the training slice (popcount carry, phase 1 write select), which passed every run of the bench of ed22ca5
      -
      -
      -

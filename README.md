@@ -84,9 +84,9 @@ Closed:
   Four defects of the top's RTL are repaired, each with a bench check that failed before the
   repair (`bench-2`): the write delay after a WR_DLY_N write over a tracking offset, the write
   delay right after an update handshake, the update request under a cleared EN_x, and a
-  capture-log read after presetn. Two one-line faults of the training slice that every bench
-  run passed before (a carry of the mismatch popcount and phase 1's write select) now fail the
-  run `training`, and `make check-bench-mutants` (in CI) checks that it does (`mutants-4`).
+  capture-log read after presetn. The bench run `training` fails on two one-line faults of the
+  training slice (a carry of the mismatch popcount and phase 1's write select), and
+  `make check-bench-mutants` (in CI) checks that it does (`mutants-4`).
 - Constraints for both levels in `func` and `shift` mode. Scan chains stitched by location at
   both levels and shifted through every chain.
 - The lane to GDS with its hold ECO, signed off (`signoff-lane-8`).
